@@ -116,6 +116,10 @@ The fixed periodic Hann window is
   h[n] = floor(32767 * (0.5 - 0.5 * cos(2 * pi * n / 128)) + 0.5)
   v    = (y * h[n]) >>> 12             (signed 16 bits, |v| <= 16384)
 
+The table holds the exact values of this formula. Note that h[32] and h[96]
+are 16,384, although a double-precision evaluation of the cosine gives
+16,383 there.
+
 Packing
 ~~~~~~~
 
@@ -148,6 +152,8 @@ inputs, for m = 0 to L-1, with a = x[m] and b = x[m+L]:
   bot.re = (d.re * c[t] + d.im * s[t]) >>> 14
   bot.im = (d.im * c[t] - d.re * s[t]) >>> 14
   x'[m] = top,  x'[m+L] = bot
+
+The twiddles also hold exact values, so c[32] = 0 and s[32] = 16,384.
 
 The fixed scaling schedule is therefore one bit at every stage, 1/128 in all.
 Because |z| <= 16384 * sqrt(2) and no step increases the modulus, no
@@ -238,7 +244,9 @@ pair.
   flush frames, which push every output of that pair through the FFT.
 - Once a pair has started, a wait never inserts flushes. The FFT freezes.
 - If a started pair has waited ``ABORT_WAIT`` = 256 cycles for one command
-  and the frame before it was a real pair, the sequencer aborts it. It fills
+  and one of the two frames before it was a real pair, the sequencer aborts
+  it. A pair that follows a real pair and one flush frame can hold the last
+  outputs of that real pair too. It fills
   the rest of the frame with flush commands, continues with the rule at the
   frame boundary, and issues the pair again from n = 0 once all 128 frames
   of its segment count as written.
