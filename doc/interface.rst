@@ -73,9 +73,9 @@ port                dir   meaning
 core_clk            in    140 MHz
 core_rst_n          in    asynchronous, active low
 fab_clk             in    70 MHz
-fab_rst_n           in    asynchronous, active low
+fab_rst_n           in    AHB bus reset, asserted asynchronously, released synchronously to fab_clk
 scan_en             in    scan shift enable, also the clock gates' test enable
-test_mode           in    bypasses the reset synchronizers
+test_mode           in    bypasses the core reset synchronizer
 scan_in[C-1:0]      in    chain inputs, C = ``ctp_pkg::SCAN_CHAINS``
 scan_out[C-1:0]     out   chain outputs (tied low in the RTL, stitched in layout)
 =================== ===== =====================================================
@@ -108,9 +108,10 @@ Meeting requests
 =============================================== ===============================================
 case                                            outcome
 =============================================== ===============================================
-AHB write to BG[k] in the core cycle in which   the AHB value is kept and the update of that
-frame k's background update is written          cycle is lost; in any other cycle the two apply
-                                                in the order in which they reach the entry
+AHB write to BG[k] that reaches the entry      the AHB value is kept and frame k's update is
+between the first beat of frame k and the       skipped; the pixels of frame k use the entry as
+cycle in which its update is written            it was at the frame's first beat; at any other
+                                                time the write and the update apply in order
 AHB write to RESAMP[n] while a segment is read  commands issued after the core cycle of the
                                                 write use the new entry; a pair in flight may
                                                 see old entries before and new ones after it

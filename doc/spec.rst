@@ -276,8 +276,13 @@ Resets
 ------
 
 All three resets are asynchronous in assertion and active low.
-``core_rst_n`` and ``fab_rst_n`` are released synchronously in their own
-domains. ``trst_n`` resets the TAP directly. Each reset must be held for at
+``core_rst_n`` is released synchronously through a reset synchronizer in the
+core domain. ``fab_rst_n`` is the AHB bus reset, which an AHB system releases
+synchronously to ``fab_clk``. The slave uses it as it comes, because a master
+may start a transfer on the first edge after the release and no transfer may
+be taken while the slave is still in reset. Its release is therefore timed as
+a ``fab_clk`` input. ``trst_n`` resets the TAP directly for the same reason
+on ``tck``. Each reset must be held for at
 least eight cycles of its own clock and four ``fab_clk`` cycles.
 
 Core reset (``core_rst_n`` alone)
@@ -301,7 +306,7 @@ TAP reset (``trst_n`` alone, or Test-Logic-Reset through TMS)
   a running March test. The datapath is cleared after an aborted test as
   after a completed one.
 
-In test mode (``test_mode`` high) the reset synchronizers are bypassed.
+In test mode (``test_mode`` high) the core reset synchronizer is bypassed.
 
 BIST
 ----

@@ -276,7 +276,7 @@ handshake.
    address) and whether it sees the core out of reset. If either fails, it
    gives the two-cycle ERROR response and the access has no effect.
 2. In the data phase the slave waits until the previous handshake has ended
-   (request low and acknowledge seen low). It then loads the crossing
+   (request low and the core's busy flag seen low). It then loads the crossing
    registers (address, direction, ``hwdata[15:0]``) and raises the request.
 3. The core sees the request through a ``ctp_sync2``, performs the access in
    one cycle (a background read may wait one more cycle for the read port),
@@ -292,9 +292,12 @@ decoded in the core and read as zero.
 
 The crossing registers have no reset. They are loaded only when no request is
 outstanding and stay unchanged until the core has finished or dropped the
-access, so a fabric reset can never produce a partial write. Their acknowledge
-synchronizer resets high, so after a fabric reset the slave waits until it
-sees the acknowledge low before the next access. The core's request
+access, so a fabric reset can never produce a partial write. The core raises
+a busy flag when it takes a request and drops it with the acknowledge. Its
+synchronizer in the slave resets high, so after a fabric reset the slave waits
+until it sees the core idle before it loads the crossing registers again. A
+request that the reset dropped may still have started a core access, and
+that access then finishes with the registers unchanged. The core's request
 synchronizer also resets high, and after a core reset the core waits until it
 has seen the request low before it accepts one.
 
@@ -304,10 +307,14 @@ it drops the request and gives the ERROR response.
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` each pass a ``ctp_reset_sync`` in their own
-domain (asserted asynchronously, released on the second clock edge). With
-``test_mode`` high the synchronizers are bypassed. The partitions receive the
-synchronized core reset. ``trst_n`` resets the TAP flops directly.
+``core_rst_n`` passes a ``ctp_reset_sync`` (asserted asynchronously, released
+on the second clock edge), which ``test_mode`` bypasses. The partitions
+receive the synchronized core reset. ``fab_rst_n`` resets the AHB slave
+directly, since the bus releases it synchronously to ``fab_clk`` and a
+transfer may start on the first edge after the release. A synchronizer there
+would keep the slave in reset for two more cycles while ``ahb_hreadyout`` is
+high, and the first transfer would be taken and lost. ``trst_n`` resets the
+TAP flops directly.
 
 ================ ==============================================================
 reset alone      effect
@@ -400,6 +407,9 @@ crossing address, direction, data     fab to core   qualified by the request,
 acknowledge                           core to fab   synchronizer
                                                     ``u_ahb_slave.u_sync_acknowledge``
                                                     (resets high)
+core busy (``u_reg_bridge.busy``)     core to fab   synchronizer
+                                                    ``u_ahb_slave.u_sync_busy``
+                                                    (resets high)
 read data (``read_hold``)             core to fab   qualified by the
                                                     acknowledge
 core out of reset (``core_alive``)    core to fab   synchronizer
@@ -413,8 +423,9 @@ BIST busy, done                       core to tck   synchronizers
 BIST fail flags                       core to tck   qualified by done
 ``core_rst_n``                        pin to core   reset synchronizer
                                                     ``u_core_reset_sync``
-``fab_rst_n``                         pin to fab    reset synchronizer
-                                                    ``u_fab_reset_sync``
+``fab_rst_n``                         pin to fab    asynchronous reset of the
+                                                    AHB slave, release timed
+                                                    as a ``fab_clk`` input
 ``trst_n``                            pin to tck    asynchronous reset of the
                                                     TAP flops, release timed
                                                     as a ``tck`` input

@@ -24,6 +24,7 @@ module ctp_ahb_slave (
   output logic [9:0]  cross_addr,
   output logic [15:0] cross_wdata,
   input  logic        acknowledge,
+  input  logic        core_busy,
   input  logic [31:0] read_hold,
   input  logic        core_alive
 );
@@ -40,8 +41,6 @@ module ctp_ahb_slave (
   logic acknowledge_seen;
   logic core_up;
 
-  // After a fabric reset the acknowledge counts as high until the core is seen
-  // to drop it, so an access of before the reset is never overtaken.
   ctp_sync2 #(.RESET_VALUE(1'b1)) u_sync_acknowledge (
     .clk   (clk),
     .rst_n (rst_n),
@@ -49,7 +48,21 @@ module ctp_ahb_slave (
     .q     (acknowledge_seen)
   );
 
-  ctp_sync2 #(.RESET_VALUE(1'b0)) u_sync_core_alive (
+  // A request dropped by a fabric reset may still have started a core
+  // access, so a new access waits until the core's busy flag is seen low.
+  logic busy_seen;
+
+  ctp_sync2 #(.RESET_VALUE(1'b1)) u_sync_busy (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_busy),
+    .q     (busy_seen)
+  );
+
+  // The core counts as up after a fabric reset alone, so the first transfer
+  // proceeds. If the core is in reset too, the transfer ends in ERROR once
+  // the synchronizer shows it.
+  ctp_sync2 #(.RESET_VALUE(1'b1)) u_sync_core_alive (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (core_alive),
@@ -66,6 +79,8 @@ module ctp_ahb_slave (
   assign accept  = ahb_hsel & ahb_htrans[1] & ahb_hready & ((state == S_IDLE) | (state == S_ERROR_LAST));
   assign size_ok = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
 
+  // The slave runs on the bus reset as it comes, because AHB releases it
+  // synchronously to the bus clock and a transfer may start on the first edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_IDLE;
@@ -101,7 +116,7 @@ module ctp_ahb_slave (
           if (~core_up) begin
             ahb_hresp <= 1'b1;
             state     <= S_ERROR_FIRST;
-          end else if (~request & ~acknowledge_seen) begin
+          end else if (~request & ~busy_seen) begin
             request <= 1'b1;
             state   <= S_WAIT;
           end
@@ -135,7 +150,7 @@ module ctp_ahb_slave (
   // Crossing registers have no reset and load only with no request
   // outstanding, so a fabric reset never changes an access the core may act on.
   always_ff @(posedge clk) begin
-    if ((state == S_LAUNCH) & core_up & ~request & ~acknowledge_seen) begin
+    if ((state == S_LAUNCH) & core_up & ~request & ~busy_seen) begin
       cross_write <= phase_write;
       cross_addr  <= phase_addr;
       cross_wdata <= ahb_hwdata[15:0];

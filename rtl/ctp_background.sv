@@ -145,17 +145,40 @@ module ctp_background (
     end
   end
 
+  // Skip the update of a frame whose entry the fabric writes between the
+  // frame's first beat and the update, because the update was computed from
+  // the value read at the first beat and would undo the write.
+  logic [6:0] receive_frame;
+  logic       receive_overwritten;
+  logic       update_skip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_frame       <= 7'd0;
+      receive_overwritten <= 1'b0;
+      update_skip         <= 1'b0;
+    end else begin
+      if (frame_read) begin
+        receive_frame       <= beat_frame;
+        receive_overwritten <= table_write & (table_index == beat_frame);
+      end else if (table_write & (table_index == receive_frame)) begin
+        receive_overwritten <= 1'b1;
+      end
+
+      if (s1_valid & (s1_word == 4'd15)) begin
+        update_skip <= receive_overwritten | (table_write & (table_index == receive_frame));
+      end else if (table_write & (table_index == update_frame)) begin
+        update_skip <= 1'b1;
+      end
+    end
+  end
+
   // update step 2: move the entry toward the mean
   logic signed [16:0] update_step;
 
   assign update_step  = update_difference >>> bg_shift;
   assign update_value = 15'($signed({2'b00, update_base}) + update_step);
-  assign update_write = update_second & bg_enable;
-
-  // write the entries, the fabric write wins a tie
-  logic [14:0] write_value;
-
-  assign write_value = table_write ? table_wdata : update_value;
+  assign update_write = update_second & bg_enable & ~update_skip;
 
   // Gate each entry's clock, since an entry loads at most once a frame. The
   // gates stay open during reset so that a simulation applies the reset even
@@ -174,11 +197,14 @@ module ctp_background (
       .gated_clk   (entry_clk)
     );
 
+    // the fabric write wins a tie with the update
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= 15'd0;
+      end else if (table_write & (table_index == 7'(entry))) begin
+        value <= table_wdata;
       end else begin
-        value <= write_value;
+        value <= update_value;
       end
     end
 

@@ -8,6 +8,7 @@ module ctp_reg_bridge (
   output logic        acknowledge,
   output logic [31:0] read_hold,
   output logic        core_alive,
+  output logic        busy,
 
   output logic        access_valid,
   input  logic        access_done,
@@ -22,7 +23,9 @@ module ctp_reg_bridge (
   } state_t;
 
   // The request synchronizer resets high, so after a core reset a request is
-  // taken only once it has been seen low.
+  // taken only once it has been seen low. The busy flag is high from the
+  // request until the acknowledge falls, so the fabric side can tell an
+  // access of before its own reset from no access at all.
   logic   request_seen;
   state_t state;
 
@@ -39,6 +42,7 @@ module ctp_reg_bridge (
     if (!rst_n) begin
       state       <= S_WAIT_LOW;
       acknowledge <= 1'b0;
+      busy        <= 1'b0;
       read_hold   <= 32'd0;
       core_alive  <= 1'b0;
     end else begin
@@ -52,6 +56,7 @@ module ctp_reg_bridge (
 
         S_IDLE: begin
           if (request_seen) begin
+            busy  <= 1'b1;
             state <= S_ACCESS;
           end
         end
@@ -68,6 +73,7 @@ module ctp_reg_bridge (
         default: begin
           if (~request_seen) begin
             acknowledge <= 1'b0;
+            busy        <= 1'b0;
             state       <= S_IDLE;
           end
         end

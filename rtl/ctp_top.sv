@@ -51,20 +51,12 @@ module ctp_top
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n_sync;
   /* verilator lint_on SYNCASYNCNET */
-  logic fab_rst_n_sync;
 
   ctp_reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_rst_n_sync)
-  );
-
-  ctp_reset_sync u_fab_reset_sync (
-    .clk        (fab_clk),
-    .rst_n      (fab_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (fab_rst_n_sync)
   );
 
   // datapath control
@@ -259,13 +251,14 @@ module ctp_top
   logic [15:0] cross_wdata;
   logic [31:0] read_hold;
   logic        core_alive;
+  logic        bridge_busy;
   logic        access_valid;
   logic        access_done;
   logic [31:0] access_rdata;
 
   ctp_ahb_slave u_ahb_slave (
     .clk           (fab_clk),
-    .rst_n         (fab_rst_n_sync),
+    .rst_n         (fab_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -282,6 +275,7 @@ module ctp_top
     .cross_wdata   (cross_wdata),
     .acknowledge   (acknowledge),
     .read_hold     (read_hold),
+    .core_busy     (bridge_busy),
     .core_alive    (core_alive)
   );
 
@@ -292,6 +286,7 @@ module ctp_top
     .acknowledge  (acknowledge),
     .read_hold    (read_hold),
     .core_alive   (core_alive),
+    .busy         (bridge_busy),
     .access_valid (access_valid),
     .access_done  (access_done),
     .access_rdata (access_rdata)
