@@ -1,0 +1,315 @@
+Verification
+============
+
+The top-level testbench ``ctp_tb`` drives one ``ctp_top`` (instance ``dut``)
+through its ports only. It feeds the camera stream from the stored test cases,
+compares every depth beat with the reference model's output, reaches the
+registers over AHB-Lite and the BIST over the TAP, and checks the port
+protocols in every cycle. It uses no hierarchical reference into the design,
+no DPI and no parameter override, and it writes no file. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Files
+-----
+
+======================= ==============================================================
+file                    content
+======================= ==============================================================
+tb/ctp_tb.sv            clocks, resets, camera source, depth sink, scoreboard, AHB-Lite
+                        master, JTAG driver, watchdog and the runs
+tb/ctp_tb_checker.sv    protocol checks on the depth stream, the resets and AHB-Lite
+tests/cases/NAME/       stimulus and expected output of each case (*Test cases*)
+======================= ==============================================================
+
+Running the bench
+-----------------
+
+Run from the project root, because the case files are read by relative path.
+With Verilator:
+
+::
+
+  verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module ctp_tb \
+    -f rtl/part.f -f rtl/top.f tb/ctp_tb_checker.sv tb/ctp_tb.sv \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    --Mdir build/bench/obj -o ctp_tb
+  build/bench/obj/ctp_tb +test=workload +period_ns=7.142
+
+The four-state simulator takes the same file list, the same define and the
+same plusargs. Its command line is kept with the other tool settings in the
+tools folder.
+
+============================ ==================================================
+plusarg                      effect
+============================ ==================================================
+``+test=NAME``               selects the run (default ``workload``)
+``+period_ns=P``             ``core_clk`` period in ns (default 7.142)
+``+seed=N``                  seed of the random valid and ready patterns
+``+source_rate=N``           ``backpressure`` only: percentage of cycles with
+``+sink_rate=N``             ``cam_valid`` or ``dep_ready`` high
+``+ahb_trace``               prints the AHB port in every ``fab_clk`` cycle
+``+corrupt_expected``        flips one bit of expected beat 1,000 of case
+                             segment 0, so a run that checks it must fail
+============================ ==================================================
+
+``fab_clk`` runs at 14.285 ns and ``tck`` at 50 ns, both started at an offset
+so that their edges drift against ``core_clk``. Every reset is asserted away
+from the clock edges. Stimulus from the test sequence is driven 1 ns after the
+clock edge, because Verilator can treat a non-blocking assignment in an
+initial block as a blocking one, which would race the design at that edge.
+
+Testbench
+---------
+
+Camera source
+  Offers the beats of a list of case segments in order, with ``cam_first`` on
+  beat 0 of each. ``cam_valid`` is random at a set percentage, and a beat that
+  is offered stays offered until it is taken. A run can stop the source after
+  a given number of accepted beats, start it inside a segment, or add a stray
+  ``cam_first``.
+
+Depth sink and scoreboard
+  ``dep_ready`` is random at a set percentage or held low for a stall. The
+  scoreboard holds the list of segments that must leave, compares every
+  accepted beat with depth.hex of the case, and expects ``dep_last`` exactly on
+  beat 2,047. A beat with no segment expected is an error. A segment can be
+  marked unchecked (only its length and ``dep_last`` are then checked), and a
+  core reset drops the segments still expected. It prints one line for each
+  segment that completes.
+
+AHB-Lite master
+  Single transfers (NONSEQ then IDLE), with the bus ``ahb_hready`` tied to the
+  slave's ``ahb_hreadyout``. A transfer that sees no response after 400 wait
+  states ends the run. A transfer in flight when ``fab_rst_n`` falls is
+  abandoned, as a master on the same reset would be.
+
+JTAG driver
+  Drives ``tms`` and ``tdi`` after the falling edge of ``tck`` and samples
+  ``tdo`` at the rising edge. It scans the instruction register (4 bits,
+  checking the captured ``xx01``) and data registers of any length from
+  Run-Test/Idle.
+
+Watchdog
+  Every run has a cycle limit, and every wait inside a run has its own time-out.
+  Either ends the run with ``BENCH FAIL``.
+
+Protocol checks
+---------------
+
+The checks run in every run and count into the result.
+
+=================================================== ==========================================
+rule                                                signals
+=================================================== ==========================================
+``cam_ready`` and ``dep_valid`` are low at every    core clock edge while ``core_rst_n`` is low
+edge during a core reset (the power-on edge at
+time 0 excepted, since no reset edge occurs there)
+``cam_ready``, ``dep_valid`` and, while valid,      after the core reset
+``dep_data`` and ``dep_last`` are never unknown
+a depth beat that is not taken stays valid with     ``dep_valid && !dep_ready``
+the same ``dep_data`` and ``dep_last``
+outside a data phase the slave answers ready and    ``ahb_hreadyout``, ``ahb_hresp``
+OKAY
+ERROR takes two cycles: ``hresp`` high with         ``ahb_hreadyout``, ``ahb_hresp``
+``hreadyout`` low, then both high
+=================================================== ==========================================
+
+The scoreboard adds the depth order and ``dep_last`` rules. The assertions
+inside the design (bank read and write never in one cycle, port A never
+overwrites an unread reorder word, the enable rule around ``A_BIST_EN``) fail
+a run like any other ``$error``.
+
+Runs
+----
+
+A run passes when every depth beat matches, every check holds and it ends in
+time. Segment numbers below are those of the case.
+
+============== ================================================================= ===============
+run            stimulus and checks                                               covers
+============== ================================================================= ===============
+workload       fringe_identity, source always valid, sink always ready, all      R1, R2, R8
+               six segments bit-exact. Prints ``FIGURE segment_cycles N``
+               and fails if N exceeds 2,048.
+backpressure   fringe_identity segments 0 to 2 with ``cam_valid`` in 70% and    R1
+               ``dep_ready`` in 60% of cycles, and ``dep_ready`` held low for
+               5,000 cycles at beat 868 of segment 1 (pair 3). Bit-exact, and
+               ``dep_valid`` must stay high during the stall.
+tables         Reset values of CTRL, STATUS, BIST_FAIL and of all 256 table      R7
+               entries; field widths with all ones written; walking ones in
+               15 entries of each table; unmapped addresses (0x00C, 0x100,
+               0x1FC, 0x600, 0xFFC) read zero and ignore writes with OKAY;
+               byte, halfword and 64-bit accesses give ERROR and have no
+               effect. Then fringe_resampled's CTRL and RESAMP are written
+               and read back (entries 126 and 127 have w = 255), its three
+               segments run bit-exact, and the BG table is compared with
+               bg.hex. Last, a further unchecked segment runs while BG[k] is
+               written for 15 frames k, each at another offset (-40 to +44
+               cycles) from the acceptance of beat 15 of frame k. The read-back
+               must be the written value or the written value moved by that
+               frame's update, the two outcomes that *Nandina-CTP interface*,
+               Meeting requests, allows.
+core_reset     fringe_identity segment 0 bit-exact, then CTRL, RESAMP[5],       C2
+               RESAMP[127], BG[3] and BG[126] are changed. While AHB reads
+               run, ``core_rst_n`` falls with the camera offering beat 1,000
+               of segment 2 and stays low for about 24 ``fab_clk`` cycles. A read
+               and a write during reset must get ERROR. A write of RESAMP[10]
+               is placed in the first ``fab_clk`` cycle after the release and
+               read back as its response requires (ERROR and no effect, or
+               OKAY and written). The changed entries must be back at their
+               reset values. The camera goes on from beat 1,000 without a
+               restart, then offers segment 0, which must leave bit-exact.
+fab_reset      fringe_identity segments 0 to 3 bit-exact while six fabric        C3
+               resets cut an AHB write of a RESAMP entry 0 to 5 cycles into
+               its transfer. A read in the first ``fab_clk`` cycle after each
+               release must complete with the entry's value. With the camera
+               stopped, the BG table must equal bg.hex after segment 3, and
+               twelve more writes (eight RESAMP, four BG, with new values) are
+               cut 0 to 7 cycles in. Each entry must then hold its old or its
+               new value, on the first access after the release and on a
+               later one, and a read of both whole tables must show no other
+               entry changed.
+tap            ``trst_n`` released on a falling edge with TMS low at the next    R6
+               rising edge, and an IR scan of BYPASS started on that edge.
+               The captured IR, the bypass bit and IDCODE (0x1C7B0001) are
+               checked, an unused code (0101) must act as BYPASS, and
+               Test-Logic-Reset by TMS must select IDCODE. Then ``trst_n`` is
+               pulsed during segment 1 of four bit-exact segments, the same
+               first-edge scan follows the release, and BIST_STATUS and
+               STATUS must show no BIST.
+idle           fringe_identity segment 0, then idle input: all 2,048 beats and   R3
+               ``dep_last`` within 8,000 cycles of the last camera beat (the
+               *Top-level design* states no bound, so the bench takes this
+               one). Then 5 beats of segment 1 and 4,000 idle cycles in which
+               no depth beat may leave, the rest of segment 1, and segment 2,
+               each bit-exact within the same bound, and 3,000 idle cycles
+               with no further beat.
+pause          fringe_identity segments 0 to 2, the camera paused for 3,000     C1
+               cycles after frame 119 of segment 1. Segment 0 must complete
+               during the pause and no beat of segment 1 may leave, then all
+               three segments must be bit-exact.
+bist           BIST_CTRL raised through the TAP at beat 800 of segment 1         R4, C4
+               (frames 0 to 49 written). Segments 0 and 1 must leave bit-exact
+               and no camera beat may be taken while STATUS.BIST_BUSY is set.
+               BIST must end with STATUS BIST_DONE set and BIST_FAIL clear,
+               BIST_FAIL register 0 and BIST_STATUS done and pass with no fail
+               flag. Segment 2, held at its ``cam_first`` beat meanwhile, must
+               be bit-exact, which also shows that no March pattern left as
+               depth data. A second run is aborted by ``trst_n`` 1,000 cycles
+               after BIST_BUSY rises (BIST_DONE must stay low, segment 3
+               bit-exact after it), and a third by ``core_rst_n`` (BIST must
+               neither restart nor complete in the next 1,000 cycles, and
+               segment 0 from the reset state must be bit-exact).
+align          After reset the camera starts at beat 100 of a segment without    C2
+               ``cam_first``. Those beats must be discarded, so the following
+               segment 0 is bit-exact. A stray ``cam_first`` on beat 700 of
+               segment 1 must set STATUS.ALIGN_ERR without disturbing the
+               segment, writing 0 must leave the bit set and writing 1 must
+               clear it.
+cases          extremes, random_table and bg_hold, each after a core reset,      R7
+               with CTRL and RESAMP written over AHB, every segment bit-exact
+               and the BG table compared with bg.hex at the end.
+============== ================================================================= ===============
+
+The run list for sign-off is these eleven plusargs strings, each run once:
+``+test=workload``, ``+test=backpressure``, ``+test=tables``,
+``+test=core_reset``, ``+test=fab_reset``, ``+test=tap``, ``+test=idle``,
+``+test=pause``, ``+test=bist``, ``+test=align`` and ``+test=cases``.
+
+Throughput figure
+-----------------
+
+The workload run records the core cycle of every accepted ``dep_last``. N is
+the mean interval between the ``dep_last`` of segment 0 and that of segment 5,
+over the five segments after the first, rounded to a whole cycle. Segment 5 is
+followed by idle input, so its tail is pushed out by flush frames instead of a
+further segment, and its interval is included. All five intervals measured
+2,048 cycles, and the run printed ``FIGURE segment_cycles 2048``.
+
+Results
+-------
+
+Wall-clock seconds for each run on the RTL, on a shared machine, with the
+build not counted (Verilator 5.046 takes about one minute to build the bench
+with 4 jobs).
+
+============== ========= ========= ======
+run            Verilator simulator result
+============== ========= ========= ======
+workload       1.25      5.31      pass
+backpressure   1.78      3.75      pass
+tables         2.09      5.18      pass
+core_reset     0.88      2.06      pass
+fab_reset      1.45      2.30      pass
+tap            1.10      1.94      pass
+idle           1.97      2.65      pass
+pause          0.94      1.67      pass
+bist           2.02      3.08      pass
+align          0.71      1.39      pass
+cases          2.61      3.14      pass
+total          16.8      32.5
+============== ========= ========= ======
+
+Figures from the same runs: the idle run saw ``dep_last`` 2,367 cycles after
+the last camera beat of a segment, the pause run saw segment 0 complete 701
+cycles into the pause, and the bist run saw about 5,000 cycles from the first
+STATUS read with BIST_BUSY set to the first without it, of which the March
+test itself took about 2,600 (from the last depth beat of segment 1 to the end).
+
+Faults caught while the runs were brought up, on earlier versions of the RTL
+that have since been changed:
+
+============== ===================================================================
+run            symptom
+============== ===================================================================
+backpressure   with random ``dep_ready``, ``dep_last`` came on beat 1,535 (pair 5,
+               bin 63, partition 3) and was missing on beat 2,047 of segments 0 and
+               1, with the data bit-exact
+tables         a BG[k] write that reached the table 4 to 16 cycles before frame k's
+               update was lost: the update computed from the value before the
+               write overwrote it (BG[40] read 0x15AA, allowed 0x15C8 or 0x1759)
+fab_reset      a read in the first ``fab_clk`` cycle after ``fab_rst_n`` rose got
+               OKAY with no wait state and data 0, and an access two cycles later
+               got ERROR although the core was not in reset
+============== ===================================================================
+
+The checks were also seen to fail on bad input. With ``+corrupt_expected`` the
+workload run fails on beat 1,000 of segment 0. Against a stand-in top level
+with broken ports, built outside the repository, the checks of the reset
+levels, of a stalled beat changing or dropping, of a slave not ready or not
+OKAY outside a data phase and of a one-cycle ERROR each reported an error.
+The checks for unknown values and for an ERROR without its second cycle have
+not been seen to fail.
+
+What is not checked
+-------------------
+
+- STATUS.SYNC_WAIT is printed by the align run but not checked, because the
+  interface document names the bit without defining when it is set.
+- BIST_BUSY is read only as "request taken, test pending or running". The
+  bench does not tell when the March test itself starts, does not check its
+  length, and never injects a memory fault, so the fail flags and BIST_FAIL
+  are only ever seen clear.
+- The fabric reset during traffic rewrites identity entries with their own
+  values, so that the depth stream stays predictable. A partial write is only
+  visible in the second part of that run, with the camera stopped.
+- An AHB write to RESAMP while a segment is read, a write of CTRL.BG_SHIFT in
+  mid-frame and a flush frame meeting a new segment are not set up on purpose.
+  The last occurs in the idle and pause runs, but its timing is not
+  controlled.
+- AHB-Lite bursts (SEQ, BUSY), a word access at a non-word address (illegal
+  for the master), ``ahb_hready`` low from another slave and back-to-back
+  transfers are not generated.
+- Only the nominal clock periods run, with one seed for each run. Other seeds
+  can be given with ``+seed``.
+- Scan (``scan_en``, ``test_mode``, ``scan_in``) is held low and
+  ``scan_out`` is not looked at.
+- TAP states other than those on the paths of the scans above (for example
+  Pause-DR and Pause-IR) are not exercised.
+- Throughput is measured only in the workload run, not under backpressure.
+- These runs have been run on the RTL only, not on a netlist.
