@@ -44,6 +44,14 @@ equivalence_reference = $(SYNTHESIS_EXE) ref --top $(1) --lib $(STDCELL_SLOW_LIB
 # Equivalence: job folder (real path, inputs in in/)
 equivalence = (cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > equivalence.log 2>&1)
 
+# Extra job keys of each level
+# The top has three clocks, and the partition's registers are reset by its
+# own retiming register, under which the control rule cannot pair the
+# registers that synthesis stores inverted. Both levels therefore run with
+# that rule off, and glitches on clocks and resets are not checked there.
+equivalence_part_keys := control_rule: off\n
+equivalence_top_keys := control_rule: off\n
+
 # Equivalence job: top, clocks, job file, extra keys
 equivalence_job = sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(2)|" -e "s|@THREADS@|$(THREADS)|" \
   -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \

@@ -1,0 +1,3 @@
+# Place and route tool
+
+LAYOUT_EXE ?= /usr/local/bin/laypnr
