@@ -1,0 +1,186 @@
+# Nandina-CTP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+BUILD ?= build
+RUN ?= workload
+
+-include flow/flow.mk
+include tools/tools.mk
+
+# Targets that the layout flow provides
+FLOW_PART_PLACE ?= place-part STAGE=gpl
+FLOW_PART_PLACED_NETLIST ?=
+FLOW_PART_PLACED_STAGES ?=
+FLOW_PART_FINAL ?= final-part
+FLOW_TOP_FINAL ?= final-top
+EARLY_PART ?= $(BUILD)/synth/ctp_part/netlist.v
+EARLY_TOP ?= $(BUILD)/synth/ctp_top/netlist.v
+
+# Sources
+file_list = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(1) 2>/dev/null)
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
+PART_RTL := $(call unique,rtl/ctp_pkg.sv $(call file_list,rtl/part.f))
+TOP_RTL := $(call unique,$(PART_RTL) $(call file_list,rtl/top.f))
+BENCH := $(shell python3 scripts/design_files.py --bench)
+PART_SDC := $(wildcard constraints/ctp_part.*.sdc)
+TOP_SDC := $(wildcard constraints/ctp_top.*.sdc)
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs' contents changes, so
+# a stage is redone for a changed file and never for a touched one.
+define content_stamp
+	@mkdir -p $(@D)
+	@sum=$$(for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; echo "stamp: $(@F) changed"; fi
+endef
+
+$(BUILD)/stamps/part-rtl: $(PART_RTL) FORCE
+	$(content_stamp)
+
+$(BUILD)/stamps/top-rtl: $(TOP_RTL) FORCE
+	$(content_stamp)
+
+$(BUILD)/stamps/bench: $(TOP_RTL) $(BENCH) FORCE
+	$(content_stamp)
+
+$(BUILD)/stamps/synth-part: $(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(BUILD)/stamps/synth-top: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+# File lists
+$(BUILD)/lists/part.f: $(BUILD)/stamps/part-rtl
+	@mkdir -p $(@D)
+	printf '%s\n' $(PART_RTL) > $@
+
+$(BUILD)/lists/top.f: $(BUILD)/stamps/top-rtl
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $@
+
+$(BUILD)/lists/bench.f: $(BUILD)/stamps/bench
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) $(BENCH) > $@
+
+# Lint
+.PHONY: lint
+lint: $(BUILD)/lists/top.f
+	@echo "lint: design files against the RTL lists"
+	python3 scripts/design_files.py --check
+	@echo "lint: RTL of ctp_top and ctp_part"
+	$(call lint_rtl,ctp_top,$(BUILD)/lists/top.f)
+	@echo "lint: passed"
+
+# Design files
+.PHONY: design-files
+design-files:
+	python3 scripts/design_files.py --write
+
+# Simulation
+.PHONY: sim
+sim: $(BUILD)/lists/bench.f
+	@mkdir -p $(BUILD)/sim
+	@echo "sim: +test=$(RUN), seed $(SEED)"
+	$(call simulate,$(RUN),$(BUILD)/lists/bench.f,$(BUILD)/sim/$(RUN).log) || { tail -n 20 $(BUILD)/sim/$(RUN).log; exit 1; }
+	tail -n 5 $(BUILD)/sim/$(RUN).log
+	tail -n 1 $(BUILD)/sim/$(RUN).log | grep -qx 'BENCH PASS'
+
+# Synthesis
+.PHONY: synth-part synth-top
+synth-part: $(BUILD)/synth/ctp_part/netlist.v
+synth-top: $(BUILD)/synth/ctp_top/netlist.v
+
+$(BUILD)/synth/ctp_part/netlist.v: $(BUILD)/stamps/synth-part $(BUILD)/lists/part.f
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "synthesis: ctp_part"
+	$(call synthesize,ctp_part,$(BUILD)/lists/part.f,constraints/ctp_part.func.sdc,$(@D))
+	cat $(@D)/results.txt
+
+$(BUILD)/synth/ctp_top/netlist.v: $(BUILD)/stamps/synth-top $(BUILD)/lists/top.f
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "synthesis: ctp_top, with ctp_part as a black box"
+	$(call synthesize,ctp_top,$(BUILD)/lists/top.f,constraints/ctp_top.func.sdc,$(@D),ctp_part)
+	cat $(@D)/results.txt
+
+# Equivalence
+# The job runs in the real folder behind the build link, with its inputs one
+# folder below it. EQUIV_PART_NETLIST and EQUIV_PART_STAGES (EQUIV_TOP_ for
+# the top) name another netlist and the hints of the synthesis that it came
+# from.
+EQUIV_PART_NETLIST ?= $(BUILD)/synth/ctp_part/netlist.v
+EQUIV_PART_STAGES ?= $(BUILD)/synth/ctp_part/stages
+EQUIV_TOP_NETLIST ?= $(BUILD)/synth/ctp_top/netlist.v
+EQUIV_TOP_STAGES ?= $(BUILD)/synth/ctp_top/stages
+
+.PHONY: equiv-part equiv-top
+equiv-part: $(BUILD)/lists/part.f $(EQUIV_PART_NETLIST)
+	$(call run_equivalence,ctp_part,$(BUILD)/lists/part.f,$(BUILD)/equiv/ctp_part,'core_clk',$(equivalence_part_keys),,$(EQUIV_PART_NETLIST),$(EQUIV_PART_STAGES))
+
+equiv-top: $(BUILD)/lists/top.f $(EQUIV_TOP_NETLIST)
+	$(call run_equivalence,ctp_top,$(BUILD)/lists/top.f,$(BUILD)/equiv/ctp_top,'core_clk'$(comma) 'fab_clk'$(comma) 'tck',$(equivalence_top_keys),ctp_part,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_STAGES))
+
+# Run equivalence: top, file list, folder, clocks, extra job keys, black boxes, netlist, hints
+define run_equivalence
+	@rm -rf $(3)
+	@mkdir -p $(3)/in
+	@echo "equivalence: $(1), $(7) against the RTL"
+	$(call equivalence_reference,$(1),$(2),$(3)/in/ref.v,$(6))
+	$(call drop_scan_outputs,$(1),$(7),$(3)/in/netlist.v)
+	cp -r $(8) $(3)/in/stages
+	$(call equivalence_job,$(1),$(4),$(3)/job.yaml,$(5))
+	$(call equivalence,$$(realpath $(3))) || { tail -n 5 $(3)/equivalence.log; exit 1; }
+	tail -n 1 $(3)/equivalence.log
+endef
+
+# Sign-off settings that follow the build folder
+PART_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_part
+TOP_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_top
+
+# Early sign-off on a synthesized netlist or a placed DEF
+.PHONY: early-part early-top
+early-part: $(EARLY_PART)
+	signoff run signoff/ctp_part.toml -j $(THREADS) $(PART_SIGNOFF_VARS) --early $(EARLY_PART) --out $(BUILD)/signoff/ctp_part.early
+
+early-top: $(EARLY_TOP)
+	signoff run signoff/ctp_top.toml -j $(THREADS) $(TOP_SIGNOFF_VARS) --early $(EARLY_TOP) --out $(BUILD)/signoff/ctp_top.early
+
+# Sign-off pieces that CI runs
+.PHONY: signoff-ci signoff-ci-part signoff-ci-top
+signoff-ci: signoff-ci-part signoff-ci-top
+
+signoff-ci-part:
+	signoff run signoff/ctp_part.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_part
+
+signoff-ci-top:
+	signoff run signoff/ctp_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_top
+
+# Continuous integration
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) bash scripts/ci.sh
+
+# Whole sign-off of every level, partition first
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-top
+
+signoff-part:
+	$(MAKE) $(FLOW_PART_FINAL)
+	signoff run signoff/ctp_part.toml -j $(THREADS) $(PART_SIGNOFF_VARS)
+
+signoff-top: signoff-part
+	$(MAKE) $(FLOW_TOP_FINAL)
+	signoff run signoff/ctp_top.toml -j $(THREADS) $(TOP_SIGNOFF_VARS)
+
+# Tool versions
+.PHONY: versions
+versions:
+	$(tool_versions)
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,4 @@
+# Partition, scan shift mode
+
+set ctp_mode shift
+source [file join [file dirname [info script]] ctp_part.common.sdc]

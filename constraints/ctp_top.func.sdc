@@ -1,0 +1,4 @@
+# Top level, functional mode
+
+set ctp_mode func
+source [file join [file dirname [info script]] ctp_top.common.sdc]

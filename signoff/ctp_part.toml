@@ -1,0 +1,47 @@
+include = "signoff/ctp_part.limits.toml"
+design = "designs/ctp_part.json"
+
+[vars]
+synthesis = "build/synth/ctp_part"
+layout = "build/ctp_part/results/ihp-sg13g2/ctp_part/base"
+
+[files]
+synth = "$synthesis/netlist.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctp_part.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ctp_part.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctp_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Every partition port meets a register of the top's spine across a channel.
+# The top takes 63% of the cycle (4.5 ns at 140 MHz) for that register's
+# clock-to-output, its wire and the skew between the two trees, and leaves
+# the partition a buffer, a short wire and the setup of a register at its
+# edge. The top's buffers drive the pins and the spine registers load them.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 63.0]
+output_pct = [0.0, 63.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains; the RTL ties scan_out low"

@@ -1,0 +1,119 @@
+include = "signoff/ctp_top.limits.toml"
+design = "design.json"
+
+[vars]
+synthesis = "build/synth/ctp_top"
+layout = "build/ctp_top/results/ihp-sg13g2/ctp_top/base"
+part = "build/ctp_part/results/ihp-sg13g2/ctp_part/base"
+
+[files]
+synth = "$synthesis/netlist.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctp_top.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ctp_top.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctp_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ctp_part"
+lef = "$part/ctp_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/ctp_part_slow.lib", typical = "$part/ctp_part_typ.lib", fast = "$part/ctp_part_fast.lib" }
+
+# In shift the tester drives every port from its 25 MHz clock and takes 40%
+# of the period on each side, scan_in and scan_out among them.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Outside the shift mode the scan outputs carry no data. They keep a budget
+# of half the core cycle, so that the paths from the last flop of each chain
+# stay timed once the layout stitches the chains.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_pct = [0.0, 50.0]
+
+# The scan inputs get the same half-cycle budget outside the shift mode, so
+# that every chain head has a clocked start.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_pct = [0.0, 50.0]
+
+# The AHB bus reset is released synchronously to fab_clk and resets the
+# slave directly, so its release has the AHB-Lite input budget.
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 7.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, released through the two-flop reset synchronizer of the core domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the core reset synchronizer, and the shift mode holds every reset released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request"]
+reason = "AHB request into core_clk, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cross_addr", "u_ahb_slave.cross_wdata", "u_ahb_slave.cross_write"]
+reason = "held from before the request rises until the acknowledge returns; the core samples them behind the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge", "u_reg_bridge.busy", "u_reg_bridge.core_alive"]
+reason = "AHB acknowledge into fab_clk, the core's busy flag that holds off an access after a fabric reset, and the core's reset state for the ERROR response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_hold"]
+reason = "read data held from before the acknowledge rises until the next request; the slave samples it behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request"]
+reason = "BIST request from the TAP into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.busy", "u_bist.done"]
+reason = "BIST state into tck for BIST_STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+reason = "fail flags stand still once done is set; the TAP captures them only while the synchronized done is high"
