@@ -1,0 +1,432 @@
+Floorplan and flow
+==================
+
+Nandina-CTP is laid out in two levels. The partition ``ctp_part`` is
+hardened once and placed four times in the top level ``ctp_top``, in one
+row along the north side of the die. Every partition port is on its south
+edge and faces the spine, a band along the south side of the die that
+holds the top's own logic. This document describes both floorplans, the
+pins, the power grid, scan insertion and the placement flow, and says
+how to run and check them.
+
+The figures in this document come from the placement runs
+``make place-part`` and ``make place-top`` on the first synthesized
+netlists (partition 27,227 cells and 6,287 registers, top 20,157 cells and
+6,449 registers, both with the macros and partitions counted as cells).
+They are placement figures. Clock tree, routing and sign-off have not been
+run on this floorplan yet.
+
+.. image:: images/ctp_part_place.png
+   :width: 45%
+
+.. image:: images/ctp_top_place.png
+   :width: 100%
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition is a rectangle whose width is set by the memory rows and
+whose height follows from the cell area at 56% utilization. Utilization
+counts the standard cells and the five macros over the core area. The cell
+area is taken from the synthesized netlist with every flop counted at the
+size of its scan twin, because the flops are swapped for scan flops right
+after the floorplan (``sg13g2_dfrbpq_1`` grows from 49.0 to 63.5 um2).
+
+========================================== ====================
+quantity                                   value
+========================================== ====================
+standard cells after the scan swap         598,674 um2
+(of which the scan swap, 6,287 flops)      (91,257 um2)
+four 256x48 banks (596.48 x 118.78 um)     283,400 um2
+one 256x32 reorder buffer                  96,267 um2
+cells and macros                           978,340 um2
+core area at 56%                           1,747,036 um2
+core width                                 1,401.60 um
+core height (330 rows of 3.78 um)          1,247.40 um
+utilization reached                        56.0%
+core to die margin (x, y)                  10.08 um, 11.34 um
+die                                        1,421.76 x 1,270.08 um
+aspect ratio                               1.12 (at most 2)
+========================================== ====================
+
+The core width holds two banks side by side with the routing gap between
+them, 2 x 596.48 + 150.24 = 1,343.20 um, and leaves 29.2 um on each side
+for the routes that pass the ends of the macro rows. The margins are whole
+sites (21 x 0.48 um) and whole rows (3 x 3.78 um), so the core, the rows
+and the routing tracks share one grid from the die origin.
+
+The outline is computed in the floorplan step from the netlist
+(``flow/common/outline.tcl``) and printed in its log. It follows synthesis
+until the RTL is frozen. At the freeze, write the printed numbers into
+``OUTLINE_CORE_HEIGHT`` in ``flow/ctp_part/config.mk`` so that the outline
+no longer moves with the netlist.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every signal pin of both SRAM macros lies on the bottom edge of its LEF
+(Metal2, y = 0). No macro is turned by 90 degrees, because the Metal4
+supply stripes ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run north-south and
+must be crossed by the east-west Metal5 straps. A macro is therefore R0
+(pins south) or MX (pins north). ``flow/ctp_part/macros.tcl`` reads the pin
+edge from each macro's view and picks the orientation from it. It finds
+the banks by master and by the macro number m = 2 x stack + bank in their
+instance path (``u_banks.g_bank[m]``), and the reorder buffer by master.
+
+========================== ====== ============= ===================== ==================
+macro                      m      orientation   lower-left (um)       pins face
+========================== ====== ============= ===================== ==================
+stack 0, bank 0            0      R0            (38.88, 1137.78)      south, the band
+stack 0, bank 1            1      R0            (785.28, 1137.78)     south, the band
+stack 1, bank 0            2      MX            (38.88, 956.34)       north, the band
+stack 1, bank 1            3      MX            (785.28, 956.34)      north, the band
+reorder buffer             4      MX            (678.72, 11.34)       north, separation
+========================== ====== ============= ===================== ==================
+
+Stack 0 stands along the north edge, its top 2.18 um below the core edge
+where the row grid ends. Stack 1 stands below it, mirrored, so that the
+pins of all four banks face the band between the two rows. The band is
+62.66 um high and holds the write buffer, the four 48-bit capture
+registers at the bank pins, the lane select and the swap. The lower banks
+are 149.92 um apart. That gap joins the band to the south region, because
+the macros block Metal1 to Metal4 and Metal5 runs only east-west. The
+upper banks leave the same gap, and the cells of the write path fill it.
+
+The south region, 945 um high below the lower row, holds the interpolator,
+window, FFT, separation, magnitude and output FIFO. The reorder buffer
+stands in its south-east corner, mirrored, with its east edge on the east
+bank column and its pins facing north to the FFT and the separation logic
+above it. The south edge below it takes no pins, so the ``out_*`` ports
+lie beside it, west of it or in the 30 um east of it.
+
+Every macro has a hard placement blockage 5.04 um wide around it
+(``MACRO_HALO``), which keeps cells off its edges. The SRAM read path
+leaves under 1.2 ns from DOUT to the capture flop, and the placer's wire
+model does not see the detour round a macro. The cells fed from each
+macro's data outputs, through at most two gates, are therefore kept in a
+30.24 um strip along its pin edge (``CAPTURE_DEPTH``, an inclusive region).
+In the band, the strips of the upper and the lower banks do not overlap.
+
+Pins
+~~~~
+
+All 193 signal ports are placed on the south edge on Metal4, after a first
+placement of the cells, so that each pin lands below the logic it feeds
+(``flow/ctp_part/pins.tcl``). Metal4 is used for the pins so that the
+top's vertical routes reach them on their own layer. The supply pins are
+the TopMetal1 straps described below.
+
+Power grid
+~~~~~~~~~~
+
+============ =========== ========== ========== ====================== ================================
+layer        direction   width (um) pitch (um) pair                   joins
+============ =========== ========== ========== ====================== ================================
+Metal1       east-west   0.44       3.78       every row boundary     cells, up to TopMetal1
+Metal5       east-west   2.20       30.24      VDD, 1.58 um gap, VSS  macro Metal4 stripes, TopMetal1
+TopMetal1    north-south 2.20       75.60      VDD, 4.00 um gap, VSS  partition supply pins
+============ =========== ========== ========== ====================== ================================
+
+The Metal1 rails are joined to TopMetal1 by via stacks at every crossing.
+The Metal5 straps run over the whole core and over the macros, where a
+macro grid joins them to the macros' Metal4 stripes with Via4 arrays. Over
+a bank the Metal5 pitch gives three or four straps of each net, at least
+two of them over ``VDDARRAY!``, which covers the 73 um of the bank away
+from its pin edge. The TopMetal1 straps are the partition's
+supply pins. The top joins them from TopMetal2.
+
+pdngen builds the Metal5 straps as a grid of their own, because in one grid
+with the rails it takes every rail between two parallel Metal5 straps for
+an open channel and stops. After the grid, ``check_power_grid`` is run on
+both nets, and again on the placed design.
+
+The static IR limit is 2% at 1.25 times the workload power, which is 1.6%
+at the workload power itself. The drops of the partition and of the top
+add, so the budget is split into 0.6% (7.2 mV at 1.2 V) inside the
+partition, from its TopMetal1 pins to the cell rails, and 1.0% (12 mV) at
+the top, from the supply taps to the partition pins. The partition share is
+the smaller one because its path is short. A VDD rail between two
+TopMetal1 straps of its net, 75.6 um apart, is fed from both ends. With the
+densest flop rows of the placed partition at the power estimate of the open
+items (about 0.6 uA per um of rail), its drop is i r L^2 / 8 = 0.6 uA/um x 0.31 ohm/um x (75.6 um)^2 / 8, about
+0.13 mV, and each via stack adds less than 0.1 mV. The pitch is therefore
+set by the via stacks' cost in routing tracks rather than by the drop.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin after the floorplan, before the
+power grid, by ``flow/common/scan_swap.tcl``. Its scan enable goes to
+``scan_en``. The chains are stitched by location after a first global
+placement (``flow/common/scan_stitch.tcl``). The flops of each clock domain
+are ordered along a serpentine of 40 um stripes, falling-edge flops first,
+and the order is cut into as many chains as there are ``scan_in`` ports
+(``ctp_pkg::PART_SCAN_CHAINS``). A chain that changes clock domain gets an
+``sg13g2_dllrq_1`` lockup latch, and no chain ends on a synchronizer's
+first stage (``*sync_meta*``). The placer's design repair builds the
+``scan_en`` buffer tree.
+
+==================================== ==========================
+quantity                             partition
+==================================== ==========================
+scan flops                           6,287
+chains                               22
+flops per chain                      285 to 286 (limit 300)
+lockup latches                       0 (one clock, core_clk)
+scan enables (flops and clock gates) 6,309
+scan_en tree                         19 levels, at most 8 loads
+==================================== ==========================
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven at the real clock, 7.142 ns, with the
+functional constraints of the partition (5% derate, 200 ps setup
+uncertainty) at the slow and fast corners. The ports get buffers. Design
+repair and detailed placement follow. After legalization the setup paths
+are repaired once (``flow/common/place_repair.tcl``), because design repair
+alone left the reset net as a chain of 14 buffers from ``core_rst_n``,
+which missed recovery by 0.31 ns (TNS -4.23 ns over 21 endpoints). Timed
+with ideal clocks and placement parasitics at the slow corner:
+
+================================ =====================
+figure                           partition
+================================ =====================
+setup WNS, core_clk              +0.33 ns
+recovery WNS                     +0.32 ns
+setup TNS                        0
+hold WNS (ideal clocks)          -0.60 ns, into the macros' data pins
+utilization after placement      57.4%
+placed instances                 31,030
+================================ =====================
+
+The reorder buffer and the capture strips were set after the first
+placement, which had the reorder buffer R0 with its pins 94.5 um above the
+south edge and no capture strips. There the placer put the separation and
+output logic north of the reorder buffer and the ``out_*`` ports below it,
+and left most of the capture registers more than 30 um from their macro,
+which its wire model does not charge. Keeping only the capture registers
+at the pins, without their input gates, made the read path miss by
+0.04 ns, because the gates stayed far away.
+
+============================================== ============= =============
+figure                                         first         final
+============================================== ============= =============
+capture registers over 30.24 um from the pins  57 of 67      0 of 201
+setup WNS                                      +0.53 ns      +0.33 ns
+wire length after detailed placement (HPWL)    1.212 m       1.266 m
+============================================== ============= =============
+
+The registers are those that the check traces through at most two gates
+in the placed netlist. The setup figure of the first run is optimistic,
+since its read paths run round the macros.
+
+Top level
+---------
+
+Outline and partition row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four partitions stand in one row along the north edge, ``u_part0`` in
+the west to ``u_part3`` in the east, all R0 so that their pins face the
+spine. The channels between them are 30.24 um wide (at most 40 um), and
+hold only the TopMetal1 straps of the top, so cells are kept out of them.
+The spine below the row takes the top's cells at 50% utilization.
+
+======================================= ======================
+quantity                                value
+======================================= ======================
+partition die                           1,421.76 x 1,270.08 um
+core width (4 partitions, 3 channels)   5,777.76 um
+top cells after the scan swap           538,505 um2
+spine height at 50% (50 rows)           189.00 um
+core height                             1,459.08 um
+die                                     5,797.92 x 1,481.76 um
+spine utilization after placement       53.8%
+======================================= ======================
+
+Pins
+~~~~
+
+The camera stream (``cam_*``) is placed on the west edge and the depth
+stream (``dep_*``) on the east edge, both beside the spine. AHB-Lite, TAP,
+clocks, resets and scan are on the south edge (``flow/ctp_top/pins.tcl``).
+
+Power grid
+~~~~~~~~~~
+
+============ =========== ========== ========== ================================
+layer        direction   width (um) pitch (um) where
+============ =========== ========== ========== ================================
+Metal1       east-west   0.44       3.78       spine rows
+TopMetal1    north-south 2.20       72.60      spine and channels
+TopMetal2    east-west   10.00      50.00      the whole die, VSS 25 um above VDD
+============ =========== ========== ========== ================================
+
+The TopMetal1 pitch is one twentieth of the partition pitch (1,452 um), so
+the same pair of straps falls in the middle of every channel. Over the
+partitions the top's TopMetal1 is cut, and a macro grid joins the
+TopMetal2 straps to the partitions' own TopMetal1 pins with TopVia2 only.
+
+Supply enters at five VDD and five VSS taps on the edge straps of
+TopMetal2. These are the power sources for the sign-off IR analysis. The
+floorplan step writes them to
+``build/ctp_top/reports/ihp-sg13g2/ctp_top/base/power_taps.txt``:
+
+====== ======= ========================== ==========
+net    edge    x (um)                     y (um)
+====== ======= ========================== ==========
+VDD    north   966.32, 2898.96, 4831.60   1466.34
+VSS    north   1932.64, 3865.28           1441.34
+VDD    south   1932.64, 3865.28           16.34
+VSS    south   966.32, 2898.96, 4831.60   41.34
+====== ======= ========================== ==========
+
+The top's 1.0% must carry the current of all four partitions from ten point
+taps, east-west along TopMetal2 and north-south through the TopMetal1 of
+the partitions, which are also the partitions' supply pins. As a sheet,
+TopMetal2 at 10 um every 50 um of each net gives 0.073 ohm per square
+east-west, and the partitions' TopMetal1 at 2.2 um every 75.6 um gives
+0.72 ohm per square north-south. A die current I drawn evenly and fed from
+the north and south edges drops I x 0.72 x H / (8 W) in the middle. At
+about 400 mW (330 mA, four partitions at the 86 mW that a uniform 25%
+activity gives at placement, and the spine) that is 0.33 A x 0.72 x
+1,460 um / (8 x 5,800 um) = 7.5 mV. The spread from each point tap along
+TopMetal2 adds an estimated 2 to 4 mV, which leaves little of the 12 mV.
+If the sign-off analysis misses, widen the partitions' TopMetal1 straps,
+which carry the north-south current of the whole die.
+
+Scan and placement
+~~~~~~~~~~~~~~~~~~
+
+Each top ``scan_in[i]`` that feeds a partition is joined to the matching
+``scan_out[i]`` through that partition's chain. The top's own flops are
+stitched as in the partition, on the ports that remain.
+
+================================ ==========================================
+figure                           top
+================================ ==========================================
+scan flops                       6,449 (core_clk 6,317, fab_clk 82, tck 50)
+chains                           16 own, 88 through the partitions
+flops per chain                  403 to 404 (limit 300, missed)
+lockup latches                   2
+scan_en tree                     6,737 enables, 38 levels, at most 8 loads
+setup WNS (core_clk)             +0.50 ns, at ``u_part3/core_rst_n``
+recovery WNS                     +1.12 ns
+setup TNS                        0
+hold WNS (ideal clocks)          +0.30 ns
+placed instances                 26,239
+================================ ==========================================
+
+The top's own flops need at least 22 chains of 300
+(``ctp_pkg::TOP_SCAN_CHAINS`` is 16), and 24 chains of 269 leave room for
+spare flops. Until the port count is raised, the chain length check fails
+at the top.
+
+Running the flow
+----------------
+
+``flow/flow.mk`` runs the layout flow with the synthesized netlists and
+the functional constraints. Each level builds under ``build/LEVEL/`` and
+saves a database and a DEF after each stage (``2_1_floorplan`` after the
+scan swap, ``2_floorplan`` after the grid, ``3_3_place_gp`` and
+``3_place``). Every job runs on 4 threads.
+
+======================================= ===============================================
+target                                  does
+======================================= ===============================================
+``make place-part``                     partition from the netlist to detailed placement
+``make place-part STAGE=gpl``           partition through global placement (CI)
+``make abstract-part``                  LEF and slow, fast and typical Liberty of the placed partition
+``make place-top``                      top from its netlist to detailed placement
+``make restart-part-floorplan``         redo the partition from the floorplan on
+``make restart-part-place``             redo the partition from the first placement on
+``make check-part``, ``check-top``      floorplan and scan check of the placed level
+``make check-part-faults``              shows that the check fails on two faults
+``make check-floorplan``                check of the partition after global placement (CI)
+======================================= ===============================================
+
+A stage is redone when the content of one of its inputs changes, not when
+a file is only touched. Each stage keeps a hash of its inputs (the netlist
+and constraints for the import, the configuration and the floorplan and
+grid scripts for the floorplan, the pin, scan and repair scripts for the
+placement). A changed hash removes the first database of that stage, and
+every later stage follows. A setting given on the make command line is not
+part of any hash, so restart the stage that it changes yourself. Each
+timing view of the abstract is written in a session of its own, from the
+placed constraints without the port driving cell, because several loaded
+corners give every view the slow clock-to-output.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed design and the flow's
+settings to the floorplan and scan targets, and exits with 1 and a
+``FAIL`` line on every miss:
+
+- utilization at the floorplan within 1.5 points of the target (without
+  the tie cells that the floorplan step splits per load), aspect at most
+  2:1 for the partition,
+- every macro R0 or MX, inside the die, not overlapping, with its
+  keep-out, and after legalization no cell inside a keep-out and every
+  capture register within ``CAPTURE_DEPTH`` of its macro's pin edge,
+- in the partition, the banks' pins facing the band, the reorder buffer
+  mirrored, stack 0 north of stack 1, and the routing gap,
+- at the top, the partitions west to east in one row with their pins
+  south and channels of at most 40 um,
+- every signal pin on its edge, none below a macro that stands on the
+  south edge, and at or below Metal5,
+- signal routing from Metal2 to Metal5 and supply wires at or below the
+  level's supply layer,
+- chains traced from each ``scan_in[i]`` to its ``scan_out[i]``, through
+  port buffers and partitions, with every scan flop on exactly one chain,
+  none over 300 flops, lengths within 10%, no chain ending on a
+  synchronizer's first stage and a lockup latch at every change of clock
+  domain,
+- after legalization, a ``scan_en`` tree that reaches every scan enable
+  with at most 8 loads a net.
+
+``make check-part-faults`` writes two faulty copies of the placed DEF, one
+with bank 0 turned to R270 and one with ``out_valid`` moved to the north
+edge, and passes only if the check fails on both. On the run above, the
+turned bank failed the orientation, die and pin side checks, and the moved
+pin failed the pin edge check.
+
+The global placement step also stops the flow on an untimed endpoint or an
+unclocked register (``check_setup``), on a constraint that named nothing
+when the constraints were read, and on an unconnected supply
+(``flow/common/place_gate.tcl``). At the top, the functional constraints
+bound ``scan_in`` by ``set_max_delay`` alone, so the 16 chain heads and the
+88 ``scan_in`` pins of the partitions read as untimed endpoints and the
+step stopped there. The top therefore runs this part of the gate in report
+mode (``PLACE_GATE = report``) until the constraints time those ports.
+
+Open items
+----------
+
+- The top's own flops need at least 22 chains of at most 300 flops. With
+  16, the top's chains hold 403 and 404 flops and its chain length check
+  fails.
+- The top's untimed endpoints (above) are only reported.
+- Hold into the macros' data pins misses by up to 0.60 ns at the partition
+  with ideal clocks. It is left to the hold repair after the clock tree,
+  which is not run yet.
+- The top's IR drop is estimated by hand only, with little margin.
+- Static IR drop has not been analyzed with the workload's activity. A
+  placement-stage analysis of the partition with a uniform activity of 25%
+  gave 0.3 mV on average and a worst 36.6 mV at
+  ``u_fft.g_stage[0].u_stage.u_advance_gate``, a clock gate that drives its
+  whole gated clock before the tree is built. Repeat it after the clock
+  tree with the workload.
+- The partition views are taken from the placed partition with estimated
+  parasitics, so the top's timing into the partitions is an estimate.
+- The reset nets, ``core_rst_n`` in the partition and the synchronized reset
+  at the top, reach thousands of reset pins through the placer's buffers.
+  They meet recovery after the setup repair, with 0.32 ns and 1.12 ns to
+  spare at placement. Watch them after the clock tree.
+- The top's ``scan_en`` tree is 38 buffers deep along the spine. It is
+  timed only in the shift mode, at 40 ns, which has not been run on this
+  layout.

@@ -1,0 +1,4 @@
+# Stage database to DEF
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)

@@ -1,0 +1,4 @@
+# Stage database to netlist
+
+read_db $::env(ODB_FILE)
+write_verilog $::env(VERILOG_FILE)

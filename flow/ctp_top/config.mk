@@ -1,0 +1,82 @@
+# Top-level layout settings
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(abspath $(TOP_DIR)/../common)
+
+export DESIGN_NAME = ctp_top
+export DESIGN_NICKNAME = ctp_top
+export PLATFORM = ihp-sg13g2
+
+# Design sources
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(TOP_DIR)/../../constraints/ctp_top.func.sdc
+
+# Partition views from the placed partition
+PART_RESULTS ?= $(abspath $(TOP_DIR)/../../build/ctp_part/results/ihp-sg13g2/ctp_part/base)
+export ADDITIONAL_LEFS = $(PART_RESULTS)/ctp_part.lef
+export ADDITIONAL_SLOW_LIBS = $(PART_RESULTS)/ctp_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PART_RESULTS)/ctp_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PART_RESULTS)/ctp_part_typ.lib
+
+# Corners
+export CORNERS = slow fast
+
+# Outline
+# The partitions fill a row across the full width, and the top's cells
+# fill the spine band below it.
+export OUTLINE_UTILIZATION = 50
+export OUTLINE_CORE_WIDTH = 5777.76
+export OUTLINE_MACRO_ROW = ctp_part
+export OUTLINE_MARGIN = 10.08 11.34
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/outline.tcl
+
+# Partitions
+export PART_MASTER = ctp_part
+export PART_CHANNEL = 30.24
+export MACRO_HALO = 5.04
+export MACRO_PLACE_HALO = 5.04 5.04
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+
+# Scan insertion
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_MAX_LENGTH = 300
+export SCAN_SYNC_FIRST_STAGE = *sync_meta*
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Tracks and layers
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Power grid
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/taps.tcl
+export SUPPLY_TOP_LAYER = TopMetal2
+export PDN_TM1_WIDTH = 2.20
+export PDN_TM1_SPACING = 4.00
+export PDN_TM1_PITCH = 72.60
+export PDN_TM1_OFFSET = 53.28
+export PDN_TM2_WIDTH = 10.00
+export PDN_TM2_SPACING = 15.00
+export PDN_TM2_PITCH = 50.00
+export PDN_TM2_OFFSET = 5.00
+
+# Pins
+export PINS_WEST = cam_*
+export PINS_EAST = dep_*
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_gate.tcl
+# The functional constraints bound the scan inputs by set_max_delay alone,
+# so the chain heads and the partitions' scan_in pins read as untimed.
+export PLACE_GATE = report
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl

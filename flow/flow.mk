@@ -1,0 +1,218 @@
+# Layout flow
+
+include tools/pnr.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+LAYOUT_CORES ?= 4
+
+# Last stage of place-part and place-top: gpl (global placement) or dpl
+STAGE ?= dpl
+STAGE_STEM_gpl = 3_3_place_gp
+STAGE_STEM_dpl = 3_place
+STAGE_DEFS_gpl = 2_1_floorplan 2_floorplan 3_3_place_gp
+STAGE_DEFS_dpl = 2_1_floorplan 2_floorplan 3_3_place_gp 3_place
+
+# Run the flow's make for one level: config, work folder
+# The netlist comes from synthesis, so the flow's make is told (-o) that its
+# own synthesis results are up to date.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES)
+
+# Refresh a file only when its content changes: new content file, target
+define refresh
+	if cmp -s $(1) $(2); then rm -f $(1); else mv $(1) $(2); fi
+endef
+
+# Restart a stage whose inputs changed: results, stamp name, first result, inputs
+# The stamp holds the hash of each input's content alone, so a netlist taken
+# from another folder with the same content restarts nothing.
+define stage_inputs
+	@mkdir -p $(1)/stamps
+	@for input in $(4); do sha256sum < $$input || exit 1; done > $(1)/stamps/$(2).new
+	@if ! cmp -s $(1)/stamps/$(2).new $(1)/stamps/$(2); then \
+	  echo "flow: inputs of $(2) changed, restarting at $(3)"; \
+	  rm -f $(1)/$(3); mv $(1)/stamps/$(2).new $(1)/stamps/$(2); \
+	else rm -f $(1)/stamps/$(2).new; fi
+endef
+
+# Bring in the netlist and a wrapper that sources the SDC in place: results, netlist, SDC
+define netlist_inputs
+	@mkdir -p $(1)
+	@cp $(2) $(1)/1_2_yosys.v.new
+	@$(call refresh,$(1)/1_2_yosys.v.new,$(1)/1_2_yosys.v)
+	@echo "source $(abspath $(3))" > $(1)/1_2_yosys.sdc.new
+	@$(call refresh,$(1)/1_2_yosys.sdc.new,$(1)/1_2_yosys.sdc)
+endef
+
+# Partition
+PART_NETLIST ?= $(BUILD)/synth/ctp_part/netlist.v
+PART_FLOW_SDC ?= constraints/ctp_part.func.sdc
+PART_WORK ?= $(BUILD)/ctp_part
+PART_CONFIG = flow/ctp_part/config.mk
+PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ctp_part/base
+PART_LOGS = $(PART_WORK)/logs/ihp-sg13g2/ctp_part/base
+PART_REPORTS = $(PART_WORK)/reports/ihp-sg13g2/ctp_part/base
+PART_ORFS = $(call orfs,$(PART_CONFIG),$(PART_WORK)) \
+  -o $(abspath $(PART_RESULTS))/1_2_yosys.v -o $(abspath $(PART_RESULTS))/1_2_yosys.sdc
+
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS = $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+PART_LEFS = $(PLATFORM_LEFS) $(SRAM_LEFS)
+
+# Liberty of each corner
+corner_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
+LIBS_slow = $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
+LIBS_fast = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+LIBS_typ = $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
+
+PART_SYNTH_INPUTS = $(PART_NETLIST) $(PART_FLOW_SDC) constraints/ctp_part.common.sdc
+PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
+  flow/common/tracks.tcl flow/ctp_part/macros.tcl flow/ctp_part/pdn.tcl flow/common/pdn_check.tcl
+PART_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_part/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
+
+.PHONY: part-inputs floorplan-part place-part restart-part-floorplan restart-part-place \
+  abstract-part check-part
+
+part-inputs: $(PART_NETLIST)
+	$(call netlist_inputs,$(PART_RESULTS),$(PART_NETLIST),$(PART_FLOW_SDC))
+	$(call stage_inputs,$(PART_RESULTS),synth,1_synth.odb,$(PART_SYNTH_INPUTS))
+	$(call stage_inputs,$(PART_RESULTS),floorplan,2_1_floorplan.odb,$(PART_FLOORPLAN_INPUTS))
+	$(call stage_inputs,$(PART_RESULTS),place,3_1_place_gp_skip_io.odb,$(PART_PLACE_INPUTS))
+
+floorplan-part: part-inputs
+	$(PART_ORFS) $(abspath $(PART_RESULTS))/2_floorplan.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk $(PART_RESULTS)/2_1_floorplan.def $(PART_RESULTS)/2_floorplan.def
+
+place-part: part-inputs
+	$(PART_ORFS) $(abspath $(PART_RESULTS))/$(STAGE_STEM_$(STAGE)).odb $(abspath $(PART_RESULTS))/2_floorplan.sdc \
+	  $(if $(filter dpl,$(STAGE)),$(abspath $(PART_RESULTS))/3_place.sdc)
+	$(MAKE) --no-print-directory -f flow/flow.mk $(foreach stem,$(STAGE_DEFS_$(STAGE)),$(PART_RESULTS)/$(stem).def) \
+	  $(PART_RESULTS)/$(STAGE_STEM_$(STAGE)).v $(if $(filter dpl,$(STAGE)),$(PART_IMAGE))
+
+restart-part-floorplan:
+	rm -f $(PART_RESULTS)/2_1_floorplan.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk place-part
+
+restart-part-place:
+	rm -f $(PART_RESULTS)/3_1_place_gp_skip_io.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk place-part
+
+check-part:
+	python3 scripts/check_floorplan.py --level part --config $(PART_CONFIG) \
+	  --floorplan $(PART_RESULTS)/2_1_floorplan.def --placed $(PART_RESULTS)/$(STAGE_STEM_$(STAGE)).def \
+	  $(addprefix --lef ,$(PART_LEFS)) $(if $(filter dpl,$(STAGE)),--legalized)
+
+# Show that the check fails on a turned macro and on a pin on the north edge
+PART_CHECK = python3 scripts/check_floorplan.py --level part --config $(PART_CONFIG) \
+  --floorplan $(PART_RESULTS)/2_1_floorplan.def $(addprefix --lef ,$(PART_LEFS))
+PART_PLACED_DEF = $(PART_RESULTS)/$(STAGE_STEM_$(STAGE)).def
+
+.PHONY: check-part-faults
+check-part-faults:
+	sed -E '/^ *- u_banks\.g_bank\\\[0\\\]\.u_sram\.u_macro /s/\) N ;/) E ;/' $(PART_PLACED_DEF) > $(PART_RESULTS)/fault_turned_macro.def
+	awk '/^DIEAREA/ {top = $$8} /^ *- out_valid / {pin = 1} \
+	  pin && /PLACED/ {sub(/\( [0-9]+ [0-9]+ \) N/, "( " $$4 " " top - 360 " ) S"); pin = 0} {print}' \
+	  $(PART_PLACED_DEF) > $(PART_RESULTS)/fault_north_pin.def
+	@for fault in turned_macro north_pin; do \
+	  echo "check-part-faults: $$fault"; \
+	  if $(PART_CHECK) --placed $(PART_RESULTS)/fault_$$fault.def > $(PART_RESULTS)/fault_$$fault.log; then \
+	    echo "check-part-faults: $$fault passed the check"; exit 1; fi; \
+	  grep FAIL $(PART_RESULTS)/fault_$$fault.log; \
+	  echo "check-part-faults: $$fault caught"; \
+	done
+
+PART_IMAGE ?= doc/images/ctp_part_place.png
+$(PART_IMAGE): $(PART_RESULTS)/3_place.def
+	@mkdir -p $(dir $@)
+	IMAGE_LEFS="$(PART_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.8 \
+	  IMAGE_LAYERS="TopMetal1" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/image.tcl > $(PART_LOGS)/image.log 2>&1
+	magick $@ -colors 32 -strip PNG8:$@
+
+# Write each corner's view in a session of its own, from an SDC without the
+# port driving cell, because several loaded corners give every view the slow
+# clock-to-output and the driving cell would count into every arc.
+PART_ABSTRACT = $(PART_RESULTS)/ctp_part.lef $(foreach corner,slow fast typ,$(PART_RESULTS)/ctp_part_$(corner).lib)
+abstract-part: $(PART_ABSTRACT)
+
+$(PART_RESULTS)/ctp_part.lef $(foreach corner,slow fast typ,$(PART_RESULTS)/ctp_part_$(corner).lib) &: \
+    $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc
+	grep -v set_driving_cell $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place.abstract.sdc
+	$(foreach corner,slow fast typ,\
+	  RESULTS_DIR=$(PART_RESULTS) ABSTRACT_CORNER=$(corner) ABSTRACT_LIBS="$(LIBS_$(corner))" \
+	    $(LAYOUT_EXE) -no_init -threads $(LAYOUT_CORES) -exit flow/common/abstract.tcl \
+	    > $(PART_LOGS)/abstract_$(corner).log 2>&1 &&) true
+
+# Top level
+TOP_NETLIST ?= $(BUILD)/synth/ctp_top/netlist.v
+TOP_FLOW_SDC ?= constraints/ctp_top.func.sdc
+TOP_WORK ?= $(BUILD)/ctp_top
+TOP_CONFIG = flow/ctp_top/config.mk
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ctp_top/base
+TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/ctp_top/base
+TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) PART_RESULTS=$(abspath $(PART_RESULTS)) \
+  -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/ctp_top.common.sdc $(PART_ABSTRACT)
+TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
+  flow/common/tracks.tcl flow/ctp_top/macros.tcl flow/ctp_top/pdn.tcl flow/ctp_top/taps.tcl flow/common/pdn_check.tcl
+TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
+
+.PHONY: top-inputs place-top restart-top-floorplan restart-top-place check-top
+
+top-inputs: $(TOP_NETLIST) $(PART_ABSTRACT)
+	$(call netlist_inputs,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_FLOW_SDC))
+	$(call stage_inputs,$(TOP_RESULTS),synth,1_synth.odb,$(TOP_SYNTH_INPUTS))
+	$(call stage_inputs,$(TOP_RESULTS),floorplan,2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS))
+	$(call stage_inputs,$(TOP_RESULTS),place,3_1_place_gp_skip_io.odb,$(TOP_PLACE_INPUTS))
+
+place-top: top-inputs
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/$(STAGE_STEM_$(STAGE)).odb $(abspath $(TOP_RESULTS))/2_floorplan.sdc \
+	  $(if $(filter dpl,$(STAGE)),$(abspath $(TOP_RESULTS))/3_place.sdc)
+	$(MAKE) --no-print-directory -f flow/flow.mk $(foreach stem,$(STAGE_DEFS_$(STAGE)),$(TOP_RESULTS)/$(stem).def) \
+	  $(TOP_RESULTS)/$(STAGE_STEM_$(STAGE)).v $(if $(filter dpl,$(STAGE)),$(TOP_IMAGE))
+
+restart-top-floorplan:
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk place-top
+
+restart-top-place:
+	rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk place-top
+
+check-top:
+	python3 scripts/check_floorplan.py --level top --config $(TOP_CONFIG) \
+	  --floorplan $(TOP_RESULTS)/2_1_floorplan.def --placed $(TOP_RESULTS)/$(STAGE_STEM_$(STAGE)).def \
+	  $(addprefix --lef ,$(PLATFORM_LEFS) $(PART_RESULTS)/ctp_part.lef) $(if $(filter dpl,$(STAGE)),--legalized)
+
+TOP_IMAGE ?= doc/images/ctp_top_place.png
+$(TOP_IMAGE): $(TOP_RESULTS)/3_place.def
+	@mkdir -p $(dir $@)
+	IMAGE_LEFS="$(PART_LEFS) $(PART_RESULTS)/ctp_part.lef" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.4 \
+	  IMAGE_LAYERS="TopMetal1" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/image.tcl > $(TOP_LOGS)/image.log 2>&1
+	magick $@ -colors 32 -strip PNG8:$@
+
+# Write a stage's DEF and netlist from its database, which only the router itself reads
+%.def: %.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -no_init -exit flow/common/write_def.tcl > $@.log 2>&1
+
+%.v: %.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_EXE) -no_init -exit flow/common/write_verilog.tcl > $@.log 2>&1
+
+# Targets for continuous integration
+FLOW_PART_PLACE = place-part STAGE=gpl
+FLOW_PART_PLACED_NETLIST = $(PART_RESULTS)/3_3_place_gp.v
+FLOW_PART_PLACED_STAGES = $(BUILD)/synth/ctp_part/stages
+EARLY_PART = $(PART_RESULTS)/3_3_place_gp.def
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(MAKE) --no-print-directory -f flow/flow.mk check-part STAGE=gpl
+	$(MAKE) --no-print-directory -f flow/flow.mk check-part-faults STAGE=gpl
