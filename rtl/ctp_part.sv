@@ -108,13 +108,24 @@ module ctp_part (
   logic        reorder_quiet;
   logic        output_quiet;
 
-  // The strap and test mode have no use inside the partition, and the scan
-  // chains are stitched in layout.
+  // The strap has no use inside the partition, and the scan chains are
+  // stitched in layout.
   assign scan_out = '0;
 
+  // Retime the reset at the port, so that its large fan-out starts from a
+  // register of the partition's own.
+  logic rst_n;
+
+  ctp_reset_retime u_reset_retime (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_retimed (rst_n)
+  );
+
   // Register every functional input
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_valid <= 1'b0;
       command_valid <= 1'b0;
       clear_pulse <= 1'b0;
@@ -157,7 +168,7 @@ module ctp_part (
   // Buffer writes until a cycle without reads
   ctp_part_write_buffer u_write_buffer (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .clear      (clear_pulse),
     .push       (write_valid),
     .push_stack (write_stack),
@@ -175,7 +186,7 @@ module ctp_part (
   // Read both samples from the stack banks
   ctp_part_banks u_banks (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .clear          (clear_pulse),
     .command_valid  (command_valid),
     .command_flush  (command_flush),
@@ -212,7 +223,7 @@ module ctp_part (
   // Resample and window both pixels
   ctp_part_interp u_interp (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .clear          (clear_pulse),
     .lane_valid     (lane_valid),
     .lane_real      (lane_real),
@@ -234,7 +245,7 @@ module ctp_part (
   // Transform the pair
   ctp_fft u_fft (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_n),
     .clear       (clear_pulse),
     .test_enable (scan_en),
     .advance     (fft_advance),
@@ -248,7 +259,7 @@ module ctp_part (
   // Reorder the bins
   ctp_part_reorder u_reorder (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .clear        (clear_pulse),
     .in_advance   (fft_advance),
     .in_real      (fft_real),
@@ -274,7 +285,7 @@ module ctp_part (
   // Separate, estimate magnitudes and send on credits
   ctp_part_output u_output (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .clear      (clear_pulse),
     .beat_issue (beat_issue),
     .beat_last  (beat_last),
@@ -288,8 +299,8 @@ module ctp_part (
   );
 
   // Register the flow-control outputs
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_hold <= 1'b0;
       out_idle <= 1'b1;
     end else if (clear_pulse) begin
@@ -302,7 +313,7 @@ module ctp_part (
     end
   end
 
-  a_command_spacing: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_command_spacing: assert property (@(posedge core_clk) disable iff (!rst_n)
       command_valid |-> !$past(command_valid));
 
 endmodule

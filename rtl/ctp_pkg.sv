@@ -23,7 +23,7 @@ package ctp_pkg;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 22;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int SCAN_CHAINS = PARTS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // TAP

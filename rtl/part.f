@@ -1,6 +1,7 @@
 rtl/ctp_pkg.sv
 rtl/ctp_part_tables.sv
 rtl/ctp_clock_gate.sv
+rtl/ctp_reset_retime.sv
 rtl/ctp_sram_1p.sv
 rtl/ctp_sram_2p.sv
 rtl/ctp_part_write_buffer.sv
