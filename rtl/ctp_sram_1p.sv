@@ -27,7 +27,6 @@ module ctp_sram_1p (
   logic        macro_bist_men;
   logic        macro_bist_en;
   logic [47:0] macro_dout;
-  logic        read_done;
   logic        bist_read_done;
   logic        bist_expect;
   logic        bist_compare;
@@ -76,20 +75,18 @@ module ctp_sram_1p (
   // Capture read data at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_done <= 1'b0;
       bist_read_done <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
-      read_done <= macro_men & read;
       bist_read_done <= macro_bist_men & bist_re;
       bist_expect <= bist_data;
     end
   end
 
+  // Capture every cycle, with no logic before the flops, because the
+  // output holds its last read and leaves little of the cycle.
   always_ff @(posedge clk) begin
-    if (read_done | bist_read_done) begin
-      read_data <= macro_dout;
-    end
+    read_data <= macro_dout;
   end
 
   // Compare BIST reads

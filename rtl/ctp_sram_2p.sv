@@ -32,7 +32,6 @@ module ctp_sram_2p (
   logic        macro_a_bist_men;
   logic        macro_b_bist_men;
   logic [31:0] macro_b_dout;
-  logic        read_done;
   logic        bist_read_done;
   logic        bist_expect;
   logic        bist_compare;
@@ -98,20 +97,18 @@ module ctp_sram_2p (
   // Capture port B data at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_done <= 1'b0;
       bist_read_done <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
-      read_done <= macro_b_men;
       bist_read_done <= macro_b_bist_men;
       bist_expect <= bist_data;
     end
   end
 
+  // Capture every cycle, with no logic before the flops, because the
+  // output holds its last read and leaves little of the cycle.
   always_ff @(posedge clk) begin
-    if (read_done | bist_read_done) begin
-      read_data <= macro_b_dout;
-    end
+    read_data <= macro_b_dout;
   end
 
   // Compare BIST reads
