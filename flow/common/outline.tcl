@@ -20,8 +20,6 @@ foreach pair $::env(SCAN_FLOP_MAP) {
 }
 
 # Sum the area with every flop at its scan twin's size
-# Tie cells are left out, as the floorplan check leaves them out, because
-# placement moves them next to their loads.
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -31,9 +29,6 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[string match $::env(OUTLINE_SKIP_MASTERS) [$master getName]]} {
     continue
   }
   if {[dict exists $scan_twin [$master getName]]} {

@@ -29,7 +29,6 @@ export CORNERS = slow fast
 export OUTLINE_UTILIZATION = 56
 export OUTLINE_CORE_WIDTH = 1401.60
 export OUTLINE_MARGIN = 10.08 11.34
-export OUTLINE_SKIP_MASTERS = sg13g2_tie*
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/outline.tcl
 
 # Macros

@@ -28,7 +28,6 @@ export OUTLINE_UTILIZATION = 50
 export OUTLINE_CORE_WIDTH = 5777.76
 export OUTLINE_MACRO_ROW = ctp_part
 export OUTLINE_MARGIN = 10.08 11.34
-export OUTLINE_SKIP_MASTERS = sg13g2_tie*
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/outline.tcl
 
 # Partitions
