@@ -193,12 +193,12 @@ def check_outline(checker, design, macros, settings, row_height, level):
             continue
         if component["master"].startswith(TIE_PREFIX):
             ties += 1
-        if master["class"] == "CORE" or (master["class"] == "BLOCK" and not row_master):
+        elif master["class"] == "CORE" or (master["class"] == "BLOCK" and not row_master):
             cell_area += master["size"][0] * master["size"][1]
     utilization = 100.0 * cell_area / core_area
     target = float(settings.get("OUTLINE_UTILIZATION", "0"))
     checker.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"utilization {utilization:.1f}% at the floorplan with {ties} tie cells, "
+                  f"utilization {utilization:.1f}% at the floorplan without {ties} tie cells, "
                   f"target {target:.0f}% +- {UTILIZATION_TOLERANCE}")
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]

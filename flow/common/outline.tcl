@@ -20,6 +20,9 @@ foreach pair $::env(SCAN_FLOP_MAP) {
 }
 
 # Sum the area with every flop at its scan twin's size
+# Tie cells are left out, as the floorplan check leaves them out, because
+# the floorplan's tie repair sets their number (one for each tied pin).
+set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -29,6 +32,9 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getName] in $tie_masters} {
     continue
   }
   if {[dict exists $scan_twin [$master getName]]} {
