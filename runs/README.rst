@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are
+setup figures of ``core_clk`` at the slow corner (1.08 V, 125 C) with 5%
+derates and 200 ps uncertainty, with ideal clocks and estimated wire
+parasitics where the stage is placement. Hold is the worst hold slack at
+the same stage. Overflow is the global placement's final overflow, DRC the
+router's violation count. Area is the standard-cell area without macros.
+A dash means the stage does not give the figure. The record named in the
+last column has the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - ctp_part
+     - synthesis
+     - -1.18 (report), met (estimate)
+     - -176.2
+     - \-
+     - \-
+     - \-
+     - 507,282
+     - synthesis.rst
+   * - synth-1
+     - ctp_top
+     - synthesis
+     - -0.60 (report), met (estimate)
+     - -2.37
+     - \-
+     - \-
+     - \-
+     - 401,081
+     - synthesis.rst
+   * - place-1
+     - ctp_part
+     - detailed placement
+     - +0.33
+     - 0
+     - -0.60
+     - 0.09
+     - \-
+     - 629,375
+     - placement.rst
+   * - place-1
+     - ctp_top
+     - detailed placement
+     - +0.50
+     - 0
+     - +0.30
+     - \-
+     - \-
+     - \-
+     - placement.rst
+   * - place-2
+     - ctp_part
+     - detailed placement
+     - +0.82
+     - 0
+     - -0.61
+     - 0.093
+     - \-
+     - 627,704
+     - placement.rst
+   * - place-2
+     - ctp_top
+     - detailed placement
+     - +0.52
+     - 0
+     - +0.10
+     - \-
+     - \-
+     - 593,227
+     - placement.rst
