@@ -19,7 +19,7 @@ The design is **not signed off**. Both levels are synthesized, proved equal
 to their RTL and placed on their designed floorplans at the real clock.
 Clock trees, routing, GDS and a whole sign-off run have not been done yet.
 The figures below come from the runs named beside them, made on commit
-`a3a13e4` (see `runs/README.rst`).
+`2f6616c` (see `runs/README.rst`).
 
 | target (requirements) | measured | run |
 |---|---|---|
