@@ -136,10 +136,15 @@ run            stimulus and checks                                              
 workload       fringe_identity, source always valid, sink always ready, all      R1, R2, R8
                six segments bit-exact. Prints ``FIGURE segment_cycles N``
                and fails if N exceeds 2,048.
-backpressure   fringe_identity segments 0 to 2 with ``cam_valid`` in 70% and    R1
-               ``dep_ready`` in 60% of cycles, and ``dep_ready`` held low for
-               5,000 cycles at beat 868 of segment 1 (pair 3). Bit-exact, and
-               ``dep_valid`` must stay high during the stall.
+backpressure   fringe_identity segments 0 to 2 with ``cam_valid`` in 70% and     R1
+               ``dep_ready`` in 60% of cycles. ``dep_ready`` is held low for
+               2,000 cycles at beat 584 of segment 0 (pair 2, bin 18), 5,000
+               cycles at beat 868 of segment 1 (pair 3, bin 25) and 2,000
+               cycles at beat 1,356 of segment 2 (pair 5, bin 19). Bit-exact,
+               and ``dep_valid`` must stay high during each stall. AHB reads
+               alternate between RESAMP and BG entries for the whole run.
+               None may get ERROR, and every RESAMP entry must read as the
+               identity.
 tables         Reset values of CTRL, STATUS, BIST_FAIL and of all 256 table      R7
                entries; field widths with all ones written; walking ones in
                15 entries of each table; unmapped addresses (0x00C, 0x100,
@@ -154,16 +159,24 @@ tables         Reset values of CTRL, STATUS, BIST_FAIL and of all 256 table     
                must be the written value or the written value moved by that
                frame's update, the two outcomes that *Nandina-CTP interface*,
                Meeting requests, allows.
-core_reset     fringe_identity segment 0 bit-exact, then CTRL, RESAMP[5],       C2
+core_reset     fringe_identity segment 0 bit-exact, then CTRL, RESAMP[5],        C2
                RESAMP[127], BG[3] and BG[126] are changed. While AHB reads
                run, ``core_rst_n`` falls with the camera offering beat 1,000
-               of segment 2 and stays low for about 24 ``fab_clk`` cycles. A read
-               and a write during reset must get ERROR. A write of RESAMP[10]
-               is placed in the first ``fab_clk`` cycle after the release and
-               read back as its response requires (ERROR and no effect, or
-               OKAY and written). The changed entries must be back at their
+               of segment 2 and stays low for about 24 ``fab_clk`` cycles. A
+               read and a write during reset must get ERROR. A write of
+               RESAMP[10] is placed in the first ``fab_clk`` cycle after the
+               release and read back as its response requires (ERROR and no
+               effect, or OKAY and written). The changed entries must be back at their
                reset values. The camera goes on from beat 1,000 without a
                restart, then offers segment 0, which must leave bit-exact.
+               Next, ``core_rst_n`` falls one ``fab_clk`` cycle into an AHB
+               write of RESAMP[30], which must get ERROR. With the core still
+               in reset, ``fab_rst_n`` is pulsed for 8 cycles and a write of
+               RESAMP[31] on the first edge after its release must get ERROR.
+               The core is then released with ``test_mode`` high, and
+               ``cam_ready`` must rise within two core edges, because the
+               reset synchronizer is bypassed. RESAMP[30] and RESAMP[31] must
+               hold their reset values, and segment 0 must leave bit-exact.
 fab_reset      fringe_identity segments 0 to 3 bit-exact while six fabric        C3
                resets cut an AHB write of a RESAMP entry 0 to 5 cycles into
                its transfer. A read in the first ``fab_clk`` cycle after each
@@ -177,8 +190,12 @@ fab_reset      fringe_identity segments 0 to 3 bit-exact while six fabric       
 tap            ``trst_n`` released on a falling edge with TMS low at the next    R6
                rising edge, and an IR scan of BYPASS started on that edge.
                The captured IR, the bypass bit and IDCODE (0x1C7B0001) are
-               checked, an unused code (0101) must act as BYPASS, and
-               Test-Logic-Reset by TMS must select IDCODE. Then ``trst_n`` is
+               checked, and an unused code (0101) must act as BYPASS. BYPASS is
+               then loaded in two parts through Pause-IR, IDCODE is selected by
+               an IR pass without Shift-IR and read in two parts through
+               Pause-DR, and a DR pass without Shift-DR must leave it selected.
+               ``tdo`` must be low in both pause states. Test-Logic-Reset by
+               TMS must select IDCODE. Then ``trst_n`` is
                pulsed during segment 1 of four bit-exact segments, the same
                first-edge scan follows the release, and BIST_STATUS and
                STATUS must show no BIST.
@@ -189,13 +206,17 @@ idle           fringe_identity segment 0, then idle input: all 2,048 beats and  
                no depth beat may leave, the rest of segment 1, and segment 2,
                each bit-exact within the same bound, and 3,000 idle cycles
                with no further beat.
-pause          fringe_identity segments 0 to 2, the camera paused for 3,000     C1
+pause          fringe_identity segments 0 to 2, the camera paused for 3,000      C1
                cycles after frame 119 of segment 1. Segment 0 must complete
                during the pause and no beat of segment 1 may leave, then all
                three segments must be bit-exact.
-bist           BIST_CTRL raised through the TAP at beat 800 of segment 1         R4, C4
-               (frames 0 to 49 written). Segments 0 and 1 must leave bit-exact
-               and no camera beat may be taken while STATUS.BIST_BUSY is set.
+bist           A request raised at beat 400 of segment 0 and cleared by          R4, C4
+               BIST_CTRL = 0 once STATUS.BIST_BUSY shows it must drop
+               BIST_BUSY within 200 cycles without BIST_DONE, and the camera
+               must go on. Then BIST_CTRL is raised again at beat 800 of
+               segment 1 (frames 0 to 49 written). Segments 0 and 1 must
+               leave bit-exact and no camera beat may be taken while
+               STATUS.BIST_BUSY is set.
                BIST must end with STATUS BIST_DONE set and BIST_FAIL clear,
                BIST_FAIL register 0 and BIST_STATUS done and pass with no fail
                flag. Segment 2, held at its ``cam_first`` beat meanwhile, must
@@ -213,8 +234,27 @@ align          After reset the camera starts at beat 100 of a segment without   
                clear it.
 cases          extremes, random_table and bg_hold, each after a core reset,      R7
                with CTRL and RESAMP written over AHB, every segment bit-exact
-               and the BG table compared with bg.hex at the end.
+               and the BG table compared with bg.hex at the end. Then
+               fringe_identity from a further core reset, with BG writes on
+               the first beat of their frame (*BG write on a first beat*).
 ============== ================================================================= ===============
+
+BG write on a first beat
+  *Nandina-CTP interface*, Meeting requests, requires the pixels of frame k
+  to use BG[k] as it was at the frame's first beat when an AHB write reaches
+  the entry in that cycle. The bench stops the camera before beat 0 of frame
+  k and releases it so that the beat is taken a chosen number of core cycles
+  after the address phase of the write, and it measures both cycles. In the
+  unchecked segment 0, eight writes to BG[64] to BG[120] step that distance
+  from 1 to 8 cycles. A write that reached the entry before the first beat
+  reads back as the written value moved by the frame's update, any other as
+  the written value, and the boundary between the two gives the distance at
+  which the write lands on the first beat. The model's values after segment
+  0 are then written back. In segments 1 to 5 the entries of frames 4, 20,
+  36, 52, 68, 84 and 100 are written at that distance, each with the value
+  that the model gives after the frame's update. The segments must stay
+  bit-exact. A write that still lands early leaves its segment unchecked,
+  and the run fails if none lands on the first beat.
 
 The run list for sign-off is these eleven plusargs strings, each run once:
 ``+test=workload``, ``+test=backpressure``, ``+test=tables``,
@@ -234,25 +274,27 @@ further segment, and its interval is included. All five intervals measured
 Results
 -------
 
-Wall-clock seconds for each run on the RTL, on a shared machine, with the
-build not counted (Verilator 5.046 takes about one minute to build the bench
-with 4 jobs).
+Wall-clock seconds for each run on the RTL, on a shared machine. The
+Verilator column leaves out the build (Verilator 5.046 takes about one and a
+half minutes to build the bench with 4 jobs). The simulator column is the
+whole ``make sim`` command with 2 threads, compilation included, so it is not
+comparable with the Verilator column.
 
 ============== ========= ========= ======
 run            Verilator simulator result
 ============== ========= ========= ======
-workload       1.25      5.31      pass
-backpressure   1.78      3.75      pass
-tables         2.09      5.18      pass
-core_reset     0.88      2.06      pass
-fab_reset      1.45      2.30      pass
-tap            1.10      1.94      pass
-idle           1.97      2.65      pass
-pause          0.94      1.67      pass
-bist           2.02      3.08      pass
-align          0.71      1.39      pass
-cases          2.61      3.14      pass
-total          16.8      32.5
+workload       1.43      3         pass
+backpressure   1.90      4         pass
+tables         3.16      4         pass
+core_reset     1.30      3         pass
+fab_reset      1.62      3         pass
+tap            1.00      9         pass
+idle           1.85      2         pass
+pause          1.15      3         pass
+bist           2.25      4         pass
+align          0.88      2         pass
+cases          4.45      6         pass
+total          21.0      43
 ============== ========= ========= ======
 
 Figures from the same runs: the idle run saw ``dep_last`` 2,367 cycles after
@@ -260,6 +302,10 @@ the last camera beat of a segment, the pause run saw segment 0 complete 701
 cycles into the pause, and the bist run saw about 5,000 cycles from the first
 STATUS read with BIST_BUSY set to the first without it, of which the March
 test itself took about 2,600 (from the last depth beat of segment 1 to the end).
+The backpressure run made 1,404 background AHB reads. In the cases run a BG
+write reached its entry in the cycle of the frame's first beat when that beat
+was taken 4 core cycles after the write's address phase (as the bench counts
+them), and all 35 writes of segments 1 to 5 landed there.
 
 Faults caught while the runs were brought up, on earlier versions of the RTL
 that have since been changed:
@@ -278,13 +324,84 @@ fab_reset      a read in the first ``fab_clk`` cycle after ``fab_rst_n`` rose go
                got ERROR although the core was not in reset
 ============== ===================================================================
 
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic
+(``signoff run signoff/ctp_top.toml --only mutants``), and needs 26 and 14 of
+them caught. With the runs as they stood before the additions above (the
+second and third stall and the background reads in backpressure, the later
+resets in core_reset, the pause scans in tap, the withdrawn request in bist
+and the first-beat BG writes in cases), 25 of 30 and 13 of 20 were caught,
+and the check failed. After the additions it passed with 26 of 30 and 14 of
+20. Between the two runs an RTL change elsewhere moved a few draws. The
+mutant that inverts the clock of the gate of BG[68] is caught by the
+first-beat writes, and the one that ignores a withdrawn request while BIST
+waits for the datapath by the bist run.
+
+These mutants still survive. The sign-off check ran each of them against
+all eleven runs, and the reason below was read from the RTL (for the reorder
+limit, also from a traced run).
+
+======================================================= ======================================================
+mutant                                                  why no run catches it
+======================================================= ======================================================
+``ctp_sram_1p``: ``macro_bist_en`` removed from the     no functional read or write reaches a bank during BIST,
+functional memory enable                                because BIST starts only on a quiet datapath
+``ctp_cam_input``: ``aligned`` inverted in              with ``aligned`` low the beat count is always 0, and
+``segment_open``                                        while a segment is open its stack is busy, so quiet is
+                                                        low anyway
+``ctp_part_write_buffer``: ``do_pop`` inverted in the   the buffer keeps rewriting its last four entries, each
+fill count                                              the newest data of its address, and a new entry still
+                                                        retires within the settle time
+``ctp_part_reorder`` of ``u_part3``: bit 5 of the       ``out_hold`` of the four partitions is ORed, and the
+read beat stuck at 1 in the hazard limit                three others raise the same hold in the same cycle;
+                                                        a stall at bin 18 of a pair stops the readout at beat
+                                                        29 to 31, where the limit differs, and still passes
+``ctp_sram_1p``: BIST read strobe stuck at 0, and       the kit's memory models never return a wrong word, so
+``~guard`` inverted in the BIST memory enable           a compare that is skipped cannot be told from one
+                                                        that passes
+``ctp_bist``: ``bist_data`` loaded outside the March    the March test then writes and expects 0 everywhere,
+state instead of in it                                  which fault-free memories pass
+``ctp_reg_bridge``: ``busy`` dropped with the           the flag matters only when a fabric reset is shorter
+acknowledge instead of with the request                 than the core's synchronizer, far below the 8 cycles
+                                                        that the specification requires
+top level: ``settle_busy`` left out of quiet            the stacks stay busy until every frame of the segment
+                                                        is written and read, which covers the settle timer
+``ctp_part_reorder`` of ``u_part1``: FFT input frame    the parity goes wrong only when the command after
+parity toggled by idle cycles at position 127           input 127 of a frame comes an even number of idle
+                                                        cycles later; no run places a wait there
+======================================================= ======================================================
+
+Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
+94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
+and 99.2% of branches (482 of 486) after them. The background BG reads now
+meet a frame's first beat, the resets meet an AHB access in its wait states
+and before its launch, the TAP passes both pause states, and ``test_mode``
+is raised once. These stay uncovered:
+
+- the default item of the AHB slave's state machine, which only the three
+  unused state codes reach (an exclusion is drafted in
+  ``signoff/coverage_exclusions.draft.toml``)
+- a withdrawn BIST request in the four cycles after the memory BIST enable
+  rises, which the TAP cannot be timed to hit from the ports
+- the fail branches of the BIST compare in both memory wrappers, which need
+  a faulty memory
+
 The checks were also seen to fail on bad input. With ``+corrupt_expected`` the
 workload run fails on beat 1,000 of segment 0. Against a stand-in top level
 with broken ports, built outside the repository, the checks of the reset
 levels, of a stalled beat changing or dropping, of a slave not ready or not
 OKAY outside a data phase and of a one-cycle ERROR each reported an error.
-The checks for unknown values and for an ERROR without its second cycle have
-not been seen to fail.
+Against a copy of the RTL built outside the repository with the test-mode
+bypass of the core reset synchronizer removed, the core_reset run failed
+(``cam_ready`` rose 3 core edges after the release), and with Pause-DR
+leaving to Shift-DR on TMS low the tap run failed on the IDCODE read through
+Pause-DR. The mutant runs above show the first-beat BG writes and the
+withdrawn BIST request failing. The checks for unknown values and for an
+ERROR without its second cycle, the ERROR responses of the two AHB writes at
+the end of the core_reset run, the background reads and the ``tdo`` checks in
+the pause states have not been seen to fail.
 
 What is not checked
 -------------------
@@ -298,8 +415,16 @@ What is not checked
 - The fabric reset during traffic rewrites identity entries with their own
   values, so that the depth stream stays predictable. A partial write is only
   visible in the second part of that run, with the camera stopped.
-- An AHB write to RESAMP while a segment is read, a write of CTRL.BG_SHIFT in
-  mid-frame and a flush frame meeting a new segment are not set up on purpose.
+- The fab_reset run holds ``fab_rst_n`` low for 6 ``fab_clk`` cycles, fewer
+  than the 8 that the specification requires, so it tests a shorter reset
+  than a system may apply. Only the end of the core_reset run uses 8.
+- The four partitions run in lock-step and their ``out_hold`` outputs are
+  ORed, so a fault in one partition's hold logic is hidden by the others.
+  The partition's own hazard limits are not checked at the top.
+- RESAMP and BG entries are read while segments are read (backpressure run),
+  but an AHB write to RESAMP while a segment is read, a write of
+  CTRL.BG_SHIFT in mid-frame and a flush frame meeting a new segment are not
+  set up on purpose.
   The last occurs in the idle and pause runs, but its timing is not
   controlled.
 - AHB-Lite bursts (SEQ, BUSY), a word access at a non-word address (illegal
@@ -309,7 +434,5 @@ What is not checked
   can be given with ``+seed``.
 - Scan (``scan_en``, ``test_mode``, ``scan_in``) is held low and
   ``scan_out`` is not looked at.
-- TAP states other than those on the paths of the scans above (for example
-  Pause-DR and Pause-IR) are not exercised.
 - Throughput is measured only in the workload run, not under backpressure.
 - These runs have been run on the RTL only, not on a netlist.

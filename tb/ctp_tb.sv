@@ -426,6 +426,7 @@ module ctp_tb;
   // AHB-Lite master
   bit ahb_lock = 1'b0;
   int ahb_waits = 0;
+  longint ahb_accept_cycle = 0;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data,
@@ -452,6 +453,7 @@ module ctp_tb;
       if (waits > 400)
         fail_now($sformatf("AHB address phase at %03h not accepted", address));
     end while (ahb_hready !== 1'b1);
+    ahb_accept_cycle = cycle;
 
     // data phase
     #1.0;
@@ -563,6 +565,77 @@ module ctp_tb;
     tap_clock(1'b0, 1'b0, out);
   endtask
 
+  // Scan a data register in two parts with a stop in Pause-DR between them.
+  // tdo must stay low outside Shift-DR.
+  task automatic tap_shift_dr_paused(input int length, input int first_part, output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int b = 0; b < length; b++) begin
+      tap_clock(b == first_part - 1 || b == length - 1, 1'b0, out);
+      captured[b] = out;
+      if (b == first_part - 1) begin
+        tap_clock(1'b0, 1'b0, out);
+        tap_clock(1'b0, 1'b0, out);
+        if (out !== 1'b0)
+          note_error("TAP tdo high in Pause-DR");
+        tap_clock(1'b1, 1'b0, out);
+        tap_clock(1'b0, 1'b0, out);
+      end
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+  endtask
+
+  // Go from Capture-DR straight to Exit1-DR, through Pause-DR and Exit2-DR to Update-DR.
+  task automatic tap_pass_dr_unshifted();
+    bit out;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+  endtask
+
+  // Stop in Pause-IR for a cycle, entered from Exit1-IR
+  task automatic tap_pause_ir();
+    bit out;
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    if (out !== 1'b0)
+      note_error("TAP tdo high in Pause-IR");
+  endtask
+
+  // Load an instruction in two parts through Pause-IR, or with no shift at all
+  // (skip_shift), which updates the captured 0001 and so selects IDCODE.
+  task automatic tap_shift_ir_paused(input logic [3:0] instruction, input bit skip_shift);
+    bit out;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    if (skip_shift) begin
+      tap_clock(1'b1, 1'b0, out);
+      tap_pause_ir();
+      tap_clock(1'b1, 1'b0, out);
+    end else begin
+      tap_clock(1'b0, 1'b0, out);
+      for (int b = 0; b < 4; b++) begin
+        tap_clock(b == 1 || b == 3, instruction[b], out);
+        if (b == 1) begin
+          tap_pause_ir();
+          tap_clock(1'b1, 1'b0, out);
+          tap_clock(1'b0, 1'b0, out);
+        end
+      end
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+  endtask
+
   task automatic tap_reset_by_tms();
     bit out;
     for (int i = 0; i < 5; i++)
@@ -660,10 +733,60 @@ module ctp_tb;
       note_error($sformatf("segment interval %0d cycles exceeds %0d", figure, SEGMENT_BEATS));
   endtask
 
+  // AHB reads in the background of a run
+  // With background_mixed set, every second read is of a BG entry, which the
+  // camera's first beat of a frame can hold off for a cycle. RESAMP entries are
+  // compared with the identity table while background_identity is set.
+  bit background_ahb = 1'b0;
+  bit background_mixed = 1'b0;
+  bit background_identity = 1'b0;
+  int background_errors = 0;
+  int background_accesses = 0;
+  int background_mismatches = 0;
+
+  task automatic ahb_background();
+    logic [31:0] data;
+    bit error;
+    int entry;
+    while (background_ahb) begin
+      entry = (background_accesses / 2) % FRAMES;
+      if (background_mixed && background_accesses % 2 == 1) begin
+        ahb_read(bg_address(entry), data, error);
+      end else begin
+        entry = background_mixed ? entry : background_accesses % FRAMES;
+        ahb_read(resamp_address(entry), data, error);
+        if (background_identity && !error && data !== 32'(entry)) begin
+          background_mismatches++;
+          note_error($sformatf("background read of RESAMP[%0d]: %08h, expected %08h", entry, data, entry));
+        end
+      end
+      background_accesses++;
+      if (error)
+        background_errors++;
+    end
+  endtask
+
   // random backpressure and a long stall in mid-pair
-  task automatic run_backpressure();
-    int stall_cycles;
+  task automatic stall_sink(int index, int beat, int stall_cycles);
     bit camera_held;
+    wait_depth_beat(index, beat, 20000, "backpressure");
+    $display("[%0t] cycle %0d: dep_ready held low for %0d cycles at beat %0d of segment %0d (pair %0d, bin %0d)", $time,
+             cycle, stall_cycles, plan_beat, index, plan_beat / PAIR_BEATS, (plan_beat / PARTS) % BINS);
+    sink_stall = 1'b1;
+    camera_held = 1'b0;
+    for (int c = 0; c < stall_cycles; c++) begin
+      @(posedge core_clk);
+      if (c > 100 && dep_valid !== 1'b1)
+        note_error($sformatf("dep_valid fell during the dep_ready stall in segment %0d", index));
+      if (c > stall_cycles - 100 && !cam_ready)
+        camera_held = 1'b1;
+    end
+    $display("[%0t] stall ends, camera %s, %0d camera beats accepted", $time,
+             camera_held ? "held off" : "still accepted", source_count);
+    sink_stall = 1'b0;
+  endtask
+
+  task automatic run_backpressure();
     load_case("fringe_identity");
     watchdog_cycles = 40000;
     start_up(1'b1);
@@ -674,23 +797,28 @@ module ctp_tb;
     $display("camera valid in %0d%% of cycles, dep_ready in %0d%%", source_rate, sink_rate);
     expect_all_checked(0, 3);
 
-    // stall segment 1 in the middle of pair 3
-    wait_depth_beat(1, 3 * PAIR_BEATS + 100, 20000, "backpressure");
-    stall_cycles = 5000;
-    $display("[%0t] cycle %0d: dep_ready held low for %0d cycles at beat %0d of segment 1", $time, cycle, stall_cycles, plan_beat);
-    sink_stall = 1'b1;
-    camera_held = 1'b0;
-    for (int c = 0; c < stall_cycles; c++) begin
-      @(posedge core_clk);
-      if (c > 100 && dep_valid !== 1'b1)
-        note_error("dep_valid fell during the dep_ready stall");
-      if (c > stall_cycles - 100 && !cam_ready)
-        camera_held = 1'b1;
-    end
-    $display("[%0t] stall ends, camera %s, %0d camera beats accepted", $time,
-             camera_held ? "held off" : "still accepted", source_count);
-    sink_stall = 1'b0;
+    // RESAMP and BG reads throughout, so table reads meet commands and first beats
+    background_ahb = 1'b1;
+    background_mixed = 1'b1;
+    background_identity = 1'b1;
+    fork
+      ahb_background();
+    join_none
+
+    // Stall at bins 18 and 19 of a pair as well as at bin 25, so that the
+    // partitions' readout also stops below beat 32 of a reorder frame.
+    stall_sink(0, 2 * PAIR_BEATS + 72, 2000);
+    stall_sink(1, 3 * PAIR_BEATS + 100, 5000);
+    stall_sink(2, 5 * PAIR_BEATS + 76, 2000);
     wait_segments(3, 20000, "backpressure");
+
+    background_ahb = 1'b0;
+    while (ahb_lock)
+      @(posedge fab_clk);
+    $display("[%0t] %0d background AHB reads, %0d ERROR responses, %0d RESAMP mismatches", $time,
+             background_accesses, background_errors, background_mismatches);
+    if (background_errors != 0)
+      note_error($sformatf("%0d background AHB reads answered ERROR", background_errors));
   endtask
 
   // table access over AHB
@@ -834,28 +962,13 @@ module ctp_tb;
   endtask
 
   // core reset alone in mid-traffic
-  bit background_ahb = 1'b0;
-  int background_errors = 0;
-  int background_accesses = 0;
-
-  task automatic ahb_background();
-    logic [31:0] data;
-    bit error;
-    while (background_ahb) begin
-      ahb_read(resamp_address(background_accesses % FRAMES), data, error);
-      background_accesses++;
-      if (error)
-        background_errors++;
-    end
-  endtask
-
   task automatic run_core_reset();
     logic [31:0] data;
     bit error;
     bit first_error;
     int complete_at_reset;
     load_case("fringe_identity");
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_up(1'b1);
 
     // two checked segments, then a third that is cut
@@ -928,6 +1041,61 @@ module ctp_tb;
     // the segment after cam_first is processed from the reset state
     $display("[%0t] %0d background AHB reads, %0d of them answered ERROR", $time, background_accesses, background_errors);
     wait_segments(complete_at_reset + 1, 12000, "core_reset");
+
+    // a core reset while an AHB write waits for its acknowledge
+    @(posedge fab_clk);
+    fork
+      begin
+        logic [31:0] unused;
+        bit aborted;
+        ahb_transfer(1'b1, resamp_address(30), 3'd2, 32'h0000_1e1e, unused, error, aborted);
+      end
+      begin
+        repeat (2) @(posedge fab_clk);
+        #(3.0);
+        core_rst_n = 1'b0;
+        abandon_expected();
+      end
+    join
+    $display("[%0t] cycle %0d: core reset one cycle into an AHB write: %s", $time, cycle, error ? "ERROR" : "OKAY");
+    if (!error)
+      note_error("AHB write cut by a core reset: no ERROR response");
+
+    // both resets, the fabric released first, and an access on its first edge
+    @(posedge fab_clk);
+    #(2.0);
+    fab_rst_n = 1'b0;
+    repeat (8) @(posedge fab_clk);
+    #(1.0);
+    fab_rst_n = 1'b1;
+    ahb_write(resamp_address(31), 32'h0000_1f1f, error);
+    $display("[%0t] AHB write on the first edge after a fabric reset, core still in reset: %s", $time, error ? "ERROR" : "OKAY");
+    if (!error)
+      note_error("AHB write after a fabric reset with the core in reset: no ERROR response");
+    repeat (4) @(posedge fab_clk);
+
+    // release the core in test mode, which bypasses its reset synchronizer
+    test_mode = 1'b1;
+    core_reset_release();
+    begin
+      int edges;
+      edges = 0;
+      while (cam_ready !== 1'b1 && edges < 8) begin
+        @(posedge core_clk);
+        #(0.5);
+        edges++;
+      end
+      $display("[%0t] test mode: cam_ready high %0d core edges after the release", $time, edges);
+      if (edges > 2)
+        note_error($sformatf("test mode: cam_ready rose %0d core edges after the core reset, expected at most 2", edges));
+    end
+    wait_core(4);
+    test_mode = 1'b0;
+    ahb_check(resamp_address(30), 32'h0000_001e, "RESAMP[30] after a write cut by a core reset");
+    ahb_check(resamp_address(31), 32'h0000_001f, "RESAMP[31] after a write during a core reset");
+    expect_segment(0);
+    feed(0);
+    wait_segments(complete_at_reset + 2, 12000, "core_reset after test mode");
   endtask
 
   // fabric reset alone in mid-traffic and during table writes
@@ -1032,6 +1200,17 @@ module ctp_tb;
     tap_release_and_check("TAP after power-on reset");
     tap_instruction(4'b0101);
     tap_check_bypass("unused code 0101");
+
+    // scans that stop in Pause-IR and Pause-DR
+    tap_shift_ir_paused(IR_BYPASS, 1'b0);
+    tap_check_bypass("BYPASS loaded through Pause-IR");
+    tap_shift_ir_paused(4'b0000, 1'b1);
+    tap_shift_dr_paused(32, 16, captured);
+    if (captured[31:0] !== IDCODE)
+      note_error($sformatf("IDCODE scanned through Pause-DR: %08h, expected %08h", captured[31:0], IDCODE));
+    tap_pass_dr_unshifted();
+    tap_check_idcode("IDCODE after a DR pass without Shift-DR");
+    $display("[%0t] TAP scans through Pause-IR and Pause-DR checked", $time);
     tap_reset_by_tms();
     tap_check_idcode("IDCODE after Test-Logic-Reset by TMS");
 
@@ -1157,8 +1336,33 @@ module ctp_tb;
     start_up(1'b1);
     tap_instruction(IR_BIST_CTRL);
 
-    // request during frame 47 to 50 of segment 1
+    // a request withdrawn while segment 0 is still coming in must end without a test
     expect_all_checked(0, 3);
+    wait_source(400, 4000, "bist");
+    begin
+      logic [63:0] captured;
+      tap_shift_dr(1, 64'h1, captured);
+    end
+    wait_bist_busy(1'b1, 2000, "withdrawn BIST request");
+    begin
+      logic [63:0] captured;
+      tap_shift_dr(1, 64'h0, captured);
+    end
+    start = cycle;
+    wait_bist_busy(1'b0, 200, "withdrawn BIST request");
+    $display("[%0t] cycle %0d: BIST request withdrawn at camera beat %0d, BIST_BUSY low %0d cycles after the scan",
+             $time, cycle, source_count, cycle - start);
+    if (source_count >= SEGMENT_BEATS)
+      note_error("the withdrawn BIST request was not in segment 0");
+    ahb_read(STATUS_ADDR, data, error);
+    if (error || data[2:1] !== 2'b00)
+      note_error($sformatf("STATUS after a withdrawn BIST request: %08h, expected neither BIST_BUSY nor BIST_DONE", data));
+    accepted = source_count;
+    wait_core(300);
+    if (source_count < accepted + 250)
+      note_error($sformatf("camera held off after a withdrawn BIST request (%0d beats in 300 cycles)", source_count - accepted));
+
+    // request during frame 47 to 50 of segment 1
     wait_source(SEGMENT_BEATS + 760, 8000, "bist");
     begin
       logic [63:0] captured;
@@ -1268,6 +1472,139 @@ module ctp_tb;
     wait_segments(2, 10000, "align");
   endtask
 
+  // AHB write to BG[k] placed on the first beat of frame k
+  // The camera is stopped before beat 0 of frame k and released so that the
+  // beat is taken a chosen number of core cycles after the address phase of
+  // the write. Both cycles are measured, so each attempt knows its own offset.
+  int meet_base_count = 0;
+  int meet_base_plan = 0;
+
+  task automatic write_at_first_beat(int segment_index, int frame, int offset, logic [31:0] value,
+                                     output int measured, output logic [31:0] read_back);
+    int first;
+    bit error;
+    first = meet_base_count + segment_index * SEGMENT_BEATS + frame * BEATS_PER_FRAME;
+    source_limit = first;
+    wait_source(first, 4000, "BG write on a first beat");
+    wait_core(4);
+    mark_count = first + 1;
+    mark_cycle = 0;
+    @(posedge fab_clk);
+    fork
+      ahb_write_ok(bg_address(frame), value);
+      begin
+        @(posedge fab_clk);
+        #(1.0);
+        while (cycle < ahb_accept_cycle + offset - 2)
+          @(posedge core_clk);
+        source_limit = 32'h7fff_ffff;
+      end
+    join
+    wait_source(first + BEATS_PER_FRAME, 200, "BG write on a first beat");
+    wait_core(24);
+    measured = int'(mark_cycle - ahb_accept_cycle);
+    ahb_read(bg_address(frame), read_back, error);
+    if (error)
+      note_error($sformatf("BG[%0d] read after a write on the frame's first beat: ERROR response", frame));
+  endtask
+
+  function automatic logic [31:0] updated_entry(int segment_index, int frame, logic [31:0] entry);
+    int sum;
+    int mean;
+    sum = 0;
+    for (int b = 0; b < BEATS_PER_FRAME; b++)
+      for (int lane = 0; lane < 4; lane++)
+        sum += int'(beat_memory[(segment_index * FRAMES + frame) * BEATS_PER_FRAME + b][12 * lane +: 12]);
+    mean = sum >> 3;
+    return 32'(int'(entry) + ((mean - int'(entry)) >>> CTRL_RESET[7:4]));
+  endfunction
+
+  task automatic check_bg_first_beat_writes();
+    int last_kept;
+    int first_updated;
+    int lead;
+    int hits;
+    int done;
+    load_case("fringe_identity");
+    watchdog_cycles = cycle + case_segments * SEGMENT_BEATS + 20000;
+    meet_base_count = source_count;
+    meet_base_plan = plan_count;
+    done = segments_done;
+    expect_segment(UNCHECKED);
+    for (int s = 1; s < case_segments; s++)
+      expect_segment(s);
+    for (int s = 0; s < case_segments; s++)
+      feed(s);
+
+    // Find the offset at which a write first reaches the entry on or after the
+    // first beat. Segment 0 is unchecked, and each entry gets the model's
+    // value back before segment 1.
+    last_kept = -1000;
+    first_updated = 1000;
+    lead = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int frame;
+      int measured;
+      logic [31:0] written;
+      logic [31:0] read_back;
+      frame = 64 + 8 * attempt;
+      written = 32'h1000 + 37 * frame;
+      write_at_first_beat(0, frame, attempt + 2, written, measured, read_back);
+      lead = attempt + 2 - measured;
+      $display("[%0t] BG[%0d] written, first beat %0d cycles after the address phase: %s", $time, frame, measured,
+               read_back === written ? "kept" : read_back === updated_entry(0, frame, written) ? "updated" : "wrong");
+      if (read_back === written)
+        last_kept = measured > last_kept ? measured : last_kept;
+      else if (read_back === updated_entry(0, frame, written))
+        first_updated = measured < first_updated ? measured : first_updated;
+      else
+        note_error($sformatf("BG[%0d] read %08h, allowed %08h or %08h", frame, read_back, written,
+                             updated_entry(0, frame, written)));
+      ahb_write_ok(bg_address(frame), bg_memory[frame]);
+    end
+    if (last_kept + 1 != first_updated)
+      fail_now($sformatf("no single boundary between kept and updated writes (kept up to %0d, updated from %0d)",
+                         last_kept, first_updated));
+    $display("[%0t] a write reaches BG[k] in the cycle of frame k's first beat when the beat follows the address phase by %0d cycles",
+             $time, last_kept);
+
+    // Write each entry the value that the model gives after its frame's
+    // update, in the cycle of the frame's first beat. The frame's pixels must
+    // still use the entry as it was, so the segment stays bit-exact. A write
+    // that landed early shows as an updated value and leaves the segment unchecked.
+    hits = 0;
+    for (int s = 1; s < case_segments; s++) begin
+      for (int frame = 4; frame <= 100; frame += 16) begin
+        int measured;
+        logic [31:0] written;
+        logic [31:0] read_back;
+        written = bg_memory[s * FRAMES + frame];
+        write_at_first_beat(s, frame, last_kept + lead, written, measured, read_back);
+        if (read_back === written && measured == last_kept) begin
+          hits++;
+        end else if (read_back !== written) begin
+          $display("[%0t] BG[%0d] in segment %0d: first beat %0d cycles after the address phase, read %08h", $time, frame, s,
+                   measured, read_back);
+          if (read_back !== updated_entry(s, frame, written))
+            note_error($sformatf("BG[%0d] read %08h, allowed %08h or %08h", frame, read_back, written,
+                                 updated_entry(s, frame, written)));
+          if (plan_index < meet_base_plan + s) begin
+            plan_segment[meet_base_plan + s] = UNCHECKED;
+            $display("segment %0d left unchecked", s);
+          end else begin
+            note_error($sformatf("segment %0d already leaving when its BG[%0d] write landed early", s, frame));
+          end
+          ahb_write_ok(bg_address(frame), written);
+        end
+      end
+    end
+    $display("[%0t] %0d of %0d BG writes reached the entry in the cycle of the frame's first beat", $time, hits,
+             7 * (case_segments - 1));
+    if (hits == 0)
+      note_error("no BG write reached its entry in the cycle of the frame's first beat");
+    wait_segments(done + case_segments, 12000, "BG write on a first beat");
+  endtask
+
   // the remaining cases, each from a core reset with its tables loaded over AHB
   task automatic run_cases();
     string names [3];
@@ -1297,6 +1634,13 @@ module ctp_tb;
         ahb_check(bg_address(n), bg_memory[(case_segments - 1) * FRAMES + n], $sformatf("%s BG[%0d]", names[c], n));
       $display("[%0t] case %s: %0d segments and the background table checked", $time, names[c], case_segments);
     end
+
+    // BG writes on the first beat of their frame, from the reset state
+    core_reset_assert();
+    wait_core(20);
+    core_reset_release();
+    repeat (8) @(posedge fab_clk);
+    check_bg_first_beat_writes();
   endtask
 
   // run selection
