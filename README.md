@@ -44,11 +44,12 @@ The figures below come from the runs named beside them, made on commit
 | about 18,000 cells per partition, 16,000 at the top | 26,541 and 18,720 logic cells (limits 36,000 and 32,000) | synth-1 |
 
 Closed: the specification, the reference model, the RTL of both levels, the
-self-checking testbench (eleven runs, all passing), constraints by mode, the
-first synthesis with equivalence, and placement of both levels with scan.
-Open: mutants and coverage results, clock trees, routing, decap, spares,
-antennas, fill, GDS, IR drop, DRC, LVS, hand-off views from a routed
-database, flat timing and the whole sign-off of each level. The
+self-checking testbench (eleven runs, all passing, mutants caught 26 of 30
+and 14 of 20, coverage 99.1% of lines and 99.2% of branches), constraints
+by mode, the first synthesis with equivalence, and placement of both levels
+with scan. Open: clock trees, routing, decap, spares, antennas, fill, GDS,
+IR drop, DRC, LVS, hand-off views from a routed database, flat timing, the
+whole sign-off of each level, and RTL freeze. The
 specification's review table is in `doc/design_review.rst`.
 
 ## Using the repository
@@ -63,7 +64,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs lint, `signoff run --only lock,design,bench` on both levels, the
+It runs lint, `signoff run --only lock,design,bench` on both levels with
+mutants at the top, the
 partition's layout through global placement, equivalence of that netlist
 with the RTL, `signoff run --early` on each level, and the floorplan and
 scan check together with its bad-input demonstration. Other targets:
