@@ -55,8 +55,17 @@ The partition came out about 6% above that range. The register count is
 6,287 against the planned 6,000.
 
 A trial synthesis of S = 1/2 against S = 1 was not run, because the RTL
-has no S = 1/2 variant. S = 1 stands (*Nandina-CTP specification*, *Sizing
-parameter*), and the partition's size follows from this count.
+has no S = 1/2 variant. S = 1/2 would also halve the segment rate to one
+segment every 4,096 cycles, which the specification's goal of at most 2,048
+cycles per segment excludes. An estimate, not a synthesis, of what S = 1/2
+would save: the FFT's ten 16x16 twiddle multipliers (two in each of stages
+0 to 4, each used twice per command) could be used four times per command,
+so five would go, at roughly 300 to 450 cells each with their operand
+muxes. The 6,287 registers, 4,064 of them in the FFT delay lines, stay at
+every S. That gives about 24,500 to 25,000 logic cells, still 1.4 times the
+plan's 18,000. No S comes near 18,000, so S = 1 stands (*Nandina-CTP
+specification*, *Sizing parameter*) and the planned size is corrected to
+the measured count rather than padded or cut (design review, finding R8).
 
 Worst synthesized paths
 -----------------------
