@@ -415,9 +415,6 @@ What is not checked
 - The fabric reset during traffic rewrites identity entries with their own
   values, so that the depth stream stays predictable. A partial write is only
   visible in the second part of that run, with the camera stopped.
-- The fab_reset run holds ``fab_rst_n`` low for 6 ``fab_clk`` cycles, fewer
-  than the 8 that the specification requires, so it tests a shorter reset
-  than a system may apply. Only the end of the core_reset run uses 8.
 - The four partitions run in lock-step and their ``out_hold`` outputs are
   ORed, so a fault in one partition's hold logic is hidden by the others.
   The partition's own hazard limits are not checked at the top.

@@ -1111,7 +1111,7 @@ module ctp_tb;
         repeat (delay) @(posedge fab_clk);
         #(3.0);
         fab_rst_n = 1'b0;
-        repeat (6) @(posedge fab_clk);
+        repeat (8) @(posedge fab_clk);
         #(1.0);
         fab_rst_n = 1'b1;
       end
