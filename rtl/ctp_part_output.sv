@@ -114,6 +114,7 @@ module ctp_part_output (
       backlog <= '0;
       credits <= 4'(ctp_pkg::OUT_CREDITS);
       out_valid <= 1'b0;
+      out_last <= 1'b0;
     end else if (clear) begin
       read_pointer <= '0;
       write_pointer <= '0;
@@ -132,12 +133,15 @@ module ctp_part_output (
       backlog <= backlog + {2'd0, beat_issue} - {2'd0, send};
       credits <= credits + {3'd0, credit} - {3'd0, send};
       out_valid <= send;
+      if (send) begin
+        out_last <= entry[read_pointer][32];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      {out_last, out_data} <= entry[read_pointer];
+      out_data <= entry[read_pointer][31:0];
     end
   end
 
