@@ -9,6 +9,7 @@ BUILD ?= build
 RUN ?= workload
 
 -include flow/flow.mk
+include flow/checks.mk
 include tools/tools.mk
 
 # Targets that the layout flow provides

@@ -1,0 +1,172 @@
+# Project checks beside sign-off
+
+include tools/checks.mk
+
+BUILD ?= build
+CHECKS ?= $(BUILD)/checks
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_PART_RESULTS ?= $(BUILD)/ctp_part/results/ihp-sg13g2/ctp_part/base
+CHECK_TOP_RESULTS ?= $(BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
+CHECK_SIGNOFF ?= $(BUILD)/signoff
+
+# Most advanced stage of a level that exists: results folder, extension
+# With none, the final stage is named, so that the check reports it missing.
+latest_stage = $(or $(lastword $(wildcard $(1)/3_place.$(2) $(1)/5_route.$(2) $(1)/6_final.$(2))),$(1)/6_final.$(2))
+
+CHECK_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+check_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
+
+.PHONY: checks scan-part scan-top scan-part-faults xprop-part xprop-top xprop-top-faults \
+  targets-part targets-top targets-top-faults ir-budget ir-budget-cases \
+  flat-timing flat-timing-dev flat-timing-faults
+
+checks: scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
+
+# Scan shift
+SCAN_PART_NETLIST ?= $(call latest_stage,$(CHECK_PART_RESULTS),v)
+SCAN_TOP_NETLIST ?= $(call latest_stage,$(CHECK_TOP_RESULTS),v)
+SCAN_PART_ARGS = --top ctp_part --clock core_clk --high core_rst_n --high scan_en --high test_mode
+SCAN_TOP_ARGS = --top ctp_top --clock core_clk --clock fab_clk --clock tck \
+  --high core_rst_n --high fab_rst_n --high trst_n --high scan_en --high test_mode
+SCAN = python3 -B scripts/scan_shift.py $(addprefix --model ,$(KIT_MODELS)) --simulate '$(netlist_simulation)'
+
+scan-part:
+	$(SCAN) $(SCAN_PART_ARGS) --netlist $(SCAN_PART_NETLIST) --out $(CHECKS)/scan/ctp_part
+
+# The top runs with the partition netlists, so its chains pass through every partition flop
+scan-top:
+	$(SCAN) $(SCAN_TOP_ARGS) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PART_NETLIST) --out $(CHECKS)/scan/ctp_top
+
+# Show that the scan check fails on a cut link and on a flop left out of shift
+scan-part-faults:
+	@mkdir -p $(CHECKS)/scan/faults
+	awk '!done && /\.SCD\(/ {sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)"); done = 1} {print}' \
+	  $(SCAN_PART_NETLIST) > $(CHECKS)/scan/faults/cut_link.v
+	awk '!done && /\.SCE\(/ {sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)"); done = 1} {print}' \
+	  $(SCAN_PART_NETLIST) > $(CHECKS)/scan/faults/shift_off.v
+	@for fault in cut_link shift_off; do \
+	  echo "scan-part-faults: $$fault"; \
+	  if cmp -s $(SCAN_PART_NETLIST) $(CHECKS)/scan/faults/$$fault.v; then echo "scan-part-faults: $$fault not planted"; exit 1; fi; \
+	  if $(SCAN) $(SCAN_PART_ARGS) --netlist $(CHECKS)/scan/faults/$$fault.v --out $(CHECKS)/scan/faults/$$fault \
+	    > $(CHECKS)/scan/faults/$$fault.log 2>&1; then \
+	    echo "scan-part-faults: $$fault passed the check"; exit 1; fi; \
+	  grep -m 3 -E '^scan: chain [0-9]+ cycle' $(CHECKS)/scan/faults/$$fault.log || true; \
+	  tail -n 1 $(CHECKS)/scan/faults/$$fault.log; \
+	  echo "scan-part-faults: $$fault caught"; \
+	done
+
+# Reset from an unknown state
+XPROP_PART_NETLIST ?= $(BUILD)/synth/ctp_part/netlist.v
+XPROP_TOP_NETLIST ?= $(BUILD)/synth/ctp_top/netlist.v
+XPROP_PART_ARGS = --top ctp_part --clock core_clk=7.142 --reset core_rst_n \
+  --control out_valid=core_clk --control out_last=core_clk --control out_hold=core_clk \
+  --control out_idle=core_clk --control bist_fail=core_clk
+XPROP_TOP_ARGS = --top ctp_top --clock core_clk=7.142 --clock fab_clk=14.285 --clock tck=50 \
+  --reset core_rst_n --reset fab_rst_n --reset trst_n --high ahb_hready --high dep_ready --high tms \
+  --control cam_ready=core_clk --control dep_valid=core_clk --control dep_last=core_clk \
+  --control ahb_hreadyout=fab_clk --control ahb_hresp=fab_clk --control tdo=tck
+XPROP = python3 -B scripts/xprop_reset.py $(addprefix --model ,$(KIT_MODELS))
+
+xprop-part:
+	$(XPROP) $(XPROP_PART_ARGS) --netlist $(XPROP_PART_NETLIST) --simulate '$(netlist_simulation)' \
+	  --out $(CHECKS)/xprop/ctp_part
+
+xprop-top:
+	$(XPROP) $(XPROP_TOP_ARGS) --netlist $(XPROP_TOP_NETLIST) --netlist $(XPROP_PART_NETLIST) \
+	  --simulate '$(netlist_simulation)' --out $(CHECKS)/xprop/ctp_top
+
+# Show that the reset check fails when a state bit of the AHB slave has no reset
+XPROP_FAULT_FLOP ?= u_ahb_slave.state[0]
+xprop-top-faults:
+	$(XPROP) $(XPROP_TOP_ARGS) --netlist $(XPROP_TOP_NETLIST) --netlist $(XPROP_PART_NETLIST) \
+	  --plant-cut-reset '$(XPROP_FAULT_FLOP)' --out $(CHECKS)/xprop/fault
+	@if $(XPROP) $(XPROP_TOP_ARGS) --netlist $(CHECKS)/xprop/fault/netlist_cut_reset.v --netlist $(XPROP_PART_NETLIST) \
+	  --simulate '$(netlist_simulation)' --out $(CHECKS)/xprop/fault > $(CHECKS)/xprop/fault/check.log 2>&1; then \
+	  echo "xprop-top-faults: the cut reset passed the check"; exit 1; fi
+	grep -m 3 ' is x at ' $(CHECKS)/xprop/fault/check.log
+	tail -n 1 $(CHECKS)/xprop/fault/check.log
+	@echo "xprop-top-faults: cut reset caught"
+
+# Decap, spares, channels and pin sides
+TARGETS_PART_DEF ?= $(call latest_stage,$(CHECK_PART_RESULTS),def)
+TARGETS_TOP_DEF ?= $(call latest_stage,$(CHECK_TOP_RESULTS),def)
+TARGET_CHECK = python3 -B scripts/check_targets.py
+
+targets-part:
+	$(TARGET_CHECK) --level part --def $(TARGETS_PART_DEF) $(addprefix --lef ,$(CHECK_LEFS))
+
+targets-top:
+	$(TARGET_CHECK) --level top --def $(TARGETS_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef)
+
+# Show that the target check fails when u_part3 moves 20 um east
+targets-top-faults:
+	@mkdir -p $(CHECKS)/targets
+	awk '/^ *- u_part3 ctp_part / {$$7 = $$7 + 20000} {print}' $(TARGETS_TOP_DEF) > $(CHECKS)/targets/wide_channel.def
+	@if cmp -s $(TARGETS_TOP_DEF) $(CHECKS)/targets/wide_channel.def; then echo "targets-top-faults: fault not planted"; exit 1; fi
+	-$(TARGET_CHECK) --level top --def $(CHECKS)/targets/wide_channel.def \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/wide_channel.log 2>&1
+	grep '^FAIL channels' $(CHECKS)/targets/wide_channel.log
+	@echo "targets-top-faults: wide channel caught"
+
+# IR drop of both levels at 1.25 times the workload power
+IR_PART_LAYOUT ?= $(CHECK_PART_RESULTS)/6_final.def
+IR_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/6_final.def
+
+ir-budget:
+	python3 -B scripts/ir_budget.py \
+	  --level ctp_part=$(CHECK_SIGNOFF)/ctp_part/report.json=$(IR_PART_LAYOUT) \
+	  --level ctp_top=$(CHECK_SIGNOFF)/ctp_top/report.json=$(IR_TOP_LAYOUT)
+
+# Show that the budget passes on reports within it and fails on one over it
+ir-budget-cases:
+	@mkdir -p $(CHECKS)
+	@for case in within over; do \
+	  echo "ir-budget-cases: $$case"; \
+	  if python3 -B scripts/ir_budget.py \
+	    --level ctp_part=tests/cases/ir_budget/$$case/ctp_part.json=tests/cases/ir_budget/$$case/ctp_part.def \
+	    --level ctp_top=tests/cases/ir_budget/$$case/ctp_top.json=tests/cases/ir_budget/$$case/ctp_top.def \
+	    > $(CHECKS)/ir_budget_$$case.log 2>&1; then result=pass; else result=fail; fi; \
+	  tail -n 1 $(CHECKS)/ir_budget_$$case.log; \
+	  if [ "$$case" = within ] && [ $$result = fail ]; then exit 1; fi; \
+	  if [ "$$case" = over ] && [ $$result = pass ]; then exit 1; fi; \
+	done
+	@echo "ir-budget-cases: both cases judged as expected"
+
+# Flat timing of the top with the partition copies as netlists
+FLAT_MODE_FILES = constraints/ctp_top.func.sdc constraints/ctp_top.bist.sdc constraints/ctp_top.shift.sdc
+FLAT_ENV = FLAT_MODES="$(FLAT_MODE_FILES)" FLAT_LEFS="$(CHECK_LEFS)" FLAT_THREADS=$(THREADS) \
+  FLAT_LIBS_slow="$(call check_libs,slow_1p08V_125C,slow_1p08V_125C)" \
+  FLAT_LIBS_fast="$(call check_libs,fast_1p32V_m40C,fast_1p32V_m55C)"
+FLAT_FINAL_ENV = FLAT_TOP_NETLIST=$(CHECK_SIGNOFF)/ctp_top/layout/final.v \
+  FLAT_PART_NETLIST=$(CHECK_SIGNOFF)/ctp_part/layout/final.v \
+  FLAT_TOP_SPEF_slow=$(CHECK_SIGNOFF)/ctp_top/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_fast=$(CHECK_SIGNOFF)/ctp_top/parasitics/fast_1p32V_m40C.spef \
+  FLAT_PART_SPEF_slow=$(CHECK_SIGNOFF)/ctp_part/parasitics/slow_1p08V_125C.spef \
+  FLAT_PART_SPEF_fast=$(CHECK_SIGNOFF)/ctp_part/parasitics/fast_1p32V_m40C.spef
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	$(FLAT_ENV) $(FLAT_FINAL_ENV) FLAT_REPORTS=$(CHECKS)/flat $(call timing_session,scripts/flat_timing.tcl)
+
+# Development run on the placed netlists, without parasitics or clock trees
+flat-timing-dev:
+	@mkdir -p $(CHECKS)/flat-dev
+	$(FLAT_ENV) FLAT_NO_SPEF=1 FLAT_TOP_NETLIST=$(SCAN_TOP_NETLIST) FLAT_PART_NETLIST=$(SCAN_PART_NETLIST) \
+	  FLAT_REPORTS=$(CHECKS)/flat-dev $(call timing_session,scripts/flat_timing.tcl)
+
+# Show that flat timing fails on a cut-off parasitics file
+flat-timing-faults:
+	@mkdir -p $(CHECKS)/flat-fault
+	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "ctp_top"\n*DIVIDER /\n' > $(CHECKS)/flat-fault/cut.spef
+	@if $(FLAT_ENV) FLAT_MODES=constraints/ctp_top.func.sdc \
+	  FLAT_TOP_NETLIST=$(SCAN_TOP_NETLIST) FLAT_PART_NETLIST=$(SCAN_PART_NETLIST) \
+	  FLAT_TOP_SPEF_slow=$(CHECKS)/flat-fault/cut.spef FLAT_TOP_SPEF_fast=$(CHECKS)/flat-fault/cut.spef \
+	  FLAT_PART_SPEF_slow=$(CHECKS)/flat-fault/cut.spef FLAT_PART_SPEF_fast=$(CHECKS)/flat-fault/cut.spef \
+	  FLAT_REPORTS=$(CHECKS)/flat-fault $(call timing_session,scripts/flat_timing.tcl) > $(CHECKS)/flat-fault/check.log 2>&1; then \
+	  echo "flat-timing-faults: the cut-off parasitics passed"; exit 1; fi
+	grep -E '^(flat|FAIL)' $(CHECKS)/flat-fault/check.log
+	@echo "flat-timing-faults: cut-off parasitics caught"

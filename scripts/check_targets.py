@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Decap, spare cell, channel and pin side targets of a placed or routed level."""
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import sys
+
+from check_floorplan import bounding_box, read_def, read_lefs
+
+DECAP_SHARE = 0.04
+SPARE_SHARE = 0.02
+SPARE_REACH = 150.0
+MAX_CHANNEL = 40.0
+PARTITION_MASTER = "ctp_part"
+DECAP_PREFIX = "sg13g2_decap_"
+FILL_PREFIX = "sg13g2_fill_"
+ANTENNA_PREFIX = "sg13g2_antenna"
+SPARE_PREFIX = "spare_"
+FLOP = re.compile(r"sg13g2_s?df")
+SCAN_FLOP = re.compile(r"sg13g2_sdf")
+
+# Spare cells closer than this to each other form one group
+SPARE_LINK = 20.0
+
+# Port sides of each level, first match wins
+SIDES = {
+    "top": [("cam_*", "west"), ("dep_*", "east"), ("*", "south")],
+    "part": [("*", "south")],
+}
+
+
+class Results:
+    def __init__(self):
+        self.failed = []
+        self.count = 0
+
+    def report(self, name, passed, message):
+        self.count += 1
+        print("%s %s: %s" % ("PASS" if passed else "FAIL", name, message), flush=True)
+        if not passed:
+            self.failed.append(name)
+
+
+def center(component, size):
+    box = bounding_box(component, size)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def standard_cells(design, lefs):
+    cells = {}
+    for name, component in design["components"].items():
+        master = lefs.get(component["master"])
+        if master is None:
+            raise ValueError("no LEF for %s of %s" % (component["master"], name))
+        if master["class"] != "CORE" or component["master"].startswith(FILL_PREFIX):
+            continue
+        if component["status"] is None:
+            raise ValueError("%s is not placed" % name)
+        cells[name] = (component, master["size"])
+    return cells
+
+
+def check_decap(results, cells, level):
+    area = sum(size[0] * size[1] for component, size in cells.values()
+               if not component["master"].startswith(DECAP_PREFIX))
+    decap = sum(size[0] * size[1] for component, size in cells.values()
+                if component["master"].startswith(DECAP_PREFIX))
+    share = decap / area if area else 0.0
+    message = "%.0f um2 of %s* against %.0f um2 of other standard cells, %.2f%% (at least %.0f%%)" % (
+        decap, DECAP_PREFIX, area, 100 * share, 100 * DECAP_SHARE)
+    if level != "part":
+        print("note decap: %s, judged in each partition only" % message)
+        return
+    if decap == 0:
+        message = "the layout holds no %s* cells yet, so the share is 0%% (at least %.0f%%)" % (
+            DECAP_PREFIX, 100 * DECAP_SHARE)
+    results.report("decap", share >= DECAP_SHARE, message)
+
+
+def spare_groups(spares):
+    groups = []
+    for name, point in spares.items():
+        joined = [group for group in groups
+                  if any(math.dist(point, other) <= SPARE_LINK for other in group["points"])]
+        merged = {"names": [name], "points": [point]}
+        for group in joined:
+            merged["names"] += group["names"]
+            merged["points"] += group["points"]
+            groups.remove(group)
+        groups.append(merged)
+    return groups
+
+
+def check_spares(results, cells):
+    spares = {name: center(*item) for name, item in cells.items() if name.startswith(SPARE_PREFIX)}
+    spare_flops = [name for name in spares if SCAN_FLOP.match(cells[name][0]["master"])]
+    logic = {name: item for name, item in cells.items()
+             if not item[0]["master"].startswith((DECAP_PREFIX, ANTENNA_PREFIX)) and name not in spares}
+    needed = math.ceil(SPARE_SHARE * len(logic))
+    if not spares:
+        results.report("spares", False, "the layout holds no %s* cells yet (at least %d for %d cells, %.0f%%)"
+                       % (SPARE_PREFIX, needed, len(logic), 100 * SPARE_SHARE))
+        results.report("spare flops", False, "no spare scan flops")
+        results.report("spare reach", False, "no spare groups, so no flop is within %.0f um of one" % SPARE_REACH)
+        return
+    results.report("spares", len(spares) >= needed, "%d %s* cells for %d other cells (at least %d, %.0f%%)"
+                   % (len(spares), SPARE_PREFIX, len(logic), needed, 100 * SPARE_SHARE))
+    results.report("spare flops", bool(spare_flops), "%d spare scan flops" % len(spare_flops))
+
+    # Measure every flop against the groups that hold a spare flop
+    groups = [group for group in spare_groups(spares)
+              if any(SCAN_FLOP.match(cells[name][0]["master"]) for name in group["names"])]
+    flops = {name: center(*item) for name, item in logic.items() if FLOP.match(item[0]["master"])}
+    worst_name, worst = None, 0.0
+    far = 0
+    for name, point in flops.items():
+        distance = min((math.dist(point, other) for group in groups for other in group["points"]),
+                       default=math.inf)
+        if distance > SPARE_REACH:
+            far += 1
+        if distance > worst:
+            worst_name, worst = name, distance
+    results.report("spare reach", far == 0 and bool(groups),
+                   "%d groups with a spare flop, %d of %d flops farther than %.0f um, farthest %s at %.1f um"
+                   % (len(groups), far, len(flops), SPARE_REACH, worst_name, worst))
+
+
+def check_channels(results, design, lefs, level):
+    if level != "top":
+        print("note channels: a partition has no channels")
+        return
+    size = lefs.get(PARTITION_MASTER, {}).get("size")
+    blocks = sorted((bounding_box(component, size), name) for name, component in design["components"].items()
+                    if component["master"] == PARTITION_MASTER)
+    if size is None or len(blocks) < 2:
+        results.report("channels", False, "found %d placed %s instances and %s LEF"
+                       % (len(blocks), PARTITION_MASTER, "its" if size else "no"))
+        return
+    widths = []
+    for (box, name), (other_box, other) in zip(blocks, blocks[1:]):
+        width = other_box[0] - box[2]
+        aligned = abs(other_box[1] - box[1]) < 0.01
+        widths.append((width, name, other, aligned))
+    worst = max(widths)
+    passed = all(0 <= width <= MAX_CHANNEL and aligned for width, name, other, aligned in widths)
+    results.report("channels", passed, "%s; widest %.2f um between %s and %s (at most %.0f um, one row)"
+                   % (", ".join("%s-%s %.2f um%s" % (name, other, width, "" if aligned else " off the row")
+                                for width, name, other, aligned in widths),
+                      worst[0], worst[1], worst[2], MAX_CHANNEL))
+
+
+def check_pin_sides(results, design, level):
+    x0, y0, x1, y1 = design["die"]
+    wrong = []
+    count = 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        wanted = next(side for pattern, side in SIDES[level] if fnmatch.fnmatchcase(name, pattern))
+        if not pin["shapes"]:
+            wrong.append("%s unplaced" % name)
+            continue
+        sides = set()
+        for layer, px0, py0, px1, py1 in pin["shapes"]:
+            if abs(py0 - y0) < 0.01:
+                sides.add("south")
+            if abs(py1 - y1) < 0.01:
+                sides.add("north")
+            if abs(px0 - x0) < 0.01:
+                sides.add("west")
+            if abs(px1 - x1) < 0.01:
+                sides.add("east")
+        if sides != {wanted}:
+            wrong.append("%s on %s, not %s" % (name, "/".join(sorted(sides)) or "no edge", wanted))
+    results.report("pin sides", count > 0 and not wrong, "%d signal pins, %d off their side%s"
+                   % (count, len(wrong), " (first %s)" % wrong[0] if wrong else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=("part", "top"), required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    results = Results()
+    try:
+        for path in [args.def_file] + args.lef:
+            if not os.path.isfile(path):
+                raise ValueError("missing file %s" % path)
+        print("targets: reading %s" % args.def_file, flush=True)
+        design = read_def(args.def_file)
+        lefs = read_lefs(args.lef)
+        cells = standard_cells(design, lefs)
+        print("targets: %d components, %d standard cells without fill" % (len(design["components"]), len(cells)))
+
+        check_decap(results, cells, args.level)
+        check_spares(results, cells)
+        check_channels(results, design, lefs, args.level)
+        check_pin_sides(results, design, args.level)
+    except Exception as error:
+        print("FAIL targets: the check stopped on %s: %s" % (type(error).__name__, error))
+        return 1
+    if results.failed:
+        print("FAIL targets: %d of %d missed (%s)" % (len(results.failed), results.count, ", ".join(results.failed)))
+        return 1
+    print("PASS targets: all %d met" % results.count)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
