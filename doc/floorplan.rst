@@ -13,8 +13,9 @@ The figures in this document come from the placement runs
 ``make place-part`` and ``make place-top`` on the first synthesized
 netlists (partition 27,227 cells and 6,287 registers, top 20,157 cells and
 6,449 registers, both with the macros and partitions counted as cells).
-They are placement figures. Clock tree, routing and sign-off have not been
-run on this floorplan yet.
+They are placement figures. The figures of the clock tree, routing and
+finishing come from the run recorded in *Partition layout run*
+(``make final-part``), which is described in the section on those stages.
 
 .. image:: images/ctp_part_place.png
    :width: 45%
@@ -224,6 +225,103 @@ The registers are those that the check traces through at most two gates
 in the placed netlist. The setup figure of the first run is optimistic,
 since its read paths run round the macros.
 
+Clock tree, routing and finishing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages after detailed placement are the same at both levels. Their
+settings are in ``flow/common/backend.mk``, and each stage has a hook script
+in ``flow/common``.
+
+Spare cells are created at the start of the clock tree step, after global
+and detailed placement (``spares.tcl``). A level gets spares for 2% of its
+standard cells, in groups of about eight: scan flops
+(``sg13g2_sdfrbpq_1``), NAND, NOR, inverters, buffers, a mux, AOI, OAI,
+AND and XOR gates. The groups are seeded on the flops themselves, one on
+every flop that no earlier group reaches within 130 um, so that every
+group stands where cells can be placed. The inputs of each group are tied
+by its own tie cells. The gates and ties are set ``dont_touch``. The spare
+flops stay free and are clocked by ``core_clk``, because a ``dont_touch``
+flop would stop the tree builder. A group seeded on a capture register
+joins that macro's capture strip, since legalization would otherwise push it
+out of the band. After legalization the script measures the distance from
+every flop to the middle of its nearest group, adds a group wherever that
+is over 140 um and stops the flow if any flop stays over 150 um.
+
+The clock tree takes leaf clusters of at most 8 sinks, because Liberty's
+fanout limit of 8 holds on clock nets too. Its skew is bounded
+(``-max_skew 0.15``), because the tree builder otherwise spends skew on data
+paths and leaves the port registers far from the mean arrival (1.13 ns of
+skew on the first try). Buffers may stand up to 400 um apart. At 160 um the
+tree had 25 levels and 0.5 ns more latency. Timing repair runs after the
+tree in ``cts_post.tcl``, once the constraints have been read again with
+the tree built, so that every port budget counts from the mean clock
+arrival. Hold is repaired to 0.1 ns, because the extracted wires of sign-off
+read a little faster into the SRAM pins than the flow's estimate.
+
+Global routing keeps 50% of Metal2, 35% of Metal3 and 10% of Metal4 and
+Metal5 free for pin access (``route_setup.tcl``), and routes signals on
+Metal2 to Metal5 only. Antenna diodes are inserted on the global routes with
+a margin of 30% (``antenna.tcl``), and the router cures what its own wires
+add with jumpers and diodes. At the top, an ``sg13g2_antennanp`` diode is
+placed beside every partition input and beside every gate that a partition
+output drives (``flow/ctp_top/block_antennas.tcl``), because the partition
+views carry no antenna values.
+
+Decap goes in before detailed routing (``decap.tcl``), where the router
+still sees it. The cells are ``sg13g2_decap_8`` and ``sg13g2_decap_4``,
+placed where the flow's own static IR analysis finds the largest drop, up
+to 4% of the standard cell area. The step stops the flow if less is placed.
+After routing, the remaining gaps take plain filler cells, because decap
+cells inserted after routing break the Metal1 spacing rule M1.b next to the
+wires.
+
+Density fill is drawn on the merged GDS (``density_fill.py``), since the
+kit's fill script is slow on a die of this size and the router's database
+needs no fill. Activ and GatPoly fill go only where no cell or macro
+stands, in alternate 20 um tiles so that the two never cross. Metal1 to
+Metal5 get 2 um squares on a 3.2 um pitch and TopMetal1 and TopMetal2 get
+6 um squares on a 10 um pitch, each kept off its own layer's shapes. Below
+Metal5 no fill is drawn over a macro. At the top, the partitions carry
+their own fill, and only TopMetal2 is filled over them.
+
+In the partition grid, the rail via stacks from Metal1 to TopMetal1 and the
+Metal5 straps' own vias land on the same crossings where a rail runs under
+a strap of its net. The two TopVia1 arrays then broke the cut spacing rule
+(2,516 router markers). ``flow/ctp_part/pdn_vias.tcl`` removes the smaller
+array after the grid is built, since the strap's array joins Metal5 to
+TopMetal1 there and the rail stack still lands on the strap.
+
+The figures of the partition run (*Partition layout run*), with the flow's
+own parasitics at the slow and fast corners:
+
+============================================ ==================================
+figure                                       partition
+============================================ ==================================
+standard cells, spares included              31,289 before the tree
+spares                                       656 in 82 groups (2.10%),
+                                             82 scan flops, farthest flop
+                                             117.9 um from a group
+clock tree latency, skew (slow, estimate)    1.62 to 1.89 ns, 0.27 ns
+decap                                        2,257 cells, 27,044 um2, 4.08%
+global route overflow                        1,595 tracks over the adjusted
+                                             capacity on 950 gcell edges,
+                                             none over the physical tracks
+detailed route markers                       0
+antenna violations                           0 (49 diodes on the global
+                                             routes, 89 jumpers and 13 diodes
+                                             by the router)
+setup WNS, TNS (slow, extracted)             +0.80 ns, 0
+hold WNS (fast, extracted)                   +0.07 ns, into the reorder
+                                             buffer's BIST address pins
+area with macros, utilization                1,042,624 um2, 59%
+static IR drop, flow's estimate              VDD 7.75 mV (0.65%), VSS
+                                             9.07 mV (0.76%)
+============================================ ==================================
+
+The flow's IR figure uses its default activity at the slow corner, not the
+workload, and is over the partition's 0.6% share. Sign-off measures it with
+the workload.
+
 Top level
 ---------
 
@@ -341,9 +439,14 @@ target                                  does
 ``make place-part``                     partition from the netlist to detailed placement
 ``make place-part STAGE=gpl``           partition through global placement (CI)
 ``make abstract-part``                  LEF and slow, fast and typical Liberty of the placed partition
+                                        (of the routed one with ``PART_ABSTRACT_STAGE=6_final``)
 ``make place-top``                      top from its netlist to detailed placement
 ``make restart-part-floorplan``         redo the partition from the floorplan on
 ``make restart-part-place``             redo the partition from the first placement on
+``make cts-part``, ``grt-part``         partition through the clock tree, or through global routing
+``make route-part``                     partition through detailed routing and filler cells
+``make final-part``                     partition to the filled GDS, then its views from the routed database
+``make final-top``                      the same for the top (``cts-top``, ``grt-top``, ``route-top`` alike)
 ``make check-part``, ``check-top``      floorplan and scan check of the placed level
 ``make check-part-faults``              shows that the check fails on two faults
 ``make check-floorplan``                check of the partition after global placement (CI)
@@ -411,18 +514,27 @@ Open items
   16, the top's chains hold 403 and 404 flops and its chain length check
   fails.
 - The top's untimed endpoints (above) are only reported.
-- Hold into the macros' data pins misses by up to 0.60 ns at the partition
-  with ideal clocks. It is left to the hold repair after the clock tree,
-  which is not run yet.
+- Global routing of the partition ends over the adjusted capacity of the
+  lower layers, mostly in the band between the bank rows (up to 122% at
+  (648, 1066) um). Detailed routing closed with no marker, but the band
+  is the first place to widen if it does not on a later netlist.
+- The clock tree is rebuilt from scratch in every run and its latency and
+  skew vary between runs (0.17 to 0.27 ns of skew). The top is balanced to
+  the partition views of the same run.
 - The top's IR drop is estimated by hand only, with little margin.
 - Static IR drop has not been analyzed with the workload's activity. A
   placement-stage analysis of the partition with a uniform activity of 25%
   gave 0.3 mV on average and a worst 36.6 mV at
   ``u_fft.g_stage[0].u_stage.u_advance_gate``, a clock gate that drives its
-  whole gated clock before the tree is built. Repeat it after the clock
-  tree with the workload.
-- The partition views are taken from the placed partition with estimated
-  parasitics, so the top's timing into the partitions is an estimate.
+  whole gated clock before the tree is built. After routing, the flow's
+  own analysis at its default activity gives 0.65% on VDD and 0.76% on VSS,
+  over the partition's 0.6%. The workload figure is sign-off's.
+- ``make final-part`` writes the partition views from the routed database
+  with extracted parasitics. ``make place-top`` still takes the placed
+  views when it runs before the partition is routed.
+- The spare flops are clocked but on no scan chain, because they are
+  created after the chains are stitched. The floorplan check's chain rule
+  is run on the placed design, before they exist.
 - The reset nets, ``core_rst_n`` in the partition and the synchronized reset
   at the top, reach thousands of reset pins through the placer's buffers.
   They meet recovery after the setup repair, with 0.32 ns and 1.12 ns to

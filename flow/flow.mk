@@ -25,6 +25,16 @@ define refresh
 	if cmp -s $(1) $(2); then rm -f $(1); else mv $(1) $(2); fi
 endef
 
+# Fill the merged GDS for density: results, logs, top cell, hardened blocks
+# The router's database carries no fill, and the kit's own fill script is
+# slow on a large die, so the fill is drawn on the GDS alone.
+define finish_gds
+	klayout -b -r flow/common/density_fill.py -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_final.fill.gds \
+	  -rd top=$(3) -rd def=$(1)/6_final.def -rd hardened=$(4) > $(2)/6_2_density_fill.log 2>&1
+	mv $(1)/6_final.fill.gds $(1)/6_final.gds
+	tail -n 12 $(2)/6_2_density_fill.log
+endef
+
 # Restart a stage whose inputs changed: results, stamp name, first result, inputs
 # The stamp holds the hash of each input's content alone, so a netlist taken
 # from another folder with the same content restarts nothing.
@@ -73,8 +83,10 @@ LIBS_typ = $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
 
 PART_SYNTH_INPUTS = $(PART_NETLIST) $(PART_FLOW_SDC) constraints/ctp_part.common.sdc
 PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
-  flow/common/tracks.tcl flow/ctp_part/macros.tcl flow/ctp_part/pdn.tcl flow/common/pdn_check.tcl
+  flow/common/tracks.tcl flow/ctp_part/macros.tcl flow/ctp_part/pdn.tcl flow/ctp_part/pdn_vias.tcl flow/common/pdn_check.tcl
 PART_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_part/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
+PART_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl
+PART_ROUTE_INPUTS = flow/common/route_setup.tcl flow/common/antenna.tcl flow/common/decap.tcl
 
 .PHONY: part-inputs floorplan-part place-part restart-part-floorplan restart-part-place \
   abstract-part check-part
@@ -84,6 +96,8 @@ part-inputs: $(PART_NETLIST)
 	$(call stage_inputs,$(PART_RESULTS),synth,1_synth.odb,$(PART_SYNTH_INPUTS))
 	$(call stage_inputs,$(PART_RESULTS),floorplan,2_1_floorplan.odb,$(PART_FLOORPLAN_INPUTS))
 	$(call stage_inputs,$(PART_RESULTS),place,3_1_place_gp_skip_io.odb,$(PART_PLACE_INPUTS))
+	$(call stage_inputs,$(PART_RESULTS),cts,4_1_cts.odb,$(PART_CTS_INPUTS))
+	$(call stage_inputs,$(PART_RESULTS),route,5_1_grt.odb,$(PART_ROUTE_INPUTS))
 
 floorplan-part: part-inputs
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/2_floorplan.odb
@@ -138,16 +152,47 @@ $(PART_IMAGE): $(PART_RESULTS)/3_place.def
 # Write each corner's view in a session of its own, from an SDC without the
 # port driving cell, because several loaded corners give every view the slow
 # clock-to-output and the driving cell would count into every arc.
+# The views come from the placed partition until it is routed, and
+# final-part writes them again from the routed one (PART_ABSTRACT_STAGE).
+PART_ABSTRACT_STAGE ?= 3_place
 PART_ABSTRACT = $(PART_RESULTS)/ctp_part.lef $(foreach corner,slow fast typ,$(PART_RESULTS)/ctp_part_$(corner).lib)
 abstract-part: $(PART_ABSTRACT)
 
 $(PART_RESULTS)/ctp_part.lef $(foreach corner,slow fast typ,$(PART_RESULTS)/ctp_part_$(corner).lib) &: \
-    $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc
-	grep -v set_driving_cell $(PART_RESULTS)/3_place.sdc > $(PART_RESULTS)/3_place.abstract.sdc
+    $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).sdc
+	grep -v set_driving_cell $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).sdc > $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).abstract.sdc
 	$(foreach corner,slow fast typ,\
-	  RESULTS_DIR=$(PART_RESULTS) ABSTRACT_CORNER=$(corner) ABSTRACT_LIBS="$(LIBS_$(corner))" \
+	  RESULTS_DIR=$(PART_RESULTS) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=$(corner) \
+	    ABSTRACT_LIBS="$(LIBS_$(corner))" FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_EXE) -no_init -threads $(LAYOUT_CORES) -exit flow/common/abstract.tcl \
 	    > $(PART_LOGS)/abstract_$(corner).log 2>&1 &&) true
+	echo $(PART_ABSTRACT_STAGE) > $(PART_RESULTS)/abstract_stage.txt
+
+# Clock tree, routing and finishing
+# Each target runs the flow's own steps from the last database that is up
+# to date. Judge a change at global routing (grt-part) before routing in
+# detail.
+.PHONY: cts-part grt-part route-part finish-part gds-part final-part
+
+cts-part: part-inputs
+	$(PART_ORFS) $(abspath $(PART_RESULTS))/4_cts.odb $(abspath $(PART_RESULTS))/4_cts.sdc
+	$(MAKE) --no-print-directory -f flow/flow.mk $(PART_RESULTS)/4_cts.def
+
+grt-part: part-inputs
+	$(PART_ORFS) $(abspath $(PART_RESULTS))/5_1_grt.odb $(abspath $(PART_RESULTS))/5_1_grt.sdc
+
+route-part: part-inputs
+	$(PART_ORFS) $(abspath $(PART_RESULTS))/5_route.odb $(abspath $(PART_RESULTS))/5_route.sdc
+
+finish-part: part-inputs
+	$(PART_ORFS) $(abspath $(PART_LOGS))/6_report.log
+
+gds-part: finish-part
+	$(PART_ORFS) $(abspath $(PART_RESULTS))/6_1_merged.gds
+	$(call finish_gds,$(PART_RESULTS),$(PART_LOGS),ctp_part)
+
+final-part: gds-part
+	$(MAKE) --no-print-directory -f flow/flow.mk abstract-part PART_ABSTRACT_STAGE=6_final
 
 # Top level
 TOP_NETLIST ?= $(BUILD)/synth/ctp_top/netlist.v
@@ -163,6 +208,8 @@ TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/ctp_top.common.sdc
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
   flow/common/tracks.tcl flow/ctp_top/macros.tcl flow/ctp_top/pdn.tcl flow/ctp_top/taps.tcl flow/common/pdn_check.tcl
 TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
+TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl
+TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl
 
 .PHONY: top-inputs place-top restart-top-floorplan restart-top-place check-top
 
@@ -171,6 +218,8 @@ top-inputs: $(TOP_NETLIST) $(PART_ABSTRACT)
 	$(call stage_inputs,$(TOP_RESULTS),synth,1_synth.odb,$(TOP_SYNTH_INPUTS))
 	$(call stage_inputs,$(TOP_RESULTS),floorplan,2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS))
 	$(call stage_inputs,$(TOP_RESULTS),place,3_1_place_gp_skip_io.odb,$(TOP_PLACE_INPUTS))
+	$(call stage_inputs,$(TOP_RESULTS),cts,4_1_cts.odb,$(TOP_CTS_INPUTS))
+	$(call stage_inputs,$(TOP_RESULTS),route,5_1_grt.odb,$(TOP_ROUTE_INPUTS))
 
 place-top: top-inputs
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/$(STAGE_STEM_$(STAGE)).odb $(abspath $(TOP_RESULTS))/2_floorplan.sdc \
@@ -190,6 +239,28 @@ check-top:
 	python3 scripts/check_floorplan.py --level top --config $(TOP_CONFIG) \
 	  --floorplan $(TOP_RESULTS)/2_1_floorplan.def --placed $(TOP_RESULTS)/$(STAGE_STEM_$(STAGE)).def \
 	  $(addprefix --lef ,$(PLATFORM_LEFS) $(PART_RESULTS)/ctp_part.lef) $(if $(filter dpl,$(STAGE)),--legalized)
+
+# Clock tree, routing and finishing, as for the partition
+# The top's GDS takes in the partition's filled GDS.
+.PHONY: cts-top grt-top route-top finish-top gds-top final-top
+
+cts-top: top-inputs
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/4_cts.odb $(abspath $(TOP_RESULTS))/4_cts.sdc
+
+grt-top: top-inputs
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_1_grt.odb $(abspath $(TOP_RESULTS))/5_1_grt.sdc
+
+route-top: top-inputs
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_route.odb $(abspath $(TOP_RESULTS))/5_route.sdc
+
+finish-top: top-inputs
+	$(TOP_ORFS) $(abspath $(TOP_LOGS))/6_report.log
+
+gds-top: finish-top $(PART_RESULTS)/6_final.gds
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/6_1_merged.gds
+	$(call finish_gds,$(TOP_RESULTS),$(TOP_LOGS),ctp_top,ctp_part)
+
+final-top: gds-top
 
 TOP_IMAGE ?= doc/images/ctp_top_place.png
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def

@@ -60,7 +60,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Power grid
 export PDN_TCL = $(PART_DIR)/pdn.tcl
-export POST_PDN_TCL = $(COMMON_DIR)/pdn_check.tcl
+export POST_PDN_TCL = $(PART_DIR)/pdn_vias.tcl
 export PDN_M5_WIDTH = 2.20
 export PDN_M5_SPACING = 1.58
 export PDN_M5_PITCH = 30.24
@@ -85,3 +85,6 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_gate.tcl
 export PLACE_GATE = strict
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export REMOVE_ABC_BUFFERS = 0
+
+# Clock tree, routing and finishing
+include $(COMMON_DIR)/backend.mk

@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(PART_RESULTS)/ctp_part.lef
 export ADDITIONAL_SLOW_LIBS = $(PART_RESULTS)/ctp_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PART_RESULTS)/ctp_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PART_RESULTS)/ctp_part_typ.lib
+export ADDITIONAL_GDS = $(PART_RESULTS)/6_final.gds
 
 # Corners
 export CORNERS = slow fast
@@ -80,3 +81,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_gate.tcl
 # so the chain heads and the partitions' scan_in pins read as untimed.
 export PLACE_GATE = report
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# Clock tree, routing and finishing
+include $(COMMON_DIR)/backend.mk
+
+# Antenna diodes beside the partition pins go in ahead of global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/block_antennas.tcl

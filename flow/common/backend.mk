@@ -1,0 +1,65 @@
+# Clock tree, routing and finishing settings of both levels
+
+BACKEND_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Spare cells
+# Spares are 2% of the level's cells, in groups that reach every flop within
+# 150 um. The groups are seeded 130 um apart so that legalization can move
+# them without losing a flop.
+export PRE_CTS_TCL = $(BACKEND_DIR)/spares.tcl
+export SPARE_SHARE = 2.0
+export SPARE_REACH = 130
+export SPARE_LIMIT = 150
+export SPARE_CLOCK = core_clk
+export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 \
+  sg13g2_and2_1 sg13g2_xor2_1 sg13g2_inv_2
+
+# Clock tree
+# Liberty's fanout limit of 8 holds on the clock nets too, so the leaf
+# clusters take at most 8 sinks.
+# The tree builder spends skew on data paths unless it is bounded, and the
+# port registers must stay near the mean arrival, so the skew is bounded.
+# Buffers up to 400 um apart gave the partition a tree of 11 to 13 levels,
+# where 160 um gave 25 levels and 0.5 ns more latency.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 400
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BACKEND_DIR)/cts_post.tcl
+export FLOW_SDC := $(SDC_FILE)
+
+# Timing repair
+# Hold into the SRAM pins needs 0.1 ns in hand at the fast corner, because
+# the extracted wires of sign-off read a little faster there.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route_setup.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1
+
+# Antennas
+# The repair runs once on the global routes with a margin, and the router
+# cures what its own wires add.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/antenna.tcl
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+
+# Decap
+# Decap goes in before detailed routing, where the router still sees it.
+export PRE_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_SHARE = 4.0
+export DECAP_SUPPLY_VOLTAGE = 1.2
+
+# Filler
+# Decap cells after routing break rule M1.b, so the last gaps take plain
+# filler cells.
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL = 0
