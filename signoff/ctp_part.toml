@@ -45,3 +45,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains; the RTL ties scan_out low"
+
+# Each partition receives its index on a strap that the top ties. No
+# function of the partition depends on its position, so the strap has no
+# load inside it.
+[[allow]]
+what = "unread_input"
+names = ["part_id"]
+reason = "position strap, tied by the top; no function of the partition reads it"
