@@ -158,10 +158,10 @@ signoff-ci: signoff-ci-part signoff-ci-top
 signoff-ci-part:
 	signoff run signoff/ctp_part.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_part
 
-# Mutants are drawn over every module of the design at the top, whose bench
-# also tests the partitions where they stand.
+# Mutants and coverage are judged over every module of the design at the
+# top, whose bench also tests the partitions where they stand.
 signoff-ci-top:
-	signoff run signoff/ctp_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/ctp_top
+	signoff run signoff/ctp_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci/ctp_top
 
 # Continuous integration
 .PHONY: ci

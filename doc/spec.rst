@@ -33,6 +33,13 @@ tck         20 MHz     50.0         TAP
 The three clocks are asynchronous to each other. In scan shift every clock
 port runs at 25 MHz (40 ns).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``25200c9``. From there on an RTL change needs
+a reason from a report, a review finding or a failing test, given in its
+commit.
+
 Sizing parameter
 ----------------
 

@@ -29,7 +29,7 @@ early_part="$(flow_value EARLY_PART)"
 
 run_step "lint" make "${make_args[@]}" lint
 run_step "sign-off lock, design and bench of ctp_part" make "${make_args[@]}" signoff-ci-part
-run_step "sign-off lock, design, bench and mutants of ctp_top" make "${make_args[@]}" signoff-ci-top
+run_step "sign-off lock, design, bench, mutants and coverage of ctp_top" make "${make_args[@]}" signoff-ci-top
 
 if [ ! -f flow/flow.mk ] || [ -z "$placed_netlist" ] || [ -z "$placed_stages" ]; then
   echo "ci: flow/flow.mk does not give FLOW_PART_PLACE, FLOW_PART_PLACED_NETLIST and FLOW_PART_PLACED_STAGES"

@@ -49,7 +49,8 @@ and 14 of 20, coverage 99.1% of lines and 99.2% of branches), constraints
 by mode, the first synthesis with equivalence, and placement of both levels
 with scan. Open: clock trees, routing, decap, spares, antennas, fill, GDS,
 IR drop, DRC, LVS, hand-off views from a routed database, flat timing, the
-whole sign-off of each level, and RTL freeze. The
+whole sign-off of each level. The RTL is frozen at commit `25200c9`, and
+coverage runs in CI from there on. The
 specification's review table is in `doc/design_review.rst`.
 
 ## Using the repository
@@ -65,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs lint, `signoff run --only lock,design,bench` on both levels with
-mutants at the top, the
+mutants and coverage at the top, the
 partition's layout through global placement, equivalence of that netlist
 with the RTL, `signoff run --early` on each level, and the floorplan and
 scan check together with its bad-input demonstration. Other targets:
