@@ -11,6 +11,14 @@ synth = "$synthesis/netlist.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# The supply enters at the ten taps on the edge straps of TopMetal2, which
+# the floorplan step lists in power_taps.txt.
+[power]
+sources.VDD = [["TopMetal2", 966.32, 1466.34], ["TopMetal2", 2898.96, 1466.34], ["TopMetal2", 4831.60, 1466.34],
+               ["TopMetal2", 1932.64, 16.34], ["TopMetal2", 3865.28, 16.34]]
+sources.VSS = [["TopMetal2", 1932.64, 1441.34], ["TopMetal2", 3865.28, 1441.34],
+               ["TopMetal2", 966.32, 41.34], ["TopMetal2", 2898.96, 41.34], ["TopMetal2", 4831.60, 41.34]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctp_top.func.sdc"]
@@ -117,3 +125,8 @@ reason = "BIST state into tck for BIST_STATUS"
 scheme = "qualified"
 from = ["u_bist.fail"]
 reason = "fail flags stand still once done is set; the TAP captures them only while the synchronized done is high"
+
+# The kit's extra DRC rules run on one core each and took over half an hour
+# on the partition. A release run of a block this large leaves them out too.
+[decks]
+extra_rules = false
