@@ -5,6 +5,7 @@ design = "design.json"
 synthesis = "build/synth/ctp_top"
 layout = "build/ctp_top/results/ihp-sg13g2/ctp_top/base"
 part = "build/ctp_part/results/ihp-sg13g2/ctp_part/base"
+part_signoff = "build/signoff/ctp_part"
 
 [files]
 synth = "$synthesis/netlist.v"
@@ -42,6 +43,7 @@ name = "ctp_part"
 lef = "$part/ctp_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/ctp_part_slow.lib", typical = "$part/ctp_part_typ.lib", fast = "$part/ctp_part_fast.lib" }
+report = "$part_signoff/report.json"
 
 # In shift the tester drives every port from its 25 MHz clock and takes 40%
 # of the period on each side, scan_in and scan_out among them.
