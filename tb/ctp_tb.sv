@@ -49,9 +49,11 @@ module ctp_tb;
   end
 
   // resets and ports
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  // Start released, so that asserting the resets is an edge that every
+  // flop sees, whatever state a netlist simulation starts from.
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   logic        cam_valid = 1'b0;
   logic        cam_ready;
@@ -395,6 +397,8 @@ module ctp_tb;
 
   // resets
   task automatic start_up(bit release_tap);
+    if ($time == 0)
+      #1.0;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     trst_n = 1'b0;
