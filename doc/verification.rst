@@ -177,6 +177,12 @@ core_reset     fringe_identity segment 0 bit-exact, then CTRL, RESAMP[5],       
                ``cam_ready`` must rise within two core edges, because the
                reset synchronizer is bypassed. RESAMP[30] and RESAMP[31] must
                hold their reset values, and segment 0 must leave bit-exact.
+               Last, ``test_mode`` is raised with ``scan_en`` low, segment 1
+               runs and ``core_rst_n`` is low for 20 core cycles from beat
+               1,000 of the next segment, while segment 1 is being read. No
+               depth beat may leave in the 1,500 cycles after the release,
+               and segment 0 from the next ``cam_first`` must leave
+               bit-exact. ``test_mode`` falls only after that segment.
 fab_reset      fringe_identity segments 0 to 3 bit-exact while six fabric        C3
                resets cut an AHB write of a RESAMP entry 0 to 5 cycles into
                its transfer. A read in the first ``fab_clk`` cycle after each
@@ -274,27 +280,29 @@ further segment, and its interval is included. All five intervals measured
 Results
 -------
 
-Wall-clock seconds for each run on the RTL, on a shared machine. The
-Verilator column leaves out the build (Verilator 5.046 takes about one and a
-half minutes to build the bench with 4 jobs). The simulator column is the
-whole ``make sim`` command with 2 threads, compilation included, so it is not
-comparable with the Verilator column.
+Wall-clock seconds for each run on the RTL, on a shared machine under load.
+The Verilator column leaves out the build (Verilator 5.046 takes about one
+and a half minutes to build the bench with 4 jobs) and was measured after
+the test-mode reset was added to core_reset. The simulator column is the
+whole ``make sim`` command with 2 threads, compilation included, so it is
+not comparable with the Verilator column. Its core_reset entry was measured
+with the test-mode reset, the others before it.
 
 ============== ========= ========= ======
 run            Verilator simulator result
 ============== ========= ========= ======
-workload       1.43      3         pass
-backpressure   1.90      4         pass
-tables         3.16      4         pass
-core_reset     1.30      3         pass
-fab_reset      1.62      3         pass
-tap            1.00      9         pass
-idle           1.85      2         pass
-pause          1.15      3         pass
-bist           2.25      4         pass
-align          0.88      2         pass
-cases          4.45      6         pass
-total          21.0      43
+workload       1.23      3         pass
+backpressure   1.83      4         pass
+tables         2.22      4         pass
+core_reset     1.89      4         pass
+fab_reset      1.30      3         pass
+tap            1.08      9         pass
+idle           1.67      2         pass
+pause          0.93      3         pass
+bist           2.09      4         pass
+align          0.71      2         pass
+cases          3.53      6         pass
+total          18.5      44
 ============== ========= ========= ======
 
 Figures from the same runs: the idle run saw ``dep_last`` 2,367 cycles after
@@ -373,12 +381,66 @@ parity toggled by idle cycles at position 127           input 127 of a frame com
                                                         cycles later; no run places a wait there
 ======================================================= ======================================================
 
+With the test-mode reset added to core_reset and the RTL as it stands now,
+the top's check (``--only mutants,coverage``) passed with 27 of 30 and 15 of
+20 caught, and with 99.1% of lines (996 of 1,005) and 99.2% of branches (480
+of 484) covered. The draws have moved since the table above was made, and
+the top's check was not run on the same RTL without the addition.
+
+The partition's own sign-off (``signoff run signoff/ctp_part.toml --only
+mutants``) draws its mutants over the partition's modules and runs the same
+eleven runs, with the partitions in place in the top level. Before the
+test-mode reset was added to core_reset, it caught 24 of 30 mutants drawn
+over all modules (26 needed) and 17 of 20 in control logic (14 needed).
+The mutant that holds the partition's reset high whenever ``test_mode`` is
+high, so that a core reset in test mode leaves the partitions running, is
+now caught by that reset, because segment 0 after it never completes. After
+the addition the draw over all modules caught 25 of 30 and the control draw
+17 of 20, so the first check still fails. The other survivors of that draw
+cannot be reached from the ports of the top level. The reasons below were
+read from the RTL.
+
+======================================================= ======================================================
+mutant                                                  why no run catches it
+======================================================= ======================================================
+``ctp_part_banks``: ``tag[2]`` taken instead of         at the edge where a command leaves ``tag[3]``,
+``tag[3]`` for ``lane_weight``, and for the lane half   ``tag[2]`` holds the same command unless the next
+that selects ``lane_bank0`` (two mutants)               command came in the very next cycle. The sequencer
+                                                        drops its entry-ready flag for one cycle after every
+                                                        issue, and the partition asserts that commands are at
+                                                        least two cycles apart. A longer wait (a camera
+                                                        pause or a hold) only keeps ``tag[2]`` unchanged for
+                                                        longer
+``ctp_sram_2p``: BIST compare stuck at 0                the kit's memory models never return a wrong word, so
+                                                        the reorder buffer's fail flag is only ever clear
+``ctp_part_interp``: bit 7 of the window coefficient    a flush command reads no bank, so the mutant passes
+of flush commands (0) inverted                          the last word read, at 1/32 scale, into the FFT. The
+                                                        delay-feedback stages keep every 128-command frame
+                                                        apart, and the reorder buffer never writes a frame
+                                                        that holds a flush command, so no depth beat changes
+``ctp_part_interp``: ``lane_real`` stuck at 0 in        the interpolator then never reports busy, and
+``stage_real``                                          ``out_idle`` can rise while a real command is in its
+                                                        four stages. ``out_idle`` reaches only the quiet
+                                                        condition that starts BIST at the top, which also
+                                                        needs the sequencer idle, and the sequencer stays
+                                                        busy for two flush frames (at least 512 cycles)
+                                                        after the last real command. The control mutant that
+                                                        removes ``!interp_busy`` from ``out_idle`` survives
+                                                        for the same reason
+======================================================= ======================================================
+
+The two ``tag`` mutants and the interpolator's busy flag are visible only at
+the partition's own ports, to back-to-back read commands (which the spacing
+rule forbids) or to a check of ``out_idle`` itself. The top-level bench can
+produce neither, so the partition's draw over all modules stays below its
+bar, and that check fails.
+
 Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
 94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
 and 99.2% of branches (482 of 486) after them. The background BG reads now
 meet a frame's first beat, the resets meet an AHB access in its wait states
 and before its launch, the TAP passes both pause states, and ``test_mode``
-is raised once. These stay uncovered:
+is raised around a core reset. These stay uncovered:
 
 - the default item of the AHB slave's state machine, which only the three
   unused state codes reach (an exclusion is drafted in
@@ -398,7 +460,9 @@ bypass of the core reset synchronizer removed, the core_reset run failed
 (``cam_ready`` rose 3 core edges after the release), and with Pause-DR
 leaving to Shift-DR on TMS low the tap run failed on the IDCODE read through
 Pause-DR. The mutant runs above show the first-beat BG writes and the
-withdrawn BIST request failing. The checks for unknown values and for an
+withdrawn BIST request failing, and the partition's run of mutants shows
+the test-mode reset in core_reset failing on a partition that ignores a core
+reset in test mode. The checks for unknown values and for an
 ERROR without its second cycle, the ERROR responses of the two AHB writes at
 the end of the core_reset run, the background reads and the ``tdo`` checks in
 the pause states have not been seen to fail.
@@ -418,6 +482,9 @@ What is not checked
 - The four partitions run in lock-step and their ``out_hold`` outputs are
   ORed, so a fault in one partition's hold logic is hidden by the others.
   The partition's own hazard limits are not checked at the top.
+- A partition's ``out_idle`` is seen only through the quiet condition that
+  starts BIST, and read commands always come at least two cycles apart, so
+  the partition's behaviour on back-to-back commands is not exercised.
 - RESAMP and BG entries are read while segments are read (backpressure run),
   but an AHB write to RESAMP while a segment is read, a write of
   CTRL.BG_SHIFT in mid-frame and a flush frame meeting a new segment are not
@@ -429,7 +496,7 @@ What is not checked
   transfers are not generated.
 - Only the nominal clock periods run, with one seed for each run. Other seeds
   can be given with ``+seed``.
-- Scan (``scan_en``, ``test_mode``, ``scan_in``) is held low and
-  ``scan_out`` is not looked at.
+- ``scan_en`` and ``scan_in`` are held low, ``test_mode`` is raised only
+  around two core resets in core_reset, and ``scan_out`` is not looked at.
 - Throughput is measured only in the workload run, not under backpressure.
 - These runs have been run on the RTL only, not on a netlist.

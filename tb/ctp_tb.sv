@@ -972,7 +972,7 @@ module ctp_tb;
     bit first_error;
     int complete_at_reset;
     load_case("fringe_identity");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 52000;
     start_up(1'b1);
 
     // two checked segments, then a third that is cut
@@ -1100,6 +1100,36 @@ module ctp_tb;
     expect_segment(0);
     feed(0);
     wait_segments(complete_at_reset + 2, 12000, "core_reset after test mode");
+
+    // a core reset in mid-traffic with test mode high
+    // test_mode stays high from before the reset until the next segment has
+    // left, because the partitions then take core_rst_n without their own
+    // retiming register, and lowering it early would hide a missing bypass.
+    test_mode = 1'b1;
+    begin
+      int base;
+      int done_before;
+      base = source_count;
+      expect_segment(1);
+      feed(1);
+      feed(2);
+      feed(0);
+      wait_source(base + SEGMENT_BEATS + 1000, 4000, "core_reset in test mode");
+      core_reset_assert();
+      done_before = segments_done;
+      $display("[%0t] cycle %0d: core reset in test mode at beat %0d of segment %0d, %0d segments complete",
+               $time, cycle, feed_beat, feed_index, segments_done);
+      wait_core(20);
+      @(posedge core_clk);
+      #(core_period_ns * 0.4);
+      core_rst_n = 1'b1;
+
+      // no beat may leave while the camera skips to the next cam_first
+      wait_core(1500);
+      expect_segment(0);
+      wait_segments(done_before + 1, 12000, "core_reset in test mode");
+    end
+    test_mode = 1'b0;
   endtask
 
   // fabric reset alone in mid-traffic and during table writes
