@@ -247,6 +247,13 @@ out of the band. After legalization the script measures the distance from
 every flop to the middle of its nearest group, adds a group wherever that
 is over 140 um and stops the flow if any flop stays over 150 um.
 
+Each spare flop is then put on a scan chain, ahead of the nearest flop
+that is clocked by the same ``core_clk`` net, so that it can be shifted and
+tested like every other flop. Its scan enable joins that of the nearest
+such flop whose scan enable net drives fewer than 8 pins, to keep Liberty's
+fanout limit. A chain grows by the spares near it (285 to 297 flops in the
+partition).
+
 The clock tree takes leaf clusters of at most 8 sinks, because Liberty's
 fanout limit of 8 holds on clock nets too. Its skew is bounded
 (``-max_skew 0.15``), because the tree builder otherwise spends skew on data
@@ -267,6 +274,15 @@ placed beside every partition input and beside every gate that a partition
 output drives (``flow/ctp_top/block_antennas.tcl``), because the partition
 views carry no antenna values.
 
+The detailed router's detours can take a net over a slew or load limit
+that was met at global routing. In the first routed partition, six nets
+into the banks of the right column missed the SRAM pins' slew limit of
+0.595 ns, the worst by 0.87 ns at sign-off. After detailed routing,
+``route_eco.tcl`` therefore extracts the routed wires, repairs slew and
+capacitance with 15% of each limit in hand (sign-off's extraction at the
+slow corner reads about a tenth more capacitance), legalizes only the new
+and resized cells, and routes again every net whose pins changed or moved.
+
 Decap goes in before detailed routing (``decap.tcl``), where the router
 still sees it. The cells are ``sg13g2_decap_8`` and ``sg13g2_decap_4``,
 placed where the flow's own static IR analysis finds the largest drop, up
@@ -277,12 +293,34 @@ wires.
 
 Density fill is drawn on the merged GDS (``density_fill.py``), since the
 kit's fill script is slow on a die of this size and the router's database
-needs no fill. Activ and GatPoly fill go only where no cell or macro
-stands, in alternate 20 um tiles so that the two never cross. Metal1 to
-Metal5 get 2 um squares on a 3.2 um pitch and TopMetal1 and TopMetal2 get
-6 um squares on a 10 um pitch, each kept off its own layer's shapes. Below
-Metal5 no fill is drawn over a macro. At the top, the partitions carry
-their own fill, and only TopMetal2 is filled over them.
+needs no fill. The kit asks for 35% of Activ and of each metal from
+Metal1 to Metal5 over the die. Activ fill goes only where no cell or macro
+stands, in squares of 3.4 um and then 1.4 um, and GatPoly fill in what is
+left, 1.1 um from the Activ fill. Metal1 to Metal5 get squares of 5, 2, 1
+and 0.6 um in turn, each pass in the gaps that the larger squares left,
+0.42 um apart and from other metal (MFil.c), because most of the free
+metal lies in narrow gaps between the routes. TopMetal1 and TopMetal2 get
+6 um squares 3.2 um apart. Below Metal5 no fill is drawn over a macro.
+
+The rows hold filler cells in every gap, and the filler cells carry the
+same Activ as the logic, so Activ fill can only go outside the rows. In the
+partition it adds about 0.5% of the die, which leaves the partition's
+Activ at 32.4% by the kit's density deck, under its 35%. At the top, the
+partitions carry their own fill, and only TopMetal2 may be filled over
+them. The top's
+TopMetal2 straps leave gaps of 15 um, in which no fill square keeps its
+3.2 um space, so the top draws no TopMetal2 fill. Its straps cover 40% of
+the die.
+
+The top lays TopMetal2 straps across the partitions, and partition fill
+beside a strap would break the filler space rule TM2Fil.c (3 um). The
+partition's TopMetal2 fill is therefore drawn only where the top's straps
+will cover it: boxes of 10 x 10 um, 3 um apart, in rows 10 um high every
+25 um from 11 um above the partition's origin (``PART_TOPMETAL2_FILL_ROWS``
+in ``flow/flow.mk``). This follows from the partition row at y = 200.34 um
+and the top's straps (10 um wide, 50 um pitch, VSS 25 um above VDD), and
+must move with either. The rows give the partition 30% of TopMetal2, over
+the kit's minimum of 25%.
 
 In the partition grid, the rail via stacks from Metal1 to TopMetal1 and the
 Metal5 straps' own vias land on the same crossings where a rail runs under
@@ -291,36 +329,42 @@ a strap of its net. The two TopVia1 arrays then broke the cut spacing rule
 array after the grid is built, since the strap's array joins Metal5 to
 TopMetal1 there and the rail stack still lands on the strap.
 
-The figures of the partition run (*Partition layout run*), with the flow's
-own parasitics at the slow and fast corners:
+The figures of the partition's second run (part-2 in *Partition layout
+run*), with the flow's own parasitics at the slow and fast corners:
+
+.. image:: images/ctp_part_route.png
+   :width: 45%
 
 ============================================ ==================================
 figure                                       partition
 ============================================ ==================================
-standard cells, spares included              31,289 before the tree
-spares                                       656 in 82 groups (2.10%),
-                                             82 scan flops, farthest flop
-                                             117.9 um from a group
-clock tree latency, skew (slow, estimate)    1.62 to 1.89 ns, 0.27 ns
-decap                                        2,257 cells, 27,044 um2, 4.08%
-global route overflow                        1,595 tracks over the adjusted
-                                             capacity on 950 gcell edges,
+standard cells, spares included              31,291 before the tree
+spares                                       648 in 81 groups (2.07%),
+                                             81 scan flops, all on the
+                                             chains, farthest flop 136.5 um
+                                             from a group
+clock tree latency, skew (slow, estimate)    1.67 to 1.88 ns, 0.20 ns
+decap                                        2,260 cells, 26,962 um2, 4.08%
+global route overflow                        1,112 tracks over the adjusted
+                                             capacity on 673 gcell edges,
                                              none over the physical tracks
 detailed route markers                       0
-antenna violations                           0 (49 diodes on the global
-                                             routes, 89 jumpers and 13 diodes
-                                             by the router)
-setup WNS, TNS (slow, extracted)             +0.80 ns, 0
-hold WNS (fast, extracted)                   +0.07 ns, into the reorder
-                                             buffer's BIST address pins
-area with macros, utilization                1,042,624 um2, 59%
-static IR drop, flow's estimate              VDD 7.75 mV (0.65%), VSS
-                                             9.07 mV (0.76%)
+antenna violations                           0 (38 diodes on the global
+                                             routes, 105 jumpers by the
+                                             router)
+repair after detailed routing                7 buffers, 3 resized cells,
+                                             12 nets routed again
+setup WNS, TNS (slow, extracted)             +0.52 ns, 0
+hold WNS (fast, extracted)                   +0.09 ns
+area with macros, utilization                1,040,737 um2, 60%
+static IR drop, flow's estimate              VDD 5.76 mV (0.48%), VSS
+                                             5.82 mV (0.49%)
 ============================================ ==================================
 
-The flow's IR figure uses its default activity at the slow corner, not the
-workload, and is over the partition's 0.6% share. Sign-off measures it with
-the workload.
+The flow's IR figure uses its default activity at the slow corner and its
+own bump pattern, not the workload and the TopMetal1 pins. Sign-off read
+0.17% on the first routed partition, where the flow read 0.65%
+(*Partition sign-off run*).
 
 Top level
 ---------
@@ -424,6 +468,43 @@ The top's own flops need at least 22 chains of 300
 spare flops. Until the port count is raised, the chain length check fails
 at the top.
 
+Clock trees and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages after placement are those of the partition, with the
+partition's views from its routed database. The ``core_clk`` tree reaches
+the partitions' clock pins at about 1.1 ns and the top's registers at up to
+2.75 ns at the slow corner, because each partition clocks its own registers
+about 1.7 ns after its pin.
+
+The shift mode runs ``core_clk``, ``fab_clk`` and ``tck`` from one tester
+clock, so their trees must end together. After the trees are built,
+``flow/ctp_top/cts_post.tcl`` puts ``sg13g2_dlygate4sd3_1`` cells behind
+the ``tck`` and ``fab_clk`` ports until the mean arrival at their
+registers meets that of ``core_clk``. The repair after detailed routing
+also repairs setup at the top with 0.45 ns in hand, because the table read
+path runs long wires along the spine, on which sign-off's slow corner
+reads more capacitance than the flow's extraction.
+
+.. image:: images/ctp_top_route.png
+   :width: 100%
+
+================================ ==========================================
+figure                           top (run top-4 in *Top layout runs*)
+================================ ==========================================
+mean clock arrival (slow)        ``core_clk`` 2.15 ns, ``tck`` 2.19 ns,
+                                 ``fab_clk`` 2.27 ns (three delay cells each)
+spares                           595 in 85 groups (2.23%), farthest flop
+                                 132.3 um from a group
+antenna diodes at partition pins 772
+decap                            2,256 cells, 4.08% (judged in partitions)
+global route overflow            990 tracks over the adjusted capacity,
+                                 none over the physical tracks
+detailed route markers           0
+setup WNS, TNS (slow, extracted) +0.47 ns, 0
+hold WNS (fast, extracted)       +0.06 ns
+================================ ==========================================
+
 Running the flow
 ----------------
 
@@ -526,15 +607,23 @@ Open items
   placement-stage analysis of the partition with a uniform activity of 25%
   gave 0.3 mV on average and a worst 36.6 mV at
   ``u_fft.g_stage[0].u_stage.u_advance_gate``, a clock gate that drives its
-  whole gated clock before the tree is built. After routing, the flow's
-  own analysis at its default activity gives 0.65% on VDD and 0.76% on VSS,
-  over the partition's 0.6%. The workload figure is sign-off's.
+  whole gated clock before the tree is built. On the first routed partition
+  sign-off read 0.17% on VDD and 0.23% on VSS at the workload's 53.2 mW,
+  within the partition's 0.6%, where the flow's own analysis at its default
+  activity read 0.65% and 0.76%. The top's drop from the ten taps has not
+  been measured by sign-off yet.
 - ``make final-part`` writes the partition views from the routed database
   with extracted parasitics. ``make place-top`` still takes the placed
   views when it runs before the partition is routed.
-- The spare flops are clocked but on no scan chain, because they are
-  created after the chains are stitched. The floorplan check's chain rule
-  is run on the placed design, before they exist.
+- The floorplan check's chain rule is run on the placed design, before
+  the spare flops are stitched in. The scan shift check sees them.
+- Activ covers 32.4% of the partition and 32.3% of the top against the
+  kit's 35% (the kit's density deck on runs part-2 and top-4), because
+  every gap in the rows holds a filler cell. Meeting the rule needs Activ
+  fill inside the rows, in gaps left free of filler cells, with its own
+  spaces to NWell, GatPoly and contacts.
+- The partition's TopMetal2 fill rows follow the partition row at
+  y = 200.34 um in the top and the top's strap pitch.
 - The reset nets, ``core_rst_n`` in the partition and the synchronized reset
   at the top, reach thousands of reset pins through the placer's buffers.
   They meet recovery after the setup repair, with 0.32 ns and 1.12 ns to

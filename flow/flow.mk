@@ -25,12 +25,13 @@ define refresh
 	if cmp -s $(1) $(2); then rm -f $(1); else mv $(1) $(2); fi
 endef
 
-# Fill the merged GDS for density: results, logs, top cell, hardened blocks
+# Fill the merged GDS for density: results, logs, top cell, hardened blocks,
+# TopMetal2 fill rows
 # The router's database carries no fill, and the kit's own fill script is
 # slow on a large die, so the fill is drawn on the GDS alone.
 define finish_gds
 	klayout -b -r flow/common/density_fill.py -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_final.fill.gds \
-	  -rd top=$(3) -rd def=$(1)/6_final.def -rd hardened=$(4) > $(2)/6_2_density_fill.log 2>&1
+	  -rd top=$(3) -rd def=$(1)/6_final.def -rd hardened=$(4) -rd topmetal2_rows=$(5) > $(2)/6_2_density_fill.log 2>&1
 	mv $(1)/6_final.fill.gds $(1)/6_final.gds
 	tail -n 12 $(2)/6_2_density_fill.log
 endef
@@ -86,7 +87,7 @@ PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_
   flow/common/tracks.tcl flow/ctp_part/macros.tcl flow/ctp_part/pdn.tcl flow/ctp_part/pdn_vias.tcl flow/common/pdn_check.tcl
 PART_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_part/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
 PART_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl
-PART_ROUTE_INPUTS = flow/common/route_setup.tcl flow/common/antenna.tcl flow/common/decap.tcl
+PART_ROUTE_INPUTS = flow/common/route_setup.tcl flow/common/antenna.tcl flow/common/decap.tcl flow/common/route_eco.tcl
 
 .PHONY: part-inputs floorplan-part place-part restart-part-floorplan restart-part-place \
   abstract-part check-part
@@ -185,11 +186,18 @@ route-part: part-inputs
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/5_route.odb $(abspath $(PART_RESULTS))/5_route.sdc
 
 finish-part: part-inputs
-	$(PART_ORFS) $(abspath $(PART_LOGS))/6_report.log
+	$(PART_ORFS) $(abspath $(PART_LOGS))/6_report.log $(abspath $(PART_RESULTS))/6_final.sdc
+
+# The partition's TopMetal2 fill lies only under the top's TopMetal2
+# straps (10 um wide, 50 um pitch, VSS 25 um above VDD). With the partition
+# row at y = 200.34 um in the top, they cover 11 to 21 um and 36 to 46 um of
+# every 50 um of the partition, so the fill rows are 10 um high every 25 um
+# from 11 um. Move them with the top's grid or partition row.
+PART_TOPMETAL2_FILL_ROWS ?= 25.0,11.0,10.0
 
 gds-part: finish-part
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/6_1_merged.gds
-	$(call finish_gds,$(PART_RESULTS),$(PART_LOGS),ctp_part)
+	$(call finish_gds,$(PART_RESULTS),$(PART_LOGS),ctp_part,,$(PART_TOPMETAL2_FILL_ROWS))
 
 final-part: gds-part
 	$(MAKE) --no-print-directory -f flow/flow.mk abstract-part PART_ABSTRACT_STAGE=6_final
@@ -208,8 +216,9 @@ TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/ctp_top.common.sdc
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
   flow/common/tracks.tcl flow/ctp_top/macros.tcl flow/ctp_top/pdn.tcl flow/ctp_top/taps.tcl flow/common/pdn_check.tcl
 TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
-TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl
-TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl
+TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl flow/ctp_top/cts_post.tcl
+TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl \
+  flow/common/route_eco.tcl
 
 .PHONY: top-inputs place-top restart-top-floorplan restart-top-place check-top
 
@@ -254,7 +263,7 @@ route-top: top-inputs
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_route.odb $(abspath $(TOP_RESULTS))/5_route.sdc
 
 finish-top: top-inputs
-	$(TOP_ORFS) $(abspath $(TOP_LOGS))/6_report.log
+	$(TOP_ORFS) $(abspath $(TOP_LOGS))/6_report.log $(abspath $(TOP_RESULTS))/6_final.sdc
 
 gds-top: finish-top $(PART_RESULTS)/6_final.gds
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/6_1_merged.gds

@@ -4,9 +4,13 @@ Runs
 Each row is one run of the flow that decided something. WNS and TNS are
 setup figures of ``core_clk`` at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty, with ideal clocks and estimated wire
-parasitics where the stage is placement. Hold is the worst hold slack at
-the same stage. Overflow is the global placement's final overflow, DRC the
-router's violation count. Area is the standard-cell area without macros.
+parasitics where the stage is placement. From the clock tree on they are
+the flow's own, with propagated clocks and, once routed, the flow's
+extracted parasitics. Hold is the worst hold slack at the same stage, at
+the fast corner once routed. Overflow is the global placement's final
+overflow, or for a routed run the global route's tracks over the adjusted
+capacity. DRC is the router's violation count. Area is the standard-cell
+area without macros and filler cells.
 A dash means the stage does not give the figure. The record named in the
 last column has the paths, the diagnosis and the fix.
 
@@ -83,3 +87,63 @@ last column has the paths, the diagnosis and the fix.
      - \-
      - 593,227
      - placement.rst
+   * - part-1
+     - ctp_part
+     - merged GDS
+     - +0.80
+     - 0
+     - +0.07
+     - 1,595 tracks
+     - 0
+     - 662,958
+     - ctp_part_layout.rst
+   * - top-1
+     - ctp_top
+     - global routing
+     - +0.46 (estimate)
+     - 0
+     - +0.10
+     - 684 tracks
+     - \-
+     - \-
+     - ctp_top_layout.rst
+   * - top-2
+     - ctp_top
+     - merged GDS
+     - +0.21
+     - 0
+     - +0.10
+     - 1,539 tracks
+     - 0
+     - 642,726
+     - ctp_top_layout.rst
+   * - part-2
+     - ctp_part
+     - merged GDS
+     - +0.52
+     - 0
+     - +0.09
+     - 1,112 tracks
+     - 0
+     - 661,071
+     - ctp_part_layout.rst
+   * - top-3
+     - ctp_top
+     - merged GDS
+     - +0.15
+     - 0
+     - +0.08
+     - 1,007 tracks
+     - 0
+     - 639,788
+     - ctp_top_layout.rst
+   * - top-4
+     - ctp_top
+     - merged GDS
+     - +0.47
+     - 0
+     - +0.06
+     - 990 tracks
+     - 0
+     - 646,090
+     - ctp_top_layout.rst

@@ -3,7 +3,8 @@ Partition layout run
 
 The partition was taken from its synthesized netlist (25,262 cells before
 the scan swap) through clock tree, routing and finishing with
-``make final-part`` on 6 threads. The floorplan, grid and placement are
+``make final-part`` on 6 threads. This first run is part-1. Run part-2,
+at the end of this record, followed the first sign-off run. The floorplan, grid and placement are
 those described in *Floorplan and flow*. Four findings decided the settings
 of the stages after placement. Timing figures are the flow's own, from its
 extracted parasitics at the slow and fast corners, not sign-off's.
@@ -106,3 +107,56 @@ the reorder buffer's BIST address pins, with 0.07 ns against the 0.1 ns
 that the repair aimed at after the tree. Not checked in this run: DRC and
 LVS of the GDS, density, and timing with sign-off's extraction, which the
 sign-off run covers (*Partition sign-off run*).
+
+Second run (part-2)
+-------------------
+
+The sign-off run on part-1 (*Partition sign-off run*) found the netlist
+older than the RTL's reset of ``out_last``, six SRAM input pins over their
+slew limit after detailed routing, and every metal under the kit's density
+minimum. Part-2 was built from a fresh synthesis of the current RTL with
+``make final-part`` on 4 threads, and with three changes to the flow: an
+electrical repair after detailed routing (``route_eco.tcl``), the spare
+flops stitched into the scan chains, and a denser metal fill.
+
+The repair after detailed routing found one pin over the limit in the
+flow's extraction and four inside its 15% margin:
+
+::
+
+  u_banks.g_bank[3].u_sram.u_macro/A_DIN[14]    0.60    0.93   -0.33 (VIOLATED)
+  [INFO RSZ-0034] Found 4 slew violations.
+  [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
+  eco: 12 nets routed again after the electrical repair
+  [INFO DRT-0199]   Number of violations = 0.
+
+After the second detailed route the flow's extraction showed no slew,
+capacitance or fanout violation.
+
+============================================ ================== ==================
+figure                                       part-1             part-2
+============================================ ================== ==================
+spares, farthest flop                        656, 117.9 um      648 in 81 groups
+                                                                (2.07%), 136.5 um
+spare flops on the scan chains               0 of 82            81 of 81
+scan chains                                  285 to 286 flops   285 to 297 flops
+clock tree latency, skew (slow, estimate)    1.62 to 1.89 ns,   1.67 to 1.88 ns,
+                                             270 ps             204 ps
+global route overflow (adjusted capacity)    1,595 tracks       1,112 tracks on
+                                                                673 gcell edges
+detailed route markers                       0                  0
+antenna violations after routing             0                  0
+decap                                        4.08%              2,260 cells, 4.08%
+setup WNS, TNS (slow, extracted)             +0.80 ns, 0        +0.52 ns, 0
+hold WNS (fast, extracted)                   +0.07 ns           +0.09 ns
+slew and capacitance misses (flow)           6                  0
+standard cell area (no fill)                 662,958 um2        661,071 um2
+static IR drop, flow's estimate              VDD 0.65%,         VDD 0.48%,
+                                             VSS 0.76%          VSS 0.49%
+============================================ ================== ==================
+
+The flow's IR estimate feeds the grid at its own bump pattern with its
+default activity at the slow corner. Sign-off feeds it over the TopMetal1
+pins with the workload's activity, and read 0.17% on part-1 where the flow
+read 0.65%, so the grid was left as it is.
+

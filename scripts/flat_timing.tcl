@@ -123,21 +123,26 @@ if {[llength $copies] == 0} {
 puts "flat: $mode, $top linked with [llength $copies] copies of $part as netlists ([join $copies {, }])"
 
 # Read each level's parasitics, the partition's once for each copy
+set unannotated_corners {}
 if {!$development} {
   foreach corner $corners {
     read_spef -corner $corner [setting FLAT_TOP_SPEF_$corner]
     foreach copy $copies {
       read_spef -corner $corner -path $copy [setting FLAT_PART_SPEF_$corner]
     }
-    set annotation [with_output_to_variable report_parasitic_annotation]
+    with_output_to_variable annotation {
+      report_parasitic_annotation
+    }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       fail "no parasitic annotation report at the $corner corner"
     }
     puts "flat: $mode, parasitics of both levels read at the $corner corner,\
       $unannotated drivers unannotated, $partial partially"
+
+    # Time the mode even so, and fail at the end, so that the slack is seen
     if {$unannotated > 0} {
-      fail "$unannotated drivers have no parasitics at the $corner corner"
+      lappend unannotated_corners "$unannotated drivers without parasitics at $corner"
     }
   }
   set ::clock_tree_built 1
@@ -173,6 +178,7 @@ foreach corner $corners {
 if {$development} {
   fail "development run of $mode without parasitics and clock trees, so its slack is not judged"
 }
+set failed [concat $failed $unannotated_corners]
 if {[llength $failed] > 0} {
   fail "$mode misses [join $failed {, }]"
 }

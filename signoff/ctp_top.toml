@@ -87,11 +87,16 @@ from = ["core_rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous assertion, released through the two-flop reset synchronizer of the core domain"
 
+# The last flop of one top chain is a TAP register on tck, and its scan
+# output is timed against core_clk outside the shift mode. The output
+# carries no data there: the tester reads it only in the shift mode, where
+# every clock runs from the tester's clock.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "fab_rst_n", "trst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the core reset synchronizer, and the shift mode holds every reset released"
+from = ["u_tap.dr_shift*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan output of a chain that ends on a TAP register; read by the tester only in the shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -132,3 +137,17 @@ reason = "fail flags stand still once done is set; the TAP captures them only wh
 # on the partition. A release run of a block this large leaves them out too.
 [decks]
 extra_rules = false
+
+# Lockup latches hold each chain's data across a change of clock domain in
+# the shift mode (sg13g2_dllrq_1, reset pin tied off).
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a top chain passes from one clock domain to the next"
+
+# The slave treats SEQ and NONSEQ alike, and no register holds more than
+# 16 bits, so these inputs of the AHB-Lite port have no load.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which the slave handles alike; the registers hold at most 16 data bits"

@@ -51,6 +51,11 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/antenna.tcl
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 
+# Electrical repair after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_eco.tcl
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
+
 # Decap
 # Decap goes in before detailed routing, where the router still sees it.
 export PRE_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/decap.tcl

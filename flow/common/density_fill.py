@@ -2,6 +2,7 @@
 #
 # Run as: klayout -b -r density_fill.py -rd input=IN.gds -rd output=OUT.gds
 #         -rd top=CELL -rd def=FINAL.def [-rd hardened=CELL,CELL]
+#         [-rd topmetal2_rows=PITCH,OFFSET,HEIGHT]
 
 import re
 import sys
@@ -29,8 +30,8 @@ hardened = [name for name in globals().get("hardened", "").split(",") if name]
 
 def flat(number, datatype):
     shapes = top_cell.begin_shapes_rec(layer(number, datatype))
-    if hardened:
-        shapes.unselect_cells(hardened)
+    for name in hardened:
+        shapes.unselect_cells(name)
     region = pya.Region(shapes)
     region.merge()
     return region
@@ -87,39 +88,62 @@ def fill(region, number, size_x, size_y, pitch_x, pitch_y, name):
     print(f"density_fill: {name} {added} boxes, {added * size_x * size_y:.0f} um2")
 
 
-# Fill Activ and GatPoly in the space that no cell or block covers
-# Activ takes the even 20 um tiles and GatPoly the odd ones, so that the
-# two fills never cross and form no device.
+def fill_passes(region, number, sizes, space, name):
+    """Fill the region with squares of each size in turn, largest first,
+    each pass in what the earlier ones left, all at least space apart."""
+    for size in sizes:
+        fill(region, number, size, size, size + space, size + space, f"{name}_{round(size * 100)}")
+        placed = pya.Region(top_cell.begin_shapes_rec(layer(number, 22)))
+        region = region - placed.sized(um(space))
+
+
+# Fill Activ in the space that no cell or block covers, GatPoly in the rest
+# Activ comes first because the kit's Activ density minimum is the harder
+# to reach, and GatPoly keeps its rule space of 1.1 um from the Activ fill.
 free = inside - cells.sized(um(1.5))
-tiles = pya.Region()
-tile = um(20.0)
-for column in range(die.left // tile, die.right // tile + 1):
-    for row in range(die.bottom // tile, die.top // tile + 1):
-        if (column + row) % 2 == 0:
-            tiles.insert(pya.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
-activ_area = (free & tiles).sized(-um(0.6))
-poly_area = (free - tiles).sized(-um(1.2))
-fill(activ_area, 1, 3.4, 3.4, 5.0, 5.0, "FILL_ACTIV")
-fill(poly_area, 5, 5.0, 1.4, 7.0, 3.0, "FILL_GATPOLY")
+fill_passes(free.sized(-um(0.6)), 1, (3.4, 1.4), 1.6, "FILL_ACTIV")
+activ_fill = pya.Region(top_cell.begin_shapes_rec(layer(1, 22)))
+fill(free.sized(-um(1.2)) - activ_fill.sized(um(1.2)), 5, 5.0, 1.4, 7.0, 3.0, "FILL_GATPOLY")
 
 # Fill each metal around its own shapes
 # Below Metal5 the blocks are left alone, because their own metal and
-# obstructions cover them.
+# obstructions cover them. Metal1 to Metal5 take squares of 5, 2, 1 and
+# 0.6 um, 0.42 um apart and from other metal (MFil.c), because the gaps
+# between the routes hold most of the free area and the kit asks for 35%
+# of each metal.
 metals = [
-    (8, "Metal1", 2.0, 3.2, 0.6, False),
-    (10, "Metal2", 2.0, 3.2, 0.6, False),
-    (30, "Metal3", 2.0, 3.2, 0.6, False),
-    (50, "Metal4", 2.0, 3.2, 0.6, False),
-    (67, "Metal5", 2.0, 3.2, 0.6, True),
-    (126, "TopMetal1", 6.0, 10.0, 3.2, True),
-    (134, "TopMetal2", 6.0, 10.0, 3.2, True),
+    (8, "Metal1", (5.0, 2.0, 1.0, 0.6), 0.42, False),
+    (10, "Metal2", (5.0, 2.0, 1.0, 0.6), 0.42, False),
+    (30, "Metal3", (5.0, 2.0, 1.0, 0.6), 0.42, False),
+    (50, "Metal4", (5.0, 2.0, 1.0, 0.6), 0.42, False),
+    (67, "Metal5", (5.0, 2.0, 1.0, 0.6), 0.42, True),
+    (126, "TopMetal1", (6.0,), 3.2, True),
+    (134, "TopMetal2", (6.0,), 3.2, True),
 ]
-for number, name, size, pitch, space, over_blocks in metals:
+topmetal2_rows = globals().get("topmetal2_rows", "")
+for number, name, sizes, space, over_blocks in metals:
     keep_out = flat(number, 0) + flat(number, 2) + flat(number, 4)
     allowed = inside - keep_out.sized(um(space))
     if not over_blocks or (hardened and name != "TopMetal2"):
         allowed -= blocks.sized(um(space))
-    fill(allowed, number, size, size, pitch, pitch, f"FILL_{name.upper()}")
+    if name == "TopMetal2" and topmetal2_rows:
+        continue
+    fill_passes(allowed, number, sizes, space, f"FILL_{name.upper()}")
+
+# Fill TopMetal2 of a partition in rows under the top's straps
+# The top lays its TopMetal2 straps across every partition, and fill beside
+# a strap breaks the filler space rule TM2Fil.c. Boxes of the largest filler
+# width (10 um, 3 um apart) are drawn only where a strap will cover them.
+if topmetal2_rows:
+    row_pitch, row_offset, row_height = (float(value) for value in topmetal2_rows.split(","))
+    keep_out = flat(134, 0) + flat(134, 2) + flat(134, 4)
+    allowed = inside - keep_out.sized(um(3.2))
+    rows = pya.Region()
+    bottom = row_offset
+    while um(bottom + row_height) <= die.top:
+        rows.insert(pya.Box(die.left, um(bottom), die.right, um(bottom + row_height)))
+        bottom += row_pitch
+    fill(allowed & rows, 134, 10.0, row_height, 13.0, row_height, "FILL_TOPMETAL2")
 
 layout.write(output)
 print(f"density_fill: wrote {output}")

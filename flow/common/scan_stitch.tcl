@@ -206,7 +206,7 @@ for {set position 0} {$position < $chain_count} {incr position} {
     if {$previous_root ne "" && $root ne $previous_root} {
       if {$tie_high eq "NULL"} {
         set tie_inst [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_tie_high]
-        set tie_high [output_net $block $tie_inst L_HI scan_tie_high]
+        set tie_high [output_net $block $tie_inst L_HI scan_lockup_release]
       }
       set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_${chain}_$lockups"]
       lassign [$previous_inst getLocation] x y

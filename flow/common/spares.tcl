@@ -181,6 +181,69 @@ for {set round 0} {$round < 3} {incr round} {
 }
 check_placement
 
+# Put each spare flop on the scan chain of its nearest flop
+# A spare flop off the chains could not be shifted or tested. It goes in
+# ahead of the nearest flop on the same clock net, and its scan enable joins
+# that of the nearest such flop whose scan enable net has room under
+# Liberty's fanout of 8.
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+set chained {}
+foreach flop $flops {
+  set scan_data [$flop findITerm SCD]
+  set scan_enable [$flop findITerm SCE]
+  if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$flop findITerm CLK] getNet] eq $clock_net} {
+    lappend chained [list $flop {*}[inst_center $flop]]
+  }
+}
+set stitched 0
+foreach spare [$block getInsts] {
+  if {![string match spare_* [$spare getName]] || [$spare findITerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [inst_center $spare] x y
+  set ranked {}
+  foreach item $chained {
+    lassign $item flop fx fy
+    lappend ranked [list [expr {hypot($x - $fx, $y - $fy)}] $flop]
+  }
+  set next NULL
+  foreach item [lsort -real -index 0 $ranked] {
+    set candidate [lindex $item 1]
+    if {[input_count [[$candidate findITerm SCE] getNet]] < 8} {
+      set next $candidate
+      break
+    }
+  }
+  if {$next eq "NULL"} {
+    utl::warn FLW 941 "no scan flop on $::env(SPARE_CLOCK) takes [$spare getName] into its chain"
+    continue
+  }
+  set chain_net [[$next findITerm SCD] getNet]
+  [$next findITerm SCD] disconnect
+  [$spare findITerm SCD] disconnect
+  [$spare findITerm SCD] connect $chain_net
+  set spare_out [odb::dbNet_create $block "[$spare getName]_scan"]
+  [$spare findITerm Q] connect $spare_out
+  [$next findITerm SCD] connect $spare_out
+  [$spare findITerm SCE] disconnect
+  [$spare findITerm SCE] connect [[$next findITerm SCE] getNet]
+  incr stitched
+}
+puts "spares: $stitched spare flops stitched into the scan chains"
+
 # Report the reach after legalization
 set centers [group_centers $group_count $group_size]
 set farthest 0

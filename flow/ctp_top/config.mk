@@ -85,5 +85,16 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 # Clock tree, routing and finishing
 include $(COMMON_DIR)/backend.mk
 
+# The tck and fab_clk trees are delayed to the mean arrival of core_clk,
+# because the shift mode runs all three from one clock.
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+export CTS_BALANCE_REFERENCE = core_clk
+export CTS_BALANCE_CLOCKS = tck fab_clk
+export CTS_BALANCE_CELL = sg13g2_dlygate4sd3_1
+
+# The table read path crosses the spine on long wires, and sign-off read it
+# 0.45 ns slower than the flow's extraction did.
+export ECO_SETUP_MARGIN = 0.45
+
 # Antenna diodes beside the partition pins go in ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/block_antennas.tcl

@@ -1,0 +1,87 @@
+# Electrical repair on the routed wires
+
+# Time the routed wires
+# The detailed router's detours can take a net over a slew or load limit
+# that global routing met (the enables of the banks in the band reached
+# twice the SRAM pins' slew limit), so the limits are checked again on the
+# extracted wires before the filler cells go in.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note each net's pins and each cell's master and place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Buffer and resize the nets that break a limit
+# The margins cover sign-off's extraction at the slow corner, which reads
+# about a tenth more capacitance than the flow's.
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Repair setup on the extracted wires where a level asks for it
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, so a
+# level whose paths run long wires keeps a margin of setup slack in hand.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list [[$inst getMaster] getName] [$inst getLocation]]
+      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+global_route -end_incremental
+puts "eco: $touched nets routed again after the electrical repair"
+
+# Route the touched nets in detail
+if {$touched > 0} {
+  detailed_route {*}$::all_args
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
