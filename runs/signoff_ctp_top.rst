@@ -158,4 +158,35 @@ minimum, and Activ misses as in the partition:
   TopMetal1  Density % = 35.52%  [Min = 25.00%,  Max = 70.00%]
   TopMetal2  Density % = 39.68%  [Min = 25.00%,  Max = 70.00%]
 
+After the whole run, ``structure`` and ``crossings`` were run again on the
+same layout with the configuration that lists the lockup latches, the
+unread AHB inputs and the chain's crossing at ``scan_out``, and without the
+shift-mode reset entry. Both found nothing but the pending rows that had
+covered them, which were then removed.
+
+Whole run on top-4, as far as it reached
+-----------------------------------------
+
+The whole run started at 20:08 and had not ended when these records were
+written, about 73 minutes in, with the kit's DRC deck still running in
+tiles. Its lines up to then:
+
+::
+
+  PASS  lock, design, size
+  FAIL  structure    lockup latches and unread AHB inputs (mended since)
+  FAIL  crossings    10 of 13 items passed (mended since)
+  PASS  antenna, placement, equiv, grid, bench, parasitics, electrical
+  PASS  slack        66 of 66 items passed
+  PASS  corners, routing, macros
+  ERROR lvs          10 of 11 items passed (the partition's drc is open)
+  PASS  power        5 of 5 items passed
+  PASS  coverage, exceptions
+  PASS  clocks       33 of 33 items passed
+  PASS  constrained, sdc
+
+drc, ir, gatesim, rtl, mutants, levels and record had given no line by
+then, so the top's IR drop from its ten taps and its gate-level runs are
+not judged.
+
 What is still open is listed in ``signoff/pending`` with its figure.
