@@ -55,6 +55,7 @@ export ANTENNA_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/route_eco.tcl
 export ECO_SLEW_MARGIN = 15
 export ECO_CAP_MARGIN = 15
+export ECO_FILL_REACH = 10
 
 # Decap
 # Decap goes in before detailed routing, where the router still sees it.
@@ -62,6 +63,7 @@ export PRE_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export DECAP_SHARE = 4.0
 export DECAP_SUPPLY_VOLTAGE = 1.2
+export DECAP_FILL_KEEP = 2
 
 # Filler
 # Decap cells after routing break rule M1.b, so the last gaps take plain

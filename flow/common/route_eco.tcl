@@ -45,6 +45,45 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
+
+# Make room in the decap fill of the row gaps for the new and resized cells:
+# the fill cells within ECO_FILL_REACH of them are taken out, and plain
+# filler cells close the gaps after routing.
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend new_cells [$inst getBBox]
+  }
+}
+set reach [expr {round($::env(ECO_FILL_REACH) * [$block getDbUnitsPerMicron])}]
+set fill_out [dict create]
+if {[llength $new_cells] > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match DECAPFILL_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach cell $new_cells {
+      if {[$box xMax] > [$cell xMin] - $reach && [$box xMin] < [$cell xMax] + $reach
+          && [$box yMax] > [$cell yMin] - $reach && [$box yMin] < [$cell yMax] + $reach} {
+        dict set fill_out [$inst getName] $inst
+        break
+      }
+    }
+  }
+}
+set locked [lmap inst $locked {
+  if {[dict exists $fill_out [$inst getName]]} continue
+  set inst
+}]
+dict for {name inst} $fill_out {
+  odb::dbInst_destroy $inst
+}
+set fill_removed [dict size $fill_out]
+puts "eco: [llength $new_cells] new or resized cells, $fill_removed decap fill cells taken out beside them"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
