@@ -82,6 +82,12 @@ LIBS_slow = $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
 LIBS_fast = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 LIBS_typ = $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
 
+# Wire capacitance of each corner against the flow's extraction, as
+# sign-off scales its own (slow with maximum, fast with minimum RC)
+CAP_SCALE_slow = 1.12
+CAP_SCALE_fast = 0.88
+CAP_SCALE_typ = 1.0
+
 PART_SYNTH_INPUTS = $(PART_NETLIST) $(PART_FLOW_SDC) constraints/ctp_part.common.sdc
 PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
   flow/common/tracks.tcl flow/ctp_part/macros.tcl flow/ctp_part/pdn.tcl flow/ctp_part/pdn_vias.tcl flow/common/pdn_check.tcl
@@ -164,7 +170,7 @@ $(PART_RESULTS)/ctp_part.lef $(foreach corner,slow fast typ,$(PART_RESULTS)/ctp_
 	grep -v set_driving_cell $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).sdc > $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).abstract.sdc
 	$(foreach corner,slow fast typ,\
 	  RESULTS_DIR=$(PART_RESULTS) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=$(corner) \
-	    ABSTRACT_LIBS="$(LIBS_$(corner))" FLOW_HOME=$(FLOW_HOME) \
+	    ABSTRACT_LIBS="$(LIBS_$(corner))" ABSTRACT_CAP_SCALE=$(CAP_SCALE_$(corner)) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_EXE) -no_init -threads $(LAYOUT_CORES) -exit flow/common/abstract.tcl \
 	    > $(PART_LOGS)/abstract_$(corner).log 2>&1 &&) true
 	echo $(PART_ABSTRACT_STAGE) > $(PART_RESULTS)/abstract_stage.txt
