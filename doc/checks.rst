@@ -180,20 +180,30 @@ timing shows whether both halves of a path across the boundary fit into one
 cycle. ``scripts/flat_timing.tcl`` reads the top's final netlist and the
 partition's netlist, links every ``ctp_part`` instance as that netlist,
 reads the top's parasitics and the partition's once for each copy
-(``read_spef -path u_partN``), and fails if any driver is left without
-parasitics. It then reads the top's constraints of one mode with
-propagated clocks and reports setup and hold WNS at the slow and fast
-corners. Each mode runs in a session of its own, because one session holds
-one set of constraints. A mode whose session stops without a verdict counts
-as failed. The worst paths of each mode and corner are written to
-``build/checks/flat/``.
+(``read_spef -path u_partN``), reads the top's constraints of one mode with
+propagated clocks and reports setup and hold WNS. Each mode and corner (slow
+and fast) runs in a session of its own, because one session holds one set
+of constraints and a clock's latency can mix corners that are loaded
+together. A session that stops without a verdict counts as failed.
+
+A driver without parasitics fails the session when it drives a timed path,
+that is, when its pin has a finite setup or hold slack. Drivers of no timed
+path (spare cells, tie cells, unread SRAM outputs and unread inputs) have
+no wires in the extraction and are only counted. A driver named in the
+annotation report and not found in the netlist fails the session.
+
+The port budgets count from the mean clock arrival at the registers. In the
+flat netlist that mean takes in the partitions' registers, which each level's
+sign-off leaves out, so it moves the reference register of every port
+budget. The port paths are therefore reported (``MODE.CORNER.ports.*.txt``)
+but not judged here; sign-off judges them on each level. Every path between
+registers and macros, within a level or across the boundary, is judged. The
+worst paths of each mode and corner are written to ``build/checks/flat/``.
 
 ``make flat-timing`` takes the final netlists (``layout/final.v``) and the
 extracted parasitics (``parasitics/CORNER.spef``) that sign-off writes for
 each level under ``build/signoff/``, so sign-off must have run on both
-levels first. The port budgets count from the mean clock arrival, which in
-the flat netlist includes the partitions' registers, while sign-off of the
-top leaves them out.
+levels first.
 
 ``make flat-timing-dev`` runs the same script on the placed netlists
 without parasitics and with ideal clocks. Its figures are not judged, and
