@@ -224,7 +224,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/common/outline.tcl flow/common/scan_sw
 TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
 TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl flow/ctp_top/cts_post.tcl
 TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl \
-  flow/common/route_eco.tcl
+  flow/common/route_eco.tcl flow/common/eco_hold.tcl
 
 .PHONY: top-inputs place-top restart-top-floorplan restart-top-place check-top
 
@@ -268,7 +268,32 @@ grt-top: top-inputs
 route-top: top-inputs
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_route.odb $(abspath $(TOP_RESULTS))/5_route.sdc
 
-finish-top: top-inputs
+# Hold repair of the shift mode on the routed top
+# The flow times the functional mode, in which the TAP's and the fabric's
+# crossings into core_clk are asynchronous. The shift mode clocks them from
+# one tester clock, and sign-off found the crossing from the TAP's
+# bist_request into the BIST's synchronizer 2 ps short of hold at the
+# typical corner, which the flow does not load. The repair runs on the
+# routed database before the filler cells go in, with every corner loaded,
+# and is redone whenever the routed database changes.
+TOP_ECO_HOLD_SDC = constraints/ctp_top.shift.sdc
+TOP_ECO_CORNERS = slow fast typ
+TOP_ECO_HOLD_MARGIN = 0.05
+
+.PHONY: eco-top
+eco-top: top-inputs
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_2_route.odb
+	@if [ "$$(sha256sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/stamps/eco_hold 2>/dev/null)" ]; then \
+	  echo "flow: hold repair of the shift mode on the routed top"; \
+	  ECO_HOLD_SDC=$(abspath $(TOP_ECO_HOLD_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
+	    CORNERS="$(TOP_ECO_CORNERS)" > /dev/null || exit 1; \
+	  grep -q "^eco_hold: written" $(TOP_LOGS)/5_2_route_eco.log || exit 1; \
+	  grep -E "^eco:|Number of violations" $(TOP_LOGS)/5_2_route_eco.log | tail -n 4; \
+	  sha256sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/stamps/eco_hold; \
+	fi
+
+finish-top: eco-top
 	$(TOP_ORFS) $(abspath $(TOP_LOGS))/6_report.log $(abspath $(TOP_RESULTS))/6_final.sdc
 
 gds-top: finish-top $(PART_RESULTS)/6_final.gds
@@ -283,6 +308,26 @@ $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def
 	IMAGE_LEFS="$(PART_LEFS) $(PART_RESULTS)/ctp_part.lef" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.4 \
 	  IMAGE_LAYERS="TopMetal1" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/image.tcl > $(TOP_LOGS)/image.log 2>&1
+	magick $@ -colors 32 -strip PNG8:$@
+
+# Pictures of the routed levels, with the signal wiring and TopMetal1
+.PHONY: images-route
+PART_ROUTE_IMAGE ?= doc/images/ctp_part_route.png
+TOP_ROUTE_IMAGE ?= doc/images/ctp_top_route.png
+images-route: $(PART_ROUTE_IMAGE) $(TOP_ROUTE_IMAGE)
+
+$(PART_ROUTE_IMAGE): $(PART_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	IMAGE_LEFS="$(PART_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.8 \
+	  IMAGE_LAYERS="TopMetal1" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 2 -exit flow/common/image.tcl > $(PART_LOGS)/image_route.log 2>&1
+	magick $@ -colors 32 -strip PNG8:$@
+
+$(TOP_ROUTE_IMAGE): $(TOP_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	IMAGE_LEFS="$(PART_LEFS) $(PART_RESULTS)/ctp_part.lef" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.4 \
+	  IMAGE_LAYERS="TopMetal1" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 2 -exit flow/common/image.tcl > $(TOP_LOGS)/image_route.log 2>&1
 	magick $@ -colors 32 -strip PNG8:$@
 
 # Write a stage's DEF and netlist from its database, which only the router itself reads

@@ -46,6 +46,11 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 
+# Repair hold where a session of another mode asks for it
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 # Make room in the decap fill of the row gaps for the new and resized cells:
 # the fill cells within ECO_FILL_REACH of them are taken out, and plain
 # filler cells close the gaps after routing.

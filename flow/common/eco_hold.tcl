@@ -1,0 +1,27 @@
+# Hold repair of another mode on the routed database
+
+# Load the routed database with the mode's constraints
+# The flow times the functional mode alone. Paths that only another mode
+# times, such as the crossings that the shift mode clocks from one tester
+# clock, get their hold repair here, at every corner that ECO_CORNERS
+# loads, before the filler cells go in.
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_sdc $::env(RESULTS_DIR)/5_2_route_eco.sdc
+set handle [open $eco_sdc w]
+puts $handle "set ::clock_tree_built 1"
+puts $handle "source $::env(ECO_HOLD_SDC)"
+close $handle
+load_design 5_2_route.odb [file tail $eco_sdc]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] route_setup.tcl]
+
+# Repair, legalize and route the touched nets again
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+source [file join [file dirname [info script]] route_eco.tcl]
+
+# Stop on wires that the router left open or in violation
+if {![design_is_routed]} {
+  utl::error FLW 952 "the hold repair left unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "eco_hold: written $::env(RESULTS_DIR)/5_2_route.odb"
