@@ -165,8 +165,20 @@ module ctp_fft_stage #(
 
     assign next_advance = advance_delay[4];
 
-    a_command_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Hold the checks off until a reset has acted, because a random start
+    // leaves the registers unknown until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    a_command_spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         advance |-> !advance_delay[1]);
+`endif
 
   end else begin : g_trivial
 

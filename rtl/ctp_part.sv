@@ -313,7 +313,19 @@ module ctp_part (
     end
   end
 
-  a_command_spacing: assert property (@(posedge core_clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_command_spacing: assert property (@(posedge core_clk) disable iff (!rst_n || !checks_armed)
       command_valid |-> !$past(command_valid));
+`endif
 
 endmodule

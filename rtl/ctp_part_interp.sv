@@ -125,7 +125,19 @@ module ctp_part_interp (
   assign fft_real = real_flag[2];
   assign fft_last_pair = last_pair_flag[2];
 
-  a_command_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_command_spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       lane_valid |-> !stage_valid[0]);
+`endif
 
 endmodule

@@ -149,9 +149,21 @@ module ctp_part_output (
   assign space = (backlog < 3'(DEPTH));
   assign quiet = (backlog == 3'd0);
 
-  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n || clear)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || clear)
       beat_valid[5] |-> (fill < 3'(DEPTH)) || send);
-  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n || clear)
+  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || clear)
       !(credit && (credits == 4'(ctp_pkg::OUT_CREDITS)) && !send));
+`endif
 
 endmodule

@@ -251,11 +251,23 @@ module ctp_part_reorder #(
   assign quiet = (live == 2'd0) && !writing && (frames == 2'd0);
 
   // Check that no write lands on an unread word
-  a_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n || clear)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || clear)
       (out_advance && write_now && (frames_next == 2'd3))
       |-> (write_bin == 7'd64)
        || ((write_bin < 7'd64) ? (write_bin[5:0] < read_beat) : (7'(7'd0 - write_bin) < {1'b0, read_beat})));
-  a_two_slots: assert property (@(posedge clk) disable iff (!rst_n || clear)
+  a_two_slots: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || clear)
       !(charge && (frames == 2'd3) && !retire));
+`endif
 
 endmodule

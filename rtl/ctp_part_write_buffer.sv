@@ -59,7 +59,19 @@ module ctp_part_write_buffer (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || clear)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || clear)
       push |-> (fill < 3'(DEPTH)) || do_pop);
+`endif
 
 endmodule

@@ -107,8 +107,20 @@ module ctp_sram_1p (
   end
 
   // Check the macro access rules
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
-  a_bist_en_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read && write));
+  a_bist_en_quiet: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (macro_bist_en != $past(macro_bist_en)) |-> !(macro_men || macro_bist_men) && !$past(macro_men || macro_bist_men));
+`endif
 
 endmodule

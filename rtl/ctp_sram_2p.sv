@@ -129,11 +129,23 @@ module ctp_sram_2p (
   end
 
   // Check the macro access rules
-  a_same_word: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Hold the checks off until a reset has acted, because a random start
+  // leaves the registers unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_same_word: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(macro_a_men && macro_b_men && (write_addr == read_addr)));
-  a_bist_en_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bist_en_quiet: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (macro_bist_en != $past(macro_bist_en))
       |-> !(macro_a_men || macro_b_men || macro_a_bist_men || macro_b_bist_men)
           && !$past(macro_a_men || macro_b_men || macro_a_bist_men || macro_b_bist_men));
+`endif
 
 endmodule
