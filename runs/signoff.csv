@@ -1,0 +1,14 @@
+name,figure,value
+ctp_part,bench_segment_cycles,2048
+ctp_part,cell_area_um2,661100
+ctp_part,core_area_um2,1.74836e+06
+ctp_part,die_area_um2,1.80575e+06
+ctp_part,excepted_endpoints,0
+ctp_part,exceptions,7
+ctp_part,hold_slack_ns,0.056332
+ctp_part,period_ns,7.142
+ctp_part,power_mw,52.7174
+ctp_part,setup_slack_ns,0.40707
+ctp_part,synth_cells,27691
+ctp_part,timed_endpoints,40245
+ctp_part,wire_length_um,1.79653e+06
