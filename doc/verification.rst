@@ -389,19 +389,20 @@ the top's check was not run on the same RTL without the addition.
 
 The partition's own sign-off (``signoff run signoff/ctp_part.toml --only
 mutants``) draws its mutants over the partition's modules and runs the same
-eleven runs, with the partitions in place in the top level. Before the
+eleven runs, with the partitions in place in the top level, and the five
+runs of the partition's unit testbench as an extra bench. Before the
 test-mode reset was added to core_reset, it caught 24 of 30 mutants drawn
 over all modules (26 needed) and 17 of 20 in control logic (14 needed).
 The mutant that holds the partition's reset high whenever ``test_mode`` is
 high, so that a core reset in test mode leaves the partitions running, is
 now caught by that reset, because segment 0 after it never completes. After
 the addition the draw over all modules caught 25 of 30 and the control draw
-17 of 20, so the first check still fails. The other survivors of that draw
-cannot be reached from the ports of the top level. The reasons below were
-read from the RTL.
+17 of 20, so the first check still failed with the top-level runs alone.
+The other survivors of that draw cannot be reached from the ports of the top
+level. The reasons below were read from the RTL.
 
 ======================================================= ======================================================
-mutant                                                  why no run catches it
+mutant                                                  why no top-level run catches it
 ======================================================= ======================================================
 ``ctp_part_banks``: ``tag[2]`` taken instead of         at the edge where a command leaves ``tag[3]``,
 ``tag[3]`` for ``lane_weight``, and for the lane half   ``tag[2]`` holds the same command unless the next
@@ -432,8 +433,20 @@ of flush commands (0) inverted                          the last word read, at 1
 The two ``tag`` mutants and the interpolator's busy flag are visible only at
 the partition's own ports, to back-to-back read commands (which the spacing
 rule forbids) or to a check of ``out_idle`` itself. The top-level bench can
-produce neither, so the partition's draw over all modules stays below its
-bar, and that check fails.
+produce neither. The partition's unit testbench checks ``out_idle`` at the
+partition's ports and runs a BIST pass with mismatching data (*Partition
+design*, section Verification). With it added, the draw over all modules
+caught 27 of 30 and the control draw 19 of 20. It catches the
+``stage_real`` mutant above, the BIST compare of the reorder macro, and in
+the control draw the removal of ``!interp_busy`` from ``out_idle`` and
+``~guard`` stuck at 0 in a bank's BIST memory enable. The two ``tag``
+mutants and the flush coefficient still survive, and so does the control
+mutant that inverts ``lane_valid`` as the load condition of the
+interpolator's ``base_b``, which a command two cycles later still meets in
+time. Both draws passed their bars, and the mutant check failed only on
+its open-items row for the first draw, which no longer covers a failure.
+The extra bench does not count at a release, where the top-level runs alone
+give 25 of 30 (83.3%, the bar is 85%), so that draw would still fail there.
 
 Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
 94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
@@ -482,9 +495,11 @@ What is not checked
 - The four partitions run in lock-step and their ``out_hold`` outputs are
   ORed, so a fault in one partition's hold logic is hidden by the others.
   The partition's own hazard limits are not checked at the top.
-- A partition's ``out_idle`` is seen only through the quiet condition that
-  starts BIST, and read commands always come at least two cycles apart, so
-  the partition's behaviour on back-to-back commands is not exercised.
+- At the top level a partition's ``out_idle`` is seen only through the
+  quiet condition that starts BIST. The partition's unit testbench checks it
+  at the partition's ports. Read commands always come at least two cycles
+  apart, so the partition's behaviour on back-to-back commands is not
+  exercised.
 - RESAMP and BG entries are read while segments are read (backpressure run),
   but an AHB write to RESAMP while a segment is read, a write of
   CTRL.BG_SHIFT in mid-frame and a flush frame meeting a new segment are not

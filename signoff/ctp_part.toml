@@ -54,6 +54,28 @@ what = "unread_input"
 names = ["part_id"]
 reason = "position strap, tied by the top; no function of the partition reads it"
 
+# The partition's own ports show out_idle, which the top-level bench cannot observe.
+[[extra_bench]]
+top = "ctp_part_tb"
+files = [
+  "rtl/ctp_pkg.sv",
+  "rtl/ctp_part_tables.sv",
+  "rtl/ctp_clock_gate.sv",
+  "rtl/ctp_reset_retime.sv",
+  "rtl/ctp_sram_1p.sv",
+  "rtl/ctp_sram_2p.sv",
+  "rtl/ctp_part_write_buffer.sv",
+  "rtl/ctp_part_banks.sv",
+  "rtl/ctp_part_interp.sv",
+  "rtl/ctp_fft_stage.sv",
+  "rtl/ctp_fft.sv",
+  "rtl/ctp_part_reorder.sv",
+  "rtl/ctp_part_output.sv",
+  "rtl/ctp_part.sv",
+  "tb/unit/ctp_part_tb.sv"
+]
+plusargs = ["+test=stream", "+test=stalls", "+test=gaps", "+test=abort", "+test=clear"]
+
 # The kit's extra DRC rules run on one core each and took over half an hour
 # on the partition. A release run of a block this large leaves them out too.
 [decks]
