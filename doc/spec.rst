@@ -38,7 +38,15 @@ RTL freeze
 
 The RTL is frozen at commit ``25200c9``. From there on an RTL change needs
 a reason from a report, a review finding or a failing test, given in its
-commit.
+commit. Changes after the freeze:
+
+=========== ================================================ =====================================
+commit      change                                           reason
+=========== ================================================ =====================================
+``973b216`` the partition's assertions wait for a clock edge sign-off's gate-level simulation of
+            with the reset low (simulation only, outside     the top failed from a random start,
+            ``SYNTHESIS``; both netlists unchanged)          at the first clock edge
+=========== ================================================ =====================================
 
 Sizing parameter
 ----------------
