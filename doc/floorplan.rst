@@ -287,9 +287,15 @@ Decap goes in before detailed routing (``decap.tcl``), where the router
 still sees it. The cells are ``sg13g2_decap_8`` and ``sg13g2_decap_4``,
 placed where the flow's own static IR analysis finds the largest drop, up
 to 4% of the standard cell area. The step stops the flow if less is placed.
-After routing, the remaining gaps take plain filler cells, because decap
-cells inserted after routing break the Metal1 spacing rule M1.b next to the
-wires.
+The same step then fills every row gap with decap cells, because filler
+cells carry about 29% Activ and decap cells about 50%, and the kit asks for
+35% of Activ over the die. It keeps two sites free at the end of each gap
+for the router's antenna diodes, and keeps off the hard placement
+blockages. The repair after routing takes the fill cells within
+``ECO_FILL_REACH`` (10 um) of every new or resized cell out before it
+legalizes. After routing, the remaining gaps take plain filler cells,
+because decap cells inserted after routing break the Metal1 spacing rule
+M1.b next to the wires.
 
 Density fill is drawn on the merged GDS (``density_fill.py``), since the
 kit's fill script is slow on a die of this size and the router's database
@@ -302,12 +308,11 @@ and 0.6 um in turn, each pass in the gaps that the larger squares left,
 metal lies in narrow gaps between the routes. TopMetal1 and TopMetal2 get
 6 um squares 3.2 um apart. Below Metal5 no fill is drawn over a macro.
 
-The rows hold filler cells in every gap, and the filler cells carry the
-same Activ as the logic, so Activ fill can only go outside the rows. In the
-partition it adds about 0.5% of the die, which leaves the partition's
-Activ at 32.4% by the kit's density deck, under its 35%. At the top, the
-partitions carry their own fill, and only TopMetal2 may be filled over
-them. The top's
+Activ fill outside the rows adds about 0.5% of the die. With decap in the
+row gaps the partition's Activ reads 38.7% of its die and the top's 38.3%,
+measured on the merged, filled GDS of runs part-3 and top-6, and the kit's
+density deck passes. At the top, the partitions carry their own fill, and
+only TopMetal2 may be filled over them. The top's
 TopMetal2 straps leave gaps of 15 um, in which no fill square keeps its
 3.2 um space, so the top draws no TopMetal2 fill. Its straps cover 40% of
 the die.
@@ -542,7 +547,20 @@ every later stage follows. A setting given on the make command line is not
 part of any hash, so restart the stage that it changes yourself. Each
 timing view of the abstract is written in a session of its own, from the
 placed constraints without the port driving cell, because several loaded
-corners give every view the slow clock-to-output.
+corners give every view the slow clock-to-output. From the routed database
+the view script extracts the wires, writes them to ``ctp_part_CORNER.spef``
+with their capacitance scaled as sign-off scales its own extraction (1.12
+slow, 1.0 typical, 0.88 fast) and reads that file back, because the
+extraction reaches the timer only through a parasitics file. Views written
+without it carried pin loads alone, and their clock-to-output arcs were
+about 0.9 ns early.
+
+The flow times the functional mode. ``make eco-top`` runs between the
+top's detailed routing and its filler cells: it loads the routed top with
+the shift mode's constraints at the slow, fast and typical corners,
+repairs hold with ``TOP_ECO_HOLD_MARGIN`` (50 ps) in hand, and routes the
+touched nets again. ``make final-top`` runs it whenever the routed
+database changes.
 
 Checks
 ------
@@ -612,16 +630,10 @@ Open items
   within the partition's 0.6%, where the flow's own analysis at its default
   activity read 0.65% and 0.76%. The top's drop from the ten taps has not
   been measured by sign-off yet.
-- ``make final-part`` writes the partition views from the routed database
-  with extracted parasitics. ``make place-top`` still takes the placed
-  views when it runs before the partition is routed.
+- ``make place-top`` still takes the placed views when it runs before the
+  partition is routed.
 - The floorplan check's chain rule is run on the placed design, before
   the spare flops are stitched in. The scan shift check sees them.
-- Activ covers 32.4% of the partition and 32.3% of the top against the
-  kit's 35% (the kit's density deck on runs part-2 and top-4), because
-  every gap in the rows holds a filler cell. Meeting the rule needs Activ
-  fill inside the rows, in gaps left free of filler cells, with its own
-  spaces to NWell, GatPoly and contacts.
 - The partition's TopMetal2 fill rows follow the partition row at
   y = 200.34 um in the top and the top's strap pitch.
 - The reset nets, ``core_rst_n`` in the partition and the synchronized reset

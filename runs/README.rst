@@ -11,7 +11,8 @@ the fast corner once routed. Overflow is the global placement's final
 overflow, or for a routed run the global route's tracks over the adjusted
 capacity. DRC is the router's violation count. Area is the standard-cell
 area without macros and filler cells.
-A dash means the stage does not give the figure. The record named in the
+From part-3 on, the slack figures are sign-off's, marked so, at the mode
+and corner that binds. A dash means the stage does not give the figure. The record named in the
 last column has the paths, the diagnosis and the fix.
 
 .. list-table::
@@ -147,3 +148,33 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 646,090
      - ctp_top_layout.rst
+   * - part-3
+     - ctp_part
+     - merged, filled GDS; sign-off PASS
+     - +0.41 (sign-off)
+     - 0
+     - +0.06 (sign-off)
+     - 1,112 tracks
+     - 0
+     - 661,100
+     - second_pass.rst
+   * - top-5
+     - ctp_top
+     - merged, filled GDS
+     - +0.13 (sign-off)
+     - 0
+     - -0.002 (sign-off, shift, typical)
+     - 1,202 tracks
+     - 0
+     - \-
+     - second_pass.rst
+   * - top-6
+     - ctp_top
+     - merged, filled GDS
+     - +0.13 (sign-off)
+     - 0
+     - +0.07 (sign-off)
+     - 1,202 tracks
+     - 0
+     - 648,630
+     - second_pass.rst

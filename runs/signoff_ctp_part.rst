@@ -184,3 +184,56 @@ buffer's BIST compare and the interpolator), ``runs/signoff.csv`` has no
 row until a run is made with ``--record``, and Activ is open as above.
 
 What is still open is listed in ``signoff/pending`` with its figure.
+
+Results of part-3
+-----------------
+
+Part-3 is the partition with decap in its row gaps and views written with
+extracted wires (*Second layout pass*). Its first whole run, with
+``--record``, passed 26 checks, among them drc with the kit's density deck
+clean, and failed drc and record only on their pending rows, which nothing
+failed under any more. Mutants stayed open at 25 of 30. The record written
+by that run stands in ``runs/signoff.csv``.
+
+The second whole run, on the same layout after the unit testbench joined
+as an extra bench and the two pending rows were dropped, was made from a
+clean checkout of commit ``83aeb9d``:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1842 s
+  PASS  lvs          11 of 11 items passed, 2332 s
+  PASS  slack        57 of 57 items passed, 2293 s
+  PASS  ir           2 of 2 items passed, 2451 s
+  PASS  gatesim      20 of 20 items passed, 2328 s
+  PASS  mutants      2 of 2 items passed, 2658 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS ctp_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+================================ =========================================================
+figure                           part-3
+================================ =========================================================
+die                              1,421.76 x 1,270.08 um (core 1,401.60 x 1,247.40 um)
+logic cells, registers           27,035, 6,283
+utilization with macros          59.5%
+setup, hold slack                +0.407 ns (slow), +0.056 ns (fast, shift mode)
+clock latency, skew              1.72 ns, 0.21 ns (slow)
+power, IR drop                   52.7 mW at the workload, 0.20% (2.39 mV)
+mutants                          27 of 30 and 19 of 20 (with the extra bench)
+coverage                         100% of lines and of branches (with the extra bench)
+================================ =========================================================
+
+The kit's density deck in that run:
+
+::
+
+  Activ      Density % = 38.73%  [Min = 35.00%,  Max = 55.00%]
+  Metal1     Density % = 41.66%  [Min = 35.00%,  Max = 60.00%]
+  Metal2     Density % = 35.61%  [Min = 35.00%,  Max = 60.00%]
+  Metal3     Density % = 38.27%  [Min = 35.00%,  Max = 60.00%]
+  Metal4     Density % = 48.83%  [Min = 35.00%,  Max = 60.00%]
+  Metal5     Density % = 55.72%  [Min = 35.00%,  Max = 60.00%]
+
+Metal2 meets its minimum by 0.6 points only. The mutant figure counts the
+extra bench, which a release run leaves out; the top-level bench alone
+catches 25 of 30, under the 26 that a release needs.
