@@ -216,44 +216,24 @@ fails.
 Results on the current layouts
 ------------------------------
 
-The runs below were made on the partition placed with 6,283 scan flops and
-the top placed with its 24 own chains, from the synthesized netlists of the
-same RTL.
+The runs below were made on the routed layouts of runs part-3 and top-6
+(*Second layout pass*), with sign-off's final netlists and parasitics for
+flat timing.
 
 =========================== ======= =================================================================
 run                         result  figures
 =========================== ======= =================================================================
-``make scan-part``          PASS    22 chains of 285 to 286 flops, latency equal to length, 648
-                                    cycles without a mismatch
-``make scan-top``           PASS    112 chains (88 through the partitions, 24 own of 268 to 269
-                                    flops, one with a falling-edge flop and two lockup latches),
-                                    828 cycles without a mismatch
-``make xprop-part``         FAIL    ``out_last`` unknown from the first sample to the end
-``make xprop-top``          PASS    6 of 6 control outputs unknown at the start, none after reset
-``make targets-part``       FAIL    no decap, no spares; 193 pins on the south edge
-``make targets-top``        FAIL    no spares; channels 30.24 um; 407 pins on their sides
-``make ir-budget``          FAIL    no routed layout yet
-``make flat-timing``        FAIL    no final netlists or parasitics yet
-``make flat-timing-dev``    FAIL    development run, see below
+``make scan-part``          PASS    22 chains of 285 to 297 flops, every pattern arrived with its
+                                    latency
+``make scan-top``           PASS    112 chains of 268 to 297 flops (88 through the partitions)
+``make xprop-part``         PASS    no control output unknown after reset
+``make xprop-top``          PASS    no control output unknown after reset
+``make targets-part``       PASS    decap and spares met, farthest flop 129.9 um from a spare flop,
+                                    193 pins on the south edge
+``make targets-top``        PASS    spares met, farthest flop 112.1 um, channels 30.24 um, 407 pins
+                                    on their sides
+``make flat-timing``        PASS    every register path meets setup and hold in the three modes at
+                                    both corners (worst setup +0.168 ns, worst hold +0.057 ns)
 =========================== ======= =================================================================
 
-The partition's ``out_last`` is loaded from the output buffer together with
-``out_data`` by a register without reset, so it stays unknown until the
-first beat is sent. The top's ``dep_last`` is known after reset. The
-specification counts ``out_last`` among the control outputs, so the miss
-stands until the register gets a reset or the rule is changed with a
-reason.
-
-The development run of flat timing on the placed netlists, with ideal
-clocks and no parasitics, gave:
-
-====== =============== =============== =============== ===============
-mode   setup slow (ns) setup fast (ns) hold slow (ns)  hold fast (ns)
-====== =============== =============== =============== ===============
-func   0.957           1.799           -0.708          -0.287
-bist   0.957           1.799           -0.708          -0.287
-shift  2.299           2.588           -0.708          -0.287
-====== =============== =============== =============== ===============
-
-The hold misses are into the data pins of the reorder buffers in the
-partitions, with no clock tree and no hold repair yet.
+The figures of each flat timing session are in *Second layout pass*.

@@ -120,24 +120,26 @@ then passed 22 of 22.
 Flat timing
 -----------
 
-``make flat-timing`` on part-3 and top-5 (sign-off's netlists and
-parasitics), one session for each mode and corner:
+``make flat-timing`` on part-3 and top-6 (sign-off's netlists and
+parasitics of the whole runs), one session for each mode and corner:
 
 ====== ======= ============================ ============================
 mode   corner  registers (judged), setup /  with port paths (reported),
                hold WNS (ns)                setup / hold WNS (ns)
 ====== ======= ============================ ============================
-func   slow    +0.169 / +0.266              +0.169 / +0.074
-func   fast    +1.490 / +0.057              +1.490 / +0.014
-bist   slow    +0.169 / +0.266              +0.169 / +0.074
-bist   fast    +1.490 / +0.057              +1.490 / +0.014
-shift  slow    +16.063 / +0.010             +1.991 / +0.010
-shift  fast    +17.752 / +0.008             +2.495 / +0.008
+func   slow    +0.168 / +0.266              +0.165 / +0.074
+func   fast    +1.489 / +0.057              +1.489 / +0.027
+bist   slow    +0.168 / +0.266              +0.165 / +0.074
+bist   fast    +1.489 / +0.057              +1.489 / +0.027
+shift  slow    +16.063 / +0.266             +1.991 / +0.074
+shift  fast    +17.752 / +0.057             +2.495 / +0.027
 ====== ======= ============================ ============================
 
-0 of 3,129 drivers without parasitics drive a timed path. The same script
-on part-2 and top-4 gave setup -0.109 ns at the slow corner in the
-functional and BIST modes, the path described above.
+0 of 3,129 drivers without parasitics drive a timed path. On top-5, before
+the hold repair, the worst shift-mode hold between registers was +0.008 ns
+at the fast corner and +0.010 ns at the slow one, the rest as above within
+3 ps. The same script on part-2 and top-4 gave setup -0.109 ns at the slow
+corner in the functional and BIST modes, the path described above.
 
 Project checks on the final netlists
 ------------------------------------
