@@ -22,7 +22,7 @@ check_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
 
 .PHONY: checks scan-part scan-top scan-part-faults xprop-part xprop-top xprop-top-faults \
   targets-part targets-top targets-top-faults ir-budget ir-budget-cases \
-  flat-timing flat-timing-dev flat-timing-faults
+  flat-timing flat-timing-dev flat-timing-faults drc-macros drc-macros-faults
 
 checks: scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
 
@@ -170,3 +170,29 @@ flat-timing-faults:
 	  echo "flat-timing-faults: the cut-off parasitics passed"; exit 1; fi
 	grep -E '^(flat|FAIL)' $(CHECKS)/flat-fault/check.log
 	@echo "flat-timing-faults: cut-off parasitics caught"
+
+# Markers of the top's DRC inside the kit's SRAMs
+# The top's DRC reads the kit's SRAMs inside the hardened partitions, where
+# the partition's own run takes them as black boxes, and the kit's GDS of
+# the one-port SRAM holds metal1_pin shapes off the 5 nm grid. This check
+# passes only if every marker of the rule lies inside a kit SRAM's outline.
+DRC_MACROS_RULE ?= metal1_pin_Offgrid
+DRC_MACROS_REPORT ?= $(CHECK_SIGNOFF)/ctp_top/drc/back.lyrdb
+DRC_MACROS = python3 -B scripts/check_drc_macros.py --rule $(DRC_MACROS_RULE) \
+  --top-def $(CHECK_TOP_RESULTS)/6_final.def --block ctp_part --block-def $(CHECK_PART_RESULTS)/6_final.def \
+  $(addprefix --macro ,$(CHECK_SRAMS)) \
+  $(addprefix --lef ,$(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)) \
+  --lef $(CHECK_PART_RESULTS)/ctp_part.lef
+
+drc-macros:
+	$(DRC_MACROS) --lyrdb $(DRC_MACROS_REPORT)
+
+# Show that the check fails on a marker moved out of the SRAMs
+drc-macros-faults:
+	@mkdir -p $(CHECKS)/drc-macros
+	sed '0,/,1371.72;/s//,500.72;/' $(DRC_MACROS_REPORT) > $(CHECKS)/drc-macros/moved.lyrdb
+	@if cmp -s $(DRC_MACROS_REPORT) $(CHECKS)/drc-macros/moved.lyrdb; then echo "drc-macros-faults: fault not planted"; exit 1; fi
+	@if $(DRC_MACROS) --lyrdb $(CHECKS)/drc-macros/moved.lyrdb > $(CHECKS)/drc-macros/moved.log; then \
+	  echo "drc-macros-faults: the moved marker passed"; exit 1; fi
+	grep -E '^(drc-macros|FAIL)' $(CHECKS)/drc-macros/moved.log
+	@echo "drc-macros-faults: moved marker caught"
