@@ -12,3 +12,17 @@ ctp_part,setup_slack_ns,0.40707
 ctp_part,synth_cells,27691
 ctp_part,timed_endpoints,40245
 ctp_part,wire_length_um,1.79653e+06
+ctp_top,bench_segment_cycles,2048
+ctp_top,cell_area_um2,648628
+ctp_top,core_area_um2,8.43021e+06
+ctp_top,die_area_um2,8.59113e+06
+ctp_top,excepted_endpoints,16936
+ctp_top,exceptions,18
+ctp_top,hold_slack_ns,0.073976
+ctp_top,max_delays_ns,7.142
+ctp_top,period_ns,7.142
+ctp_top,power_mw,24.8425
+ctp_top,setup_slack_ns,0.133519
+ctp_top,synth_cells,20636
+ctp_top,timed_endpoints,52074
+ctp_top,wire_length_um,3.47436e+06
