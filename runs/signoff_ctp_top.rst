@@ -190,3 +190,121 @@ then, so the top's IR drop from its ten taps and its gate-level runs are
 not judged.
 
 What is still open is listed in ``signoff/pending`` with its figure.
+
+Results of top-6
+----------------
+
+Top-6 is the top built with the views of part-3 and repaired for hold in
+the shift mode (*Second layout pass*). Its whole run was started from a
+clean checkout of commit ``659fd95``, with ``--record``, after the
+partition's whole run on part-3 had said ``SIGNOFF PASS``:
+
+::
+
+  signoff run signoff/ctp_top.toml -j 4 --record -D synthesis=SYNTH -D layout=RESULTS \
+    -D part=PART_RESULTS -D part_signoff=build/signoff/ctp_part --out build/signoff/ctp_top
+
+SYNTH, RESULTS and PART_RESULTS were absolute paths into the build folder.
+The lines that it printed up to the end of the session:
+
+::
+
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  crossings    13 of 13 items passed, 220 s
+  PASS  equiv        6 of 6 items passed, 278 s
+  PASS  bench        16 of 16 items passed, 718 s
+  PASS  routing      6 of 6 items passed, 1323 s
+  PASS  electrical   28 of 28 items passed, 1386 s
+  PASS  slack        66 of 66 items passed, 1388 s
+  PASS  coverage     3 of 3 items passed, 1399 s
+  ERROR lvs          10 of 11 items passed, 1701 s
+          error inside/ctp_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+  PASS  grid         7 of 7 items passed, 1922 s
+  PASS  power        5 of 5 items passed, 5674 s
+  PASS  clocks       33 of 33 items passed, 5862 s
+  PASS  sdc          31 of 31 items passed, 5863 s
+  PASS  ir           2 of 2 items passed, 5945 s
+  PASS  gatesim      22 of 22 items passed, 5992 s
+  PASS  mutants      2 of 2 items passed, 7147 s
+  FAIL  drc          3 of 4 items passed, 7315 s
+          fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (5734.53, 1371.72) in ctp_top, ...
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail ctp_part: no run of its own has judged this GDS; see 'signoff help levels'
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL ctp_top (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+lock, design, size, placement, parasitics, corners, antenna, constrained,
+exceptions, macros, rtl and goals passed too. The run took 7,323 s, most of
+it in the kit's DRC deck (4,354 s for its main table). The kit's density
+deck inside drc met every layer:
+
+::
+
+  Activ      Density % = 38.31%  [Min = 35.00%,  Max = 55.00%]
+  Metal1     Density % = 42.00%  [Min = 35.00%,  Max = 60.00%]
+  Metal2     Density % = 35.53%  [Min = 35.00%,  Max = 60.00%]
+  Metal3     Density % = 37.46%  [Min = 35.00%,  Max = 60.00%]
+  Metal4     Density % = 47.21%  [Min = 35.00%,  Max = 60.00%]
+  Metal5     Density % = 52.40%  [Min = 35.00%,  Max = 60.00%]
+  TopMetal1  Density % = 35.52%  [Min = 25.00%,  Max = 70.00%]
+  TopMetal2  Density % = 39.68%  [Min = 25.00%,  Max = 70.00%]
+
+Diagnosis of the DRC failure
+----------------------------
+
+Every marker lies at y = 1,000 to 1,500 um, where the partitions hold their
+four one-port SRAMs. The kit's GDS of ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+itself holds 513 ``metal1_pin`` shapes off the 5 nm grid (for example one
+of zero area at x = 314.306 um, y = 49.29 um in the macro). The partition's own run takes the
+kit's SRAMs as black boxes, but the top's run reads them through the
+hardened partition's GDS. The kit's macro cannot be changed, so the item
+stands in ``signoff/pending`` as a tool row. ``make drc-macros`` places
+every kit SRAM of every partition copy in the top's frame and passes only
+if each marker lies inside one:
+
+::
+
+  drc-macros: 20 kit macro outlines in 4 copies of ctp_part
+  drc-macros: 12288 markers of metal1_pin_Offgrid, 12288 inside 16 macro outlines
+  PASS drc-macros: every marker of metal1_pin_Offgrid lies inside a kit macro
+
+``make drc-macros-faults`` moves one marker to y = 500.72 um and sees the
+check fail. No other rule of the deck marked anything.
+
+Diagnosis of the LVS error
+--------------------------
+
+The top's LVS takes a partition as clean when an earlier run passed drc and
+lvs on the same GDS file. The partition's passing run had been given its
+layout by an absolute path outside the project, and its report records the
+hashes of the project's own files only, so it named no GDS. An ``--only``
+run on the partition with the project-relative path (part_rel below)
+recorded the GDS and the DEF among its inputs. ``make signoff`` passes the
+build folder relative to the project, so it does not meet this.
+
+Runs beside the whole run
+-------------------------
+
+Each with its own ``--out``, on the same layouts, from the same checkout,
+with the layouts given by project-relative paths:
+
+================================ ================================================================
+run                              result
+================================ ================================================================
+part_rel (partition,             drc, lvs, power and ir pass (VDD 0.199%, 2.39 mV)
+``--only drc,lvs,power,ir``)
+top_lvs (top, ``--only           lvs passes 10 of 10, the partition taken as clean from part_rel;
+lvs,levels``, on part_rel)       levels fails because part_rel says PARTIAL
+top_rest (top, ``--only``        antenna, macros, power, rtl, ir, gatesim, clocks, constrained,
+antenna to sdc and mutants)      exceptions, sdc and mutants pass; IR VDD 0.434% (5.2 mV at the
+                                 west input buffers), VSS 0.206%, at 24.8 mW; mutants 27 of 30
+                                 and 15 of 20
+================================ ================================================================
+
+``make ir-budget`` on the reports of part_rel and top_rest:
+
+::
+
+  ir: VDD 0.199% (ctp_part) + 0.434% (ctp_top) = 0.791% at 1.25 times the power (at most 2.0%)
+  ir: VSS 0.155% (ctp_part) + 0.206% (ctp_top) = 0.452% at 1.25 times the power (at most 2.0%)
+  PASS IR budget: every rail within 2.0% at 1.25 times the workload power

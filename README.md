@@ -15,48 +15,75 @@ partitions `ctp_part`, each with five SRAM macros.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to merged, filled
-GDS with no router violation. The partition's whole sign-off run passes 26
-checks, fails the mutant draw and the figure record, and leaves DRC open on
-Activ density. The top's whole sign-off run is listed in
-`runs/signoff_ctp_top.rst` with what it reached. Every open item stands in
-`signoff/pending` with its figure. The figures below come from the runs
-named beside them, made on commit `7022492` (see `runs/README.rst`): part-2
-is the partition's routed layout and its whole sign-off run, top-4 the
-top's.
+The partition is **signed off**: its whole sign-off run on the routed,
+filled layout part-3 says `SIGNOFF PASS ctp_part` (29 checks passed, made
+from a clean checkout of commit `83aeb9d`). The top is **not signed off**.
+Its whole run on top-6 (from a clean checkout of commit `659fd95`) passed
+27 checks and failed drc, lvs and levels, as `runs/signoff_ctp_top.rst`
+describes. Every open item stands in `signoff/pending` with its figure.
+
+Layout part-3 was built with the flow of commit `1e76ea6` and top-6 with
+that of commit `252ce40`, which adds the top's hold repair stage and a
+branch of the repair script that only that stage takes. A rebuild of the
+partition from the later commit redoes its routing, because the repair
+script changed; that rebuild was not run. Both netlists are those that the
+RTL of commit `973b216` gives, byte for byte. `runs/second_pass.rst`
+records how the layouts were reached.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.40 ns (sign-off, every mode and corner); top +0.20 ns (sign-off, `--only` slack) | part-2, top-4 |
-| hold, also at fast | partition +0.058 ns, top +0.068 ns (sign-off) | part-2, top-4 |
-| fabric 70 MHz, TCK 20 MHz, asynchronous | met; crossings bounded and listed | top-4 |
-| scan shift 25 MHz | met in the shift mode at every corner (sign-off slack) | part-2, top-4 |
-| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-2 |
-| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-2, top-4 |
-| full scan, chains within 10%, none over 300 | chains of 268 to 297 flops, spare flops included; scan shift simulation passes on both levels | part-2, top-4 |
-| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-2, top-4 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,485.54 um; floorplan and target checks pass | top-4 |
-| channels at most 40 um | 30.24 um | top-4 |
-| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um, aspect 1.12, 55.9% at the floorplan (59.5% with tree, repair, decap and spares) | part-2 |
-| partition ports on the edge facing the spine | all 193 on the south edge | part-2 |
-| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1, top TopMetal1 and TopMetal2 | part-2, top-4 |
-| static IR drop 2% at 1.25 times the workload power | partition 0.20% at 52.7 mW (limit 0.6%); the top's drop from its ten taps is not measured yet | part-2 |
-| antenna-clean, density fill | antenna clean at both levels; every metal density met; **Activ 32.4% against 35% (open)** | part-2, top-4 |
-| decap 4% of partition cell area, spares 2% within 150 um | decap 4.08%; spares 2.07% (partition) and 2.23% (top), farthest flop 136.5 um | part-2, top-4 |
-| DRC and LVS clean on the merged, filled GDS | partition LVS clean, DRC clean but for Activ density; top LVS takes the partition as unproven while its DRC is open | part-2, top-4 |
-| BIST and TAP passing in simulation on the final netlist | gate-level runs of every bench run pass on the partition's synthesized and final netlists | part-2 |
+| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.407 ns, top +0.134 ns (sign-off, every mode and corner); flat across the levels +0.168 ns | part-3, top-6 |
+| hold, also at fast | partition +0.056 ns, top +0.074 ns (sign-off); flat +0.057 ns | part-3, top-6 |
+| fabric 70 MHz, TCK 20 MHz, asynchronous | met; crossings bounded and listed (sign-off `crossings`) | top-6 |
+| scan shift 25 MHz | met in the shift mode at every corner (sign-off slack) | part-3, top-6 |
+| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-3, top-6 |
+| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-3, top-6 |
+| full scan, chains within 10%, none over 300 | chains of 268 to 297 flops, spare flops included; scan shift simulation passes on both final netlists | part-3, top-6 |
+| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-3, top-6 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,485.54 um; target check passes | top-6 |
+| channels at most 40 um | 30.24 um | top-6 |
+| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um, aspect 1.12, 55.9% at the floorplan (59.5% with tree, repair, decap and spares) | part-3 |
+| partition ports on the edge facing the spine | all 193 on the south edge | part-3 |
+| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1, top TopMetal1 and TopMetal2 | part-3, top-6 |
+| static IR drop 2% at 1.25 times the workload power | partition 0.20% at 52.7 mW, top 0.43% from its ten taps (sign-off); both levels together 0.79% on VDD and 0.45% on VSS at 1.25 times the power (`make ir-budget`) | part-3, top-6 |
+| antenna-clean, density fill | antenna clean at both levels; Activ 38.7% (partition) and 38.3% (top), every metal met | part-3, top-6 |
+| decap 4% of partition cell area, spares 2% within 150 um | decap 4.08% by the supply map, then decap in every row gap; spares 2.45% (partition) and 2.61% (top), farthest flop 129.9 um | part-3, top-6 |
+| DRC and LVS clean on the merged, filled GDS | partition DRC and LVS clean; top DRC clean but for 12,288 off-grid pin markers that all lie inside the kit's one-port SRAMs (`make drc-macros`), top LVS clean against a partition run that names its GDS (`--only`) | part-3, top-6 |
+| BIST and TAP passing in simulation on the final netlist | every bench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`) | part-3, top-6 |
 | four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | bench, workload |
-| about 18,000 cells per partition, 16,000 at the top | 27,035 and 18,720 logic cells (limits 36,000 and 32,000) | part-2, synth-1 |
+| about 18,000 cells per partition, 16,000 at the top | 27,035 logic cells in the partition and 20,636 synthesized cells at the top (limits 36,000 and 32,000) | part-3, top-6 |
 
 Closed: the specification, the reference model, the RTL of both levels
-(frozen at commit `25200c9`), the self-checking testbench (eleven runs, all
-passing, coverage 99% of lines and branches), constraints by mode,
-synthesis with equivalence, placement, clock trees, routing, decap, spares,
-antennas and metal fill of both levels. Open, each in `signoff/pending`:
-Activ density at both levels, the partition's own mutant draw (25 of 30
-caught against 26, the survivors change nothing that the top's ports show),
-the figure record, the top's LVS and levels checks that wait on the
-partition's DRC, the top's IR drop, and flat timing across the levels.
+(frozen at commit `25200c9`, with one simulation-only change since, listed
+in the specification), the self-checking testbench (eleven runs, coverage
+99% of lines and branches) and the partition's unit testbench, constraints
+by mode, synthesis with equivalence, placement, clock trees, routing, decap,
+spares, antennas, density fill, the partition's sign-off, flat timing across
+the levels, and the project's scan, reset, target and floorplan checks.
+Open, each in `signoff/pending`:
+
+- The top's drc fails on off-grid `metal1_pin` shapes inside the kit's
+  one-port SRAMs, which the top's run reads through the partitions while
+  the partition's run takes them as black boxes. This is listed as a tool
+  item; `make drc-macros` stands in and shows that every marker lies inside
+  a kit SRAM.
+- The top's lvs (inside the partition) and levels checks found no
+  partition run that names the partition's GDS, because the partition's
+  passing whole run was given its layout by a path outside the project.
+  An `--only` partition run with the project's path and the top's
+  `--only lvs` on it passed; a whole partition run and a whole top run with
+  the project's paths are still to be made. `make signoff` uses the
+  project's paths.
+
+Weaknesses found and listed in the records: the release bar of the
+partition's mutants counts the top-level bench alone, which catches 25 of
+30 (at least 26); Metal2 density meets its 35% by 0.5 to 0.6 points at
+both levels; the scan-enable tree is deep (38 buffers along the top's
+spine); each partition carries 6,722 tie cells on the reset pins of flops
+without reset; global routing ends over the derated capacity (1,112 and
+1,202 tracks) although detailed routing ends clean; equivalence runs with
+its control rule off at both levels; flat timing reports port paths and
+judges only paths between registers.
 
 ## Using the repository
 
@@ -83,6 +110,8 @@ scan check together with its bad-input demonstration. Other targets:
 | `make equiv-part equiv-top` | equivalence of a netlist with the RTL |
 | `make place-part place-top STAGE=dpl` | floorplan and placement of each level |
 | `make signoff` | every level from a clean checkout and the whole sign-off |
+| `make flat-timing ir-budget drc-macros` | flat timing, the IR budget of both levels and the SRAM marker check, on sign-off's results |
+| `make images-route` | the routed pictures of both levels |
 | `python3 model/ctp_model.py --check` | the reference model's self-test |
 
 ## Documents
