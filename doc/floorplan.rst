@@ -620,7 +620,6 @@ Open items
 - The clock tree is rebuilt from scratch in every run and its latency and
   skew vary between runs (0.17 to 0.27 ns of skew). The top is balanced to
   the partition views of the same run.
-- The top's IR drop is estimated by hand only, with little margin.
 - Static IR drop has not been analyzed with the workload's activity. A
   placement-stage analysis of the partition with a uniform activity of 25%
   gave 0.3 mV on average and a worst 36.6 mV at
@@ -628,8 +627,9 @@ Open items
   whole gated clock before the tree is built. On the first routed partition
   sign-off read 0.17% on VDD and 0.23% on VSS at the workload's 53.2 mW,
   within the partition's 0.6%, where the flow's own analysis at its default
-  activity read 0.65% and 0.76%. The top's drop from the ten taps has not
-  been measured by sign-off yet.
+  activity read 0.65% and 0.76%. Sign-off read the top's drop from its ten
+  taps as 0.43% on VDD and 0.21% on VSS on run top-6, and ``make
+  ir-budget`` adds the levels to 0.79% and 0.45% at 1.25 times the power.
 - ``make place-top`` still takes the placed views when it runs before the
   partition is routed.
 - The floorplan check's chain rule is run on the placed design, before
@@ -641,5 +641,7 @@ Open items
   They meet recovery after the setup repair, with 0.32 ns and 1.12 ns to
   spare at placement. Watch them after the clock tree.
 - The top's ``scan_en`` tree is 38 buffers deep along the spine. It is
-  timed only in the shift mode, at 40 ns, which has not been run on this
-  layout.
+  timed only in the shift mode, at 40 ns, where sign-off's slack passed on
+  run top-6.
+- Metal2 density meets the kit's 35% by 0.6 points in the partition and
+  0.5 points at the top (runs part-3 and top-6).
