@@ -171,3 +171,15 @@ setup, +0.056 ns hold at the fast corner), ir (0.20%, 2.39 mV at 52.7 mW)
 and gatesim. It failed drc and record only on their pending rows, which
 nothing failed under any more, and left mutants open at 25 of 30 (at least
 26). It wrote the partition's figures to ``runs/signoff.csv``.
+
+The second whole run, on the same layout, with the unit testbench as an
+extra bench and the stale rows dropped, says ``SIGNOFF PASS ctp_part``
+(*Partition sign-off run*).
+
+Whole sign-off run of top-6
+---------------------------
+
+27 checks passed, among them slack (66 of 66), gatesim, ir (0.43%), power,
+bench, coverage and mutants (27 of 30 and 15 of 20). It failed drc on
+off-grid pin shapes inside the kit's one-port SRAMs, and lvs and levels
+because the partition's passing run named no GDS (*Top sign-off run*).
