@@ -237,3 +237,8 @@ The kit's density deck in that run:
 Metal2 meets its minimum by 0.6 points only. The mutant figure counts the
 extra bench, which a release run leaves out; the top-level bench alone
 catches 25 of 30, under the 26 that a release needs.
+
+A third whole run on part-3, from a checkout of commit ``659fd95`` with the
+layout given by its path inside the project (``build/...``), so that its
+report names the GDS and DEF that it judged, again says ``SIGNOFF PASS
+ctp_part`` (29 checks, 1,644 s, ``--out`` ``build/signoff/ctp_part_whole_rel``).

@@ -295,6 +295,8 @@ part_rel (partition,             drc, lvs, power and ir pass (VDD 0.199%, 2.39 m
 ``--only drc,lvs,power,ir``)
 top_lvs (top, ``--only           lvs passes 10 of 10, the partition taken as clean from part_rel;
 lvs,levels``, on part_rel)       levels fails because part_rel says PARTIAL
+top_lvs2 (top, ``--only          lvs passes 10 of 10 and levels 1 of 1, on the partition's third
+lvs,levels``)                    whole run, which names its GDS and says PASS
 top_rest (top, ``--only``        antenna, macros, power, rtl, ir, gatesim, clocks, constrained,
 antenna to sdc and mutants)      exceptions, sdc and mutants pass; IR VDD 0.434% (5.2 mV at the
                                  west input buffers), VSS 0.206%, at 24.8 mW; mutants 27 of 30

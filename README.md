@@ -20,7 +20,7 @@ filled layout part-3 says `SIGNOFF PASS ctp_part` (29 checks passed, made
 from a clean checkout of commit `83aeb9d`). The top is **not signed off**.
 Its whole run on top-6 (from a clean checkout of commit `659fd95`) passed
 27 checks and failed drc, lvs and levels, as `runs/signoff_ctp_top.rst`
-describes. Every open item stands in `signoff/pending` with its figure.
+describes. The open item stands in `signoff/pending` with its figure.
 
 Layout part-3 was built with the flow of commit `1e76ea6` and top-6 with
 that of commit `252ce40`, which adds the top's hold repair stage and a
@@ -48,7 +48,7 @@ records how the layouts were reached.
 | static IR drop 2% at 1.25 times the workload power | partition 0.20% at 52.7 mW, top 0.43% from its ten taps (sign-off); both levels together 0.79% on VDD and 0.45% on VSS at 1.25 times the power (`make ir-budget`) | part-3, top-6 |
 | antenna-clean, density fill | antenna clean at both levels; Activ 38.7% (partition) and 38.3% (top), every metal met | part-3, top-6 |
 | decap 4% of partition cell area, spares 2% within 150 um | decap 4.08% by the supply map, then decap in every row gap; spares 2.45% (partition) and 2.61% (top), farthest flop 129.9 um | part-3, top-6 |
-| DRC and LVS clean on the merged, filled GDS | partition DRC and LVS clean; top DRC clean but for 12,288 off-grid pin markers that all lie inside the kit's one-port SRAMs (`make drc-macros`), top LVS clean against a partition run that names its GDS (`--only`) | part-3, top-6 |
+| DRC and LVS clean on the merged, filled GDS | partition DRC and LVS clean; top DRC clean but for 12,288 off-grid pin markers that all lie inside the kit's one-port SRAMs (`make drc-macros`), top LVS and levels clean against the partition's whole run that names its GDS (`--only`) | part-3, top-6 |
 | BIST and TAP passing in simulation on the final netlist | every bench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`) | part-3, top-6 |
 | four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | bench, workload |
 | about 18,000 cells per partition, 16,000 at the top | 27,035 logic cells in the partition and 20,636 synthesized cells at the top (limits 36,000 and 32,000) | part-3, top-6 |
@@ -60,20 +60,20 @@ in the specification), the self-checking testbench (eleven runs, coverage
 by mode, synthesis with equivalence, placement, clock trees, routing, decap,
 spares, antennas, density fill, the partition's sign-off, flat timing across
 the levels, and the project's scan, reset, target and floorplan checks.
-Open, each in `signoff/pending`:
+Open:
 
 - The top's drc fails on off-grid `metal1_pin` shapes inside the kit's
   one-port SRAMs, which the top's run reads through the partitions while
   the partition's run takes them as black boxes. This is listed as a tool
   item; `make drc-macros` stands in and shows that every marker lies inside
   a kit SRAM.
-- The top's lvs (inside the partition) and levels checks found no
-  partition run that names the partition's GDS, because the partition's
-  passing whole run was given its layout by a path outside the project.
-  An `--only` partition run with the project's path and the top's
-  `--only lvs` on it passed; a whole partition run and a whole top run with
-  the project's paths are still to be made. `make signoff` uses the
-  project's paths.
+- The top's whole run also failed lvs (inside the partition) and levels,
+  because the partition's passing run had been given its layout by a path
+  outside the project and so named no GDS. A third whole partition run with
+  the project's path says PASS, and the top's `--only lvs,levels` on it
+  passes both. These rows are closed in `signoff/pending`; a whole top run
+  with the project's paths, which would show it in one run, is still to be
+  made. `make signoff` uses the project's paths.
 
 Weaknesses found and listed in the records: the release bar of the
 partition's mutants counts the top-level bench alone, which catches 25 of
