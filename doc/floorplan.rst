@@ -59,11 +59,12 @@ for the routes that pass the ends of the macro rows. The margins are whole
 sites (21 x 0.48 um) and whole rows (3 x 3.78 um), so the core, the rows
 and the routing tracks share one grid from the die origin.
 
-The outline is computed in the floorplan step from the netlist
-(``flow/common/outline.tcl``) and printed in its log. It follows synthesis
-until the RTL is frozen. At the freeze, write the printed numbers into
-``OUTLINE_CORE_HEIGHT`` in ``flow/ctp_part/config.mk`` so that the outline
-no longer moves with the netlist.
+The outline was computed in the floorplan step from the netlist
+(``flow/common/outline.tcl``) until the RTL was frozen. Since the freeze the
+core heights are held in the flow settings (``OUTLINE_CORE_HEIGHT``: 1,247.40 um
+for the partition, 1,459.08 um for the top), so the outline no longer moves
+with the netlist. The step still prints the utilization that the netlist
+gives inside the held outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -23,3 +23,8 @@ top_supply_layer = "TopMetal1"
 
 [decks]
 density = true
+
+# Outline at 56% utilization, fixed at RTL freeze: 1,421.76 x 1,270.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 1806000

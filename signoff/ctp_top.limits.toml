@@ -68,3 +68,8 @@ density = true
 [[goal]]
 figure = "bench_segment_cycles"
 max = 2048
+
+# Outline fixed at RTL freeze: 5,797.92 x 1,481.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 8592000

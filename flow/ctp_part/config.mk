@@ -25,9 +25,11 @@ export CORNERS = slow fast
 
 # Outline
 # The width holds two banks side by side with the routing gap between them.
-# The height follows from the cell area after the scan swap.
+# The height was sized at the freeze from the cell area after the scan
+# swap (56%) and is held, so the outline no longer follows the netlist.
 export OUTLINE_UTILIZATION = 56
 export OUTLINE_CORE_WIDTH = 1401.60
+export OUTLINE_CORE_HEIGHT = 1247.40
 export OUTLINE_MARGIN = 10.08 11.34
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/outline.tcl
 

@@ -24,9 +24,11 @@ export CORNERS = slow fast
 
 # Outline
 # The partitions fill a row across the full width, and the top's cells
-# fill the spine band below it.
+# fill the spine band below it. The height was sized at the freeze (50%
+# of the band) and is held.
 export OUTLINE_UTILIZATION = 50
 export OUTLINE_CORE_WIDTH = 5777.76
+export OUTLINE_CORE_HEIGHT = 1459.08
 export OUTLINE_MACRO_ROW = ctp_part
 export OUTLINE_MARGIN = 10.08 11.34
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/outline.tcl

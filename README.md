@@ -40,7 +40,7 @@ records how the layouts were reached.
 | modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-3, top-6 |
 | full scan, chains within 10%, none over 300 | chains of 268 to 297 flops, spare flops included; scan shift simulation passes on both final netlists | part-3, top-6 |
 | port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-3, top-6 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,485.54 um; target check passes | top-6 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um; target check passes | top-6 |
 | channels at most 40 um | 30.24 um | top-6 |
 | partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um, aspect 1.12, 55.9% at the floorplan (59.5% with tree, repair, decap and spares) | part-3 |
 | partition ports on the edge facing the spine | all 193 on the south edge | part-3 |
