@@ -54,8 +54,8 @@ aspect ratio                               1.12 (at most 2)
 ========================================== ====================
 
 The core width holds two banks side by side with the routing gap between
-them, 2 x 596.48 + 150.24 = 1,343.20 um, and leaves 29.2 um on each side
-for the routes that pass the ends of the macro rows. The margins are whole
+them, 2 x 596.48 + 104.16 = 1,297.12 um, and leaves about 52 um on each
+side for the routes that pass the ends of the macro rows. The margins are whole
 sites (21 x 0.48 um) and whole rows (3 x 3.78 um), so the core, the rows
 and the routing tracks share one grid from the die origin.
 
@@ -81,21 +81,32 @@ instance path (``u_banks.g_bank[m]``), and the reorder buffer by master.
 ========================== ====== ============= ===================== ==================
 macro                      m      orientation   lower-left (um)       pins face
 ========================== ====== ============= ===================== ==================
-stack 0, bank 0            0      R0            (38.88, 1137.78)      south, the band
-stack 0, bank 1            1      R0            (785.28, 1137.78)     south, the band
-stack 1, bank 0            2      MX            (38.88, 956.34)       north, the band
-stack 1, bank 1            3      MX            (785.28, 956.34)      north, the band
-reorder buffer             4      MX            (678.72, 11.34)       north, separation
+stack 0, bank 0            0      R0            (61.92, 1137.78)      south, the band
+stack 0, bank 1            1      R0            (762.24, 1137.78)     south, the band
+stack 1, bank 0            2      MX            (61.92, 941.22)       north, the band
+stack 1, bank 1            3      MX            (762.24, 941.22)      north, the band
+reorder buffer             4      MX            (655.68, 11.34)       north, separation
 ========================== ====== ============= ===================== ==================
 
 Stack 0 stands along the north edge, its top 2.18 um below the core edge
 where the row grid ends. Stack 1 stands below it, mirrored, so that the
 pins of all four banks face the band between the two rows. The band is
-62.66 um high and holds the write buffer, the four 48-bit capture
+77.78 um high and holds the write buffer, the four 48-bit capture
 registers at the bank pins, the lane select and the swap. The lower banks
-are 149.92 um apart. That gap joins the band to the south region, because
-the macros block Metal1 to Metal4 and Metal5 runs only east-west. The
-upper banks leave the same gap, and the cells of the write path fill it.
+are 103.84 um apart, and each row leaves about 52 um at either end. The
+gap and the two ends join the band to the south region, because the
+macros block Metal1 to Metal4 and Metal5 runs only east-west.
+
+Every signal between the band and the south region leaves the band at one
+of its three mouths and runs past the lower row in the channel below it.
+Each end channel serves one half of one row and the middle gap serves a
+half of each, so the gap is twice as wide as each end channel. With the
+gap at 150 um and the ends at 29 um, the end channels beside the lower row
+and the mouths of the band were the only places over the global router's
+capacity (1,112 tracks, run part-3); the band was also raised by four rows
+to 75.60 um between the macro edges (``BAND_HEIGHT``) to give the mouths
+more east-west tracks. The floorplan before and after is compared in the
+second-pass record.
 
 The south region, 945 um high below the lower row, holds the interpolator,
 window, FFT, separation, magnitude and output FIFO. The reorder buffer
@@ -266,9 +277,25 @@ the tree built, so that every port budget counts from the mean clock
 arrival. Hold is repaired to 0.1 ns, because the extracted wires of sign-off
 read a little faster into the SRAM pins than the flow's estimate.
 
-Global routing keeps 50% of Metal2, 35% of Metal3 and 10% of Metal4 and
-Metal5 free for pin access (``route_setup.tcl``), and routes signals on
-Metal2 to Metal5 only. Antenna diodes are inserted on the global routes with
+Global routing sees only the wires between the cells of its 7.2 um grid.
+Each layer therefore keeps back the share of its routed length that lay
+inside one such cell on the last routed layouts (pin access, local turns
+and jogs), rounded up to 5%. The share was measured on the routed DEF of
+part-3 and top-6:
+
+========= ============ ========== ============ ==========
+layer     part-3       partition  top-6        top
+          measured     reserve    measured     reserve
+========= ============ ========== ============ ==========
+Metal2    53%          55%        52%          55%
+Metal3    26%          30%        11%          15%
+Metal4    5%           5%         15%          15%
+Metal5    2%           5%         1%           5%
+========= ============ ========== ============ ==========
+
+The power grid's own wires on these layers are blockages that global
+routing counts already, so they take no reserve. Signals are routed on
+Metal2 to Metal5 only (``route_setup.tcl``). Antenna diodes are inserted on the global routes with
 a margin of 30% (``antenna.tcl``), and the router cures what its own wires
 add with jumpers and diodes. At the top, an ``sg13g2_antennanp`` diode is
 placed beside every partition input and beside every gate that a partition
@@ -614,10 +641,6 @@ Open items
   16, the top's chains hold 403 and 404 flops and its chain length check
   fails.
 - The top's untimed endpoints (above) are only reported.
-- Global routing of the partition ends over the adjusted capacity of the
-  lower layers, mostly in the band between the bank rows (up to 122% at
-  (648, 1066) um). Detailed routing closed with no marker, but the band
-  is the first place to widen if it does not on a later netlist.
 - The clock tree is rebuilt from scratch in every run and its latency and
   skew vary between runs (0.17 to 0.27 ns of skew). The top is balanced to
   the partition views of the same run.

@@ -39,8 +39,10 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
 # Global routing
+# Each level sets ROUTE_LAYER_ADJUSTMENTS: global routing sees only the
+# wires between its cells, so each layer keeps back the share of its
+# routed length that lay within one cell of the routing grid.
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route_setup.tcl
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1
 
 # Antennas
 # The repair runs once on the global routes with a margin, and the router

@@ -37,8 +37,8 @@ export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/outline.tcl
 export BANK_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 export BANK_INDEX_REGEXP = g_bank\W*(\d)
 export REORDER_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
-export BANK_GAP = 150.24
-export BAND_HEIGHT = 60.48
+export BANK_GAP = 104.16
+export BAND_HEIGHT = 75.60
 export REORDER_SOUTH_SPACE = 0
 # Orientation that the check expects, pins toward the separation logic
 export REORDER_ORIENT = MX
@@ -90,3 +90,9 @@ export REMOVE_ABC_BUFFERS = 0
 
 # Clock tree, routing and finishing
 include $(COMMON_DIR)/backend.mk
+
+# Global routing reserve
+# Share of each layer's routed length within one 7.2 um routing cell in
+# part-3 (pin access and local turns): Metal2 53%, Metal3 26%, Metal4 5%,
+# Metal5 2%, rounded up to 0.05.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.30 Metal4 0.05 Metal5 0.05

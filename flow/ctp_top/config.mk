@@ -98,5 +98,10 @@ export CTS_BALANCE_CELL = sg13g2_dlygate4sd3_1
 # 0.45 ns slower than the flow's extraction did.
 export ECO_SETUP_MARGIN = 0.45
 
+# Global routing reserve
+# Share of each layer's routed length within one 7.2 um routing cell in
+# top-6: Metal2 52%, Metal3 11%, Metal4 15%, Metal5 1%, rounded up to 0.05.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.05
+
 # Antenna diodes beside the partition pins go in ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/block_antennas.tcl
