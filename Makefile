@@ -168,17 +168,54 @@ signoff-ci-top:
 ci:
 	BUILD=$(BUILD) bash scripts/ci.sh
 
-# Whole sign-off of every level, partition first
-.PHONY: signoff signoff-part signoff-top
-signoff: signoff-top
+# Whole sign-off of every level from this checkout
+# The partition is signed off first, with its layout inside the project, so
+# that the top's lvs and levels checks find its GDS through its report. The
+# top's layout is built while the partition's sign-off runs. The project's
+# own checks then run on the final layouts and the sign-off reports, and
+# the target fails if any of them fails or cannot run.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing drc-macros
+
+.PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-checks
+signoff:
+	$(MAKE) --no-print-directory final-part
+	$(MAKE) --no-print-directory -j 2 signoff-part-run final-top
+	$(MAKE) --no-print-directory signoff-top-run
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-part:
-	$(MAKE) $(FLOW_PART_FINAL)
-	signoff run signoff/ctp_part.toml -j $(THREADS) $(PART_SIGNOFF_VARS)
+	$(MAKE) --no-print-directory final-part
+	$(MAKE) --no-print-directory signoff-part-run
 
 signoff-top: signoff-part
-	$(MAKE) $(FLOW_TOP_FINAL)
-	signoff run signoff/ctp_top.toml -j $(THREADS) $(TOP_SIGNOFF_VARS)
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-part-run:
+	signoff run signoff/ctp_part.toml -j $(SIGNOFF_THREADS) $(PART_SIGNOFF_VARS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/ctp_part 2>&1 | tee $(BUILD)/signoff-ctp_part.log
+	tail -n 1 $(BUILD)/signoff-ctp_part.log
+
+signoff-top-run:
+	signoff run signoff/ctp_top.toml -j $(SIGNOFF_THREADS) $(TOP_SIGNOFF_VARS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/ctp_top 2>&1 | tee $(BUILD)/signoff-ctp_top.log
+	tail -n 1 $(BUILD)/signoff-ctp_top.log
+
+signoff-checks:
+	@mkdir -p $(BUILD)/checks
+	@failed=; for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff-checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; then \
+	    tail -n 2 $(BUILD)/checks/$$check.log; echo "signoff-checks: $$check passed"; \
+	  else \
+	    tail -n 20 $(BUILD)/checks/$$check.log; echo "signoff-checks: $$check FAILED"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff-ctp_part.log $(BUILD)/signoff-ctp_top.log; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) project checks passed"
 
 # Tool versions
 .PHONY: versions
