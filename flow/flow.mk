@@ -330,6 +330,19 @@ $(TOP_ROUTE_IMAGE): $(TOP_RESULTS)/6_final.def
 	  openroad -no_init -threads 2 -exit flow/common/image.tcl > $(TOP_LOGS)/image_route.log 2>&1
 	magick $@ -colors 32 -strip PNG8:$@
 
+# Maps of the cells of global routing over their capacity, after the last
+# global route of each level
+.PHONY: congestion-maps
+PART_CONGESTION_MAP ?= doc/images/ctp_part_congestion.png
+TOP_CONGESTION_MAP ?= doc/images/ctp_top_congestion.png
+congestion-maps: $(PART_RESULTS)/5_1_grt.def $(TOP_RESULTS)/5_1_grt.def
+	python3 scripts/congestion_map.py --def $(PART_RESULTS)/5_1_grt.def $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --log $(PART_LOGS)/5_1_grt.log $(addprefix --report ,$(wildcard $(PART_REPORTS)/congestion.rpt)) \
+	  --scale 0.35 --out $(PART_CONGESTION_MAP)
+	python3 scripts/congestion_map.py --def $(TOP_RESULTS)/5_1_grt.def --lef $(PART_RESULTS)/ctp_part.lef \
+	  --log $(TOP_LOGS)/5_1_grt.log $(addprefix --report ,$(wildcard $(TOP_WORK)/reports/ihp-sg13g2/ctp_top/base/congestion.rpt)) \
+	  --scale 0.15 --out $(TOP_CONGESTION_MAP)
+
 # Write a stage's DEF and netlist from its database, which only the router itself reads
 %.def: %.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_EXE) -no_init -exit flow/common/write_def.tcl > $@.log 2>&1
