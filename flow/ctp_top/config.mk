@@ -57,12 +57,12 @@ export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/taps.tcl
 export SUPPLY_TOP_LAYER = TopMetal2
-export PDN_TM1_WIDTH = 2.20
+export PDN_TM1_WIDTH = 6.00
 export PDN_TM1_SPACING = 4.00
 export PDN_TM1_PITCH = 72.60
 export PDN_TM1_OFFSET = 53.28
-export PDN_TM2_WIDTH = 10.00
-export PDN_TM2_SPACING = 15.00
+export PDN_TM2_WIDTH = 15.00
+export PDN_TM2_SPACING = 10.00
 export PDN_TM2_PITCH = 50.00
 export PDN_TM2_OFFSET = 5.00
 
