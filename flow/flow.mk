@@ -91,7 +91,8 @@ CAP_SCALE_typ = 1.0
 PART_SYNTH_INPUTS = $(PART_NETLIST) $(PART_FLOW_SDC) constraints/ctp_part.common.sdc
 PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
   flow/common/tracks.tcl flow/ctp_part/macros.tcl flow/ctp_part/pdn.tcl flow/ctp_part/pdn_vias.tcl flow/common/pdn_check.tcl
-PART_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_part/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
+PART_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_part/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl \
+  flow/common/signal_tree.tcl
 PART_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl
 PART_ROUTE_INPUTS = flow/common/route_setup.tcl flow/common/antenna.tcl flow/common/decap.tcl flow/common/route_eco.tcl
 
@@ -170,6 +171,7 @@ $(PART_RESULTS)/ctp_part.lef $(foreach corner,slow fast typ,$(PART_RESULTS)/ctp_
 	grep -v set_driving_cell $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).sdc > $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).abstract.sdc
 	$(foreach corner,slow fast typ,\
 	  RESULTS_DIR=$(PART_RESULTS) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=$(corner) \
+	    $(if $(filter 6_final,$(PART_ABSTRACT_STAGE)),ABSTRACT_SPEF=$(PART_SPEF_$(corner))) \
 	    ABSTRACT_LIBS="$(LIBS_$(corner))" ABSTRACT_CAP_SCALE=$(CAP_SCALE_$(corner)) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_EXE) -no_init -threads $(LAYOUT_CORES) -exit flow/common/abstract.tcl \
 	    > $(PART_LOGS)/abstract_$(corner).log 2>&1 &&) true
@@ -205,7 +207,27 @@ gds-part: finish-part
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/6_1_merged.gds
 	$(call finish_gds,$(PART_RESULTS),$(PART_LOGS),ctp_part,,$(PART_TOPMETAL2_FILL_ROWS))
 
-final-part: gds-part
+# Sign-off's extraction of the routed partition, for its timing views
+# It is redone whenever the routed DEF or GDS changes.
+PART_PARASITICS ?= $(BUILD)/signoff/ctp_part.parasitics
+PART_SPEF_slow = $(PART_PARASITICS)/parasitics/slow_1p08V_125C.spef
+PART_SPEF_fast = $(PART_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+PART_SPEF_typ = $(PART_PARASITICS)/parasitics/typ_1p20V_25C.spef
+PARASITICS_THREADS ?= 4
+
+.PHONY: parasitics-part
+parasitics-part: gds-part
+	@if [ "$$(cat $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds | sha256sum)" != "$$(cat $(PART_RESULTS)/stamps/parasitics 2>/dev/null)" ] \
+	  || [ ! -f $(PART_SPEF_slow) ] || [ ! -f $(PART_SPEF_fast) ] || [ ! -f $(PART_SPEF_typ) ]; then \
+	  echo "flow: sign-off extraction of the routed partition"; \
+	  signoff run signoff/ctp_part.toml --only parasitics -j $(PARASITICS_THREADS) -D layout=$(PART_RESULTS) \
+	    -D synthesis=$(BUILD)/synth/ctp_part --out $(PART_PARASITICS) > $(PART_LOGS)/6_3_parasitics.log 2>&1 || exit 1; \
+	  grep -q '^PASS  parasitics' $(PART_LOGS)/6_3_parasitics.log || { tail -n 5 $(PART_LOGS)/6_3_parasitics.log; exit 1; }; \
+	  cat $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds | sha256sum > $(PART_RESULTS)/stamps/parasitics; \
+	  rm -f $(PART_RESULTS)/ctp_part.lef; \
+	fi
+
+final-part: parasitics-part
 	$(MAKE) --no-print-directory -f flow/flow.mk abstract-part PART_ABSTRACT_STAGE=6_final
 
 # Top level
@@ -221,7 +243,8 @@ TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) PART_RESULTS=$(abspath $(PART_
 TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/ctp_top.common.sdc $(PART_ABSTRACT)
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
   flow/common/tracks.tcl flow/ctp_top/macros.tcl flow/ctp_top/pdn.tcl flow/ctp_top/taps.tcl flow/common/pdn_check.tcl
-TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl
+TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl \
+  flow/common/signal_tree.tcl
 TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl flow/ctp_top/cts_post.tcl
 TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl \
   flow/common/route_eco.tcl flow/common/eco_hold.tcl

@@ -8,13 +8,22 @@ read_sdc $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).abstract.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Take the wires from the routes where there are any
-# The extraction reaches the timer only through a parasitics file. Its
-# capacitance is scaled for the corner as sign-off scales its own
-# extraction (ABSTRACT_CAP_SCALE), so that the view's arcs carry the wires
-# that sign-off times inside the partition.
+# On the routed partition the view reads sign-off's own extraction of the
+# corner (ABSTRACT_SPEF), so that its arcs carry the wires that sign-off
+# times inside the partition. The flow's extraction had about a fifth of
+# its wire resistance, and the views written from it read the boundary
+# paths up to 94 ps better than flat timing. Without ABSTRACT_SPEF the
+# flow's extraction is used, its capacitance scaled for the corner
+# (ABSTRACT_CAP_SCALE).
 set name [[ord::get_db_block] getName]
 if {$::env(ABSTRACT_STAGE) eq "3_place"} {
   estimate_parasitics -placement
+} elseif {[info exists ::env(ABSTRACT_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  set spef $::env(RESULTS_DIR)/${name}_$::env(ABSTRACT_CORNER).spef
+  file copy -force $::env(ABSTRACT_SPEF) $spef
+  read_spef $spef
+  report_parasitic_annotation
 } else {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X

@@ -1,7 +1,7 @@
 # Setup repair after detailed placement
 
-# Repair setup once the cells are legal. The placer's design repair alone
-# leaves the reset nets as long chains of buffers that miss recovery.
+# Repair setup once the cells are legal. The scan enable and reset trees
+# are dont_touch and keep their buffers.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement

@@ -88,6 +88,25 @@ export PLACE_GATE = strict
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export REMOVE_ABC_BUFFERS = 0
 
+# Scan enable and reset trees
+# Built after global placement and ahead of design repair, from scan_en and
+# from every driver of the flops' resets. Fanout and buffer go by level
+# from the leaves up, the last entry serving every level above. The leaves
+# take 7 loads, one under Liberty's limit, so that a spare flop's scan
+# enable can join the nearest one. Branches over 300 um get repeaters.
+# The trees are dont_touch, but for the leaf nets of scan_en, which the
+# spare flops join. Left open, the reset trees were strung into chains of
+# up to 23 buffers by the repair against crosstalk.
+export PRE_RESIZE_TCL = $(COMMON_DIR)/signal_tree.tcl
+export SIGNAL_TREE_PORTS = scan_en
+export SIGNAL_TREE_PINS = RESET_B
+export SIGNAL_TREE_FANOUT = 7 8
+export SIGNAL_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+export SIGNAL_TREE_ROOT = sg13g2_buf_16
+export SIGNAL_TREE_REPEAT_LENGTH = 300
+export SIGNAL_TREE_INVERTER = sg13g2_inv_2
+export SIGNAL_TREE_OPEN_LEAVES = scan_en
+
 # Clock tree, routing and finishing
 include $(COMMON_DIR)/backend.mk
 
