@@ -11,6 +11,7 @@ RUN ?= workload
 -include flow/flow.mk
 include flow/checks.mk
 include tools/tools.mk
+include flow/views.mk
 
 # Targets that the layout flow provides
 FLOW_PART_PLACE ?= place-part STAGE=gpl
