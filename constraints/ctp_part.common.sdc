@@ -28,9 +28,9 @@ set_timing_derate -late 1.05
 # Mode
 set macro_bist_pins [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
 if {$ctp_mode eq "shift"} {
-    # Select the scan path of every flop, because the chains shift only in
-    # this state.
-    set_case_analysis 1 [get_ports scan_en]
+    # Leave scan_en free, so that its tree settles within the tester cycle
+    # between the last shift and the capture edge. Both the scan and the
+    # functional input of every flop are then timed at the tester clock.
     set_case_analysis 1 [get_ports test_mode]
 
     # Hold the reset released while the chains shift. The top bypasses its
@@ -95,3 +95,7 @@ set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+if {$ctp_mode eq "shift"} {
+    set_input_delay {*}$outside -max $budget [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}

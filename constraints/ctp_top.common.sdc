@@ -35,9 +35,10 @@ set_timing_derate -late 1.05
 
 # Mode
 if {$ctp_mode eq "shift"} {
-    # Select the scan path of every flop and bypass the reset synchronizers,
-    # because the chains shift only in this state.
-    set_case_analysis 1 [get_ports scan_en]
+    # Bypass the reset synchronizers. scan_en is left free, so that its tree
+    # settles within the tester cycle between the last shift and the
+    # capture edge, and both the scan and the functional input of every
+    # flop are timed at the tester clock.
     set_case_analysis 1 [get_ports test_mode]
 
     # Hold the resets released while the chains shift, because an asserted
@@ -73,6 +74,7 @@ if {$ctp_mode eq "shift"} {
     set ahb_budget 16.0
     set tap_budget 16.0
     set scan_budget 16.0
+    set scan_enable_budget 4.0
 } else {
     set camera_budget 3.2
     set depth_budget 2.9
@@ -128,6 +130,12 @@ if {$ctp_mode eq "shift"} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
     set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
     set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+    # The tester sets scan_en within a tenth of its cycle, because the
+    # falling-edge TAP flops capture half a cycle after the edge that
+    # launches it.
+    set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 } else {
     # Time the scan inputs and outputs at half the core cycle. They carry no
     # data outside the shift mode, but a budget keeps the chain heads and
@@ -140,29 +148,65 @@ if {$ctp_mode eq "shift"} {
 
 # Asynchronous resets
 if {$ctp_mode ne "shift"} {
-    # Bound the raw core reset to one core cycle. Only its reset
-    # synchronizer sees it outside test mode, and a hold check means
-    # nothing for an input that no clock launches.
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-    set_false_path -hold -from [get_ports core_rst_n]
+    set core_reset_sync [get_cells u_core_reset_sync.sync_*]
+    # Bound the raw core reset to one core cycle at the two flops of its
+    # synchronizer. With the test-mode bypass off these are its only
+    # timed loads, and a hold check means nothing for an input that no
+    # clock launches.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
+    set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 }
 
 # Clock-domain crossings
+# Every crossing below is bounded to one core_clk period from the registers
+# that launch it to those that capture it, and has no hold check, because
+# hold means nothing between asynchronous clocks. Scan paths between the
+# domains stay timed as ordinary paths, since they carry data only in the
+# shift mode.
 if {$ctp_mode ne "shift"} {
-    # Bound the AHB handshake both ways to one core_clk period. The request
-    # and acknowledge pass two-flop synchronizers, and the address, data and
-    # read data are held stable until the synchronized strobe samples them,
-    # so one core cycle of settling is enough. Hold is meaningless between
-    # asynchronous clocks.
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+    set request_sync [get_cells u_reg_bridge.u_sync_request.sync_meta*]
+    # Bound the AHB request at the first stage of its synchronizer.
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ahb_slave.request*] -to $request_sync
+    set_false_path -hold -from [get_cells u_ahb_slave.request*] -to $request_sync
 
-    # Bound the TAP's BIST request and the status that it reads back to one
-    # core_clk period, for the same reason as the AHB handshake.
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+    set ahb_command [get_cells u_ahb_slave.cross_*]
+    # Bound the AHB address, write data and direction at every core_clk
+    # register that reads them. They stand still from before the request
+    # rises until the acknowledge returns, and the core reads them only
+    # behind the synchronized request.
+    set_max_delay $core_period -ignore_clock_latency -from $ahb_command -to [get_clocks core_clk]
+    set_false_path -hold -from $ahb_command -to [get_clocks core_clk]
+
+    set bridge_flags [get_cells {u_reg_bridge.acknowledge* u_reg_bridge.busy* u_reg_bridge.core_alive*}]
+    set slave_sync [get_cells u_ahb_slave.u_sync_*.sync_meta*]
+    # Bound the acknowledge, the busy flag and the core's reset state at
+    # the first stages of the AHB slave's synchronizers.
+    set_max_delay $core_period -ignore_clock_latency -from $bridge_flags -to $slave_sync
+    set_false_path -hold -from $bridge_flags -to $slave_sync
+
+    set read_data [get_cells u_ahb_slave.ahb_hrdata*]
+    # Bound the held read data at the slave's read data register. It stands
+    # still from before the acknowledge rises until the next request, and
+    # the slave loads it only behind the synchronized acknowledge.
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_bridge.read_hold*] -to $read_data
+    set_false_path -hold -from [get_cells u_reg_bridge.read_hold*] -to $read_data
+
+    set bist_request_sync [get_cells u_bist.u_sync_request.sync_meta*]
+    # Bound the TAP's BIST request at the first stage of its synchronizer.
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells u_tap.bist_request*] -to $bist_request_sync
+    set_false_path -hold -from [get_cells u_tap.bist_request*] -to $bist_request_sync
+
+    set bist_state [get_cells {u_bist.busy* u_bist.done*}]
+    set tap_sync [get_cells {u_tap.u_sync_busy.sync_meta* u_tap.u_sync_done.sync_meta*}]
+    # Bound the BIST busy and done flags at the first stages of the TAP's
+    # synchronizers.
+    set_max_delay $core_period -ignore_clock_latency -from $bist_state -to $tap_sync
+    set_false_path -hold -from $bist_state -to $tap_sync
+
+    set tap_shift [get_cells u_tap.dr_shift*]
+    # Bound the BIST fail flags at the TAP's data register. They stand still
+    # once done is set, and the TAP captures them only while the
+    # synchronized done is high.
+    set_max_delay $core_period -ignore_clock_latency -from [get_cells u_bist.fail*] -to $tap_shift
+    set_false_path -hold -from [get_cells u_bist.fail*] -to $tap_shift
 }

@@ -54,7 +54,7 @@ case analysis and in the scan and reset ports.
 =================== ======================= ======================= =======================
 setting             func                    bist                    shift
 =================== ======================= ======================= =======================
-``scan_en``         0                       0                       1
+``scan_en``         0                       0                       free, 4 ns budget (top)
 ``test_mode``       0                       0                       1
 resets              timed                   timed                   held at 1
 macro BIST enable   0 (partition)           1 (partition), and      free
@@ -79,6 +79,15 @@ clocks are timed against each other as one clock, without the bounds of the
 functional mode. The resets are held released because ``test_mode``
 bypasses the reset synchronizers, and an asserted reset would clear the
 chains.
+
+``scan_en`` is not held in the shift mode. Both the scan and the
+functional input of every flop are then timed at the tester's clock, and
+so is the scan-enable tree itself, which must settle between the last
+shift edge and the capture edge. The tester sets ``scan_en`` within 4 ns of
+its clock edge (a tenth of the cycle, where the other ports take 16 ns),
+because the TAP's falling-edge flops capture half a cycle after the edge
+that launches it. At the partition ``scan_en`` has the partition's shift
+budget of 63% of the cycle, as every other port.
 
 Top-level port budgets
 ----------------------
@@ -130,8 +139,9 @@ The top takes 63% of the cycle and the partition 37%:
 =============================== ============= ==========================================
 share                           time          holds
 =============================== ============= ==========================================
-top (input and output delay     4.5 ns        clock-to-output of the spine register,
-of the partition)                             repeated wire across the spine band and
+top                             4.5 ns        the partition's input and output delay:
+                                              clock-to-output of the spine register,
+                                              repeated wire across the spine band and
                                               the channel, skew between the top's tree
                                               and the partition's
 partition                       2.442 ns      port buffer, wire from the south edge to
@@ -147,17 +157,15 @@ partition's views carry its own insertion delay. The same 63% applies to
 every port of the partition, and in the shift mode to its 40 ns period
 (25.2 ns).
 
-================================================ ======= ============ ============
-ports                                            dir     func, bist   shift
-================================================ ======= ============ ============
-``core_rst_n``, ``part_id``                      in      4.5 ns       25.2 ns (1)
-``wr_*``, ``rd_*``, ``clear``, ``out_credit``    in      4.5 ns       25.2 ns
-``bist_en``, ``bist_we``, ``bist_re``,           in      4.5 ns       25.2 ns
-``bist_addr``, ``bist_data``, ``bist_clear``
-``out_valid``, ``out_last``, ``out_hold``,       out     4.5 ns       25.2 ns
-``out_idle``, ``out_data``, ``bist_fail``
-``scan_in``, ``scan_out``                        in, out 4.5 ns       25.2 ns
-================================================ ======= ============ ============
+======================================================================================== ======= ============ ============
+ports                                                                                    dir     func, bist   shift
+======================================================================================== ======= ============ ============
+``core_rst_n``, ``part_id``                                                              in      4.5 ns       25.2 ns (1)
+``wr_*``, ``rd_*``, ``clear``, ``out_credit``                                            in      4.5 ns       25.2 ns
+``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr``, ``bist_data``, ``bist_clear``      in      4.5 ns       25.2 ns
+``out_valid``, ``out_last``, ``out_hold``, ``out_idle``, ``out_data``, ``bist_fail``     out     4.5 ns       25.2 ns
+``scan_in``, ``scan_out``                                                                in, out 4.5 ns       25.2 ns
+======================================================================================== ======= ============ ============
 
 (1) ``core_rst_n`` is held at 1 in the shift mode, ``part_id`` keeps its
 budget.
@@ -175,52 +183,159 @@ levels shows whether the two halves of each path fit into one cycle.
 Crossings
 ---------
 
-All crossings between clocks are handshakes or synchronizers. Each is
-bounded by ``set_max_delay -ignore_clock_latency`` and has its hold check
-removed by ``set_false_path -hold``. No clock group and no full false path
-is set between clocks, so every crossing keeps a bound.
+All crossings between clocks are handshakes or synchronizers. In the
+functional and BIST modes each crossing has a pair of exceptions of its
+own, a ``set_max_delay -ignore_clock_latency`` of one core cycle
+(7.142 ns) and a ``set_false_path -hold``. Both run from the registers that
+launch the crossing to the first stage of its synchronizer or to the
+registers that capture it. A path between two clocks that is not listed
+here is therefore timed as an ordinary path and shows in the slack reports.
+No clock group and no full false path is set between clocks, so every
+crossing keeps a bound. In the shift mode the three clocks are timed as one
+clock, and no crossing exception applies.
 
-=============== =============== =============================================== ==========
-from            to              scheme                                          bound
-=============== =============== =============================================== ==========
-fab_clk         core_clk        AHB request through a two-flop synchronizer;    7.142 ns
-                                address, data and direction held stable until
-                                the synchronized request samples them
-core_clk        fab_clk         acknowledge, busy flag and core reset state     7.142 ns
-                                through two-flop synchronizers; read data
-                                held stable
-tck             core_clk        BIST request through a two-flop synchronizer    7.142 ns
-core_clk        tck             BIST busy and done through two-flop             7.142 ns
-                                synchronizers; fail flags held stable while
-                                done is set
-``core_rst_n``  core_clk        reset synchronizer                              7.142 ns
-=============== =============== =============================================== ==========
+=============== =============================== ======================================= ============ =========
+crossing        launched by                     captured by                             scheme       endpoints
+=============== =============================== ======================================= ============ =========
+core reset      ``core_rst_n``                  ``u_core_reset_sync``, both flops       reset        2
+AHB request     ``u_ahb_slave.request``         ``u_reg_bridge.u_sync_request``,        synchronizer 1
+                                                first stage
+AHB command     ``u_ahb_slave.cross_addr``,     every ``core_clk`` register that reads  qualified    4,169
+                ``cross_wdata``,                them (see below)
+                ``cross_write``
+AHB status      ``u_reg_bridge.acknowledge``,   ``u_ahb_slave.u_sync_acknowledge``,     synchronizer 3
+                ``busy``, ``core_alive``        ``u_sync_busy``, ``u_sync_core_alive``,
+                                                first stages
+AHB read data   ``u_reg_bridge.read_hold``      ``u_ahb_slave.ahb_hrdata``              qualified    32
+BIST request    ``u_tap.bist_request``          ``u_bist.u_sync_request``, first stage  synchronizer 1
+BIST state      ``u_bist.busy``, ``done``       ``u_tap.u_sync_busy``, ``u_sync_done``, synchronizer 2
+                                                first stages
+BIST fail flags ``u_bist.fail``                 ``u_tap.dr_shift``, the 20 flag bits    qualified    21
+                                                and the pass bit
+=============== =============================== ======================================= ============ =========
 
-A bound of one core cycle lets the held data settle within one cycle of the
-fastest clock, ahead of the synchronized strobe that samples it, whichever
-way the crossing goes. The asynchronous core reset is bounded to one core
-cycle, so that the synchronizer's first stage sees the release within one
-cycle.
+The endpoints are those of the routed top of run top-6, counted in each of
+the functional and BIST modes. The bound and the hold false path of a
+crossing cover the same endpoints. The first stage of a synchronizer is the
+``sync_meta`` flop of ``ctp_sync2``.
+
+A qualified crossing carries data that stands still while the strobe that
+qualifies it passes a synchronizer:
+
+- The AHB slave loads ``cross_addr``, ``cross_wdata`` and ``cross_write``
+  on the edge that raises ``request``, only while no request is outstanding
+  and the core's busy flag is seen low, and holds them until the
+  acknowledge returns. The core reads them only in the register bridge's
+  access state, which the bridge enters behind the synchronized request.
+- The register bridge loads ``read_hold`` on the edge that raises
+  ``acknowledge`` and holds it until the next access. The slave loads
+  ``ahb_hrdata`` from it only behind the synchronized acknowledge.
+- The BIST controller loads ``fail`` only on the edge that sets ``done``.
+  The TAP captures the flags only while the synchronized ``done`` is high.
+
+A core reset clears ``read_hold``, ``done`` and ``fail`` asynchronously, so
+the data stands still as described only between core resets.
+
+A synchronized strobe reaches the logic that acts on it at least two edges
+of the capturing clock after it is launched. A bound of one core cycle
+therefore lets the held data settle ahead of it, whichever way the crossing
+goes, because the core cycle is the shortest of the three. The asynchronous
+core reset is bounded to one core cycle at the two flops of its
+synchronizer, so that the synchronizer sees the release within one cycle.
+Outside test mode the bypass multiplexer behind the synchronizer is off,
+and these two flops are the only timed loads of the port.
+
+The AHB command reaches every table entry through the address decoder, so
+its exception ends at the ``core_clk`` clock rather than at a list of
+registers. It covers only paths that start at the 27 command registers.
+
+================== ============================================================= =========
+group              registers that read the AHB command                           endpoints
+================== ============================================================= =========
+background table   ``u_background.gen_entry[*].value``                           1,920
+resampling table   ``u_resample_table.gen_entry[*].index``, ``weight``           1,920
+row clock gates    enables of the clock gates of the 256 table rows              256
+table read ports   ``u_background.frame_bg``, ``receive_overwritten``,           33
+                   ``update_skip``, ``u_resample_table.entry_index``,
+                   ``entry_weight``, ``u_sequencer.entry_ready``
+register bridge    ``u_reg_bridge.read_hold``, ``acknowledge``, ``state``        34
+control registers  ``u_registers.bg_enable``, ``bg_shift``, ``align_flag``       6
+================== ============================================================= =========
+
+Scan paths between clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top chain that passes from one clock domain to the next does so through a
+lockup latch, and the chain that ends on a TAP register leaves through a
+``scan_out`` port, whose budget counts from ``core_clk``. Outside the shift
+mode these paths carry no data. They have no exception and are timed as
+ordinary paths between the clocks, on the edges that the timer pairs, which
+is a tighter requirement than the bound of a crossing. On run top-6, with
+sign-off's parasitics and corners, they are:
+
+============================================================ ================= ============ ============
+path                                                         clocks            setup slack  hold slack
+                                                                               (slow)       (fast)
+============================================================ ================= ============ ============
+``scan_lockup_111_0`` to ``u_ahb_slave.cross_addr[2]`` (SCD) core_clk, fab_clk 0.681 ns     3.957 ns
+``scan_lockup_111_1`` to ``u_tap.tdo`` (SCD)                 fab_clk, tck      0.708 ns     3.519 ns
+``u_tap.dr_shift[28]`` to ``scan_out[111]``                  tck, core_clk     1.510 ns     0.352 ns
+============================================================ ================= ============ ============
+
+The names come from the layout's chain stitching and change with it. If
+one of these paths fails on a later layout, give it an exception of its
+own with the bound of a crossing, and do not widen a handshake's exception
+to take it in.
 
 Exceptions
 ----------
 
-Each exception has its reason beside it in the common file. None lies
-inside one clock.
+Each exception has its reason in a comment right above it in the common
+file. None lies inside one clock. Every false path is a hold false path,
+either between asynchronous clocks or from the asynchronous core reset, and
+each has a bound beside it, so no exception needs a proof or a testbench
+assertion.
 
-=============================================== ================= ==========================================
-exception                                       modes             reason
-=============================================== ================= ==========================================
-``set_case_analysis`` on ``scan_en``,           all               selects the mode (see Modes)
-``test_mode``
-``set_case_analysis 1`` on the resets           shift             an asserted reset clears the chains
-                                                                  through the test-mode bypass
-``set_case_analysis`` on the macros'            func, bist        holds the macros in or out of BIST
-``A_BIST_EN`` and ``B_BIST_EN`` (partition)                       (no arcs, so no path changes)
-``set_case_analysis 1`` on ``u_part*/bist_en``  bist              holds the partitions in BIST
-(top)
-``set_max_delay`` and ``set_false_path -hold``  func, bist        asynchronous resets (see Crossings)
-from ``core_rst_n``
-``set_max_delay`` and ``set_false_path -hold``  func, bist        clock-domain crossings (see Crossings)
-between the clocks
-=============================================== ================= ==========================================
+The endpoints are those that sign-off counts for each exception on run
+top-6, in each mode named. Sign-off counts no endpoints for case analysis,
+so the table names the pins that it holds.
+
+==================================== ============ ========= ==========================================
+exception                            modes        endpoints reason
+==================================== ============ ========= ==========================================
+``scan_en`` and ``test_mode`` at 0   func, bist   none      selects the mode (see Modes). ``scan_en``
+                                                            holds the SCE pin of the 6,823 scan flops
+                                                            and the partitions' ``scan_en``, and
+                                                            ``test_mode`` the bypass multiplexer of
+                                                            the core reset and the partitions'
+                                                            ``test_mode``
+``test_mode`` and resets at 1        shift        none      bypasses the reset synchronizers and holds
+                                                            ``core_rst_n``, ``fab_rst_n`` and
+                                                            ``trst_n`` released, because an asserted
+                                                            reset clears the chains
+``u_part*/bist_en`` at 1             bist         none      holds the four partitions in BIST
+core reset bound                     func, bist   2         asynchronous reset (see Crossings)
+AHB request bound                    func, bist   1         synchronizer
+AHB command bound                    func, bist   4,169     held data, qualified by the synchronized
+                                                            request
+AHB status bound                     func, bist   3         synchronizers
+AHB read data bound                  func, bist   32        held data, qualified by the synchronized
+                                                            acknowledge
+BIST request bound                   func, bist   1         synchronizer
+BIST state bound                     func, bist   2         synchronizers
+BIST fail flags bound                func, bist   21        held flags, qualified by the synchronized
+                                                            ``done``
+==================================== ============ ========= ==========================================
+
+Each bound is a ``set_max_delay`` with a ``set_false_path -hold`` over the
+same paths, and both cover the endpoints given. Sign-off adds these counts
+over both modes, with the bound and the hold false path counted apart, and
+records 16,924 excepted endpoints for run top-6.
+
+The partition has case analysis alone. It holds ``scan_en`` and
+``test_mode`` as the top does (``scan_en`` only outside the shift mode),
+``core_rst_n`` released in the shift mode,
+and the macros' ``A_BIST_EN`` and ``B_BIST_EN`` at 0 in the functional
+mode and at 1 in the BIST mode (see Modes). The partition has one clock and
+no path exception, and sign-off counts no excepted endpoints for it on run
+part-3.

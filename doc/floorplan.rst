@@ -140,10 +140,13 @@ layer        direction   width (um) pitch (um) pair                   joins
 ============ =========== ========== ========== ====================== ================================
 Metal1       east-west   0.44       3.78       every row boundary     cells, up to TopMetal1
 Metal5       east-west   2.20       30.24      VDD, 1.58 um gap, VSS  macro Metal4 stripes, TopMetal1
-TopMetal1    north-south 2.20       75.60      VDD, 4.00 um gap, VSS  partition supply pins
+TopMetal1    north-south 10.00      75.60      VDD, 4.00 um gap, VSS  partition supply pins
 ============ =========== ========== ========== ====================== ================================
 
-The Metal1 rails are joined to TopMetal1 by via stacks at every crossing.
+The Metal1 rails are joined to TopMetal1 by via stacks at every crossing,
+each four cuts wide, which carry a rail's current and leave the signal
+tracks beside them free. The TopMetal1 straps run to the partition's edges,
+so that the top's edge straps of TopMetal2 land on them.
 The Metal5 straps run over the whole core and over the macros, where a
 macro grid joins them to the macros' Metal4 stripes with Via4 arrays. Over
 a bank the Metal5 pitch gives three or four straps of each net, at least
@@ -341,19 +344,18 @@ row gaps the partition's Activ reads 38.7% of its die and the top's 38.3%,
 measured on the merged, filled GDS of runs part-3 and top-6, and the kit's
 density deck passes. At the top, the partitions carry their own fill, and
 only TopMetal2 may be filled over them. The top's
-TopMetal2 straps leave gaps of 15 um, in which no fill square keeps its
-3.2 um space, so the top draws no TopMetal2 fill. Its straps cover 40% of
-the die.
+TopMetal2 straps leave gaps of 10 um, in which no fill square keeps its
+3.2 um space, so the top draws no TopMetal2 fill. Its straps cover 60% of
+the die, under the kit's maximum of 70%.
 
 The top lays TopMetal2 straps across the partitions, and partition fill
 beside a strap would break the filler space rule TM2Fil.c (3 um). The
 partition's TopMetal2 fill is therefore drawn only where the top's straps
-will cover it: boxes of 10 x 10 um, 3 um apart, in rows 10 um high every
-25 um from 11 um above the partition's origin (``PART_TOPMETAL2_FILL_ROWS``
+will cover it: boxes of 10 x 10 um, 3 um apart, in rows 15 um high every
+25 um from 8.5 um above the partition's origin (``PART_TOPMETAL2_FILL_ROWS``
 in ``flow/flow.mk``). This follows from the partition row at y = 200.34 um
-and the top's straps (10 um wide, 50 um pitch, VSS 25 um above VDD), and
-must move with either. The rows give the partition 30% of TopMetal2, over
-the kit's minimum of 25%.
+and the top's straps (15 um wide, 50 um pitch, VSS 25 um above VDD), and
+must move with either.
 
 In the partition grid, the rail via stacks from Metal1 to TopMetal1 and the
 Metal5 straps' own vias land on the same crossings where a rail runs under
@@ -437,8 +439,8 @@ Power grid
 layer        direction   width (um) pitch (um) where
 ============ =========== ========== ========== ================================
 Metal1       east-west   0.44       3.78       spine rows
-TopMetal1    north-south 2.20       72.60      spine and channels
-TopMetal2    east-west   10.00      50.00      the whole die, VSS 25 um above VDD
+TopMetal1    north-south 6.00       72.60      spine and channels
+TopMetal2    east-west   15.00      50.00      the whole die, VSS 25 um above VDD
 ============ =========== ========== ========== ================================
 
 The TopMetal1 pitch is one twentieth of the partition pitch (1,452 um), so
@@ -462,17 +464,24 @@ VSS    south   966.32, 2898.96, 4831.60   41.34
 
 The top's 1.0% must carry the current of all four partitions from ten point
 taps, east-west along TopMetal2 and north-south through the TopMetal1 of
-the partitions, which are also the partitions' supply pins. As a sheet,
-TopMetal2 at 10 um every 50 um of each net gives 0.073 ohm per square
-east-west, and the partitions' TopMetal1 at 2.2 um every 75.6 um gives
-0.72 ohm per square north-south. A die current I drawn evenly and fed from
-the north and south edges drops I x 0.72 x H / (8 W) in the middle. At
-about 400 mW (330 mA, four partitions at the 86 mW that a uniform 25%
-activity gives at placement, and the spine) that is 0.33 A x 0.72 x
-1,460 um / (8 x 5,800 um) = 7.5 mV. The spread from each point tap along
-TopMetal2 adds an estimated 2 to 4 mV, which leaves little of the 12 mV.
-If the sign-off analysis misses, widen the partitions' TopMetal1 straps,
-which carry the north-south current of the whole die.
+the partitions, which are also the partitions' supply pins. Sign-off counts
+each partition at the power of its own run. The first layouts, with
+TopMetal2 at 10 um, the partitions' TopMetal1 at 2.2 um and ending 11 um
+short of the partition's north edge, dropped 4.31% on VDD and 1.97% on VSS
+(layout top-6 with the partition's run part-3 counted at 52.72 mW each).
+The north VDD strap, which holds three of the five VDD taps, lay above the
+partitions' TopMetal1 and reached the grid only through the channel
+straps, one of which carried 35 mA. An earlier figure of 0.43% had counted
+the partitions at 0 W.
+
+The grid was rebuilt with the partitions' TopMetal1 at 10 um and reaching
+their edges, the top's TopMetal2 at 15 um and TopMetal1 at 6 um. As a
+sheet, TopMetal2 now gives 0.048 ohm per square east-west and the
+partitions' TopMetal1 0.16 ohm per square north-south. Each rail's stack up
+to TopMetal1 keeps to four cuts, because the wider straps' full stacks cost
+the top's global routing 90 tracks of overflow. The flow's own analysis on
+the placed top, with every partition at 52.72 mW, read 0.75% on VDD and
+0.71% on VSS. The signed-off figures are in the second-pass record.
 
 Scan and placement
 ~~~~~~~~~~~~~~~~~~
@@ -537,6 +546,178 @@ detailed route markers           0
 setup WNS, TNS (slow, extracted) +0.47 ns, 0
 hold WNS (fast, extracted)       +0.06 ns
 ================================ ==========================================
+
+Scan enable and reset distribution
+----------------------------------
+
+``scan_en`` and the asynchronous resets reach thousands of pins at both
+levels. Their buffer trees are built by ``flow/common/signal_tree.tcl``
+after global placement and ahead of design repair (``PRE_RESIZE_TCL``), so
+that the repair finds them within Liberty's limits and leaves them alone.
+The script finds its nets by query:
+
+- ``scan_en`` from its port, with every pin behind it (the ``SCE`` pins of
+  the scan flops and clock gates, and at the top the ``scan_en`` pins of
+  the four partitions),
+- every net that drives ``RESET_B`` pins, traced back through buffers and
+  inverters to its first other driver or input port, with every pin behind
+  it. A net with no more loads than a leaf takes keeps its wiring.
+
+At the top, the synchronized core reset also feeds 256 gate inputs, 111 of
+them through inverters. The inverted loads get leaves of their own, driven
+by inverters (``sg13g2_inv_2``) from the level above.
+
+The script removes the buffers and inverters that synthesis and global
+placement left on these nets and builds each tree from the loads up. A
+level is cut into clusters of at most its fanout by halving the loads
+along the wider side of their bounding box until each cluster is small
+enough, and the cluster's buffer is placed on the load nearest to its
+middle. Levels are added until one root buffer can drive the last one, and
+the root is placed beside the driver, so that a port also gets its input
+buffer. A branch longer than 300 um gets buffers of its level's size along
+it, one every 300 um. Every load of a tree is thus reached through the same number of levels,
+plus the repeaters of its branches.
+
+============= ======= ==================== ===================
+level         fanout  partition cell       top cell
+============= ======= ==================== ===================
+leaves        7       ``sg13g2_buf_2``     ``sg13g2_buf_2``
+second        8       ``sg13g2_buf_8``     ``sg13g2_buf_4``
+third         8       ``sg13g2_buf_16``    ``sg13g2_buf_8``
+fourth, up    8       ``sg13g2_buf_16``    ``sg13g2_buf_16``
+root          8       ``sg13g2_buf_16``    ``sg13g2_buf_16``
+============= ======= ==================== ===================
+
+The leaves take 7 loads, one under Liberty's fanout limit of 8, because
+the clock tree step later joins the scan enable of each spare flop to the
+nearest ``scan_en`` leaf with room. Every cell and net of a tree is
+``dont_touch``, except these leaf nets. The script times each tree with the
+placement's wire estimate and stops the flow if any of its nets breaks
+Liberty's slew, capacitance or fanout limit at the slow corner, since no
+later repair may mend them. Its log gives, for each tree, the loads, the
+cells of each level and the latest arrival and largest slew at a load.
+The partition's upper levels take larger cells than the top's, because
+the repair's crosstalk estimate flagged fewer of its reset nets with them
+in trial placements.
+
+============================== ======== ======================== ============ ============
+tree                           loads    cells by level, from     arrival      slew
+                                        the root (with           (ns)         (ns)
+                                        repeaters)
+============================== ======== ======================== ============ ============
+partition ``scan_en``          6,305    1, 2, 15, 113, 901       1.27         0.12
+                                        (1,048)
+partition core reset           188      1, 4, 27 (51)            1.88         0.59
+top ``scan_en``                6,741    1, 2, 16, 121, 963       1.69         0.24
+                                        (1,143)
+top core reset                 5,262    1, 2, 12, 94, 752        2.95         0.33
+                                        (903)
+top ``fab_rst_n``              55       1, 8 (9)                 0.44         0.17
+top ``trst_n``                 50       1, 8 (18)                1.29         0.30
+============================== ======== ======================== ============ ============
+
+The arrival counts from the driver of the tree (the port, or the mux of
+the reset retiming register or synchronizer), at the slow corner, as the
+script reported it before design repair. The figures come from a run of
+the flow through the clock tree step on the netlists of part-3 and top-6,
+with the top on the partition views of part-3.
+
+The table below compares the trees that the placer's repair built in the
+routed layouts part-3 and top-6, timed with their extracted wires, with
+the designed trees after the clock tree step of the same netlists, timed
+with the placement estimate. The farthest load is the one that the signal
+reaches last. The figures after the tree step include the spare flops.
+The two kinds of row use different wire models, so compare the depths and
+take the times as estimates.
+
+=================== ========== ================ ============ ============ ============
+tree                layout     buffers and      deepest      farthest     largest
+                               inverters        path         load (ns)    slew (ns)
+=================== ========== ================ ============ ============ ============
+partition scan_en   part-3     1,085            14           4.67         1.37
+partition scan_en   designed   1,048            10           2.35         0.61
+partition reset     part-3     70               18           3.36         0.39
+partition reset     designed   51               7            1.88         0.62
+top scan_en         top-6      1,310            28           9.84         1.45
+top scan_en         designed   1,143            13           2.58         1.30
+top core reset      top-6      1,122            35           4.70         0.63
+top core reset      designed   903              17           2.86         0.32
+=================== ========== ================ ============ ============ ============
+
+The top's largest ``scan_en`` slew after the tree step is at a clock gate
+of the resampling table that the clock tree step moved away from its
+leaf, which then spans 1.5 mm. It stays within Liberty's 2.5 ns.
+
+After the clock tree step, recovery from the partition's reset tree has
+3.90 ns to spare and from the top's core reset tree 2.95 ns (slow corner,
+placement estimate). With the placer's trees the placement stage had
+left 0.32 ns and 1.12 ns, with ideal clocks.
+
+Timing scan_en in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift mode holds ``test_mode`` and the resets but leaves ``scan_en``
+free, with the input budget of the other shift inputs (16 ns at the top,
+25.2 ns or 63% of the 40 ns period in the partition, against the mean
+clock arrival). The shift and capture paths of every flop, and the
+settling of ``scan_en`` before the capture edge, are then timed at the
+tester clock. The functional paths into the flops' data inputs, which the
+scan multiplexer hid before, are timed too, and those between
+``core_clk``, ``fab_clk`` and ``tck`` count as paths of one 40 ns clock.
+At the top's slow corner on top-6 the worst setup path of each clock
+had +9.91 ns (``core_clk``, from ``scan_en`` to a clock gate), +16.34 ns
+(``fab_clk``) and -3.76 ns (``tck``, below).
+
+Sign-off's slack, electrical, constrained and crossings checks were run
+with these constraints on the routed layouts part-3 and top-6, with the
+placer's trees. The partition passed all four (shift mode setup +7.66 ns
+at the slow corner, from ``scan_en`` to a clock gate of the FFT, hold
++0.056 ns at the fast corner). The top failed two:
+
+- Setup from ``scan_en`` to ``u_tap.tdo``, a flop on the falling edge of
+  ``tck``, missed by 3.76 ns at the slow corner and by 1.38 ns at the
+  typical one. That flop captures half a tester cycle after the launch,
+  so ``scan_en`` must settle within 20 ns, of which the 16 ns budget, the
+  uncertainty and the clock latencies leave about 2 ns for the tree. The
+  designed tree reaches it with +0.05 ns at the clock tree step (placement
+  estimate, slow corner).
+- The crossings check found a crossing in the shift mode that no entry
+  lists, from ``u_tap.dr_shift[28]`` (``tck``) to ``scan_out[111]``, whose
+  budget counts against ``core_clk``. With ``scan_en`` free the check
+  takes it as 0 and sees the chain's last flop as functional logic.
+
+Hold in the shift mode passed on top-6 (+0.062 ns at the fast corner,
+from ``scan_en`` into the resampling table). At the clock tree step of the
+designed top, the shift mode's hold passes at the slow corner (+0.169 ns,
+into the AHB request's synchronizer), and the fast corner was not timed.
+The functional paths that the shift mode now times for hold, crossings
+among them, are repaired on the routed top by ``make eco-top``, which
+repairs hold in the shift mode. The partition's shift mode at its clock
+tree step has +10.31 ns of setup, from ``scan_en`` to a clock gate of the
+FFT, and +0.139 ns of hold at the slow corner.
+
+Open points of the distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The repair's crosstalk estimate still flags three nets of the
+  partition's reset tree (the worst a 300 um repeater branch, which it
+  reckons could move by 0.71 of the supply) and one of the top's
+  ``trst_n`` tree (0.64). They stay as built because the trees are
+  ``dont_touch``. With the reset nets left open, the repair strung the
+  partition's reset tree into 134 cells, 23 deep, and its farthest load
+  moved from 1.88 to 4.02 ns. Sign-off has no noise check, so these nets
+  are unchecked.
+- The ``scan_en`` path into ``u_tap.tdo`` has 0.05 ns to spare in the
+  shift mode at the clock tree step, and missed by 3.76 ns on top-6. Either
+  the tester gives ``scan_en`` a smaller budget than the other shift
+  inputs, or the shift constraints state that ``scan_en`` settles a whole
+  cycle ahead of capture, with its reason.
+- The crossing from ``u_tap.dr_shift[28]`` to ``scan_out[111]`` in the
+  shift mode needs an entry in the top's sign-off configuration, or a
+  ``scan_out`` budget against the clock of the chain's last flop.
+- The designed trees have been run through the clock tree step only.
+  Routing, the routed sign-off and the partition views from the new
+  partition are not yet run with them.
 
 Running the flow
 ----------------

@@ -53,6 +53,13 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# The tester sets scan_en within a tenth of its cycle, because the TAP's
+# falling-edge flops capture half a cycle after the edge that launches it.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Outside the shift mode the scan outputs carry no data. They keep a budget
 # of half the core cycle, so that the paths from the last flop of each chain
 # stay timed once the layout stitches the chains.
@@ -95,8 +102,8 @@ reason = "asynchronous assertion, released through the two-flop reset synchroniz
 scheme = "other"
 from = ["u_tap.dr_shift*"]
 to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "scan output of a chain that ends on a TAP register; read by the tester only in the shift mode"
+modes = ["func", "bist", "shift"]
+reason = "scan output of a chain that ends on a TAP register; read by the tester only in the shift mode, where every clock runs from the tester's clock"
 
 [[crossing]]
 scheme = "synchroniser"
