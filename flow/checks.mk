@@ -196,3 +196,20 @@ drc-macros-faults:
 	  echo "drc-macros-faults: the moved marker passed"; exit 1; fi
 	grep -E '^(drc-macros|FAIL)' $(CHECKS)/drc-macros/moved.log
 	@echo "drc-macros-faults: moved marker caught"
+
+# Hand-off report of each level from its whole sign-off run and the logs
+# of the project checks that make signoff keeps in $(BUILD)/checks
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD)
+HANDOFF_LOGS ?= $(BUILD)/checks
+
+.PHONY: handoff-report
+handoff-report:
+	python3 -B scripts/handoff_report.py \
+	  --level ctp_part=$(CHECK_SIGNOFF)/ctp_part --run ctp_part=$(HANDOFF_RUN) \
+	  --level ctp_top=$(CHECK_SIGNOFF)/ctp_top --run ctp_top=$(HANDOFF_RUN) \
+	  --ir-budget $(HANDOFF_LOGS)/ir-budget.log \
+	  --scan ctp_part=$(HANDOFF_LOGS)/scan-part.log --scan ctp_top=$(HANDOFF_LOGS)/scan-top.log \
+	  --xprop ctp_part=$(HANDOFF_LOGS)/xprop-part.log --xprop ctp_top=$(HANDOFF_LOGS)/xprop-top.log \
+	  --drc-stand-in ctp_top=$(HANDOFF_LOGS)/drc-macros.log \
+	  --pending signoff/pending --out $(HANDOFF)

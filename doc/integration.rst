@@ -1,0 +1,350 @@
+Integration notes
+=================
+
+Nandina-CTP (``ctp_top``) is a hard block for IHP SG13G2 that turns camera
+row segments into depth profiles at 140 MHz. It holds four hardened
+partitions ``ctp_part`` in a row along its north edge and the top's own
+logic in a spine along its south edge. You place it as one rectangle, feed
+its supply at ten taps on TopMetal2, clock it with three asynchronous
+clocks and reach its registers over AHB-Lite and its test logic over scan
+ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
+from the chip around it.
+
+Every figure below names the run that produced it. The partition's figures
+come from run part-3 and the top's from run top-6 (*Runs*, *Second layout
+pass*). Both are the latest layouts, but the top's whole sign-off run has
+not passed (see *What is not signed off*), so no figure here is from a
+final sign-off run of both levels yet.
+
+Views
+-----
+
+The flow writes these views of the block into its results folders
+(``build/LEVEL/results/ihp-sg13g2/LEVEL/base/``):
+
+=========================== ============ =============================== =======
+view                        level        file                            run
+=========================== ============ =============================== =======
+merged, filled GDS          ``ctp_top``  ``6_final.gds``                 top-6
+routed DEF                  ``ctp_top``  ``6_final.def``                 top-6
+netlist                     ``ctp_top``  ``6_final.v``                   top-6
+parasitics                  ``ctp_top``  ``6_final.spef``                top-6
+abstract                    ``ctp_part`` ``ctp_part.lef``                part-3
+timing models               ``ctp_part`` ``ctp_part_slow.lib``,          part-3
+                                         ``ctp_part_typ.lib``,
+                                         ``ctp_part_fast.lib``
+=========================== ============ =============================== =======
+
+The partition's GDS is merged into the top's, so the top's GDS is complete.
+The constraints are in ``constraints/``, one file for each mode
+(``ctp_top.func.sdc``, ``ctp_top.bist.sdc``, ``ctp_top.shift.sdc``), and
+each reads ``ctp_top.common.sdc``. That file takes the mean clock arrival
+at the registers from the sign-off tool's SDC procedure
+``at_mean_arrival`` (*Clocking and constraints*), so a timer without it
+needs the arrivals of the Clocks section below.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner. The
+camera stream enters on the west edge and the depth stream leaves on the
+east edge, both beside the spine. Every other signal pin is on the south
+edge. The north edge carries no signal pin. Signal pins on the west and
+east edges are on Metal3, those on the south edge on Metal4. The block
+routes signals up to Metal5 and uses TopMetal1 and TopMetal2 for its
+supply, so no chip-level wire may cross it.
+
+The tables below are generated from the top's final DEF by
+``scripts/pin_table.py``. Run it again on a new layout:
+
+::
+
+  python3 scripts/pin_table.py --def build/ctp_top/results/ihp-sg13g2/ctp_top/base/6_final.def \
+    --run RUN --out doc/integration_pins.rst
+
+.. include:: integration_pins.rst
+
+Supply and IR drop
+------------------
+
+The block has one supply, VDD at 1.2 V, and ground VSS. Its supply pins
+are the east-west TopMetal2 straps of the table above. The supply was
+analysed as entering at ten taps on the northmost and southmost straps of
+each net, and your grid must land on each of these points. Each point lies
+on the centre line of its 10 um strap.
+
+====== ======= ======================================== ==========
+net    edge    x of the tap centres (um)                y (um)
+====== ======= ======================================== ==========
+VDD    north   966.32, 2,898.96, 4,831.60                1,466.34
+VSS    north   1,932.64, 3,865.28                        1,441.34
+VDD    south   1,932.64, 3,865.28                        16.34
+VSS    south   966.32, 2,898.96, 4,831.60                41.34
+====== ======= ======================================== ==========
+
+The sign-off IR analysis of the top feeds each net at exactly these points
+with an ideal supply. If your grid reaches more of the straps, the drop
+inside the block can only be smaller. Inside the top, the TopMetal2 straps
+carry the current east-west and the partitions' TopMetal1 straps carry it
+north-south to the partitions' cells (*Floorplan and flow*, section Power
+grid).
+
+Power at the sustained fringe workload, at the typical corner, with the
+activity of the workload run of the testbench:
+
+=============================== ============ =================== ======================
+level                           workload     1.25 times workload run
+=============================== ============ =================== ======================
+``ctp_part``, each              52.72 mW     65.90 mW            part-3
+``ctp_top`` without partitions  24.84 mW     31.05 mW            top-6
+whole block (estimate)          235.71 mW    294.64 mW           top-6 and 4 x part-3
+=============================== ============ =================== ======================
+
+The whole block's figure is the sum of the two runs. It is an estimate,
+because each level's power was taken on its own run, and at 1.2 V it
+stands for about 196 mA, or 246 mA at 1.25 times the power.
+
+The IR limit is 2% per rail at 1.25 times the workload power. The drops
+of the two levels add, and each level is judged at the workload power
+against its own share (0.6% for the partition and 1.0% for the top).
+
+====== ======================= ======================= ========================
+rail   partition (part-3)      top (top-6, estimate)   both at 1.25 times
+                                                       (estimate)
+====== ======================= ======================= ========================
+VDD    0.199% (2.39 mV)        0.434% (5.2 mV)         0.791%
+VSS    0.155% (1.86 mV)        0.206% (2.48 mV)        0.452%
+====== ======================= ======================= ========================
+
+The top's figure is an estimate and is low. The sign-off run of the top
+counted the four partitions at 0 W, so their current (210.87 mW at the
+workload) did not flow through the top's TopMetal2 straps and the
+partitions' TopMetal1 in that analysis, and the top's worst drop sits at
+the input buffers of the west edge. *Floorplan and flow*, section Power
+grid, estimated 7.5 mV at the middle of the die for an assumed 400 mW
+drawn evenly, and 2 to 4 mV more for the spread from the point taps,
+against the top's share of 12 mV.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. The block needs no phase
+or frequency relation between them, and every crossing is a synchronizer
+or a handshake (*Clocking and constraints*, section Crossings).
+
+=========== ========== ============ ==================== ===================
+clock       frequency  period (ns)  setup uncertainty    logic
+=========== ========== ============ ==================== ===================
+core_clk    140 MHz    7.142        0.2 ns               datapath, tables,
+                                                         BIST, partitions
+fab_clk     70 MHz     14.285       0.429 ns (3%)        AHB-Lite slave
+tck         20 MHz     50.0         1.5 ns (3%)          TAP
+=========== ========== ============ ==================== ===================
+
+The hold uncertainty is 50 ps on every clock, and every delay is derated
+by 5% both ways. The uncertainties must cover your clock's jitter and any
+skew that your clock network adds between the block's clock pins and the
+registers outside that talk to it.
+
+In the scan shift mode you drive all three clock pins from one 25 MHz
+tester clock (40 ns, uncertainty 1.2 ns). The block's trees were balanced
+for this, with delay cells ahead of the ``fab_clk`` and ``tck`` trees, so
+the three clock pins must be driven with aligned edges.
+
+Mean clock arrival at the block's registers, after its clock pin (top-6,
+sign-off):
+
+=========== ============= ============= =============
+clock       slow (ns)     typical (ns)  fast (ns)
+=========== ============= ============= =============
+core_clk    3.01          1.90          1.26
+fab_clk     2.97          1.88          1.29
+tck         2.69          1.70          1.16
+=========== ============= ============= =============
+
+The port budgets below count from these arrivals, so your registers that
+drive or sample the block's ports must be clocked at the same time as the
+block's own registers. The spread of the port registers' clock arrival
+inside the block is 0.150 ns (top-6).
+
+Resets
+------
+
+All three resets are active low and asserted asynchronously.
+
+============== ========= =======================================================
+reset          domain    release
+============== ========= =======================================================
+``core_rst_n`` core_clk  at any time, synchronized inside the block
+``fab_rst_n``  fab_clk   synchronous to ``fab_clk``, as an AHB bus reset, within
+                         the AHB-Lite budget
+``trst_n``     tck       synchronous to ``tck``, within the TAP budget
+============== ========= =======================================================
+
+Hold each reset for at least eight cycles of its own clock and at least
+four ``fab_clk`` cycles. ``fab_rst_n`` and ``trst_n`` act directly on
+their logic, because the bus master or the JTAG controller may act on the
+first clock edge after the release, so their release must meet the block's
+recovery and removal checks as a timed input. In test mode (``test_mode``
+high) the core reset synchronizer is bypassed, and all three resets must
+then be held high while the chains shift, or they clear the flops.
+
+Each domain can be reset alone. What the block does is given in
+*Nandina-CTP specification*, section Resets:
+
+============== ===========================================================================
+reset alone    effect
+============== ===========================================================================
+core           Clears both tables (background to 0, resampling to i = n, w = 0), CTRL and
+               STATUS, empties every pipeline, buffer and stack, aborts BIST and drops a
+               BIST request that had reached the core. ``cam_ready`` and ``dep_valid``
+               are low during the reset. After the release the block discards camera
+               beats until one arrives with ``cam_first``. An AHB access during the
+               reset ends with ERROR and no effect.
+fabric         Returns the AHB slave to idle. The core keeps running. An access whose
+               request had reached the core completes exactly as issued or not at all,
+               never as a partial write.
+TAP            Returns the TAP to Test-Logic-Reset with IDCODE selected and clears the
+               BIST request, which aborts a running March test. The datapath is then
+               cleared as after a completed test.
+============== ===========================================================================
+
+The outcome of an access in the first cycles after each reset ends is in
+*Nandina-CTP interface*, section Meeting requests.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip outside the
+block takes, given as the maximum input or output delay against the mean
+clock arrival above. The minimum delay is 0 on every port, so your logic
+must hold each input until the block's clock edge and may sample each
+output from that edge on.
+
+=================== ============================================ ========== ============ ============
+interface           ports                                        clock      func, bist   shift
+=================== ============================================ ========== ============ ============
+camera stream       ``cam_valid``, ``cam_first``, ``cam_data``,  core_clk   3.2 ns       16 ns
+                    ``cam_ready``
+depth stream        ``dep_ready``, ``dep_valid``, ``dep_last``,  core_clk   2.9 ns       16 ns
+                    ``dep_data``
+AHB-Lite            ``ahb_*``, ``fab_rst_n``                     fab_clk    7 ns         16 ns
+TAP                 ``tms``, ``tdi``, ``trst_n``, ``tdo``        tck        20 ns        16 ns
+scan                ``scan_in``, ``scan_out``                    core_clk   3.571 ns     16 ns
+=================== ============================================ ========== ============ ============
+
+The budgets assume that every input is driven as by an ``sg13g2_buf_2``
+and that every output drives at most 20 fF. ``tdo`` changes on the falling
+edge of ``tck`` and is sampled outside on the next rising edge. In the
+shift mode the tester takes 40% of the 40 ns period on each side, and the
+resets and ``test_mode`` are held high. The scan ports carry no data
+outside the shift mode. ``core_rst_n`` has no budget. It is bounded inside
+the block to one core cycle up to its synchronizer.
+
+Sign-off of the top (top-6) timed every port with these budgets and met
+setup and hold in every mode at the slow, typical and fast corners, with
+a worst setup slack of +0.134 ns and a worst hold slack of +0.074 ns.
+
+Registers
+---------
+
+The register map, the AHB-Lite transfer rules and the outcome of
+requests that meet on one register are given in *Nandina-CTP interface*,
+sections AHB-Lite slave, Registers and Meeting requests. Only 32-bit
+accesses at word addresses are accepted, and each transfer inserts wait
+states while it crosses to ``core_clk`` (typically six ``fab_clk``
+cycles). ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are not read.
+
+Test access
+-----------
+
+Scan
+~~~~
+
+Every flop of the block is a scan flop on one of 112 chains, from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 87 run through the
+partitions, 22 through each (``u_part0`` takes chains 0 to 21, ``u_part1``
+22 to 43, ``u_part2`` 44 to 65 and ``u_part3`` 66 to 87). Chains 88 to 111
+hold the top's own flops. To shift, hold ``test_mode`` and ``scan_en`` high
+and all three resets high, and drive the three clock pins from the tester
+clock. ``scan_en`` is also the test enable of every clock gate, so the
+gated clocks run while you shift. In functional use and in BIST hold
+``scan_en`` and ``test_mode`` low.
+
+======================== ======================== ============================= =======
+chains                   flops per chain          lockup latches                run
+======================== ======================== ============================= =======
+0 to 87 (partitions)     285 to 297               none (one clock)              part-3
+88 to 110 (top)          268 to 283               none                          top-6
+111 (top)                283, one on the falling  2, from ``core_clk`` to       top-6
+                         edge                     ``fab_clk`` and to ``tck``
+======================== ======================== ============================= =======
+
+A full load takes 297 shift cycles, about 11.9 us at 25 MHz. The project's
+scan shift check passed through all 112 chains of the top's final netlist
+(top-6) with the partition's final netlist (part-3) linked in (*Project
+checks*, section Scan shift). Capture and scan coverage have not been
+simulated.
+
+Memory BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A March C- test over all 20 SRAM macros is started and read back through
+private TAP instructions. The instruction register has 4 bits, captures
+``0001`` and resets to IDCODE.
+
+=========== ============ ====== ============================================================
+code        name         length data register
+=========== ============ ====== ============================================================
+0001        IDCODE       32     ``0x1C7B0001``
+1000        BIST_CTRL    1      Update-DR sets the request (1 runs, 0 aborts)
+1001        BIST_STATUS  23     [0] busy, [1] done, [2] pass, [22:3] fail flag of macro m of
+                                partition p at bit 3 + 5p + m
+1111        BYPASS       1      every other code also selects BYPASS
+=========== ============ ====== ============================================================
+
+The manufacturer field of IDCODE is zero, and you assign it at chip
+integration. To run the test, load BIST_CTRL with 1. The block finishes
+the segment in progress, holds ``cam_ready`` low, runs the test and
+clears its datapath, and then expects the next segment to start with
+``cam_first``. Poll BIST_STATUS until done is set, then read pass and the
+fail flags. A new test needs the request to fall and rise again, and a TAP
+reset or a core reset aborts a running test. The steps of a test are
+given in *Top-level design*, section BIST. In the bist run of the
+testbench, requested in mid-segment, ``BIST_BUSY`` stayed high for about
+4,993 ``core_clk`` cycles (top-6, on the RTL and on the final netlist).
+
+``tdo`` is driven only in Shift-IR and Shift-DR and is 0 otherwise,
+because the block has no three-state output.
+
+IR and test report
+------------------
+
+``scripts/handoff_report.py`` writes a short report for each level into
+``build/handoff/`` from the whole sign-off runs and the project's own
+checks: static IR drop per rail at the workload power and at 1.25 times
+it, power, the testbench runs on RTL and on the final netlists, BIST and
+TAP, the scan shift through every chain, the four-state reset check, the
+DRC and LVS verdicts and the density of the merged, filled GDS. A figure
+that rests on the partition's abstract is marked as an estimate, and the
+script stops without a report when a section is missing from its inputs.
+``make handoff-report`` runs the script on the logs that ``make signoff``
+keeps in ``build/checks/``.
+
+What is not signed off
+----------------------
+
+**This section is completed from the final sign-off run of both levels.**
+Until then it gives the state of runs part-3 and top-6.
+
+- The partition's whole sign-off run (part-3) says ``SIGNOFF PASS``.
+- The top's whole sign-off run (top-6) failed drc, lvs and levels. The DRC
+  markers are 12,288 off-grid ``metal1_pin`` shapes that all lie inside
+  the kit's one-port SRAMs. LVS and levels passed in a separate
+  ``--only lvs,levels`` run on the layout files of top-6.
+- The top's IR drop leaves out the partitions' current (see Supply and
+  IR drop).
+- No gate-level run simulates both final netlists together. The top's runs
+  take the partitions as RTL and the partition's runs take the top as RTL.
+- A March test that finds a fault has been simulated only on the
+  partition's RTL, in its unit testbench.
