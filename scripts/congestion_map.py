@@ -70,7 +70,8 @@ def main():
     # Read the outline, the macros and the overflowed routing cells
     die, macros = read_die_and_macros(args.def_path, args.lef)
     total = final_overflow(args.log)
-    cells = read_overflow(args.report) if args.report else []
+    # A report left by an earlier route is not read at zero overflow
+    cells = read_overflow(args.report) if args.report and total else []
     if total and not cells:
         sys.exit(f'congestion_map: the log gives {total} tracks of overflow and no report was read')
     print(f'congestion_map: {total} tracks over capacity, {len(cells)} routing cell edges listed')
