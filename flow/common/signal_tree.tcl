@@ -162,6 +162,9 @@ proc place_cell {master_name name x y} {
 }
 
 # Drive a set of nodes from a new cell, and return the cell's input node
+# Each new net takes its cell's name with _net added, because a parasitics
+# file names nets and instances in one map, and a reader that finds an
+# instance of the same name loses the net's parasitics.
 # A branch longer than the repeat length gets buffers along it, because a
 # long wire ahead of reset pins picks up enough from its neighbours to flip
 # them.
@@ -170,7 +173,7 @@ proc drive_nodes {master_name repeater_master name x y nodes tree_name} {
   set block [ord::get_db_block]
   set step [expr {$::env(SIGNAL_TREE_REPEAT_LENGTH) * [$block getDbUnitsPerMicron]}]
   set inst [place_cell $master_name $name $x $y]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [output_iterm $inst] connect $net
   lappend tree(buffers) $inst
   lappend tree(nets) $net
@@ -183,7 +186,7 @@ proc drive_nodes {master_name repeater_master name x y nodes tree_name} {
       set repeater_name "${name}_repeat_$repeat"
       set repeater [place_cell $repeater_master $repeater_name \
         [expr {$x + ($node_x - $x) * $share}] [expr {$y + ($node_y - $y) * $share}]]
-      set repeater_net [odb::dbNet_create $block $repeater_name]
+      set repeater_net [odb::dbNet_create $block ${repeater_name}_net]
       [output_iterm $repeater] connect $repeater_net
       $pin connect $repeater_net
       lappend tree(buffers) $repeater
