@@ -16,7 +16,12 @@ set core [$block getCoreArea]
 
 proc add_diode {block master pin net x y name} {
   set diode [odb::dbInst_create $block $master $name]
+
+  # Open a dont_touch net of the scan-enable and reset trees for the diode alone
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm $pin] connect $net
+  $net setDoNotTouch $held
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   $diode setDoNotTouch 1
