@@ -351,11 +351,13 @@ the die, under the kit's maximum of 70%.
 The top lays TopMetal2 straps across the partitions, and partition fill
 beside a strap would break the filler space rule TM2Fil.c (3 um). The
 partition's TopMetal2 fill is therefore drawn only where the top's straps
-will cover it: boxes of 10 x 10 um, 3 um apart, in rows 15 um high every
-25 um from 8.5 um above the partition's origin (``PART_TOPMETAL2_FILL_ROWS``
-in ``flow/flow.mk``). This follows from the partition row at y = 200.34 um
-and the top's straps (15 um wide, 50 um pitch, VSS 25 um above VDD), and
-must move with either.
+will cover it: boxes of 10 x 10 um (the largest filler width, rule
+TM2Fil.a1), 3 um apart, in rows 10 um high every 25 um from 11 um above the
+partition's origin (``PART_TOPMETAL2_FILL_ROWS`` in ``flow/flow.mk``),
+under the middle of the top's 15 um straps. This follows from the
+partition row at y = 200.34 um and the top's straps (50 um pitch, VSS
+25 um above VDD), and must move with either. Rows 15 um high broke rule
+TM2Fil.a1 on every box in a development run.
 
 In the partition grid, the rail via stacks from Metal1 to TopMetal1 and the
 Metal5 straps' own vias land on the same crossings where a rail runs under

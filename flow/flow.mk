@@ -199,9 +199,11 @@ finish-part: part-inputs
 # The partition's TopMetal2 fill lies only under the top's TopMetal2
 # straps (15 um wide, 50 um pitch, VSS 25 um above VDD). With the partition
 # row at y = 200.34 um in the top, they cover 8.5 to 23.5 um and 33.5 to
-# 48.5 um of every 50 um of the partition, so the fill rows are 15 um high
-# every 25 um from 8.5 um. Move them with the top's grid or partition row.
-PART_TOPMETAL2_FILL_ROWS ?= 25.0,8.5,15.0
+# 48.5 um of every 50 um of the partition. The fill boxes take the largest
+# filler width of 10 um, so the rows are 10 um high every 25 um from 11 um,
+# under the middle of each strap. Move them with the top's grid or
+# partition row.
+PART_TOPMETAL2_FILL_ROWS ?= 25.0,11.0,10.0
 
 gds-part: finish-part
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/6_1_merged.gds
