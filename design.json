@@ -85,6 +85,7 @@
       "+test=idle",
       "+test=pause",
       "+test=bist",
+      "+test=bist_fault +sram_stuck0=12,9 +bist_expect=12,9",
       "+test=align",
       "+test=cases"
     ]

@@ -209,9 +209,12 @@ idle           fringe_identity segment 0, then idle input: all 2,048 beats and  
                ``dep_last`` within 8,000 cycles of the last camera beat (the
                *Top-level design* states no bound, so the bench takes this
                one). Then 5 beats of segment 1 and 4,000 idle cycles in which
-               no depth beat may leave, the rest of segment 1, and segment 2,
-               each bit-exact within the same bound, and 3,000 idle cycles
-               with no further beat.
+               no depth beat may leave, the rest of segment 1, and segments 2
+               to 5, each bit-exact within the same bound and followed by
+               idle input, and 3,000 idle cycles with no further beat. The
+               last beat of every segment is held and taken shortly before an
+               AHB read of RESAMP[127], which must read as the identity
+               (*Idle cycles at FFT input position 127*).
 pause          fringe_identity segments 0 to 2, the camera paused for 3,000      C1
                cycles after frame 119 of segment 1. Segment 0 must complete
                during the pause and no beat of segment 1 may leave, then all
@@ -223,6 +226,11 @@ bist           A request raised at beat 400 of segment 0 and cleared by         
                segment 1 (frames 0 to 49 written). Segments 0 and 1 must
                leave bit-exact and no camera beat may be taken while
                STATUS.BIST_BUSY is set.
+bist_fault     The memory models hold one read data bit at 0 in macro 12         R4
+               (bank 2 of partition 2, bit 29) and macro 9 (the reorder
+               buffer of partition 1, port B bit 21). BIST is started through
+               the TAP. STATUS, BIST_FAIL over AHB and BIST_STATUS through the
+               TAP must name exactly macros 12 and 9 (``+bist_expect``).
                BIST must end with STATUS BIST_DONE set and BIST_FAIL clear,
                BIST_FAIL register 0 and BIST_STATUS done and pass with no fail
                flag. Segment 2, held at its ``cam_first`` beat meanwhile, must
@@ -262,10 +270,48 @@ BG write on a first beat
   bit-exact. A write that still lands early leaves its segment unchecked,
   and the run fails if none lands on the first beat.
 
-The run list for sign-off is these eleven plusargs strings, each run once:
+Idle cycles at FFT input position 127
+  The partition counts its FFT input in frames of 128 commands. Commands
+  normally come every second cycle, and in pair 0 the commands for samples
+  126 and 127 both wait for the last frame of the segment, so they too come
+  two cycles apart. An AHB read of the resampling table takes the table for
+  one cycle, and the sequencer cannot issue in the cycle after it. A read
+  that reaches the table in the cycle after the command for sample 126
+  therefore delays the command for sample 127 by one cycle and leaves two
+  idle cycles before the last input of the frame, a case that no other run
+  produces. The bench holds the last camera beat of each segment of the idle
+  run and releases it so that the read's address phase is accepted a chosen
+  number of core cycles after the beat is taken (15 in four segments, 14
+  and 16 in the other two, because ``fab_clk`` drifts against ``core_clk``
+  and the measured distance can differ by one from the one asked for). The
+  delayed command cannot be seen at the ports. In the RTL run a probe of the
+  sequencer, added to a copy outside the repository, showed a distance of
+  15 cycles placing the read in that cycle, and the delay occurred in
+  segments 0, 1 and 3. Each segment is followed by idle input, so its flush
+  frames come right after the delayed command.
+
+The run list for sign-off is these twelve plusargs strings, each run once:
 ``+test=workload``, ``+test=backpressure``, ``+test=tables``,
 ``+test=core_reset``, ``+test=fab_reset``, ``+test=tap``, ``+test=idle``,
-``+test=pause``, ``+test=bist``, ``+test=align`` and ``+test=cases``.
+``+test=pause``, ``+test=bist``,
+``+test=bist_fault +sram_stuck0=12,9 +bist_expect=12,9``, ``+test=align``
+and ``+test=cases``. The partition's sign-off runs the same list without
+``+test=cases``.
+
+Memory faults
+  The kit's memory models never return a wrong word, and the testbench may
+  not reach inside the design. Sign-off therefore simulates both SRAM
+  macros with the project's models (``tb/ctp_sram_models.sv``, named under
+  ``[[macro]]`` in both sign-off configurations). Each is a shell around
+  the kit's own behavioural core that holds one read data bit at 0 in the
+  macros that ``+sram_stuck0`` names, and changes nothing without it. A
+  stuck-at-0 bit is found only by a March element that reads 1, so a
+  March test that wrote a single background of 0 would pass it. The
+  macro number is 5 x partition + bank, with 4 for the reorder buffer, as
+  BIST_FAIL numbers them. ``make sim`` runs the kit's own models, so the
+  bist_fault run is made through sign-off's bench alone. The run was seen
+  to fail with the fault moved to macro 13, with no fault, and with no
+  failure expected.
 
 Throughput figure
 -----------------
@@ -286,7 +332,8 @@ and a half minutes to build the bench with 4 jobs) and was measured after
 the test-mode reset was added to core_reset. The simulator column is the
 whole ``make sim`` command with 2 threads, compilation included, so it is
 not comparable with the Verilator column. Its core_reset entry was measured
-with the test-mode reset, the others before it.
+with the test-mode reset, the others before it. Both idle entries were
+measured after segments 3 to 5 and the timed RESAMP reads were added.
 
 ============== ========= ========= ======
 run            Verilator simulator result
@@ -297,16 +344,16 @@ tables         2.22      4         pass
 core_reset     1.89      4         pass
 fab_reset      1.30      3         pass
 tap            1.08      9         pass
-idle           1.67      2         pass
+idle           1.89      6         pass
 pause          0.93      3         pass
 bist           2.09      4         pass
 align          0.71      2         pass
 cases          3.53      6         pass
-total          18.5      44
+total          18.7      48
 ============== ========= ========= ======
 
-Figures from the same runs: the idle run saw ``dep_last`` 2,367 cycles after
-the last camera beat of a segment, the pause run saw segment 0 complete 701
+Figures from the same runs: the idle run saw ``dep_last`` 2,367 or 2,368
+cycles after the last camera beat of a segment, the pause run saw segment 0 complete 701
 cycles into the pause, and the bist run saw about 5,000 cycles from the first
 STATUS read with BIST_BUSY set to the first without it, of which the March
 test itself took about 2,600 (from the last depth beat of segment 1 to the end).
@@ -366,9 +413,9 @@ fill count                                              the newest data of its a
 read beat stuck at 1 in the hazard limit                three others raise the same hold in the same cycle;
                                                         a stall at bin 18 of a pair stops the readout at beat
                                                         29 to 31, where the limit differs, and still passes
-``ctp_sram_1p``: BIST read strobe stuck at 0, and       the kit's memory models never return a wrong word, so
-``~guard`` inverted in the BIST memory enable           a compare that is skipped cannot be told from one
-                                                        that passes
+``ctp_sram_1p``: BIST read strobe stuck at 0, and       a compare that is skipped cannot be told from one
+``~guard`` inverted in the BIST memory enable           that passes, unless the macro holds a fault; the
+                                                        bist_fault run plants faults in macros 12 and 9 only
 ``ctp_bist``: ``bist_data`` loaded outside the March    the March test then writes and expects 0 everywhere,
 state instead of in it                                  which fault-free memories pass
 ``ctp_reg_bridge``: ``busy`` dropped with the           the flag matters only when a fabric reset is shorter
@@ -376,9 +423,6 @@ acknowledge instead of with the request                 than the core's synchron
                                                         that the specification requires
 top level: ``settle_busy`` left out of quiet            the stacks stay busy until every frame of the segment
                                                         is written and read, which covers the settle timer
-``ctp_part_reorder`` of ``u_part1``: FFT input frame    the parity goes wrong only when the command after
-parity toggled by idle cycles at position 127           input 127 of a frame comes an even number of idle
-                                                        cycles later; no run places a wait there
 ======================================================= ======================================================
 
 With the test-mode reset added to core_reset and the RTL as it stands now,
@@ -386,6 +430,21 @@ the top's check (``--only mutants,coverage``) passed with 27 of 30 and 15 of
 20 caught, and with 99.1% of lines (996 of 1,005) and 99.2% of branches (480
 of 484) covered. The draws have moved since the table above was made, and
 the top's check was not run on the same RTL without the addition.
+
+The mutant that toggles the FFT input frame parity of ``u_part1`` in every
+idle cycle at input position 127, instead of at the input there, survived
+that check, because the parity then goes wrong only when the last input of a
+frame follows the one before it after an even number of idle cycles. The
+timed RESAMP reads of the idle run (*Idle cycles at FFT input position 127*)
+produce that case. With them the top's check (``--only mutants``, RTL as it
+stands now) caught 27 of 30 and 16 of 20, and with the bist_fault run as
+well 27 of 30 and 17 of 20, ``bist_data`` loaded outside the March state
+then being caught. The idle run catches the parity
+mutant, because segment 0 never completes within its bound. The other
+survivors are ``aligned`` in ``segment_open``, ``do_pop`` in the fill count
+and the hazard limit of ``u_part3`` in the draw over all modules, and
+``bist_data``, ``~guard`` inverted, the bridge's ``busy`` and
+``settle_busy`` in the control draw, for the reasons in the table above.
 
 The partition's own sign-off (``signoff run signoff/ctp_part.toml --only
 mutants``) draws its mutants over the partition's modules and runs the same
@@ -447,6 +506,13 @@ time. Both draws passed their bars, and the mutant check failed only on
 its open-items row for the first draw, which no longer covers a failure.
 The extra bench does not count at a release, where the top-level runs alone
 give 25 of 30 (83.3%, the bar is 85%), so that draw would still fail there.
+The partition's check after the timed reads were added gave the same counts
+(27 of 30 and 19 of 20 with the extra bench, 25 of 30 and 17 of 20 with the
+top-level runs alone), because the parity mutant is not in the partition's
+draw. Of its survivors at a release, only the BIST compare of the reorder
+buffer (and, in the control draw, ``~guard`` stuck at 0) could be caught by
+the top-level bench, and only with a fault planted in a macro, which the
+bench may not do (*What is not checked*).
 
 Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
 94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
@@ -472,8 +538,11 @@ Against a copy of the RTL built outside the repository with the test-mode
 bypass of the core reset synchronizer removed, the core_reset run failed
 (``cam_ready`` rose 3 core edges after the release), and with Pause-DR
 leaving to Shift-DR on TMS low the tap run failed on the IDCODE read through
-Pause-DR. The mutant runs above show the first-beat BG writes and the
-withdrawn BIST request failing, and the partition's run of mutants shows
+Pause-DR. Against a copy of the RTL built outside the repository in which the
+frame parity toggles on idle cycles at position 127, the idle run failed
+with ``dep_last`` on beat 1,791 of segment 0 and the segment incomplete.
+The mutant runs above show the first-beat BG writes, the timed RESAMP reads
+and the withdrawn BIST request failing, and the partition's run of mutants shows
 the test-mode reset in core_reset failing on a partition that ignores a core
 reset in test mode. The checks for unknown values and for an
 ERROR without its second cycle, the ERROR responses of the two AHB writes at
@@ -486,9 +555,13 @@ What is not checked
 - STATUS.SYNC_WAIT is printed by the align run but not checked, because the
   interface document names the bit without defining when it is set.
 - BIST_BUSY is read only as "request taken, test pending or running". The
-  bench does not tell when the March test itself starts, does not check its
-  length, and never injects a memory fault, so the fail flags and BIST_FAIL
-  are only ever seen clear.
+  bench does not tell when the March test itself starts and does not check
+  its length.
+- Memory faults are planted in two of the twenty macros, one of each
+  kind. A fault that only a write or an address fault would show is not
+  modelled. A version of this bench that bound a fault module into every
+  SRAM macro from the testbench failed sign-off's design check on the bind
+  statements (item bench/inside), and was replaced by the project models.
 - The fabric reset during traffic rewrites identity entries with their own
   values, so that the depth stream stays predictable. A partial write is only
   visible in the second part of that run, with the camera stopped.
@@ -514,4 +587,8 @@ What is not checked
 - ``scan_en`` and ``scan_in`` are held low, ``test_mode`` is raised only
   around two core resets in core_reset, and ``scan_out`` is not looked at.
 - Throughput is measured only in the workload run, not under backpressure.
-- These runs have been run on the RTL only, not on a netlist.
+- With the timed RESAMP reads in the idle run, the runs passed sign-off's
+  gate-level check (``--only gatesim``) on the synthesized and final
+  netlists of part-3 and top-6, where the idle run measured the same
+  distances as on the RTL. The Verilator and simulator figures above are
+  for the RTL only.

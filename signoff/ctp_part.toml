@@ -24,9 +24,11 @@ sdc = ["constraints/ctp_part.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/ctp_sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/ctp_sram_models.sv"
 
 # Every partition port meets a register of the top's spine across a channel.
 # The top takes 63% of the cycle (4.5 ns at 140 MHz) for that register's

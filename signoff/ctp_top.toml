@@ -34,9 +34,11 @@ sdc = ["constraints/ctp_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/ctp_sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/ctp_sram_models.sv"
 
 [[macro]]
 name = "ctp_part"

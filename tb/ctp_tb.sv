@@ -1279,15 +1279,48 @@ module ctp_tb;
       note_error($sformatf("%s: latency %0d exceeds %0d", what, last_cycle[index] - start, latency_bound));
   endtask
 
+  // Hold the last beat of a segment and take it a set number of core cycles
+  // before an AHB read of RESAMP[127] is accepted. The read holds the
+  // resampling table for one cycle, and no command can issue in the cycle
+  // after that. Samples 126 and 127 of pair 0 both wait for the last frame,
+  // so a read that lands in the cycle after the command for sample 126 leaves
+  // two idle cycles at FFT input position 127 instead of one. The bench cannot
+  // see that cycle. An offset of 15 put the read there in the RTL, and
+  // because fab_clk drifts against core_clk some segments take 14 and 16.
+  task automatic last_beat_then_table_read(int last_count, int offset, string what);
+    int lead;
+    lead = 1 - offset % 2;
+    wait_source(last_count - 1, 4000, what);
+    wait_core(8);
+    mark_count = last_count;
+    mark_cycle = 0;
+    @(posedge fab_clk);
+    fork
+      begin
+        repeat (lead) @(posedge core_clk);
+        #1.0;
+        source_limit = 32'h7fff_ffff;
+      end
+      begin
+        repeat ((offset - 1 + lead) / 2) @(posedge fab_clk);
+        ahb_check(resamp_address(127), 32'h0000_007f, {what, ", RESAMP[127] after the last beat"});
+      end
+    join
+    $display("[%0t] %s: last beat taken %0d core cycles before the RESAMP read (%0d asked)", $time, what,
+             ahb_accept_cycle - mark_cycle, offset);
+  endtask
+
   task automatic run_idle();
     int beats_before;
+    int offsets [6] = '{15, 15, 14, 15, 16, 15};
     load_case("fringe_identity");
     latency_bound = IDLE_LATENCY_BOUND;
-    watchdog_cycles = 45000;
+    watchdog_cycles = 60000;
     start_up(1'b1);
 
     expect_all_checked(0, 1);
-    wait_source(SEGMENT_BEATS, 4000, "idle");
+    source_limit = SEGMENT_BEATS - 1;
+    last_beat_then_table_read(SEGMENT_BEATS, offsets[0], "segment 0");
     wait_latency(0, "segment 0 then idle input");
 
     // five beats of the next segment, then nothing
@@ -1300,13 +1333,17 @@ module ctp_tb;
       note_error($sformatf("%0d depth beats while the input stopped inside segment 1", depth_beats - beats_before));
     $display("[%0t] no depth beats while the input stopped after 5 beats of segment 1", $time);
 
-    source_limit = 32'h7fff_ffff;
-    wait_source(2 * SEGMENT_BEATS, 4000, "idle");
+    source_limit = 2 * SEGMENT_BEATS - 1;
+    last_beat_then_table_read(2 * SEGMENT_BEATS, offsets[1], "segment 1");
     wait_latency(1, "segment 1 after the stop");
 
-    expect_all_checked(2, 1);
-    wait_source(3 * SEGMENT_BEATS, 4000, "idle");
-    wait_latency(2, "segment 2");
+    // the other segments, each followed by idle input
+    for (int s = 2; s < 6; s++) begin
+      expect_all_checked(s, 1);
+      source_limit = (s + 1) * SEGMENT_BEATS - 1;
+      last_beat_then_table_read((s + 1) * SEGMENT_BEATS, offsets[s], $sformatf("segment %0d", s));
+      wait_latency(s, $sformatf("segment %0d", s));
+    end
     beats_before = depth_beats;
     wait_core(3000);
     if (depth_beats != beats_before)
@@ -1466,6 +1503,55 @@ module ctp_tb;
     end
     expect_all_checked(0, 1);
     wait_segments(5, 8000, "segment after a core reset in March");
+  endtask
+
+  // BIST with faulty macros
+  // The macro models hold one read data bit at 0 in each macro that
+  // +sram_stuck0 lists, and +bist_expect lists the macros (5p + m) whose fail
+  // flags must be set. The bit is stuck at 0, which only the r1 reads of
+  // March C- can find, so a test that kept one background of 0 would pass it.
+  function automatic logic [19:0] macro_list(string name);
+    string text;
+    int value;
+    bit digits;
+    macro_list = '0;
+    if (!$value$plusargs({name, "=%s"}, text))
+      return macro_list;
+    value = 0;
+    digits = 1'b0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) inside {["0":"9"]}) begin
+        value = 10 * value + (text.getc(i) - "0");
+        digits = 1'b1;
+      end else begin
+        if (digits && value < 20)
+          macro_list[value] = 1'b1;
+        value = 0;
+        digits = 1'b0;
+      end
+    end
+  endfunction
+
+  task automatic run_bist_fault();
+    logic [22:0] status;
+    logic [31:0] data;
+    logic [19:0] expected;
+    bit error;
+    watchdog_cycles = 12000;
+    expected = macro_list("bist_expect");
+    $display("BIST must fail in macros %05h", expected);
+    start_up(1'b1);
+    tap_bist_request(1'b1);
+    wait_bist_busy(1'b1, 4000, "bist_fault");
+    wait_bist_busy(1'b0, 8000, "bist_fault");
+    ahb_read(STATUS_ADDR, data, error);
+    if (error || data[3:1] !== {expected != 0, 2'b10})
+      note_error($sformatf("STATUS after BIST: %08h", data));
+    ahb_check(BIST_FAIL_ADDR, {12'h0, expected}, "BIST_FAIL");
+    tap_bist_status(status);
+    if (status !== {expected, expected == 0, 2'b10})
+      note_error($sformatf("BIST_STATUS %06h, expected %06h", status, {expected, expected == 0, 2'b10}));
+    $display("[%0t] BIST_FAIL %05h", $time, status[22:3]);
   endtask
 
   // cam_first on a wrong beat, and a start without cam_first
@@ -1700,6 +1786,7 @@ module ctp_tb;
       "idle":         run_idle();
       "pause":        run_pause();
       "bist":         run_bist();
+      "bist_fault":   run_bist_fault();
       "align":        run_align();
       "cases":        run_cases();
       default:        fail_now($sformatf("unknown test %s", test_name));
