@@ -94,7 +94,8 @@ PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_
 PART_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_part/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl \
   flow/common/signal_tree.tcl
 PART_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl
-PART_ROUTE_INPUTS = flow/common/route_setup.tcl flow/common/antenna.tcl flow/common/decap.tcl flow/common/route_eco.tcl
+PART_ROUTE_INPUTS = flow/common/route_setup.tcl flow/common/antenna.tcl flow/common/decap.tcl flow/common/route_eco.tcl \
+  flow/common/extract_routed.tcl
 
 .PHONY: part-inputs floorplan-part place-part restart-part-floorplan restart-part-place \
   abstract-part check-part
@@ -249,7 +250,7 @@ TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common
   flow/common/signal_tree.tcl
 TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl flow/ctp_top/cts_post.tcl
 TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl \
-  flow/common/route_eco.tcl flow/common/eco_hold.tcl
+  flow/common/route_eco.tcl flow/common/eco_hold.tcl flow/common/extract_routed.tcl
 
 .PHONY: top-inputs place-top restart-top-floorplan restart-top-place check-top
 

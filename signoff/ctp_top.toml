@@ -48,9 +48,10 @@ lib = { slow = "$part/ctp_part_slow.lib", typical = "$part/ctp_part_typ.lib", fa
 report = "$part_signoff/report.json"
 
 # In shift the tester drives every port from its 25 MHz clock and takes 40%
-# of the period on each side, scan_in and scan_out among them.
+# of the period on each side, scan_in and scan_out among them, with
+# scan_en alone set earlier (below).
 [[timing.port]]
-name = "*"
+name = ["cam_*", "dep_*", "ahb_*", "tms", "tdi", "tdo", "trst_n", "core_rst_n", "fab_rst_n", "test_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]

@@ -5,8 +5,8 @@
 # that global routing met (the enables of the banks in the band reached
 # twice the SRAM pins' slew limit), so the limits are checked again on the
 # extracted wires before the filler cells go in.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source [file join [file dirname [info script]] extract_routed.tcl]
+extract_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Note each net's pins and each cell's master and place
@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer and resize the nets that break a limit
-# The margins cover sign-off's extraction at the slow corner, which reads
-# about a tenth more capacitance than the flow's.
+# The margins cover sign-off's slow corner, which takes 1.12 times the
+# extracted capacitance.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
@@ -126,6 +126,6 @@ puts "eco: $touched nets routed again after the electrical repair"
 # Route the touched nets in detail
 if {$touched > 0} {
   detailed_route {*}$::all_args
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_routed
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -113,9 +113,11 @@ export CTS_BALANCE_REFERENCE = core_clk
 export CTS_BALANCE_CLOCKS = tck fab_clk
 export CTS_BALANCE_CELL = sg13g2_dlygate4sd3_1
 
-# The table read path crosses the spine on long wires, and sign-off read it
-# 0.45 ns slower than the flow's extraction did.
-export ECO_SETUP_MARGIN = 0.45
+# Setup is repaired again on the routed top, with the margin by which
+# sign-off's slow corner (1.12 times the extracted capacitance) read the
+# spine's longest paths slower than the flow did on the same extraction:
+# 0.42 ns from the sequencer to the register bridge.
+export ECO_SETUP_MARGIN = 0.5
 
 # Global routing reserve
 # Share of each layer's routed length within one 7.2 um routing cell in
