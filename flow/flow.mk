@@ -84,9 +84,9 @@ LIBS_typ = $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
 
 # Wire capacitance of each corner against the flow's extraction, as
 # sign-off scales its own (slow with maximum, fast with minimum RC)
-CAP_SCALE_slow = 1.12
-CAP_SCALE_fast = 0.88
-CAP_SCALE_typ = 1.0
+export CAP_SCALE_slow = 1.12
+export CAP_SCALE_fast = 0.88
+export CAP_SCALE_typ = 1.0
 
 PART_SYNTH_INPUTS = $(PART_NETLIST) $(PART_FLOW_SDC) constraints/ctp_part.common.sdc
 PART_FLOORPLAN_INPUTS = $(PART_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
@@ -301,7 +301,9 @@ route-top: top-inputs
 # bist_request into the BIST's synchronizer 2 ps short of hold at the
 # typical corner, which the flow does not load. The repair runs on the
 # routed database before the filler cells go in, with every corner loaded,
-# and is redone whenever the routed database changes.
+# and is redone whenever the routed database changes. Its buffers took a
+# register read path of the functional mode 0.16 ns under its slack, so
+# setup of the functional mode is repaired again after it.
 TOP_ECO_HOLD_SDC = constraints/ctp_top.shift.sdc
 TOP_ECO_CORNERS = slow fast typ
 TOP_ECO_HOLD_MARGIN = 0.05
@@ -316,6 +318,12 @@ eco-top: top-inputs
 	    CORNERS="$(TOP_ECO_CORNERS)" > /dev/null || exit 1; \
 	  grep -q "^eco_hold: written" $(TOP_LOGS)/5_2_route_eco.log || exit 1; \
 	  grep -E "^eco:|Number of violations" $(TOP_LOGS)/5_2_route_eco.log | tail -n 4; \
+	  echo "flow: setup repair of the functional mode after the hold repair"; \
+	  ECO_HOLD_SDC=$(abspath $(TOP_FLOW_SDC)) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_setup \
+	    CORNERS="slow fast" > /dev/null || exit 1; \
+	  grep -q "^eco_hold: written" $(TOP_LOGS)/5_2_route_eco_setup.log || exit 1; \
+	  grep -E "^eco:|Number of violations" $(TOP_LOGS)/5_2_route_eco_setup.log | tail -n 4; \
 	  sha256sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/stamps/eco_hold; \
 	fi
 

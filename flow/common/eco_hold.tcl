@@ -1,10 +1,11 @@
-# Hold repair of another mode on the routed database
+# Repair of one mode on the routed database
 
 # Load the routed database with the mode's constraints
 # The flow times the functional mode alone. Paths that only another mode
 # times, such as the crossings that the shift mode clocks from one tester
 # clock, get their hold repair here, at every corner that ECO_CORNERS
-# loads, before the filler cells go in.
+# loads, before the filler cells go in. A second pass with the functional
+# constraints repairs the setup that the hold buffers took.
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_sdc $::env(RESULTS_DIR)/5_2_route_eco.sdc
 set handle [open $eco_sdc w]

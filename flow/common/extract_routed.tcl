@@ -22,6 +22,26 @@ proc extract_routed {} {
   puts $script [list write_spef $folder/routed.spef]
   close $script
   exec openroad -no_init -threads $::env(NUM_CORES) -exit $folder/extract.tcl > $folder/extract.log 2>@1
-  read_spef $folder/routed.spef
-  puts "extract: parasitics of [file join $folder routed.spef] read"
+
+  # Scale the capacitance for each corner as sign-off does, and read each
+  # corner's parasitics into it
+  foreach corner $::env(CORNERS) {
+    set in [open $folder/routed.spef]
+    set out [open $folder/routed_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $::env(CAP_SCALE_$corner)}] $unit"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      utl::error FLW 953 "no C_UNIT line in the extracted parasitics"
+    }
+    read_spef -corner $corner $folder/routed_$corner.spef
+    puts "extract: parasitics of $corner read, capacitance x $::env(CAP_SCALE_$corner)"
+  }
 }
