@@ -22,7 +22,7 @@ check_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
 
 .PHONY: checks scan-part scan-top scan-part-faults xprop-part xprop-top xprop-top-faults \
   targets-part targets-top targets-top-faults ir-budget ir-budget-cases \
-  flat-timing flat-timing-dev flat-timing-faults drc-macros drc-macros-faults
+  flat-timing flat-timing-dev flat-timing-faults drc-macros drc-macros-faults cell-counts
 
 checks: scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
 
@@ -213,3 +213,10 @@ handoff-report:
 	  --xprop ctp_part=$(HANDOFF_LOGS)/xprop-part.log --xprop ctp_top=$(HANDOFF_LOGS)/xprop-top.log \
 	  --drc-stand-in ctp_top=$(HANDOFF_LOGS)/drc-macros.log \
 	  --pending signoff/pending --out $(HANDOFF)
+
+# Placed cell counts of both final layouts
+.PHONY: cell-counts
+cell-counts:
+	python3 -B scripts/cell_counts.py --def $(CHECK_PART_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
+	python3 -B scripts/cell_counts.py --def $(CHECK_TOP_RESULTS)/6_final.def --lef $(CHECK_PART_RESULTS)/ctp_part.lef
