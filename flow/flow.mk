@@ -15,8 +15,10 @@ STAGE_DEFS_dpl = 2_1_floorplan 2_floorplan 3_3_place_gp 3_place
 
 # Run the flow's make for one level: config, work folder
 # The netlist comes from synthesis, so the flow's make is told (-o) that its
-# own synthesis results are up to date.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# own synthesis results are up to date. The flow's make runs one job at a
+# time: its stages write their constraints beside their databases, and a
+# parallel make asked for a stage's constraints before that stage ran.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES)
 
