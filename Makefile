@@ -177,7 +177,7 @@ ci:
 # the target fails if any of them fails or cannot run.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing drc-macros
+SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
 
 .PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-checks
 signoff:

@@ -32,7 +32,8 @@ SCAN_TOP_NETLIST ?= $(call latest_stage,$(CHECK_TOP_RESULTS),v)
 SCAN_PART_ARGS = --top ctp_part --clock core_clk --high core_rst_n --high scan_en --high test_mode
 SCAN_TOP_ARGS = --top ctp_top --clock core_clk --clock fab_clk --clock tck \
   --high core_rst_n --high fab_rst_n --high trst_n --high scan_en --high test_mode
-SCAN = python3 -B scripts/scan_shift.py $(addprefix --model ,$(KIT_MODELS)) --simulate '$(netlist_simulation)'
+SCAN = python3 -B scripts/scan_shift.py $(addprefix --model ,$(KIT_MODELS)) --simulate '$(netlist_simulation)' \
+  --max-flops 300 --balance 10
 
 scan-part:
 	$(SCAN) $(SCAN_PART_ARGS) --netlist $(SCAN_PART_NETLIST) --out $(CHECKS)/scan/ctp_part

@@ -539,6 +539,9 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command with {top}, {files} and {log}")
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin", type=int, default=16)
+    parser.add_argument("--max-flops", type=int, default=0, help="flops a chain may hold at most, 0 for no limit")
+    parser.add_argument("--balance", type=float, default=0.0,
+                        help="percent of the longest chain by which the shortest may fall short, 0 for no limit")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -613,6 +616,18 @@ def main():
             raise NetlistError("the simulator exited with %d" % result.returncode)
         if "SCAN SHIFT PASS" not in lines:
             raise NetlistError("the bench did not report a pass")
+
+        # Judge the chain lengths, spare flops included
+        longest = max(chain["flops"] for chain in chains)
+        shortest = min(chain["flops"] for chain in chains)
+        over = [chain for chain in chains if args.max_flops and chain["flops"] > args.max_flops]
+        if over:
+            raise NetlistError("%s holds %d flops (at most %d)%s"
+                               % (over[0]["scan_in"], over[0]["flops"], args.max_flops,
+                                  " and %d more chains are over" % (len(over) - 1) if len(over) > 1 else ""))
+        if args.balance and 100.0 * (longest - shortest) / longest > args.balance:
+            raise NetlistError("chains of %d to %d flops differ by %.1f%% of the longest (at most %.1f%%)"
+                               % (shortest, longest, 100.0 * (longest - shortest) / longest, args.balance))
     except subprocess.TimeoutExpired:
         print("FAIL scan shift: the simulation ran past %d s" % args.timeout)
         return 1
