@@ -178,3 +178,63 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 648,630
      - second_pass.rst
+   * - gr-1
+     - ctp_part, ctp_top
+     - global routing (development)
+     - \-
+     - \-
+     - \-
+     - 0 and 2 tracks
+     - \-
+     - \-
+     - third_pass.rst
+   * - dev-1
+     - ctp_part, ctp_top
+     - merged, filled GDS (development)
+     - -0.095 (sign-off, top)
+     - \-
+     - \-
+     - 0 and 2 tracks
+     - 0
+     - \-
+     - third_pass.rst
+   * - dev-4
+     - ctp_top
+     - routed (development)
+     - +0.150 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 2 tracks
+     - 0
+     - \-
+     - third_pass.rst
+   * - part-4
+     - ctp_part
+     - merged, filled GDS; sign-off PASS (make signoff at a8cb4ca, top not built)
+     - +0.80 (sign-off)
+     - 0
+     - +0.03 (sign-off)
+     - 0
+     - 0
+     - 665,598
+     - third_pass.rst
+   * - part-5
+     - ctp_part
+     - merged, filled GDS; sign-off PASS (make signoff at eaff72e)
+     - +0.80 (sign-off)
+     - 0
+     - +0.03 (sign-off)
+     - 0
+     - 0
+     - 665,598
+     - third_pass.rst
+   * - top-7
+     - ctp_top
+     - merged, filled GDS; sign-off PASS (make signoff at eaff72e)
+     - +0.150 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 2 tracks
+     - 0
+     - 655,274
+     - third_pass.rst

@@ -183,4 +183,91 @@ dropped.
 Sign-off run
 ------------
 
-The table is completed from the ``make signoff`` run of one commit.
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``eaff72e`` in an empty build folder (runs part-5 and top-7). A first
+attempt at commit ``a8cb4ca`` built the partition and signed it off
+(run part-4, SIGNOFF PASS, the same figures), and then stopped in the
+top's layout: the layout flow's own make, run beside the partition's
+sign-off with two jobs, asked for the floorplan's constraints before the
+floorplan ran. The flow's make now runs one job at a time.
+
+::
+
+  SIGNOFF PASS ctp_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS ctp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+  PASS  drc          3 of 3 items passed, 2752 s
+          note: black boxes, not checked inside: ctp_part (passed in build/signoff/ctp_part/report.json)
+          note: nothing fails under the pending row ctp_top:drc:rule/metal1_pin_Offgrid in signoff 1.6d
+  PASS  ir           2 of 2 items passed
+          drop/VDD: 0.36358 % (at most 1), 4.36 mV at clkbuf_21_1__f_core_clk (107.02, 82.668)
+          drop/VSS: 0.3565 % (at most 1), 4.28 mV at u_part0 (728.16, 835.38)
+          note: each ctp_part counts with the 52.72 mW of its own run
+
+================================== ======================== ========================
+figure                             ``ctp_part`` (part-5)    ``ctp_top`` (top-7)
+================================== ======================== ========================
+verdict                            SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
+worst setup slack                  +0.796 ns                +0.150 ns
+worst hold slack                   +0.027 ns                +0.053 ns
+IR drop VDD / VSS                  0.169% / 0.129%          0.364% / 0.357%
+power at the workload              52.72 mW                 235.28 mW (210.88 mW of
+                                                            it in the partitions)
+die area                           1,805,749 um2            8,591,126 um2
+utilization (cells and macros)     59.8%                    \-
+placed standard cells (no filler,  33,400                   31,209
+decap)
+mutants (all / control)            27 of 30, 19 of 20       27 of 30, 17 of 20
+                                   (26 of 30 by the top
+                                   bench alone)
+coverage lines / branches          100% / 100%              99.5% / 99.6%
+global route overflow              0                        2 tracks on 2 cell edges
+                                                            (1 in the final table)
+router violations                  0                        0
+Activ / Metal2 / Metal5 density    38.86% / 36.01% / 57.69% 38.34% / 35.96% / 54.77%
+TopMetal2 density                  30.18%                   59.52%
+================================== ======================== ========================
+
+The project checks ran on the same build:
+
+================================== ===================================================
+check                              result
+================================== ===================================================
+scan shift                         PASS at commit eaff72e: 22 chains of the partition,
+                                   285 to 301 flops; 112 of the top, 268 to 301. The
+                                   check as it stands since (``--max-flops 300``)
+                                   fails both levels: chain ``scan_in[21]`` of the
+                                   partition holds 301 flops once its spare flops
+                                   join it
+reset X check                      PASS at both levels
+targets                            PASS at both levels (decap, spares within 150 um,
+                                   channels 30.24 um, pin sides)
+IR budget                          PASS: VDD 0.169% + 0.364% = 0.666%, VSS 0.129% +
+                                   0.356% = 0.607% at 1.25 times the power (at most 2%)
+flat timing                        PASS: setup +0.149 ns, hold +0.027 ns between
+                                   registers, three modes, slow and fast
+SRAM marker check                  FAIL: no ``metal1_pin_Offgrid`` marker left to
+                                   judge, since the top's DRC now takes the partition
+                                   as a black box. The row that it stood in for is
+                                   closed and the check leaves ``make signoff``.
+================================== ===================================================
+
+``make signoff`` itself therefore ended with an error at commit ``eaff72e``,
+on the SRAM marker check alone. Its failure and the chain of 301 flops
+are the two things that changed in the repository after the run; no input
+of either layout changed.
+
+The after-maps of global routing, drawn from the reports of this run, show
+nothing over capacity in the partition and one routing cell edge in the
+top:
+
+.. image:: ../doc/images/ctp_part_congestion_part5.png
+   :width: 400
+
+.. image:: ../doc/images/ctp_top_congestion_top7.png
+   :width: 700
+
+Open after this run: the chain of 301 flops (the stitcher's limit must
+leave room for the spare flops), the top's global route (2 tracks over its
+reserve on 2 edges after the repairs, with detailed routing clean), and the
+release runs of both levels, which were not run.
