@@ -11,31 +11,36 @@ ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
 Every figure below names the run that produced it. The partition's figures
-come from run part-3 and the top's from run top-6 (*Runs*, *Second layout
-pass*). Both are the latest layouts, but the top's whole sign-off run has
-not passed (see *What is not signed off*), so no figure here is from a
-final sign-off run of both levels yet.
+come from run part-5 and the top's from run top-7, both made by one
+``make signoff`` run of commit ``eaff72e`` (*Runs*, *Third layout pass*),
+unless a figure names an earlier run.
 
 Views
 -----
 
-The flow writes these views of the block into its results folders
-(``build/LEVEL/results/ihp-sg13g2/LEVEL/base/``):
+``make views``, after ``make signoff``, writes the hand-off views into
+``build/views`` from the signed-off databases and sign-off's extraction of
+them, with ``MANIFEST.csv`` giving each file's size, checksum, commit and
+the sign-off run that judged its source:
 
-=========================== ============ =============================== =======
-view                        level        file                            run
-=========================== ============ =============================== =======
-merged, filled GDS          ``ctp_top``  ``6_final.gds``                 top-6
-routed DEF                  ``ctp_top``  ``6_final.def``                 top-6
-netlist                     ``ctp_top``  ``6_final.v``                   top-6
-parasitics                  ``ctp_top``  ``6_final.spef``                top-6
-abstract                    ``ctp_part`` ``ctp_part.lef``                part-3
-timing models               ``ctp_part`` ``ctp_part_slow.lib``,          part-3
-                                         ``ctp_part_typ.lib``,
-                                         ``ctp_part_fast.lib``
-=========================== ============ =============================== =======
+=========================== ============ ====================================
+view                        level        file
+=========================== ============ ====================================
+merged, filled GDS          ``ctp_top``  ``ctp_top/ctp_top.gds``
+netlist                     ``ctp_top``  ``ctp_top/ctp_top.v``
+parasitics, three corners   ``ctp_top``  ``ctp_top/ctp_top_CORNER.spef``
+constraints, three modes    ``ctp_top``  ``ctp_top/ctp_top.MODE.sdc``
+filled GDS                  ``ctp_part`` ``ctp_part/ctp_part.gds``
+abstract                    ``ctp_part`` ``ctp_part/ctp_part.lef``
+timing models               ``ctp_part`` ``ctp_part/ctp_part_CORNER.lib``
+netlist, parasitics,        ``ctp_part`` ``ctp_part/ctp_part.v``,
+constraints                              ``ctp_part_CORNER.spef``,
+                                         ``ctp_part.MODE.sdc``
+=========================== ============ ====================================
 
-The partition's GDS is merged into the top's, so the top's GDS is complete.
+The written constraints have every value resolved and read in a plain
+timing session. The partition's GDS is merged into the top's, so the top's
+GDS is complete.
 The constraints are in ``constraints/``, one file for each mode
 (``ctp_top.func.sdc``, ``ctp_top.bist.sdc``, ``ctp_top.shift.sdc``), and
 each reads ``ctp_top.common.sdc``. That file takes the mean clock arrival
@@ -90,40 +95,32 @@ north-south to the partitions' cells (*Floorplan and flow*, section Power
 grid).
 
 Power at the sustained fringe workload, at the typical corner, with the
-activity of the workload run of the testbench:
+activity of the workload run of the testbench (runs part-5 and top-7):
 
 =============================== ============ =================== ======================
 level                           workload     1.25 times workload run
 =============================== ============ =================== ======================
-``ctp_part``, each              52.72 mW     65.90 mW            part-3
-``ctp_top`` without partitions  24.84 mW     31.05 mW            top-6
-whole block (estimate)          235.71 mW    294.64 mW           top-6 and 4 x part-3
+``ctp_part``, each              52.72 mW     65.90 mW            part-5
+whole block                     235.28 mW    294.10 mW           top-7, each partition
+                                                                 at its part-5 power
 =============================== ============ =================== ======================
 
-The whole block's figure is the sum of the two runs. It is an estimate,
-because each level's power was taken on its own run, and at 1.2 V it
-stands for about 196 mA, or 246 mA at 1.25 times the power.
+At 1.2 V the whole block draws about 196 mA, or 245 mA at 1.25 times the
+power. The partitions' power comes from their own run, so the whole
+block's figure is an estimate for their share.
 
 The IR limit is 2% per rail at 1.25 times the workload power. The drops
 of the two levels add, and each level is judged at the workload power
-against its own share (0.6% for the partition and 1.0% for the top).
+against its own share (0.6% for the partition and 1.0% for the top). The
+top's analysis carries each partition's 52.72 mW through the top's grid to
+the partition's TopMetal1 pins.
 
 ====== ======================= ======================= ========================
-rail   partition (part-3)      top (top-6, estimate)   both at 1.25 times
-                                                       (estimate)
+rail   partition (part-5)      top (top-7)             both at 1.25 times
 ====== ======================= ======================= ========================
-VDD    0.199% (2.39 mV)        0.434% (5.2 mV)         0.791%
-VSS    0.155% (1.86 mV)        0.206% (2.48 mV)        0.452%
+VDD    0.169% (2.03 mV)        0.364% (4.36 mV)        0.666%
+VSS    0.129% (1.55 mV)        0.357% (4.28 mV)        0.607%
 ====== ======================= ======================= ========================
-
-The top's figure is an estimate and is low. The sign-off run of the top
-counted the four partitions at 0 W, so their current (210.87 mW at the
-workload) did not flow through the top's TopMetal2 straps and the
-partitions' TopMetal1 in that analysis, and the top's worst drop sits at
-the input buffers of the west edge. *Floorplan and flow*, section Power
-grid, estimated 7.5 mV at the middle of the die for an assumed 400 mW
-drawn evenly, and 2 to 4 mV more for the spread from the point taps,
-against the top's share of 12 mV.
 
 Clocks
 ------
@@ -274,15 +271,17 @@ gated clocks run while you shift. In functional use and in BIST hold
 ======================== ======================== ============================= =======
 chains                   flops per chain          lockup latches                run
 ======================== ======================== ============================= =======
-0 to 87 (partitions)     285 to 297               none (one clock)              part-3
-88 to 110 (top)          268 to 283               none                          top-6
-111 (top)                283, one on the falling  2, from ``core_clk`` to       top-6
+0 to 87 (partitions)     285 to 301               none (one clock)              part-5
+88 to 110 (top)          268 to 282               none                          top-7
+111 (top)                272, one on the falling  2, from ``core_clk`` to       top-7
                          edge                     ``fab_clk`` and to ``tck``
 ======================== ======================== ============================= =======
 
-A full load takes 297 shift cycles, about 11.9 us at 25 MHz. The project's
-scan shift check passed through all 112 chains of the top's final netlist
-(top-6) with the partition's final netlist (part-3) linked in (*Project
+A full load takes 301 shift cycles, about 12.0 us at 25 MHz. The project's
+scan shift simulation passed through all 112 chains of the top's final
+netlist (top-7) with the partition's final netlist (part-5) linked in; one
+chain of each partition holds 301 flops, one over the limit of 300 (see
+*What is not signed off*) (*Project
 checks*, section Scan shift). Capture and scan coverage have not been
 simulated.
 
@@ -334,17 +333,19 @@ keeps in ``build/checks/``.
 What is not signed off
 ----------------------
 
-**This section is completed from the final sign-off run of both levels.**
-Until then it gives the state of runs part-3 and top-6.
+Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
+``eaff72e`` (runs part-5 and top-7). The block is still not signed off as a
+whole, for these reasons:
 
-- The partition's whole sign-off run (part-3) says ``SIGNOFF PASS``.
-- The top's whole sign-off run (top-6) failed drc, lvs and levels. The DRC
-  markers are 12,288 off-grid ``metal1_pin`` shapes that all lie inside
-  the kit's one-port SRAMs. LVS and levels passed in a separate
-  ``--only lvs,levels`` run on the layout files of top-6.
-- The top's IR drop leaves out the partitions' current (see Supply and
-  IR drop).
+- One scan chain of each partition (``scan_in[21]``) holds 301 flops once
+  its spare flops join it, one over the limit of 300. The project's scan
+  shift check fails it, and the layouts must be built again with a
+  stitcher limit that leaves room for the spare flops.
+- The top's global route ends 2 tracks over its reserve on 2 routing cell
+  edges; detailed routing is clean.
+- The release runs of sign-off (``signoff run --release``) have not been
+  made on either level.
 - No gate-level run simulates both final netlists together. The top's runs
   take the partitions as RTL and the partition's runs take the top as RTL.
-- A March test that finds a fault has been simulated only on the
-  partition's RTL, in its unit testbench.
+- Memory faults are simulated in two of the twenty macros, one bank and
+  one reorder buffer, as a stuck-at-0 read data bit.

@@ -15,93 +15,98 @@ partitions `ctp_part`, each with five SRAM macros.
 
 ## Status
 
-The partition is **signed off**: its whole sign-off run on the routed,
-filled layout part-3 says `SIGNOFF PASS ctp_part` (29 checks passed, made
-from a clean checkout of commit `83aeb9d`). The top is **not signed off**.
-Its whole run on top-6 (from a clean checkout of commit `659fd95`) passed
-27 checks and failed drc, lvs and levels, as `runs/signoff_ctp_top.rst`
-describes. The open item stands in `signoff/pending` with its figure.
+Every figure below comes from one `make signoff` run from a clean checkout
+of commit `eaff72e` (runs part-5 and top-7, recorded in
+`runs/third_pass.rst`), unless its row names another run.
 
-Layout part-3 was built with the flow of commit `1e76ea6` and top-6 with
-that of commit `252ce40`, which adds the top's hold repair stage and a
-branch of the repair script that only that stage takes. A rebuild of the
-partition from the later commit redoes its routing, because the repair
-script changed; that rebuild was not run. Both netlists are those that the
-RTL of commit `973b216` gives, byte for byte. `runs/second_pass.rst`
-records how the layouts were reached.
+Both levels pass their whole sign-off in that run: `SIGNOFF PASS ctp_part`
+(29 checks) and `SIGNOFF PASS ctp_top` (30 checks). The project's own
+checks passed on the same build, but for two items that stand open in
+`signoff/pending`: the scan shift check, which since that run also judges
+the chain lengths, fails one partition chain of 301 flops (at most 300),
+and so the block is **not yet signed off** as a whole. The SRAM marker check
+that stood in for a tool item also failed in that run, because sign-off
+1.6d no longer reads the kit SRAMs inside the partitions; the item is
+closed and the check has left `make signoff`. The commits after `eaff72e`
+change the scan check, the pending list, the check list of `make signoff`
+and the documents, not the inputs of either layout.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.407 ns, top +0.134 ns (sign-off, every mode and corner); flat across the levels +0.168 ns | part-3, top-6 |
-| hold, also at fast | partition +0.056 ns, top +0.074 ns (sign-off); flat +0.057 ns | part-3, top-6 |
-| fabric 70 MHz, TCK 20 MHz, asynchronous | met; crossings bounded and listed (sign-off `crossings`) | top-6 |
-| scan shift 25 MHz | met in the shift mode at every corner (sign-off slack) | part-3, top-6 |
-| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-3, top-6 |
-| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-3, top-6 |
-| full scan, chains within 10%, none over 300 | chains of 268 to 297 flops, spare flops included; scan shift simulation passes on both final netlists | part-3, top-6 |
-| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-3, top-6 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um; target check passes | top-6 |
-| channels at most 40 um | 30.24 um | top-6 |
-| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um, aspect 1.12, 55.9% at the floorplan (59.5% with tree, repair, decap and spares) | part-3 |
-| partition ports on the edge facing the spine | all 193 on the south edge | part-3 |
-| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1, top TopMetal1 and TopMetal2 | part-3, top-6 |
-| static IR drop 2% at 1.25 times the workload power | partition 0.20% at 52.7 mW, top 0.43% from its ten taps (sign-off); both levels together 0.79% on VDD and 0.45% on VSS at 1.25 times the power (`make ir-budget`) | part-3, top-6 |
-| antenna-clean, density fill | antenna clean at both levels; Activ 38.7% (partition) and 38.3% (top), every metal met | part-3, top-6 |
-| decap 4% of partition cell area, spares 2% within 150 um | decap 4.08% by the supply map, then decap in every row gap; spares 2.45% (partition) and 2.61% (top), farthest flop 129.9 um | part-3, top-6 |
-| DRC and LVS clean on the merged, filled GDS | partition DRC and LVS clean; top DRC clean but for 12,288 off-grid pin markers that all lie inside the kit's one-port SRAMs (`make drc-macros`), top LVS and levels clean against the partition's whole run that names its GDS (`--only`) | part-3, top-6 |
-| BIST and TAP passing in simulation on the final netlist | every bench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`) | part-3, top-6 |
-| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | bench, workload |
-| about 18,000 cells per partition, 16,000 at the top | 27,035 logic cells in the partition and 20,636 synthesized cells at the top (limits 36,000 and 32,000) | part-3, top-6 |
+| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.796 ns, top +0.150 ns (sign-off, every mode and corner); flat across the levels +0.149 ns | part-5, top-7 |
+| hold, also at fast | partition +0.027 ns, top +0.053 ns (sign-off); flat +0.027 ns | part-5, top-7 |
+| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed (sign-off `crossings`, `exceptions`) | top-7 |
+| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-5, top-7 |
+| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-5, top-7 |
+| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-5, top-7 |
+| full scan, chains within 10%, none over 300 | chains of 285 to 301 flops in the partition and 268 to 301 at the top, spare flops included; the scan shift simulation passes through every chain of both final netlists; one chain of each partition is one flop over (open) | part-5, top-7 |
+| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-5, top-7 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); target check passes | top-7 |
+| channels at most 40 um | 30.24 um | top-7 |
+| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 59.8% of the core with every placed cell (ties included, filler and decap not) and the macros | part-5 |
+| partition ports on the edge facing the spine | all 193 on the south edge | part-5 |
+| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um) | part-5, top-7 |
+| static IR drop 2% at 1.25 times the workload power | partition 0.169% (VDD) and 0.129% (VSS) at 52.72 mW; top 0.364% (VDD) and 0.357% (VSS) with each partition counted at its 52.72 mW; both levels together 0.666% on VDD and 0.607% on VSS at 1.25 times the power (`make ir-budget`) | part-5, top-7 |
+| antenna-clean, density fill | antenna clean at both levels; partition Activ 38.86%, Metal1 to Metal5 41.7, 36.0, 39.6, 47.8, 57.7%; top Activ 38.34%, Metal1 to Metal5 42.1, 36.0, 39.0, 46.8, 54.8%, TopMetal2 59.5% | part-5, top-7 |
+| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (87.9% of the other cells' area in the partition); spares 2.5% (partition) and 2.6% (top), farthest flop 116.3 um | part-5, top-7 |
+| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-5, top-7 |
+| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run among them | part-5, top-7 |
+| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-5 |
+| about 88,000 placed cells and 20 macros | partition: 33,400 placed standard cells without filler and decap (1,656 tie cells, 60 antenna diodes, 31,684 logic cells with buffers and clock tree); top: 31,209 (505, 790, 29,914); the block: 164,809 placed cells and 20 SRAM macros, 1.9 times the plan. Sign-off's utilization counts the tie cells (12,019 um2 in the partition) | part-5, top-7 (`make cell-counts`) |
 
 Closed: the specification, the reference model, the RTL of both levels
 (frozen at commit `25200c9`, with one simulation-only change since, listed
-in the specification), the self-checking testbench (eleven runs, coverage
-99% of lines and branches) and the partition's unit testbench, constraints
-by mode, synthesis with equivalence, placement, clock trees, routing, decap,
-spares, antennas, density fill, the partition's sign-off, flat timing across
-the levels, and the project's scan, reset, target and floorplan checks.
+in the specification), the self-checking testbench (twelve runs, with a
+memory-fault BIST run through the TAP) and the partition's unit testbench,
+constraints by mode with every crossing bounded from its own registers,
+synthesis with equivalence, placement, designed scan-enable and reset
+trees, clock trees, routing, decap, spares, antennas, density fill, both
+levels' whole sign-off in one run, flat timing across the levels, the IR
+budget with the partitions' current carried through the top's grid, and
+the project's reset, target and floorplan checks.
+
 Open:
 
-- The top's drc fails on off-grid `metal1_pin` shapes inside the kit's
-  one-port SRAMs, which the top's run reads through the partitions while
-  the partition's run takes them as black boxes. This is listed as a tool
-  item; `make drc-macros` stands in and shows that every marker lies inside
-  a kit SRAM.
-- The top's whole run also failed lvs (inside the partition) and levels,
-  because the partition's passing run had been given its layout by a path
-  outside the project and so named no GDS. A third whole partition run with
-  the project's path says PASS, and the top's `--only lvs,levels` on it
-  passes both. These rows are closed in `signoff/pending`; a whole top run
-  with the project's paths, which would show it in one run, is still to be
-  made. `make signoff` uses the project's paths.
+- One scan chain of each partition holds 301 flops with its spare flops
+  (at most 300). The stitcher's limit must leave room for the spare flops;
+  the layouts must then be built and signed off again.
+- The top's global route ends 2 tracks over its reserve on 2 routing cell
+  edges after its repairs (the partition's ends at 0); detailed routing is
+  clean.
+- `signoff run --release` has not been run on either level, and no release
+  is named. Sign-off's mutants check reads 26 of 30 (86.7%) for the
+  partition by the top-level testbench alone, which is what binds at a
+  release.
+- The hand-off views (`make views`), the model comparison and the IR and
+  test report are built by scripts in the repository; their figures for
+  this run are in `runs/third_pass.rst` only where stated there.
 
-Weaknesses found and listed in the records: the release bar of the
-partition's mutants counts the top-level bench alone, which catches 25 of
-30 (at least 26); Metal2 density meets its 35% by 0.5 to 0.6 points at
-both levels; the scan-enable tree is deep (38 buffers along the top's
-spine); each partition carries 6,722 tie cells on the reset pins of flops
-without reset; global routing ends over the derated capacity (1,112 and
-1,202 tracks) although detailed routing ends clean; equivalence runs with
-its control rule off at both levels; flat timing reports port paths and
-judges only paths between registers.
+Weaknesses found and listed in the records: Metal2 density meets its 35%
+by about one point at both levels and Metal5 reaches 57.7% of its 60% in
+the partition; the partition's hold slack is +0.027 ns at the fast corner;
+the top's post-route repair needs OpenROAD's extraction and a second
+functional pass after the shift-mode hold repair to agree with sign-off;
+the partition's timing model has no arc for `scan_en`, which flat timing
+covers; equivalence runs with its control rule off at both levels; flat
+timing reports port paths and judges only paths between registers.
 
 ## Using the repository
 
 You need the installed sign-off command `signoff`, the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, and the
-synthesis, simulation, place-and-route and equivalence tools named in
-`tools/README.rst`. Make `build/` a link to a folder outside the checkout if
-you want results to survive a clean clone.
-
-The test command, which CI runs through `.ci/run`:
+`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout,
+Verilator, and the synthesis, simulation, place-and-route and equivalence
+tools named in `tools/README.rst`, which also says which tool runs each
+step. Make `build/` a link to a folder outside the checkout if you want
+results to survive a clean clone. CI (`.ci/run`) installs the Debian
+packages that it uses (make, python3, python3-numpy, git and rsync) and runs the test command:
 
     make ci
 
 It runs lint, `signoff run --only lock,design,bench` on both levels with
-mutants and coverage at the top, the
-partition's layout through global placement, equivalence of that netlist
-with the RTL, `signoff run --early` on each level, and the floorplan and
-scan check together with its bad-input demonstration. Other targets:
+mutants and coverage at the top, the partition's layout through global
+placement, equivalence of that netlist with the RTL, `signoff run --early`
+on each level, and the floorplan and scan check together with its
+bad-input demonstration. Other targets:
 
 | target | does |
 |---|---|
@@ -109,9 +114,12 @@ scan check together with its bad-input demonstration. Other targets:
 | `make synth-part synth-top` | synthesis of each level |
 | `make equiv-part equiv-top` | equivalence of a netlist with the RTL |
 | `make place-part place-top STAGE=dpl` | floorplan and placement of each level |
-| `make signoff` | every level from a clean checkout and the whole sign-off |
-| `make flat-timing ir-budget drc-macros` | flat timing, the IR budget of both levels and the SRAM marker check, on sign-off's results |
-| `make images-route` | the routed pictures of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off, and every project check |
+| `make views` | the hand-off views and their manifest in `build/views`, after `make signoff` |
+| `make model-compare` | the partition's timing model against flat timing at its boundary |
+| `make handoff-report` | the IR and test report of each level in `build/handoff` |
+| `make cell-counts` | the placed cells of each level by kind |
+| `make congestion-maps images-route` | the global route's overflow maps and the routed pictures |
 | `python3 model/ctp_model.py --check` | the reference model's self-test |
 
 ## Documents
@@ -120,7 +128,8 @@ scan check together with its bad-input demonstration. Other targets:
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/partition.rst`, `doc/top.rst`: the design of each level
 - `doc/constraints.rst`: clocks, modes, budgets and exceptions
-- `doc/floorplan.rst`: floorplan, pins, power grid, scan and placement
+- `doc/floorplan.rst`: floorplan, pins, power grid, trees, scan and placement
+- `doc/integration.rst`: integration notes for the chip team
 - `doc/verification.rst`, `doc/model.rst`, `doc/cases.rst`: testbench, model and cases
 - `doc/design_review.rst`: review findings and what covers them
 - `runs/`: the table of runs and a record of each run that decided something
