@@ -267,6 +267,15 @@ top:
 .. image:: ../doc/images/ctp_top_congestion_top7.png
    :width: 700
 
+``make views`` then built every hand-off view from this run's databases
+and sign-off's extraction of them (4 minutes), and ``make model-compare``
+timed the boundary paths of the four partition copies with the
+partition's Liberty and flat (``runs/model_compare.rst``). One of 144
+comparisons differs by more than 30 ps: the model reads the setup of
+``u_part1``'s ``bist_*`` outputs at the fast corner 33 ps better than flat
+timing, on a path with 4.67 ns to spare. Views written from the flow's own
+extraction had differed on 111 of 144 (part-3, top-6).
+
 Open after this run: the chain of 301 flops (the stitcher's limit must
 leave room for the spare flops), the top's global route (2 tracks over its
 reserve on 2 edges after the repairs, with detailed routing clean), and the
