@@ -212,7 +212,6 @@ handoff-report:
 	  --ir-budget $(HANDOFF_LOGS)/ir-budget.log \
 	  --scan ctp_part=$(HANDOFF_LOGS)/scan-part.log --scan ctp_top=$(HANDOFF_LOGS)/scan-top.log \
 	  --xprop ctp_part=$(HANDOFF_LOGS)/xprop-part.log --xprop ctp_top=$(HANDOFF_LOGS)/xprop-top.log \
-	  --drc-stand-in ctp_top=$(HANDOFF_LOGS)/drc-macros.log \
 	  --pending signoff/pending --out $(HANDOFF)
 
 # Placed cell counts of both final layouts

@@ -304,7 +304,10 @@ def ir_section(level, budget, estimate, parent, powers):
     if estimate:
         level.add(["The figures rest on the power above, which is an estimate.", ""])
     for child, members in sorted(level.children.items()):
-        counted = 1e3 * sum(watts for _, watts in members)
+        # The power table lists a hardened block at 0 W, and sign-off adds
+        # the block's own run's power as macro power, which the IR analysis
+        # draws at the block's pins
+        counted = max(1e3 * sum(watts for _, watts in members), run.figure("macro_power_mw"))
         expected = len(members) * powers[child][0]
         level.add(["This run counts the %d instances of %s at %.2f mW together, and their own run gives"
                    % (len(members), child, counted),
