@@ -77,9 +77,10 @@ Open:
   is named. Sign-off's mutants check reads 26 of 30 (86.7%) for the
   partition by the top-level testbench alone, which is what binds at a
   release.
-- The hand-off views (`make views`), the model comparison and the IR and
-  test report are built by scripts in the repository; their figures for
-  this run are in `runs/third_pass.rst` only where stated there.
+- The hand-off views were built from this run (`make views`), and the
+  partition's timing model agrees with flat timing at its boundary within
+  30 ps in 143 of 144 comparisons (`runs/model_compare.rst`; one is 33 ps
+  optimistic on a path with 4.67 ns to spare). Release 1.0 is not named.
 
 Weaknesses found and listed in the records: Metal2 density meets its 35%
 by about one point at both levels and Metal5 reaches 57.7% of its 60% in
