@@ -183,9 +183,11 @@ check_placement
 
 # Put each spare flop on the scan chain of its nearest flop
 # A spare flop off the chains could not be shifted or tested. It goes in
-# ahead of the nearest flop on the same clock net, and its scan enable joins
-# that of the nearest such flop whose scan enable net has room under
-# Liberty's fanout of 8.
+# ahead of the nearest flop on the same clock net whose chain is still
+# shorter than SCAN_MAX_LENGTH, and its scan enable joins that of the nearest
+# such flop whose scan enable net has room under Liberty's fanout of 8. The
+# stitcher cuts its chains without counting the spares, so the chain limit is
+# kept here.
 proc input_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -195,6 +197,77 @@ proc input_count {net} {
   }
   return $count
 }
+
+# The scan data inputs that a net feeds, through the buffers and inverter
+# pairs that repair put in and through lockup latches
+proc scan_loads {net} {
+  set loads {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads $inst
+      } elseif {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+        # a lockup latch between clock domains passes the chain on
+        set out [$inst findITerm Q]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [$inst findITerm X]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        # repair splits a flop's output with pairs of inverters
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Each chain's flops, traced from its scan_in port
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set length 0
+  set loads [scan_loads [$bterm getNet]]
+  while {[llength $loads] == 1} {
+    set flop [lindex $loads 0]
+    if {[dict exists $chain_of $flop]} {
+      utl::error FLW 942 "scan chain scan_in\[$index\] meets [$flop getName] twice"
+    }
+    dict set chain_of $flop $index
+    incr length
+    set q [$flop findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+      break
+    }
+    set loads [scan_loads [$q getNet]]
+  }
+  if {[llength $loads] > 1} {
+    utl::error FLW 943 "scan chain scan_in\[$index\] forks after $length flops"
+  }
+  dict set chain_length $index $length
+}
+puts "spares: [dict size $chain_length] chains traced, [dict size $chain_of] flops on them"
 
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set chained {}
@@ -222,6 +295,13 @@ foreach spare [$block getInsts] {
   set next NULL
   foreach item [lsort -real -index 0 $ranked] {
     set candidate [lindex $item 1]
+    if {![dict exists $chain_of $candidate]} {
+      continue
+    }
+    set chain [dict get $chain_of $candidate]
+    if {[dict get $chain_length $chain] >= $::env(SCAN_MAX_LENGTH)} {
+      continue
+    }
     if {[input_count [[$candidate findITerm SCE] getNet]] < 8} {
       set next $candidate
       break
@@ -240,9 +320,15 @@ foreach spare [$block getInsts] {
   [$next findITerm SCD] connect $spare_out
   [$spare findITerm SCE] disconnect
   [$spare findITerm SCE] connect [[$next findITerm SCE] getNet]
+  dict set chain_of $spare $chain
+  dict incr chain_length $chain
   incr stitched
 }
-puts "spares: $stitched spare flops stitched into the scan chains"
+set longest 0
+dict for {chain length} $chain_length {
+  set longest [expr {max($longest, $length)}]
+}
+puts "spares: $stitched spare flops stitched into the scan chains, longest chain $longest flops"
 
 # Report the reach after legalization
 set centers [group_centers $group_count $group_size]
