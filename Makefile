@@ -174,7 +174,8 @@ ci:
 # that the top's lvs and levels checks find its GDS through its report. The
 # top's layout is built while the partition's sign-off runs. The project's
 # own checks then run on the final layouts and the sign-off reports, and
-# the target fails if any of them fails or cannot run.
+# the target fails if any of them fails or cannot run, or if either level's
+# verdict is neither SIGNOFF PASS nor SIGNOFF OPEN (or is missing).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
@@ -214,7 +215,14 @@ signoff-checks:
 	    tail -n 20 $(BUILD)/checks/$$check.log; echo "signoff-checks: $$check FAILED"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff-ctp_part.log $(BUILD)/signoff-ctp_top.log; \
+	for level in ctp_part ctp_top; do \
+	  verdict=$$(grep -h '^SIGNOFF' $(BUILD)/signoff-$$level.log 2>/dev/null | tail -n 1 || true); \
+	  echo "signoff-checks: $$level: $${verdict:-no verdict}"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; \
+	    *) failed="$$failed signoff-$$level";; \
+	  esac; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) project checks passed"
 
