@@ -226,6 +226,18 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) project checks passed"
 
+# Release bars
+# After make signoff, on the same layouts: each level's whole sign-off with
+# --release, in folders of their own, the partition first so that the top
+# reads the partition's release run.
+.PHONY: release-signoff
+release-signoff:
+	signoff run signoff/ctp_part.toml --release -j $(SIGNOFF_THREADS) $(PART_SIGNOFF_VARS) \
+	  --out $(BUILD)/signoff/ctp_part.release 2>&1 | tee $(BUILD)/release-ctp_part.log
+	signoff run signoff/ctp_top.toml --release -j $(SIGNOFF_THREADS) $(TOP_SIGNOFF_VARS) \
+	  -D part_signoff=$(BUILD)/signoff/ctp_part.release \
+	  --out $(BUILD)/signoff/ctp_top.release 2>&1 | tee $(BUILD)/release-ctp_top.log
+
 # Tool versions
 .PHONY: versions
 versions:

@@ -116,6 +116,7 @@ bad-input demonstration. Other targets:
 | `make equiv-part equiv-top` | equivalence of a netlist with the RTL |
 | `make place-part place-top STAGE=dpl` | floorplan and placement of each level |
 | `make signoff` | both levels from a clean checkout to GDS, their whole sign-off, and every project check |
+| `make release-signoff` | each level's whole sign-off with `--release` on the layouts of `make signoff`, partition first |
 | `make views` | the hand-off views and their manifest in `build/views`, after `make signoff` |
 | `make model-compare` | the partition's timing model against flat timing at its boundary |
 | `make handoff-report` | the IR and test report of each level in `build/handoff` |
