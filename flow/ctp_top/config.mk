@@ -118,9 +118,13 @@ export CTS_BALANCE_CELL = sg13g2_dlygate4sd3_1
 export ECO_SETUP_MARGIN = 0.1
 
 # Global routing reserve
-# Share of each layer's routed length within one 7.2 um routing cell in
-# top-6: Metal2 52%, Metal3 11%, Metal4 15%, Metal5 1%, rounded up to 0.05.
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.05
+# Global routing counts only the wire that crosses from one 7.2 um routing
+# cell to the next. Each layer keeps back the share of its routed length
+# whose two ends lie inside one cell (pin access, local turns and jogs),
+# as scripts/route_share.py reads it on the routed top-8: Metal2 25.2%,
+# Metal3 4.8%, Metal4 8.8%, Metal5 0.5%, rounded up to 0.05. The power
+# grid's via stacks are blockages that the router counts on its own.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.30 Metal3 0.05 Metal4 0.10 Metal5 0.05
 
 # Antenna diodes beside the partition pins go in ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/block_antennas.tcl

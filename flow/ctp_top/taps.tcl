@@ -1,5 +1,6 @@
 # Supply taps
 
+source [file join [file dirname [info script]] stacks.tcl]
 source [file join [file dirname [info script]] .. common pdn_check.tcl]
 
 # List the five taps of each supply on the edge straps of TopMetal2
