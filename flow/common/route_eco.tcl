@@ -24,13 +24,8 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 set cells_before [dict create]
-set locked {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 
 # Buffer and resize the nets that break a limit
@@ -79,16 +74,25 @@ if {[llength $new_cells] > 0} {
     }
   }
 }
-set locked [lmap inst $locked {
-  if {[dict exists $fill_out [$inst getName]]} continue
-  set inst
-}]
 dict for {name inst} $fill_out {
   odb::dbInst_destroy $inst
 }
 set fill_removed [dict size $fill_out]
 puts "eco: [llength $new_cells] new or resized cells, $fill_removed decap fill cells taken out beside them"
 
+# Legalize the new and resized cells alone
+# The repairs resize cells in place, so the cells are locked only around
+# the legalization: a locked cell is not resized, and the setup repair on
+# the routed top then changed nothing on a path 0.44 ns short.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
