@@ -205,7 +205,11 @@ uncertainty) at the slow and fast corners. The ports get buffers. Design
 repair and detailed placement follow. After legalization the setup paths
 are repaired once (``flow/common/place_repair.tcl``), because design repair
 alone left the reset net as a chain of 14 buffers from ``core_rst_n``,
-which missed recovery by 0.31 ns (TNS -4.23 ns over 21 endpoints). Timed
+which missed recovery by 0.31 ns (TNS -4.23 ns over 21 endpoints). The
+input ports' nets are ``dont_touch`` from that repair on, so that each port
+keeps the one buffer that design repair left on it: the repair had joined
+the top's reset synchronizer's first flop to ``core_rst_n`` beside its
+buffer (layout top-8), which sign-off's port check fails. Timed
 with ideal clocks and placement parasitics at the slow corner:
 
 ================================ =====================
@@ -280,21 +284,48 @@ the tree built, so that every port budget counts from the mean clock
 arrival. Hold is repaired to 0.1 ns, because the extracted wires of sign-off
 read a little faster into the SRAM pins than the flow's estimate.
 
-Global routing sees only the wires between the cells of its 7.2 um grid.
-Each layer therefore keeps back the share of its routed length that lay
-inside one such cell on the last routed layouts (pin access, local turns
-and jogs), rounded up to 5%. The share was measured on the routed DEF of
-part-3 and top-6:
+Global routing sees only the wires that cross from one cell of its 7.2 um
+grid to the next. Each layer therefore keeps back the share of its routed
+length whose two ends lie inside one such cell on a routed layout of the
+same level (pin access, local turns and jogs), rounded up to 5%, as
+``scripts/route_share.py`` reads it from the routed DEF. The partition's
+reserve was set on part-3 by an earlier measure, which also counted the
+short segments that cross a cell edge, and the global route sees those.
+It stands above the share that the present measure reads, and the
+partition routes within it. The top's reserve follows the present
+measure on top-8:
 
-========= ============ ========== ============ ==========
-layer     part-3       partition  top-6        top
-          measured     reserve    measured     reserve
-========= ============ ========== ============ ==========
-Metal2    53%          55%        52%          55%
-Metal3    26%          30%        11%          15%
-Metal4    5%           5%         15%          15%
-Metal5    2%           5%         1%           5%
-========= ============ ========== ============ ==========
+========= ============ ============ ========== ============ ==========
+layer     part-6       part-3       partition  top-8        top
+          measured     measured     reserve    measured     reserve
+                       (earlier)
+========= ============ ============ ========== ============ ==========
+Metal2    29.2%        53%          55%        25.2%        30%
+Metal3    13.9%        26%          30%        4.8%         5%
+Metal4    2.2%         5%           5%         8.8%         10%
+Metal5    0.9%         2%           5%         0.5%         5%
+========= ============ ============ ========== ============ ==========
+
+The kit's tracks on Metal2 to Metal5 lie on the cells' grid, 0.48 um apart
+in x on the vertical layers and 0.42 um in y on the horizontal ones, so a
+routing cell holds 15 vertical and 17 horizontal tracks a layer. The via
+stacks of the power grid and the partitions' edges take 5.2% of Metal2,
+2.7% of Metal3, 4.4% of Metal4 and 1.3% of Metal5 at the top beyond the
+reserve (the router's resource table of top-8), and the router counts
+those as blockages. In the top's spine band, 189 um high, each vertical cut then
+offers Metal3 and Metal5 about 800 tracks. With the reserve of top-6 on
+Metal3 (15%) the global route of top-8 ended 91 tracks over on 91 cell
+edges, all on Metal3 and Metal5 across the band between x 2,390 and
+3,190 um, where the partitions' traffic and the spine's logic pass the
+middle of the die. The present reserve gives that band about 45 more
+tracks on Metal3.
+
+Detailed routing starts only from a global route within the adjusted
+capacity: after the antenna repair, ``antenna.tcl`` clears the overflow
+markers of the earlier routes, reroutes in an empty incremental session
+what the repairs and diodes left over capacity, and stops the flow if the
+route leaves any marker. Run on the clock-tree database of top-8 with the
+top-6 reserve, it stopped with 79 places over capacity.
 
 The power grid's own wires on these layers are blockages that global
 routing counts already, so they take no reserve. Signals are routed on
@@ -313,6 +344,10 @@ into the banks of the right column missed the SRAM pins' slew limit of
 capacitance with 15% of each limit in hand (sign-off's extraction at the
 slow corner reads about a tenth more capacitance), legalizes only the new
 and resized cells, and routes again every net whose pins changed or moved.
+The cells keep their places by being locked around the legalization alone:
+locked during the repairs, they could not be resized, and on top-8 the
+setup repair after the hold repair left a path 0.68 ns short with no change
+made.
 
 Decap goes in before detailed routing (``decap.tcl``), where the router
 still sees it. The cells are ``sg13g2_decap_8`` and ``sg13g2_decap_4``,
@@ -484,6 +519,20 @@ to TopMetal1 keeps to four cuts, because the wider straps' full stacks cost
 the top's global routing 90 tracks of overflow. The flow's own analysis on
 the placed top, with every partition at 52.72 mW, read 0.75% on VDD and
 0.71% on VSS. The signed-off figures are in the second-pass record.
+
+Each stack's landing pads on Metal3 and Metal5 also take the horizontal
+signal tracks at its rail in the routing cell under the strap. The spine
+band's horizontal tracks are what its global route runs short of, and on
+top-8 and the layouts after it the last overflowed routing cell edges lay
+at the TopMetal1 strap columns (x 1,723 and 3,175 um), where the router
+counted 29 or 30 tracks against 32 elsewhere. The band's cells draw about a
+tenth of the top's current, so ``flow/ctp_top/stacks.tcl`` keeps each band
+rail's stack at every second strap of its net, the even rails at the even
+straps and the odd rails at the odd ones, after the grid is built and
+before it is checked. No rail then runs more than 145.2 um between stacks;
+by the rail estimate of the partition's grid above, at the band's current,
+that adds well under 0.1 mV. The short rails in the channels meet one strap
+of their net and keep it.
 
 Scan and placement
 ~~~~~~~~~~~~~~~~~~
