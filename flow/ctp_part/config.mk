@@ -110,6 +110,12 @@ export SIGNAL_TREE_OPEN_LEAVES = scan_en
 # Clock tree, routing and finishing
 include $(COMMON_DIR)/backend.mk
 
+# Hold is repaired again on the routed partition's extracted wires. The
+# repair after the clock tree keeps 0.1 ns in hand on estimated wires, and
+# sign-off still read the write data into one bank 5.7 ps short at the fast
+# corner (layout part-7 at 3643cdd).
+export ECO_HOLD_MARGIN = 0.05
+
 # Global routing reserve
 # Share of each layer's routed length within one 7.2 um routing cell in
 # part-3 (pin access and local turns): Metal2 53%, Metal3 26%, Metal4 5%,
