@@ -238,3 +238,53 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 655,274
      - third_pass.rst
+   * - part-6
+     - ctp_part
+     - merged, filled GDS; sign-off PASS (make signoff at 5a0ac40)
+     - +0.764 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0
+     - 664,566
+     - fourth_pass.rst
+   * - top-8
+     - ctp_top
+     - merged, filled GDS (make signoff at 5a0ac40; sign-off stopped)
+     - -0.681 (flow, after the hold repair)
+     - -25.8
+     - \-
+     - 91 tracks
+     - 0
+     - \-
+     - fourth_pass.rst
+   * - dev-5 to dev-8
+     - ctp_top
+     - global routing (development)
+     - \-
+     - \-
+     - \-
+     - 3, 3, 1 and 0 tracks
+     - \-
+     - \-
+     - fourth_pass.rst
+   * - dev-9 to dev-11
+     - ctp_top
+     - routed (development)
+     - -0.439, +0.098, +0.127 (sign-off)
+     - \-
+     - +0.051, +0.050 (dev-10, dev-11, sign-off)
+     - 0
+     - 0
+     - \-
+     - fourth_pass.rst
+   * - part-7
+     - ctp_part
+     - merged, filled GDS; sign-off FAIL on hold (make signoff at 3643cdd, stopped)
+     - \-
+     - \-
+     - -0.006 (sign-off, fast)
+     - 0
+     - 0
+     - \-
+     - fourth_pass.rst
