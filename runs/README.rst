@@ -288,3 +288,13 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - \-
      - fourth_pass.rst
+   * - part-8
+     - ctp_part
+     - merged, filled GDS; sign-off FAIL on slew (make signoff at af65a1e, stopped)
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - 0
+     - 0
+     - \-
+     - fourth_pass.rst

@@ -177,3 +177,27 @@ again on the extracted wires with 0.05 ns in hand (``ECO_HOLD_MARGIN``), as
 the top's shift-mode repair does. The 13 checks that had passed before the
 run was stopped are lock, design, size, structure, placement, equiv, bench,
 antenna, grid, parasitics, electrical, corners and crossings.
+
+Sign-off attempt at ``af65a1e`` (part-8)
+----------------------------------------
+
+With the routed hold repair (37 cells resized, 108 buffers, 245 nets
+routed again), the partition of the next ``make signoff`` run (part-8)
+passed sign-off's slack check, 57 of 57 items, and failed its electrical
+check on the slew of six SRAM pins:
+
+::
+
+  FAIL  electrical   19 of 28 items passed, 287 s
+        fail slew/func/slow_1p08V_125C: 6 pins over; worst u_banks.g_bank[3].u_sram.u_macro/A_WEN 1.307 ns
+             (at most 0.5952), u_banks.g_bank[1].u_sram.u_macro/A_MEN 1.071 ns (at most 0.5952)
+
+``A_WEN`` of bank 3 was driven by a new hold buffer (``sg13g2_buf_1``) that
+the legalization had put at (1,047, 930) um, below the bank, while the pin
+lies on the bank's north edge at y 1,060 um: the wire ran round the macro.
+The routed repair is now a round of repair, legalization and routing of
+the touched nets, and a second round repairs slew and load on the wires
+that the first one routed. The run was stopped during the partition's
+sign-off, after lock, design, size, structure, placement, equiv, bench,
+antenna, crossings, coverage, grid, parasitics, corners, slack,
+constrained, exceptions, clocks, sdc and power had passed.
