@@ -203,7 +203,9 @@ def power_section(level, levels):
     level.add([""])
     for child, members in sorted(level.children.items()):
         counted = ", ".join("%s %.3g W" % (name, watts) for name, watts in sorted(members))
-        level.add(["Power that this run counts for the %d instances of %s: %s." % (len(members), child, counted), ""])
+        level.add(["Sign-off's power per instance (power/instances.tsv) gives the %d instances of %s: %s. "
+                   "A hardened block's own run is counted in the total only where a note of the run says so."
+                   % (len(members), child, counted), ""])
     level.add(notes(check))
     log("%s: power %.2f mW%s" % (run.level, power, " (estimate)" if estimate else ""))
     return power, estimate
