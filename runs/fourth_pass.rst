@@ -201,3 +201,86 @@ that the first one routed. The run was stopped during the partition's
 sign-off, after lock, design, size, structure, placement, equiv, bench,
 antenna, crossings, coverage, grid, parasitics, corners, slack,
 constrained, exceptions, clocks, sdc and power had passed.
+
+Sign-off run at ``81a710e`` (part-9, top-9)
+-------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``81a710e`` in an empty build folder, in 85 minutes. The partition's
+routed repair made two rounds: the first resized 37 cells and added 108
+hold buffers, the second resized 8 cells and buffered 8 nets against
+their slew. The top's first global route ended within its adjusted
+capacity; the reroute after design repair was 3 tracks over on 3 cell
+edges, and the ones after the timing repair and at the gate were within
+it. Both levels passed their whole sign-off:
+
+::
+
+  SIGNOFF PASS ctp_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS ctp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+  PASS  drc          3 of 3 items passed, 3010 s
+          note: black boxes, not checked inside: ctp_part (passed in build/signoff/ctp_part/report.json)
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+================================== ======================== ========================
+figure                             ``ctp_part`` (part-9)    ``ctp_top`` (top-9)
+================================== ======================== ========================
+verdict                            SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
+worst setup slack                  +0.676 ns                +0.131 ns
+worst hold slack                   +0.098 ns                +0.053 ns
+IR drop VDD / VSS                  0.170% / 0.130%          0.400% / 0.358%
+power at the workload              52.69 mW                 235.43 mW (210.77 mW of
+                                                            it in the partitions)
+die area                           1,805,749 um2            8,591,126 um2
+utilization (cells and macros)     59.8%                    \-
+placed standard cells (no filler,  33,454                   30,382
+decap)
+mutants (all / control)            27 of 30, 19 of 20       27 of 30, 17 of 20
+coverage lines / branches          100% / 100%              99.5% / 99.6%
+global route overflow at the gate  0                        0
+router violations                  0                        0
+Activ / Metal2 / Metal5 density    38.55% / 36.03% / 57.23% 38.17% / 35.96% / 54.02%
+TopMetal2 density                  30.18%                   59.52%
+================================== ======================== ========================
+
+The project checks ran on the same build:
+
+================================== ===================================================
+check                              result
+================================== ===================================================
+scan shift, partition              PASS: 22 chains of 285 to 300 flops, every pattern
+                                   arrived with its latency
+scan shift, top                    FAIL: 112 chains of 268 to 300 flops, 10.7% of the
+                                   longest apart (at most 10%); 0 mismatches in 856
+                                   shift cycles
+reset X check                      PASS at both levels
+targets                            PASS at both levels (decap, spares within 150 um,
+                                   channels 30.24 um, pin sides)
+IR budget                          PASS: VDD 0.170% + 0.400% = 0.713%, VSS 0.130% +
+                                   0.358% = 0.610% at 1.25 times the power (at most 2%)
+flat timing                        PASS: setup +0.130 ns, hold +0.053 ns between
+                                   registers, three modes, slow and fast
+================================== ===================================================
+
+``make signoff`` therefore ended with an error, on the top's chain balance
+alone. The top's 24 chains were cut to 268 or 269 flops each, and the 82
+spare flops joined the chains of their nearest flops, 0 to 14 to a chain;
+the partitions' chains took 0 to 15 of their 81. The 6,531 flops of the
+top's chains would make chains of 272 or 273, within 10% of 300.
+
+The global route's maps of this run, drawn from the route's own reports,
+show no edge over the adjusted capacity at the end of the first route of
+either level:
+
+.. image:: ../doc/images/ctp_part_congestion_part9.png
+   :width: 400
+
+.. image:: ../doc/images/ctp_top_congestion_top9.png
+   :width: 700
+
+``make views`` built every hand-off view from this run's databases and
+sign-off's extraction of them, and ``make model-compare`` timed the
+boundary paths of the four partition copies with the partition's Liberty
+and flat: every comparison is within 14 ps, against the tolerance of 30 ps
+(``runs/model_compare.rst``).
