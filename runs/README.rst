@@ -298,3 +298,23 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - \-
      - fourth_pass.rst
+   * - part-9
+     - ctp_part
+     - merged, filled GDS; sign-off PASS (make signoff at 81a710e)
+     - +0.676 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 665,143
+     - fourth_pass.rst
+   * - top-9
+     - ctp_top
+     - merged, filled GDS; sign-off PASS (make signoff at 81a710e; the top's scan balance check failed)
+     - +0.131 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 646,560
+     - fourth_pass.rst
