@@ -318,3 +318,13 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 646,560
      - fourth_pass.rst
+   * - dev-12
+     - ctp_top
+     - merged, filled GDS (development, spare flops to the shortest chain within reach)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - fourth_pass.rst

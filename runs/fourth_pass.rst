@@ -284,3 +284,17 @@ sign-off's extraction of them, and ``make model-compare`` timed the
 boundary paths of the four partition copies with the partition's Liberty
 and flat: every comparison is within 14 ps, against the tolerance of 30 ps
 (``runs/model_compare.rst``).
+
+Chain balance after the run (dev-12)
+------------------------------------
+
+A development run (dev-12) rebuilt the top of top-9 from its clock tree,
+with the partition of part-9, where each spare flop goes to the shortest
+chain among the flops within its reach of 150 um, and to the nearest flop
+beyond that. The top's own chains then held 268 to 279 flops (0 to 14 spares
+each before, now 0 to 11), its global route ended within capacity at the
+gate, and the scan check still failed at 268 to 300: one chain of 268 has
+no spare within reach, and the partition of part-9 keeps its chains of up
+to 300. The change was not committed for the release. It would have to go
+with an even cut of the partitions' chains, where the 81 spare flops make
+chains of 289 or 290, and a new ``make signoff`` run.
