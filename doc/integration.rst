@@ -11,8 +11,8 @@ ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
 Every figure below names the run that produced it. The partition's figures
-come from run part-5 and the top's from run top-7, both made by one
-``make signoff`` run of commit ``eaff72e`` (*Runs*, *Third layout pass*),
+come from run part-9 and the top's from run top-9, both made by one
+``make signoff`` run of commit ``81a710e`` (*Runs*, *Fourth layout pass*),
 unless a figure names an earlier run.
 
 Views
@@ -95,14 +95,14 @@ north-south to the partitions' cells (*Floorplan and flow*, section Power
 grid).
 
 Power at the sustained fringe workload, at the typical corner, with the
-activity of the workload run of the testbench (runs part-5 and top-7):
+activity of the workload run of the testbench (runs part-9 and top-9):
 
 =============================== ============ =================== ======================
 level                           workload     1.25 times workload run
 =============================== ============ =================== ======================
-``ctp_part``, each              52.72 mW     65.90 mW            part-5
-whole block                     235.28 mW    294.10 mW           top-7, each partition
-                                                                 at its part-5 power
+``ctp_part``, each              52.69 mW     65.87 mW            part-9
+whole block                     235.43 mW    294.29 mW           top-9, each partition
+                                                                 at its part-9 power
 =============================== ============ =================== ======================
 
 At 1.2 V the whole block draws about 196 mA, or 245 mA at 1.25 times the
@@ -112,14 +112,14 @@ block's figure is an estimate for their share.
 The IR limit is 2% per rail at 1.25 times the workload power. The drops
 of the two levels add, and each level is judged at the workload power
 against its own share (0.6% for the partition and 1.0% for the top). The
-top's analysis carries each partition's 52.72 mW through the top's grid to
+top's analysis carries each partition's 52.69 mW through the top's grid to
 the partition's TopMetal1 pins.
 
 ====== ======================= ======================= ========================
-rail   partition (part-5)      top (top-7)             both at 1.25 times
+rail   partition (part-9)      top (top-9)             both at 1.25 times
 ====== ======================= ======================= ========================
-VDD    0.169% (2.03 mV)        0.364% (4.36 mV)        0.666%
-VSS    0.129% (1.55 mV)        0.357% (4.28 mV)        0.607%
+VDD    0.170% (2.04 mV)        0.400% (4.80 mV)        0.713%
+VSS    0.130% (1.56 mV)        0.358% (4.30 mV)        0.610%
 ====== ======================= ======================= ========================
 
 Clocks
@@ -271,17 +271,17 @@ gated clocks run while you shift. In functional use and in BIST hold
 ======================== ======================== ============================= =======
 chains                   flops per chain          lockup latches                run
 ======================== ======================== ============================= =======
-0 to 87 (partitions)     285 to 301               none (one clock)              part-5
-88 to 110 (top)          268 to 282               none                          top-7
-111 (top)                272, one on the falling  2, from ``core_clk`` to       top-7
+0 to 87 (partitions)     285 to 300               none (one clock)              part-9
+88 to 110 (top)          268 to 282               none                          top-9
+111 (top)                276, one on the falling  2, from ``core_clk`` to       top-9
                          edge                     ``fab_clk`` and to ``tck``
 ======================== ======================== ============================= =======
 
-A full load takes 301 shift cycles, about 12.0 us at 25 MHz. The project's
+A full load takes 300 shift cycles, about 12.0 us at 25 MHz. The project's
 scan shift simulation passed through all 112 chains of the top's final
-netlist (top-7) with the partition's final netlist (part-5) linked in; one
-chain of each partition holds 301 flops, one over the limit of 300 (see
-*What is not signed off*) (*Project
+netlist (top-9) with the partition's final netlist (part-9) linked in,
+without a mismatch; the chains differ by 10.7% of the longest, over the
+10% that the requirements allow (see *What is not signed off*) (*Project
 checks*, section Scan shift). Capture and scan coverage have not been
 simulated.
 
@@ -334,17 +334,16 @@ What is not signed off
 ----------------------
 
 Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
-``eaff72e`` (runs part-5 and top-7). The block is still not signed off as a
+``81a710e`` (runs part-9 and top-9). The block is still not signed off as a
 whole, for these reasons:
 
-- One scan chain of each partition (``scan_in[21]``) holds 301 flops once
-  its spare flops join it, one over the limit of 300. The project's scan
-  shift check fails it, and the layouts must be built again with a
-  stitcher limit that leaves room for the spare flops.
-- The top's global route ends 2 tracks over its reserve on 2 routing cell
-  edges; detailed routing is clean.
-- The release runs of sign-off (``signoff run --release``) have not been
-  made on either level.
+- The top's 112 scan chains hold 268 to 300 flops, 10.7% of the longest
+  apart, where the requirements allow 10%. The project's scan shift check
+  fails it, so that ``make signoff`` ended with an error. Every chain
+  shifts without a mismatch and none holds more than 300 flops; a tester
+  loads the chains in 300 cycles either way.
+- The release runs of sign-off (``signoff run --release``) on the same
+  layouts passed at both levels (``SIGNOFF PASS``, 30 and 31 checks).
 - No gate-level run simulates both final netlists together. The top's runs
   take the partitions as RTL and the partition's runs take the top as RTL.
 - Memory faults are simulated in two of the twenty macros, one bank and

@@ -514,6 +514,14 @@ buffer (and, in the control draw, ``~guard`` stuck at 0) could be caught by
 the top-level bench, and only with a fault planted in a macro, which the
 bench may not do (*What is not checked*).
 
+The release run of the partition (``signoff run --release`` on run part-9,
+layout of commit ``81a710e``) counts the top-level runs alone, with the
+memory-fault BIST runs among them: the draw over all modules caught 27 of
+30 (90%, the bar is 85%) and the check passed. Its three survivors are the
+two ``tag`` mutants (``rtl/ctp_part_banks.sv`` lines 194 and 197) and the
+flush coefficient's bit 7 (``rtl/ctp_part_interp.sv`` line 89), for the
+reasons in the table above.
+
 Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
 94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
 and 99.2% of branches (482 of 486) after them. The background BG reads now

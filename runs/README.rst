@@ -328,3 +328,13 @@ last column has the paths, the diagnosis and the fix.
      - \-
      - \-
      - fourth_pass.rst
+   * - part-9, top-9 release
+     - ctp_part, ctp_top
+     - sign-off --release on the layouts of part-9 and top-9: PASS and PASS
+     - +0.676, +0.131 (sign-off)
+     - 0
+     - +0.098, +0.053 (sign-off)
+     - 0
+     - 0
+     - \-
+     - fourth_pass.rst

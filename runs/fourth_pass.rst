@@ -298,3 +298,43 @@ no spare within reach, and the partition of part-9 keeps its chains of up
 to 300. The change was not committed for the release. It would have to go
 with an even cut of the partitions' chains, where the 81 spare flops make
 chains of 289 or 290, and a new ``make signoff`` run.
+
+Release runs (part-9, top-9)
+----------------------------
+
+``make release-signoff`` ran ``signoff run --release`` on the layouts of
+the run above, the partition first with its own output folder, then the
+top reading the partition's release run:
+
+::
+
+  SIGNOFF PASS ctp_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ctp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  PASS  drc          3 of 3 items passed, 3808 s
+          note: black boxes, not checked inside: ctp_part (passed in build/signoff/ctp_part.release/report.json)
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+At a release only the top-level runs count for the mutants. The draw over
+all modules caught 27 of 30 at both levels (bar 85%); the partition's
+control draw 19 of 20 and the top's 17 of 20. The record check compared
+the run's figures with ``runs/signoff.csv`` (15 and 16 items) and passed.
+The survivors that still stand, with the reasons read from the RTL
+(*Verification*, section Mutants and coverage):
+
+============================================ =============================================
+survivor                                     why no top-level run catches it
+============================================ =============================================
+partition: ``tag[3]`` bit of ``lane_weight`` ``tag[2]`` holds the same command whenever
+and of the lane half of ``lane_bank0``       one leaves ``tag[3]``, since commands are at
+(``ctp_part_banks.sv`` lines 194 and 197)    least two cycles apart
+partition: bit 7 of the flush coefficient    a flush command's word never reaches a
+(``ctp_part_interp.sv`` line 89)             depth beat
+top: ``aligned`` inverted in                 as listed in *Verification*
+``segment_open``, ``do_pop`` in the fill
+count of ``u_part1``, the hazard limit of
+``u_part3``
+top control: ``~guard`` in a bank's BIST     as listed in *Verification*
+memory enable, ``request_seen`` in the
+bridge's ``busy``
+============================================ =============================================

@@ -16,43 +16,43 @@ partitions `ctp_part`, each with five SRAM macros.
 ## Status
 
 Every figure below comes from one `make signoff` run from a clean checkout
-of commit `eaff72e` (runs part-5 and top-7, recorded in
-`runs/third_pass.rst`), unless its row names another run.
+of commit `81a710e` in an empty build folder (runs part-9 and top-9,
+recorded in `runs/fourth_pass.rst`), unless its row names another run. The
+commits after `81a710e` change records, documents and report scripts, not
+the inputs of either layout.
 
 Both levels pass their whole sign-off in that run: `SIGNOFF PASS ctp_part`
-(29 checks) and `SIGNOFF PASS ctp_top` (30 checks). The project's own
-checks passed on the same build, but for two items that stand open in
-`signoff/pending`: the scan shift check, which since that run also judges
-the chain lengths, fails one partition chain of 301 flops (at most 300),
-and so the block is **not yet signed off** as a whole. The SRAM marker check
-that stood in for a tool item also failed in that run, because sign-off
-1.6d no longer reads the kit SRAMs inside the partitions; the item is
-closed and the check has left `make signoff`. The commits after `eaff72e`
-change the scan check, the pending list, the check list of `make signoff`
-and the documents, not the inputs of either layout.
+(29 checks) and `SIGNOFF PASS ctp_top` (30 checks). Of the project's eight
+own checks, seven passed on the same build; the scan shift check of the
+top failed on chain balance: its 112 chains (the partitions' 88 and the
+top's 24) hold 268 to 300 flops, 10.7% apart where the requirements allow
+10%, so `make signoff` ended with an error and the block is **not signed
+off** on that one target. Every chain shifted through the final netlists
+without a mismatch, and none holds more than 300 flops.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.796 ns, top +0.150 ns (sign-off, every mode and corner); flat across the levels +0.149 ns | part-5, top-7 |
-| hold, also at fast | partition +0.027 ns, top +0.053 ns (sign-off); flat +0.027 ns | part-5, top-7 |
-| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed (sign-off `crossings`, `exceptions`) | top-7 |
-| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-5, top-7 |
-| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-5, top-7 |
-| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-5, top-7 |
-| full scan, chains within 10%, none over 300 | chains of 285 to 301 flops in the partition and 268 to 301 at the top, spare flops included; the scan shift simulation passes through every chain of both final netlists; one chain of each partition is one flop over (open) | part-5, top-7 |
-| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-5, top-7 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); target check passes | top-7 |
-| channels at most 40 um | 30.24 um | top-7 |
-| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 59.8% of the core with every placed cell (ties included, filler and decap not) and the macros | part-5 |
-| partition ports on the edge facing the spine | all 193 on the south edge | part-5 |
-| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um) | part-5, top-7 |
-| static IR drop 2% at 1.25 times the workload power | partition 0.169% (VDD) and 0.129% (VSS) at 52.72 mW; top 0.364% (VDD) and 0.357% (VSS) with each partition counted at its 52.72 mW; both levels together 0.666% on VDD and 0.607% on VSS at 1.25 times the power (`make ir-budget`) | part-5, top-7 |
-| antenna-clean, density fill | antenna clean at both levels; partition Activ 38.86%, Metal1 to Metal5 41.7, 36.0, 39.6, 47.8, 57.7%; top Activ 38.34%, Metal1 to Metal5 42.1, 36.0, 39.0, 46.8, 54.8%, TopMetal2 59.5% | part-5, top-7 |
-| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (87.9% of the other cells' area in the partition); spares 2.5% (partition) and 2.6% (top), farthest flop 116.3 um | part-5, top-7 |
-| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-5, top-7 |
-| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run among them | part-5, top-7 |
-| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-5 |
-| about 88,000 placed cells and 20 macros | partition: 33,400 placed standard cells without filler and decap (1,656 tie cells, 60 antenna diodes, 31,684 logic cells with buffers and clock tree); top: 31,209 (505, 790, 29,914); the block: 164,809 placed cells and 20 SRAM macros, 1.9 times the plan. Sign-off's utilization counts the tie cells (12,019 um2 in the partition) | part-5, top-7 (`make cell-counts`) |
+| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.676 ns, top +0.131 ns (sign-off, every mode and corner); flat across the levels +0.130 ns | part-9, top-9 |
+| hold, also at fast | partition +0.098 ns, top +0.053 ns (sign-off); flat +0.053 ns | part-9, top-9 |
+| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed (sign-off `crossings`, `exceptions`) | top-9 |
+| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-9, top-9 |
+| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-9, top-9 |
+| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-9, top-9 |
+| full scan, chains within 10%, none over 300 | partition: 22 chains of 285 to 300 flops; top: 112 chains of 268 to 300 (10.7% apart, **not met**); spare flops included; the scan shift simulation passes through every chain of both final netlists | part-9, top-9 |
+| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-9, top-9 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); target check passes | top-9 |
+| channels at most 40 um | 30.24 um | top-9 |
+| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 59.8% of the core with every placed cell (ties included, filler and decap not) and the macros | part-9 |
+| partition ports on the edge facing the spine | all 193 on the south edge | part-9 |
+| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um, band rails joined at every second strap) and TopMetal2 (15 um) | part-9, top-9 |
+| static IR drop 2% at 1.25 times the workload power | partition 0.170% (VDD) and 0.130% (VSS) at 52.69 mW; top 0.400% (VDD) and 0.358% (VSS) with each partition counted at its 52.69 mW; both levels together 0.713% on VDD and 0.610% on VSS at 1.25 times the power (`make ir-budget`) | part-9, top-9 |
+| antenna-clean, density fill | antenna clean at both levels; partition Activ 38.55%, Metal1 to Metal5 41.8, 36.0, 39.4, 47.6, 57.2%; top Activ 38.17%, Metal1 to Metal5 42.2, 36.0, 38.8, 46.5, 54.0%, TopMetal2 59.5% | part-9, top-9 |
+| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.1% of the other cells' area in the partition); spares 2.5% (partition) and 2.6% (top), farthest flop 116.3 um (partition) and 124.3 um (top) | part-9, top-9 |
+| global route within capacity before detailed routing | partition 0; top 0 after the first route and at the gate before detailed routing (the reroute after design repair was 3 tracks over on 3 cell edges, the one after timing repair at 0); router violations 0 at both levels | part-9, top-9 |
+| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-9, top-9 |
+| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run among them | part-9, top-9 |
+| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-9 |
+| about 88,000 placed cells and 20 macros | partition: 33,454 placed standard cells without filler and decap (1,656 tie cells, 0 antenna diodes, 31,798 logic cells with buffers and clock tree); top: 30,382 (489, 774, 29,119); the block: 164,198 placed cells and 20 SRAM macros, 1.9 times the plan. Sign-off's utilization counts the tie cells | part-9, top-9 (`make cell-counts`) |
 
 Closed: the specification, the reference model, the RTL of both levels
 (frozen at commit `25200c9`, with one simulation-only change since, listed
@@ -60,36 +60,48 @@ in the specification), the self-checking testbench (twelve runs, with a
 memory-fault BIST run through the TAP) and the partition's unit testbench,
 constraints by mode with every crossing bounded from its own registers,
 synthesis with equivalence, placement, designed scan-enable and reset
-trees, clock trees, routing, decap, spares, antennas, density fill, both
-levels' whole sign-off in one run, flat timing across the levels, the IR
-budget with the partitions' current carried through the top's grid, and
-the project's reset, target and floorplan checks.
+trees, clock trees, routing with a gate that stops the flow before
+detailed routing on any global route overflow, decap, spares, antennas,
+density fill, both levels' whole sign-off in one run, flat timing across
+the levels, the IR budget with the partitions' current carried through the
+top's grid, the reset, target and floorplan checks, the hand-off views and
+the partition's timing model against flat timing (every boundary path
+within 30 ps, `runs/model_compare.rst`).
 
 Open:
 
-- One scan chain of each partition holds 301 flops with its spare flops
-  (at most 300). The stitcher's limit must leave room for the spare flops;
-  the layouts must then be built and signed off again.
-- The top's global route ends 2 tracks over its reserve on 2 routing cell
-  edges after its repairs (the partition's ends at 0); detailed routing is
-  clean.
-- `signoff run --release` has not been run on either level, and no release
-  is named. Sign-off's mutants check reads 26 of 30 (86.7%) for the
-  partition by the top-level testbench alone, which is what binds at a
-  release.
-- The hand-off views were built from this run (`make views`), and the
-  partition's timing model agrees with flat timing at its boundary within
-  30 ps in 143 of 144 comparisons (`runs/model_compare.rst`; one is 33 ps
-  optimistic on a path with 4.67 ns to spare). Release 1.0 is not named.
+- Scan chain balance at the top: 268 to 300 flops, 10.7% apart (at most
+  10%). The stitcher cuts the top's 24 chains evenly (268 or 269 flops),
+  and each spare flop then joins the chain of its nearest flop, so a few
+  chains take up to 14 spares and the partitions' up to 15. A development
+  run that gave each spare flop to the shortest chain within its reach
+  (dev-12) still left one top chain at 268 flops; the chains need a cut
+  that counts the spare flops, and both levels a new `make signoff` run.
 
 Weaknesses found and listed in the records: Metal2 density meets its 35%
-by about one point at both levels and Metal5 reaches 57.7% of its 60% in
-the partition; the partition's hold slack is +0.027 ns at the fast corner;
-the top's post-route repair needs OpenROAD's extraction and a second
-functional pass after the shift-mode hold repair to agree with sign-off;
-the partition's timing model has no arc for `scan_en`, which flat timing
-covers; equivalence runs with its control rule off at both levels; flat
-timing reports port paths and judges only paths between registers.
+by about one point at both levels and Metal5 reaches 57.2% of its 60% in
+the partition; the top's horizontal routing in the spine band has little
+to spare (the reroute after design repair ended 3 tracks over, and the
+router's tightest area reads 121%); the top's hold slack is +0.053 ns against the
+0.05 ns that its shift-mode repair keeps; the top's post-route repair needs
+OpenROAD's extraction and a second functional pass after the shift-mode
+hold repair to agree with sign-off; the partition's timing model has no arc
+for `scan_en`, which flat timing covers; equivalence runs with its control
+rule off at both levels; flat timing reports port paths and judges only
+paths between registers.
+
+## Release 1.0
+
+Version 1.0 is the tag `v1.0`. Its layouts, hand-off views and figures
+come from commit `81a710e` (`make signoff`, runs part-9 and top-9); the
+commits after it up to the tag add records and documents and reword one
+line of the hand-off report, and change no input of either layout.
+`make release-signoff` ran `signoff run --release` on the same layouts,
+each level with its own output folder: `SIGNOFF PASS ctp_part` (30 checks)
+and `SIGNOFF PASS ctp_top` (31 checks), mutants at 27 of 30 on each level
+by the top-level runs alone (bar 85%), recorded in `runs/fourth_pass.rst`.
+The release is **not signed off as a whole** on one target, the top's scan
+chain balance (10.7% where 10% is allowed); see Open above.
 
 ## Using the repository
 
