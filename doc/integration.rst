@@ -334,16 +334,16 @@ What is not signed off
 ----------------------
 
 Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
-``81a710e`` (runs part-9 and top-9). The block is still not signed off as a
-whole, for these reasons:
+``81a710e`` (runs part-9 and top-9), and the release runs of sign-off
+(``signoff run --release``) on the same layouts passed at both levels
+(30 and 31 checks). The block is still not signed off as a whole, for these
+reasons:
 
 - The top's 112 scan chains hold 268 to 300 flops, 10.7% of the longest
   apart, where the requirements allow 10%. The project's scan shift check
   fails it, so that ``make signoff`` ended with an error. Every chain
   shifts without a mismatch and none holds more than 300 flops; a tester
   loads the chains in 300 cycles either way.
-- The release runs of sign-off (``signoff run --release``) on the same
-  layouts passed at both levels (``SIGNOFF PASS``, 30 and 31 checks).
 - No gate-level run simulates both final netlists together. The top's runs
   take the partitions as RTL and the partition's runs take the top as RTL.
 - Memory faults are simulated in two of the twenty macros, one bank and
