@@ -187,7 +187,7 @@ check_placement
 # shorter than SCAN_MAX_LENGTH, and its scan enable joins that of the nearest
 # such flop whose scan enable net has room under Liberty's fanout of 8. The
 # stitcher cuts its chains without counting the spares, so the chain limit is
-# kept here.
+# kept here, and the chains are cut again below.
 proc input_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -324,6 +324,378 @@ foreach spare [$block getInsts] {
   dict incr chain_length $chain
   incr stitched
 }
+# Even out the chains
+# The stitcher cuts one serpentine order of the level's flops into chains
+# of equal length before the spares exist, and the spares then join the
+# chains near them, 0 to 15 to a chain. So the cuts are moved along that
+# order, which runs on from each chain's last flop to the next chain's
+# first, until every chain holds an equal share of the flops. A cut stays
+# between two scan flops: never beside a lockup latch, never after a
+# synchronizer's first stage, and never between two clock domains, where
+# the chain would need a latch. The chain heads (the nets from the scan_in
+# ports) and tails (the path into each scan_out port that carries nothing
+# else) stay with their ports; only the links at the old and new cuts are
+# rewired.
+proc is_lockup {inst} {
+  return [string match scan_lockup_* [$inst getName]]
+}
+
+proc chain_pin {inst} {
+  return [$inst findITerm [expr {[is_lockup $inst] ? "D" : "SCD"}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+
+# The next chain elements (scan flops or lockup latches) that a net feeds,
+# through buffers and inverter pairs; an element behind an odd number of
+# inverters is an error
+proc is_inverter {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+proc chain_next {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item current parity
+    if {$current eq "NULL" || [dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ([is_lockup $inst] && $pin eq "D")} {
+        if {$parity} {
+          utl::error FLW 949 "[$inst getName] takes its scan data inverted from [$net getName]"
+        }
+        lappend found $inst
+      } elseif {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend pending [list [$out getNet] [expr {$parity ^ [is_inverter $inst]}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Whether a net reaches a port through buffers and inverter pairs
+proc reaches_port {net name {parity 0} {depth 0}} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name && !$parity} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [reaches_port [$out getNet] $name \
+              [expr {$parity ^ [is_inverter $inst]}] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The input that leads into a scan_out port: the port itself, or the input
+# of the farthest repeater back whose output carries that path alone, with
+# an even number of inverters between it and the port
+proc tail_sink {bterm} {
+  set sink $bterm
+  set best $bterm
+  set parity 0
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if {$loads != 1 || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set parity [expr {$parity ^ [is_inverter [$driver getInst]]}]
+    set sink $input
+    if {!$parity} {
+      set best $sink
+    }
+    set net [$input getNet]
+  }
+  return $best
+}
+
+# Trace back a flop's clock to the port or net that roots it
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      set input [[$driver getInst] findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return [$net getName]
+}
+
+# Connect an input or a port to a net, past any dont_touch on the way
+proc reconnect {term net} {
+  set old [$term getNet]
+  if {$old eq $net} {
+    return NULL
+  }
+  set held {}
+  foreach item [list $old $net] {
+    if {$item ne "NULL" && [$item isDoNotTouch]} {
+      $item setDoNotTouch 0
+      lappend held $item
+    }
+  }
+  set inst NULL
+  if {[string match *dbITerm* $term]} {
+    set inst [$term getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    } else {
+      set inst NULL
+    }
+  }
+  $term disconnect
+  $term connect $net
+  foreach item $held {
+    $item setDoNotTouch 1
+  }
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+  return $old
+}
+
+# The level's own chains, in the order that the stitcher cut them
+set chain_ports {}
+dict for {index length} $chain_length {
+  if {$length > 0} {
+    lappend chain_ports $index
+  }
+}
+set chain_ports [lsort -integer $chain_ports]
+set sequence {}
+set heads {}
+set sinks {}
+set before [dict create]
+foreach index $chain_ports {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous ""
+  set first 1
+  while 1 {
+    set next [chain_next $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      utl::error FLW 944 "scan chain scan_in\[$index\] forks at [$net getName]"
+    }
+    set inst [lindex $next 0]
+    if {$first} {
+      lappend heads [[chain_pin $inst] getNet]
+      set first 0
+    } else {
+      dict set before $inst $previous
+    }
+    lappend sequence $inst
+    set previous $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$previous eq "" || ![reaches_port $net "scan_out\[$index\]"]} {
+    utl::error FLW 945 "scan chain scan_in\[$index\] does not end at scan_out\[$index\]"
+  }
+  lappend sinks [tail_sink $bterm]
+}
+
+# Place each cut after the flop nearest to an equal share
+set flop_total 0
+set count_at {}
+foreach inst $sequence {
+  if {![is_lockup $inst]} {
+    incr flop_total
+  }
+  lappend count_at $flop_total
+}
+proc cut_allowed {sequence position} {
+  set last [lindex $sequence $position]
+  set next [lindex $sequence [expr {$position + 1}]]
+  if {[is_lockup $last] || [is_lockup $next]} {
+    return 0
+  }
+  foreach pattern $::env(SCAN_SYNC_FIRST_STAGE) {
+    if {[string match $pattern [$last getName]]} {
+      return 0
+    }
+  }
+  return [expr {[clock_root $last] eq [clock_root $next]}]
+}
+set chain_total [llength $chain_ports]
+set cuts {}
+set start 0
+for {set piece 1} {$piece < $chain_total} {incr piece} {
+  set goal [expr {int(round(double($piece) * $flop_total / $chain_total))}]
+  set best -1
+  for {set position $start} {$position < [llength $sequence] - 1} {incr position} {
+    if {[lindex $count_at $position] > $goal + 20} {
+      break
+    }
+    if {![cut_allowed $sequence $position]} {
+      continue
+    }
+    if {$best < 0 || abs([lindex $count_at $position] - $goal) < abs([lindex $count_at $best] - $goal)} {
+      set best $position
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 946 "no place for the cut before scan chain [lindex $chain_ports $piece]"
+  }
+  lappend cuts $best
+  set start [expr {$best + 1}]
+}
+lappend cuts [expr {[llength $sequence] - 1}]
+
+# Rewire the links that changed
+set touched {}
+set moved 0
+set first_position 0
+for {set piece 0} {$piece < $chain_total} {incr piece} {
+  set last_position [lindex $cuts $piece]
+  for {set position $first_position} {$position <= $last_position} {incr position} {
+    set inst [lindex $sequence $position]
+    if {$position == $first_position} {
+      set net [lindex $heads $piece]
+    } else {
+      set previous [lindex $sequence [expr {$position - 1}]]
+      if {[dict exists $before $inst] && [dict get $before $inst] eq $previous} {
+        continue
+      }
+      set net [[$previous findITerm Q] getNet]
+    }
+    set old [reconnect [chain_pin $inst] $net]
+    if {$old ne "NULL"} {
+      lappend touched [$old getName]
+      incr moved
+    }
+  }
+  set tail_net [[[lindex $sequence $last_position] findITerm Q] getNet]
+  set old [reconnect [lindex $sinks $piece] $tail_net]
+  if {$old ne "NULL"} {
+    lappend touched [$old getName]
+    incr moved
+  }
+  set first_position [expr {$last_position + 1}]
+}
+
+# Take out the repeaters that carried a moved link alone
+set removed 0
+while {[llength $touched] > 0} {
+  set touched [lassign $touched name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [net_driver $net]
+  if {$loads > 0 || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+
+# Trace the chains again
+set lengths {}
+foreach index $chain_ports {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  while 1 {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set inst [lindex $next 0]
+    if {![is_lockup $inst]} {
+      incr length
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {[llength [chain_next $net]] > 0 || ![reaches_port $net "scan_out\[$index\]"]} {
+    utl::error FLW 947 "scan chain scan_in\[$index\] is broken after the new cuts"
+  }
+  dict set chain_length $index $length
+  lappend lengths $length
+}
+set lengths [lsort -integer $lengths]
+if {[::tcl::mathop::+ {*}$lengths] != $flop_total} {
+  utl::error FLW 948 "the chains hold [::tcl::mathop::+ {*}$lengths] flops after the new cuts, not $flop_total"
+}
+puts "spares: chains cut again, $moved links moved, $removed repeaters taken out, $chain_total chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+
 set longest 0
 dict for {chain length} $chain_length {
   set longest [expr {max($longest, $length)}]
