@@ -138,6 +138,19 @@ PART_CHECK = python3 scripts/check_floorplan.py --level part --config $(PART_CON
   --floorplan $(PART_RESULTS)/2_1_floorplan.def $(addprefix --lef ,$(PART_LEFS))
 PART_PLACED_DEF = $(PART_RESULTS)/$(STAGE_STEM_$(STAGE)).def
 
+# Show that the spare step stops on a cut scan link (FLW 945)
+.PHONY: spares-faults
+spares-faults:
+	@mkdir -p $(PART_RESULTS)/faults
+	@if FAULT_DB=$(abspath $(PART_RESULTS))/3_place.odb SPARES_SCRIPT=flow/common/spares.tcl \
+	  $(LAYOUT_EXE) -no_init -threads $(LAYOUT_CORES) -exit flow/common/faults/spares_cut_link.tcl \
+	  > $(PART_RESULTS)/faults/spares_cut_link.log 2>&1; then \
+	  echo "spares-faults: cut_link passed the spare step"; exit 1; fi
+	@grep -E '^fault:|FLW-0945' $(PART_RESULTS)/faults/spares_cut_link.log
+	@grep -q 'FLW-0945' $(PART_RESULTS)/faults/spares_cut_link.log || \
+	  { echo "spares-faults: the spare step stopped, but not on the chain check"; exit 1; }
+	@echo "spares-faults: cut_link caught"
+
 .PHONY: check-part-faults
 check-part-faults:
 	sed -E '/^ *- u_banks\.g_bank\\\[0\\\]\.u_sram\.u_macro /s/\) N ;/) E ;/' $(PART_PLACED_DEF) > $(PART_RESULTS)/fault_turned_macro.def
