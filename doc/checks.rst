@@ -30,6 +30,9 @@ target                      checks
 Each check has a target that plants a fault and passes only when the check
 fails on it: ``scan-part-faults``, ``xprop-top-faults``,
 ``targets-top-faults``, ``ir-budget-cases`` and ``flat-timing-faults``.
+The flow's own spare step, which cuts the chains again after the spare
+flops join them, has ``spares-faults``: it cuts one scan link in the placed
+partition, and the step must stop with FLW 945.
 
 Scan shift
 ----------
@@ -216,24 +219,27 @@ fails.
 Results on the current layouts
 ------------------------------
 
-The runs below were made on the routed layouts of runs part-3 and top-6
-(*Second layout pass*), with sign-off's final netlists and parasitics for
-flat timing.
+The runs below were made by ``make signoff`` at commit ``526342f`` on the
+routed layouts of runs part-10 and top-10 (*Fifth layout pass*), with
+sign-off's final netlists and parasitics for flat timing.
 
 =========================== ======= =================================================================
 run                         result  figures
 =========================== ======= =================================================================
-``make scan-part``          PASS    22 chains of 285 to 297 flops, every pattern arrived with its
-                                    latency
-``make scan-top``           PASS    112 chains of 268 to 297 flops (88 through the partitions)
+``make scan-part``          PASS    22 chains of 289 to 290 flops, every pattern arrived with its
+                                    latency, 0 mismatches in 656 cycles
+``make scan-top``           PASS    112 chains of 272 to 290 flops (88 through the partitions),
+                                    6.2% of the longest apart, 0 mismatches in 836 cycles
 ``make xprop-part``         PASS    no control output unknown after reset
 ``make xprop-top``          PASS    no control output unknown after reset
-``make targets-part``       PASS    decap and spares met, farthest flop 129.9 um from a spare flop,
-                                    193 pins on the south edge
-``make targets-top``        PASS    spares met, farthest flop 112.1 um, channels 30.24 um, 407 pins
-                                    on their sides
+``make targets-part``       PASS    decap 84.29% of the other cells' area, 810 spare cells, farthest
+                                    flop 116.1 um from a spare flop, 193 pins on the south edge
+``make targets-top``        PASS    765 spare cells, farthest flop 108.8 um, channels 30.24 um,
+                                    407 pins on their sides
+``make ir-budget``          PASS    VDD 0.170% + 0.427% = 0.746%, VSS 0.129% + 0.357% = 0.608% at
+                                    1.25 times the workload power (at most 2%)
 ``make flat-timing``        PASS    every register path meets setup and hold in the three modes at
-                                    both corners (worst setup +0.168 ns, worst hold +0.057 ns)
+                                    both corners (worst setup +0.108 ns, worst hold +0.055 ns)
 =========================== ======= =================================================================
 
-The figures of each flat timing session are in *Second layout pass*.
+The figures of each flat timing session of an earlier layout are in *Second layout pass*.

@@ -270,8 +270,18 @@ Each spare flop is then put on a scan chain, ahead of the nearest flop
 that is clocked by the same ``core_clk`` net, so that it can be shifted and
 tested like every other flop. Its scan enable joins that of the nearest
 such flop whose scan enable net drives fewer than 8 pins, to keep Liberty's
-fanout limit. A chain grows by the spares near it (285 to 297 flops in the
-partition).
+fanout limit. A chain grows by the spares near it, 0 to 15 of them, so the
+step then cuts the chains again: it joins the level's chains in the
+stitcher's order, which runs on from each chain's last flop to the next
+chain's first, and moves each cut to the flop nearest to an equal share.
+A cut stays between two scan flops of one clock domain, beside no lockup
+latch and after no synchronizer's first stage; the chain heads and tails
+stay with their ports, and only the links at the old and new cuts are
+rewired. The step traces every chain again and stops the flow on a fork,
+an inverted link, a chain that misses its port or a lost flop (``make
+spares-faults`` shows it stopping on a cut link). On runs part-10 and
+top-10 the partition's chains hold 289 or 290 flops and the top's own 272
+or 273.
 
 The clock tree takes leaf clusters of at most 8 sinks, because Liberty's
 fanout limit of 8 holds on clock nets too. Its skew is bounded

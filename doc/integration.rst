@@ -11,8 +11,8 @@ ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
 Every figure below names the run that produced it. The partition's figures
-come from run part-9 and the top's from run top-9, both made by one
-``make signoff`` run of commit ``81a710e`` (*Runs*, *Fourth layout pass*),
+come from run part-10 and the top's from run top-10, both made by one
+``make signoff`` run of commit ``526342f`` (*Runs*, *Fifth layout pass*),
 unless a figure names an earlier run.
 
 Views
@@ -95,31 +95,31 @@ north-south to the partitions' cells (*Floorplan and flow*, section Power
 grid).
 
 Power at the sustained fringe workload, at the typical corner, with the
-activity of the workload run of the testbench (runs part-9 and top-9):
+activity of the workload run of the testbench (runs part-10 and top-10):
 
 =============================== ============ =================== ======================
 level                           workload     1.25 times workload run
 =============================== ============ =================== ======================
-``ctp_part``, each              52.69 mW     65.87 mW            part-9
-whole block                     235.43 mW    294.29 mW           top-9, each partition
-                                                                 at its part-9 power
+``ctp_part``, each              52.78 mW     65.98 mW            part-10
+whole block                     236.20 mW    295.25 mW           top-10, each partition
+                                                                 at its part-10 power
 =============================== ============ =================== ======================
 
-At 1.2 V the whole block draws about 196 mA, or 245 mA at 1.25 times the
+At 1.2 V the whole block draws about 197 mA, or 246 mA at 1.25 times the
 power. The partitions' power comes from their own run, so the whole
 block's figure is an estimate for their share.
 
 The IR limit is 2% per rail at 1.25 times the workload power. The drops
 of the two levels add, and each level is judged at the workload power
 against its own share (0.6% for the partition and 1.0% for the top). The
-top's analysis carries each partition's 52.69 mW through the top's grid to
+top's analysis carries each partition's 52.78 mW through the top's grid to
 the partition's TopMetal1 pins.
 
 ====== ======================= ======================= ========================
-rail   partition (part-9)      top (top-9)             both at 1.25 times
+rail   partition (part-10)     top (top-10)            both at 1.25 times
 ====== ======================= ======================= ========================
-VDD    0.170% (2.04 mV)        0.400% (4.80 mV)        0.713%
-VSS    0.130% (1.56 mV)        0.358% (4.30 mV)        0.610%
+VDD    0.170% (2.03 mV)        0.427% (5.13 mV)        0.746%
+VSS    0.129% (1.55 mV)        0.357% (4.29 mV)        0.608%
 ====== ======================= ======================= ========================
 
 Clocks
@@ -271,18 +271,17 @@ gated clocks run while you shift. In functional use and in BIST hold
 ======================== ======================== ============================= =======
 chains                   flops per chain          lockup latches                run
 ======================== ======================== ============================= =======
-0 to 87 (partitions)     285 to 300               none (one clock)              part-9
-88 to 110 (top)          268 to 282               none                          top-9
-111 (top)                276, one on the falling  2, from ``core_clk`` to       top-9
+0 to 87 (partitions)     289 to 290               none (one clock)              part-10
+88 to 110 (top)          272 to 273               none                          top-10
+111 (top)                272, one on the falling  2, from ``core_clk`` to       top-10
                          edge                     ``fab_clk`` and to ``tck``
 ======================== ======================== ============================= =======
 
-A full load takes 300 shift cycles, about 12.0 us at 25 MHz. The project's
+A full load takes 290 shift cycles, about 11.6 us at 25 MHz. The project's
 scan shift simulation passed through all 112 chains of the top's final
-netlist (top-9) with the partition's final netlist (part-9) linked in,
-without a mismatch; the chains differ by 10.7% of the longest, over the
-10% that the requirements allow (see *What is not signed off*) (*Project
-checks*, section Scan shift). Capture and scan coverage have not been
+netlist (top-10) with the partition's final netlist (part-10) linked in,
+without a mismatch; the chains differ by 6.2% of the longest, within the
+10% that the requirements allow (*Project checks*, section Scan shift). Capture and scan coverage have not been
 simulated.
 
 Memory BIST through the TAP
@@ -334,16 +333,11 @@ What is not signed off
 ----------------------
 
 Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
-``81a710e`` (runs part-9 and top-9), and the release runs of sign-off
-(``signoff run --release``) on the same layouts passed at both levels
-(30 and 31 checks). The block is still not signed off as a whole, for these
-reasons:
+``526342f`` (runs part-10 and top-10), every project check of that run
+passed, and the release runs of sign-off (``signoff run --release``) on the
+same layouts (RELEASE_PENDING). No target of the requirements is open. What
+sign-off and the project's checks do not cover:
 
-- The top's 112 scan chains hold 268 to 300 flops, 10.7% of the longest
-  apart, where the requirements allow 10%. The project's scan shift check
-  fails it, so that ``make signoff`` ended with an error. Every chain
-  shifts without a mismatch and none holds more than 300 flops; a tester
-  loads the chains in 300 cycles either way.
 - No gate-level run simulates both final netlists together. The top's runs
   take the partitions as RTL and the partition's runs take the top as RTL.
 - Memory faults are simulated in two of the twenty macros, one bank and

@@ -338,3 +338,33 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - \-
      - fourth_pass.rst
+   * - dev-13
+     - ctp_part, ctp_top
+     - merged, filled GDS (development, chains cut again after the spare flops join them)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - fifth_pass.rst
+   * - part-10
+     - ctp_part
+     - merged, filled GDS; sign-off PASS (make signoff at 526342f, all project checks passed)
+     - +0.820 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 666,914
+     - fifth_pass.rst
+   * - top-10
+     - ctp_top
+     - merged, filled GDS; sign-off PASS (make signoff at 526342f, all project checks passed)
+     - +0.109 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 650,497
+     - fifth_pass.rst
