@@ -59,8 +59,12 @@ east edges are on Metal3, those on the south edge on Metal4. The block
 routes signals up to Metal5 and uses TopMetal1 and TopMetal2 for its
 supply, so no chip-level wire may cross it.
 
-The tables below are generated from the top's final DEF by
-``scripts/pin_table.py``. Run it again on a new layout:
+The edge of each port is fixed, but the pin placer chooses the positions
+along it in every build, so they moved between runs top-9 and top-10
+(221 of the 407 signal pins, ``tms`` by 2.46 mm along the south edge). Take the positions from the release
+that you integrate; a chip plan that needs them fixed would have to pin
+them in the flow. The tables below are generated from the top's final DEF
+by ``scripts/pin_table.py``. Run it again on a new layout:
 
 ::
 
@@ -335,7 +339,7 @@ What is not signed off
 Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
 ``526342f`` (runs part-10 and top-10), every project check of that run
 passed, and the release runs of sign-off (``signoff run --release``) on the
-same layouts (RELEASE_PENDING). No target of the requirements is open. What
+same layouts passed at both levels (30 and 31 checks). No target of the requirements is open. What
 sign-off and the project's checks do not cover:
 
 - No gate-level run simulates both final netlists together. The top's runs

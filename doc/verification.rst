@@ -522,6 +522,18 @@ two ``tag`` mutants (``rtl/ctp_part_banks.sv`` lines 194 and 197) and the
 flush coefficient's bit 7 (``rtl/ctp_part_interp.sv`` line 89), for the
 reasons in the table above.
 
+The release run on run part-10 (layout of commit ``526342f``) drew its
+mutants from the new netlist, and caught 26 of 30 (86.7%, the bar is 85%)
+and 18 of 20 in the control draw; the check passed. Its survivors are the
+two ``tag`` mutants, the flush coefficient's bit 7 and ``lane_real`` stuck
+at 0 in ``stage_real`` (``rtl/ctp_part_interp.sv`` line 65), and in the
+control draw ``!interp_busy`` stuck at 1 in ``out_idle``
+(``rtl/ctp_part.sv`` line 311) and ``lane_valid`` inverted as the load
+condition of ``base_b`` (``rtl/ctp_part_interp.sv`` line 74), all for the
+reasons in the table and the paragraph above. The partition's unit
+testbench catches the ``stage_real`` and ``out_idle`` mutants, but it does
+not count at a release.
+
 Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
 94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
 and 99.2% of branches (482 of 486) after them. The background BG reads now

@@ -368,3 +368,13 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 650,497
      - fifth_pass.rst
+   * - part-10, top-10 release
+     - ctp_part, ctp_top
+     - sign-off --release on the layouts of part-10 and top-10: PASS and PASS
+     - +0.820, +0.109 (sign-off)
+     - 0
+     - +0.101, +0.028 (sign-off)
+     - 0
+     - 0
+     - \-
+     - fifth_pass.rst

@@ -140,3 +140,82 @@ with 5.0% of the die above 100%, and 101% in the partition:
 
 .. image:: ../doc/images/ctp_top_congestion_top10.png
    :width: 700
+
+Flat timing of the run, every partition copy as its final netlist with its
+parasitics (``make flat-timing``; port paths reported, paths between
+registers judged):
+
+====== ====== ======================= =======================
+mode   corner register setup / hold   with port paths
+====== ====== ======================= =======================
+func   slow   +0.108 / +0.256 ns      +0.108 / +0.148 ns
+func   fast   +1.347 / +0.102 ns      +1.347 / +0.028 ns
+bist   slow   +0.108 / +0.256 ns      +0.108 / +0.148 ns
+bist   fast   +1.347 / +0.102 ns      +1.347 / +0.028 ns
+shift  slow   +16.015 / +0.222 ns     +2.037 / +0.194 ns
+shift  fast   +17.722 / +0.055 ns     +2.523 / +0.039 ns
+====== ====== ======================= =======================
+
+Views, timing model and hand-off report (part-10, top-10)
+---------------------------------------------------------
+
+``make views`` built every hand-off view from this run's databases and
+sign-off's extraction of them, in a clean checkout of ``526342f`` on the
+same build folder (``build/views/MANIFEST.csv``: 20 files, each with its
+checksum, the commit, a clean tree and the level's sign-off verdict).
+Each written SDC timed its level within 0.5 ps of the constraints that it
+came from. ``make model-compare`` timed the boundary paths of the four
+partition copies with the partition's Liberty views and flat: every
+comparison is within 17 ps (the slow corner's ``bist_*`` inputs, where the
+model is the pessimistic one), against the tolerance of 30 ps
+(``runs/model_compare.rst``). ``make handoff-report`` wrote the IR and
+test report of each level with 0 items not met.
+
+Release runs (part-10, top-10)
+------------------------------
+
+``make release-signoff`` ran ``signoff run --release`` on the layouts of
+the run above, the partition first with its own output folder, then the
+top reading the partition's release run, in 90 minutes:
+
+::
+
+  SIGNOFF PASS ctp_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ctp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  PASS  drc          3 of 3 items passed, 3727 s
+          note: black boxes, not checked inside: ctp_part (passed in build/signoff/ctp_part.release/report.json)
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       16 of 16 items passed, 0 s
+
+At a release only the top-level runs count for the mutants. The
+partition's draw, made from the new netlist, caught 26 of 30 (86.7%, bar
+85%) and 18 of 20 in control logic; the top's 27 of 30 and 17 of 20. The
+record check compared each run's figures with ``runs/signoff.csv`` (15
+and 16 items) and passed. The survivors, with the reasons read from the RTL
+(*Verification*, section Mutants and coverage):
+
+============================================ =============================================
+survivor                                     why no top-level run catches it
+============================================ =============================================
+partition: ``tag[3]`` bit of ``lane_weight`` ``tag[2]`` holds the same command whenever
+and of the lane half of ``lane_bank0``       one leaves ``tag[3]``, since commands are at
+(``ctp_part_banks.sv`` lines 194 and 197)    least two cycles apart
+partition: bit 7 of the flush coefficient    a flush command's word never reaches a
+(``ctp_part_interp.sv`` line 89)             depth beat
+partition: ``lane_real`` stuck at 0 in       the interpolator's busy flag reaches only the
+``stage_real`` (``ctp_part_interp.sv`` line  quiet condition of BIST, which the
+65); control: ``!interp_busy`` stuck at 1 in sequencer's flush frames hold off; the
+``out_idle`` (``ctp_part.sv`` line 311)      partition's unit testbench catches both
+partition control: ``lane_valid`` inverted   a command two cycles later still meets the
+as the load condition of ``base_b``          register in time
+(``ctp_part_interp.sv`` line 74)
+top: ``aligned`` inverted in                 as listed in *Verification*
+``segment_open``, ``do_pop`` in the fill
+count of ``u_part1``, the hazard limit of
+``u_part3``
+top control: ``~guard`` in a bank's BIST     as listed in *Verification*
+memory enable, ``request_seen`` in the
+bridge's ``busy``, ``settle_busy`` in the
+BIST's quiet condition
+============================================ =============================================

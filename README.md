@@ -66,7 +66,7 @@ both levels' whole sign-off in one run, flat timing across
 the levels, the IR budget with the partitions' current carried through the
 top's grid, the reset, target and floorplan checks, the hand-off views and
 the partition's timing model against flat timing (every boundary path
-within 30 ps, `runs/model_compare.rst`).
+within 17 ps, against 30 ps allowed, `runs/model_compare.rst`).
 
 Open: no target of the requirements is open on the run above.
 
@@ -81,20 +81,29 @@ extraction and a second functional pass after the shift-mode hold repair
 to agree with sign-off; the partition's timing model has no arc for
 `scan_en`, which flat timing covers; equivalence runs with its control
 rule off at both levels; flat timing reports port paths and judges only
-paths between registers.
+paths between registers; the top's pin positions along their edges are
+chosen by the pin placer in each build (221 of its 407 signal pins moved
+between top-9 and top-10), while the partition's stay fixed.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the tag `v1.0`. Its layouts, hand-off views and figures
-come from commit `81a710e` (`make signoff`, runs part-9 and top-9); the
-commits after it up to the tag add records and documents and reword one
-line of the hand-off report, and change no input of either layout.
-`make release-signoff` ran `signoff run --release` on the same layouts,
-each level with its own output folder: `SIGNOFF PASS ctp_part` (30 checks)
-and `SIGNOFF PASS ctp_top` (31 checks), mutants at 27 of 30 on each level
-by the top-level runs alone (bar 85%), recorded in `runs/fourth_pass.rst`.
-The release is **not signed off as a whole** on one target, the top's scan
-chain balance (10.7% where 10% is allowed); see Open above.
+Version 1.1 is the tag `v1.1`. Its layouts, hand-off views and figures
+come from commit `526342f` (`make signoff`, runs part-10 and top-10, with
+every project check passing); the commits after it up to the tag add
+records, documents and the `spares-faults` target, and change no input of
+either layout. `make release-signoff` ran `signoff run --release` on the
+same layouts, each level with its own output folder: `SIGNOFF PASS
+ctp_part` (30 checks) and `SIGNOFF PASS ctp_top` (31 checks), mutants at 26
+of 30 (partition) and 27 of 30 (top) by the top-level runs alone (bar
+85%), recorded in `runs/fifth_pass.rst`. `make views` built the hand-off
+views of that run into `build/views` with their manifest, `make
+model-compare` found every boundary path of the partition's timing model
+within 17 ps of flat timing, and `make handoff-report` lists no item not
+met at either level.
+
+Version 1.0 (tag `v1.0`, layouts of commit `81a710e`) passed both levels'
+sign-off and release runs but not the top's scan chain balance (268 to 300
+flops, 10.7% apart where 10% is allowed); 1.1 replaces it.
 
 ## Using the repository
 
