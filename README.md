@@ -18,8 +18,8 @@ partitions `ctp_part`, each with five SRAM macros.
 Every figure below comes from one `make signoff` run from a clean checkout
 of commit `526342f` in an empty build folder (runs part-10 and top-10,
 recorded in `runs/fifth_pass.rst`), unless its row names another run. The
-commits after `526342f` change records, documents, a fault target and
-report scripts, not the inputs of either layout.
+commits after `526342f` add records, documents and a fault target for
+the spare step (`make spares-faults`), not inputs of either layout.
 
 Both levels pass their whole sign-off in that run: `SIGNOFF PASS ctp_part`
 (29 checks) and `SIGNOFF PASS ctp_top` (30 checks), and all eight of the
