@@ -3,17 +3,26 @@
 BACKEND_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Spare cells
-# Spares are 2% of the level's cells, in groups that reach every flop within
-# 150 um. The groups are seeded 130 um apart so that legalization can move
-# them without losing a flop.
+# Every group holds the same mix, made for metal-only patches: a scan flop
+# for a new state bit, two buffers and two inverters for fanout trees
+# (Liberty allows 8 loads) and polarity, a delay cell to pad a hold path,
+# the four two-input gates so that no patch needs an extra inverter, a
+# multiplexer for a mode select, and an AOI21 and an OAI21 for the
+# next-state term of a register with enable. The groups are seeded 130 um
+# apart so that legalization can move them without leaving a flop farther
+# than 150 um from a spare flop. Spares must make 2% of the level's other
+# cells at the final layout, and the clock tree and the repairs added 5.4%
+# (partition) and 10.7% (top) to the cells after this step in release
+# 1.1, so the step plans for 15% more cells and adds groups if the reach
+# alone gives too few.
 export PRE_CTS_TCL = $(BACKEND_DIR)/spares.tcl
 export SPARE_SHARE = 2.0
+export SPARE_GROWTH = 1.15
 export SPARE_REACH = 130
 export SPARE_LIMIT = 150
 export SPARE_CLOCK = core_clk
-export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 \
-  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 \
-  sg13g2_and2_1 sg13g2_xor2_1 sg13g2_inv_2
+export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_inv_2 sg13g2_inv_2 \
+  sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on the clock nets too, so the leaf

@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set spare_count [expr {int(ceil($cell_count * $::env(SPARE_SHARE) / 100.0))}]
+set spare_count [expr {int(ceil($cell_count * $::env(SPARE_GROWTH) * $::env(SPARE_SHARE) / 100.0))}]
+set group_size [llength $::env(SPARE_CELLS)]
 
 proc inst_center {inst} {
   set box [$inst getBBox]
@@ -43,24 +44,35 @@ proc nearest_group {point centers} {
 # The flops are taken band by band, so the groups come out roughly on a
 # grid and always stand where cells can be placed. SPARE_REACH is kept
 # below the limit because legalization moves the groups a little.
-set ordered {}
-foreach flop $flops {
-  lassign [inst_center $flop] x y
-  lappend ordered [list [expr {int($y / $reach)}] $x $y]
-}
-set ordered [lsort -integer -index 1 [lsort -integer -index 0 $ordered]]
-set centers {}
-foreach item $ordered {
-  lassign $item band x y
-  set distance [nearest_group [list $x $y] $centers]
-  if {$distance < 0 || $distance > $reach} {
-    lappend centers [list $x $y]
+proc seed_groups {flops reach} {
+  set ordered {}
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    lappend ordered [list [expr {int($y / $reach)}] $x $y]
   }
+  set ordered [lsort -integer -index 1 [lsort -integer -index 0 $ordered]]
+  set centers {}
+  foreach item $ordered {
+    lassign $item band x y
+    set distance [nearest_group [list $x $y] $centers]
+    if {$distance < 0 || $distance > $reach} {
+      lappend centers [list $x $y]
+    }
+  }
+  return $centers
+}
+
+# Seed closer when the reach alone gives too few groups for the share
+set seed_reach $reach
+set centers [seed_groups $flops $seed_reach]
+while {[llength $centers] * $group_size < $spare_count} {
+  set seed_reach [expr {$seed_reach * 0.9}]
+  set centers [seed_groups $flops $seed_reach]
 }
 set group_count [llength $centers]
-set group_size [expr {max(int(ceil(double($spare_count) / $group_count)), 2)}]
-puts [format "spares: %d cells need %d spares, %d groups of %d within %.0f um of every flop" \
-  $cell_count $spare_count $group_count $group_size $::env(SPARE_REACH)]
+puts [format "spares: %d cells, %d more planned after the tree and repair, need %d spares: %d groups of %d seeded %.0f um apart" \
+  $cell_count [expr {int($cell_count * ($::env(SPARE_GROWTH) - 1))}] $spare_count $group_count $group_size \
+  [expr {$seed_reach / $dbu}]]
 
 # Find the fence region, if any, that holds a point
 # The capture strips at the macro pins are regions, so a group seeded on a
@@ -710,11 +722,17 @@ foreach flop $flops {
 }
 set created [expr {$group_count * $group_size}]
 set spare_flops 0
+set kinds [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {![regexp {^spare_\d+_\d+$} [$inst getName]]} {
+    continue
+  }
+  dict incr kinds [[$inst getMaster] getName]
+  if {[$inst findITerm CLK] ne "NULL"} {
     incr spare_flops
   }
 }
+puts "spares: by kind [join [lmap {kind count} $kinds {format %s=%d $kind $count}] {, }]"
 puts [format "spares: %d spare cells in %d groups (%.2f%% of %d), %d of them scan flops, farthest flop %.1f um from a group" \
   $created $group_count [expr {100.0 * $created / $cell_count}] $cell_count $spare_flops [expr {$farthest / $dbu}]]
 if {$farthest > $limit} {
