@@ -19,6 +19,11 @@ DECAP_PREFIX = "sg13g2_decap_"
 FILL_PREFIX = "sg13g2_fill_"
 ANTENNA_PREFIX = "sg13g2_antenna"
 SPARE_PREFIX = "spare_"
+TIE_PREFIX = "sg13g2_tie"
+OUTPUTS = ("X", "Y", "Q", "Q_N")
+
+# Cells that pass a scan chain on: repair's buffers and inverters, and lockup latches
+REPEATER = re.compile(r"sg13g2_(buf_|inv_|dlygate|dllrq_)")
 FLOP = re.compile(r"sg13g2_s?df")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 
@@ -94,20 +99,75 @@ def spare_groups(spares):
     return groups
 
 
-def check_spares(results, cells):
-    spares = {name: center(*item) for name, item in cells.items() if name.startswith(SPARE_PREFIX)}
+def pin_nets(design):
+    nets = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            nets[(instance, pin)] = net_name
+    return nets
+
+
+def scan_link_only(design, nets, net_name, driver, seen):
+    """Whether a net feeds nothing but scan data inputs and scan_out ports."""
+    if net_name in seen:
+        return True
+    seen.add(net_name)
+    for instance, pin in design["nets"][net_name]["connections"]:
+        if (instance, pin) == driver or pin == "SCD" or pin.startswith("scan_in"):
+            continue
+        if instance == "PIN":
+            if not pin.startswith("scan_out"):
+                return False
+            continue
+        master = design["components"].get(instance, {}).get("master", "")
+        if not REPEATER.match(master):
+            return False
+        outputs = [(instance, name) for name in OUTPUTS if (instance, name) in nets]
+        if not outputs or not all(scan_link_only(design, nets, nets[output], output, seen) for output in outputs):
+            return False
+    return True
+
+
+def check_spares(results, design, cells):
+    ties = {name for name, item in cells.items()
+            if name.startswith(SPARE_PREFIX) and item[0]["master"].startswith(TIE_PREFIX)}
+    spares = {name: center(*item) for name, item in cells.items() if name.startswith(SPARE_PREFIX) and name not in ties}
     spare_flops = [name for name in spares if SCAN_FLOP.match(cells[name][0]["master"])]
     logic = {name: item for name, item in cells.items()
-             if not item[0]["master"].startswith((DECAP_PREFIX, ANTENNA_PREFIX)) and name not in spares}
+             if not item[0]["master"].startswith((DECAP_PREFIX, ANTENNA_PREFIX)) and not name.startswith(SPARE_PREFIX)}
     needed = math.ceil(SPARE_SHARE * len(logic))
     if not spares:
-        results.report("spares", False, "the layout holds no %s* cells yet (at least %d for %d cells, %.0f%%)"
-                       % (SPARE_PREFIX, needed, len(logic), 100 * SPARE_SHARE))
+        results.report("spares", False, "the layout holds no spare gates or flops yet (at least %d for %d cells, %.0f%%)"
+                       % (needed, len(logic), 100 * SPARE_SHARE))
         results.report("spare flops", False, "no spare scan flops")
         results.report("spare reach", False, "no spare groups, so no flop is within %.0f um of one" % SPARE_REACH)
         return
-    results.report("spares", len(spares) >= needed, "%d %s* cells for %d other cells (at least %d, %.0f%%)"
-                   % (len(spares), SPARE_PREFIX, len(logic), needed, 100 * SPARE_SHARE))
+
+    # Find the spares that a patch has taken
+    # A spare counts as used once an output drives anything but the scan
+    # chain that the spare step stitched its flop into.
+    nets = pin_nets(design)
+    used = set()
+    for name in spares:
+        for output in OUTPUTS:
+            net = nets.get((name, output))
+            if net is not None and not scan_link_only(design, nets, net, (name, output), set()):
+                used.add(name)
+    unused = len(spares) - len(used)
+
+    # List the spares by kind
+    kinds = {}
+    for name in spares:
+        master = cells[name][0]["master"]
+        count = kinds.setdefault(master, [0, 0])
+        count[1 if name in used else 0] += 1
+    for master in sorted(kinds):
+        print("note spare inventory: %s %d unused, %d used" % (master, kinds[master][0], kinds[master][1]))
+
+    results.report("spares", unused >= needed,
+                   "%d unused spare gates and flops (%d used, %d tie cells not counted) for %d other cells, %.2f%% "
+                   "(at least %d, %.0f%%)" % (unused, len(used), len(ties), len(logic), 100.0 * unused / len(logic),
+                                              needed, 100 * SPARE_SHARE))
     results.report("spare flops", bool(spare_flops), "%d spare scan flops" % len(spare_flops))
 
     # Measure every flop against the groups that hold a spare flop
@@ -180,16 +240,44 @@ def check_pin_sides(results, design, level):
                    % (count, len(wrong), " (first %s)" % wrong[0] if wrong else ""))
 
 
+def check_pin_positions(results, design, path):
+    fixed = {}
+    for line in open(path):
+        match = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
+        if match:
+            fixed[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+        elif line.strip() and not line.startswith("#"):
+            raise ValueError("unparsed line in %s: %s" % (path, line.strip()))
+    moved = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if name not in fixed or len(pin["shapes"]) != 1:
+            moved.append("%s has %s" % (name, "no fixed position" if name not in fixed else "%d shapes" % len(pin["shapes"])))
+            continue
+        layer, x0, y0, x1, y1 = pin["shapes"][0]
+        want_layer, want_x, want_y = fixed.pop(name)
+        if layer != want_layer or abs((x0 + x1) / 2 - want_x) > 0.001 or abs((y0 + y1) / 2 - want_y) > 0.001:
+            moved.append("%s at %s (%.3f %.3f), fixed at %s (%.3f %.3f)" % (
+                name, layer, (x0 + x1) / 2, (y0 + y1) / 2, want_layer, want_x, want_y))
+    moved += ["%s fixed but not in the layout" % name for name in sorted(fixed)]
+    signal = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+    results.report("pin positions", bool(signal) and not moved,
+                   "%d signal pins against %s, %d moved%s" % (len(signal), path, len(moved),
+                                                      " (first %s)" % moved[0] if moved else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("part", "top"), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pin-positions", help="fixed pin positions that the layout must keep")
     args = parser.parse_args()
 
     results = Results()
     try:
-        for path in [args.def_file] + args.lef:
+        for path in [args.def_file] + args.lef + ([args.pin_positions] if args.pin_positions else []):
             if not os.path.isfile(path):
                 raise ValueError("missing file %s" % path)
         print("targets: reading %s" % args.def_file, flush=True)
@@ -199,9 +287,11 @@ def main():
         print("targets: %d components, %d standard cells without fill" % (len(design["components"]), len(cells)))
 
         check_decap(results, cells, args.level)
-        check_spares(results, cells)
+        check_spares(results, design, cells)
         check_channels(results, design, lefs, args.level)
         check_pin_sides(results, design, args.level)
+        if args.pin_positions:
+            check_pin_positions(results, design, args.pin_positions)
     except Exception as error:
         print("FAIL targets: the check stopped on %s: %s" % (type(error).__name__, error))
         return 1
