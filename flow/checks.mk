@@ -101,9 +101,11 @@ targets-part:
 	$(TARGET_CHECK) --level part --def $(TARGETS_PART_DEF) $(addprefix --lef ,$(CHECK_LEFS))
 
 targets-top:
-	$(TARGET_CHECK) --level top --def $(TARGETS_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef)
+	$(TARGET_CHECK) --level top --def $(TARGETS_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) \
+	  --pin-positions flow/ctp_top/pin_positions.tcl
 
-# Show that the target check fails when u_part3 moves 20 um east
+# Show that the target check fails when u_part3 moves 20 um east, and
+# when the pin tms moves 4.8 um along the south edge
 targets-top-faults:
 	@mkdir -p $(CHECKS)/targets
 	awk '/^ *- u_part3 ctp_part / {$$7 = $$7 + 20000} {print}' $(TARGETS_TOP_DEF) > $(CHECKS)/targets/wide_channel.def
@@ -112,6 +114,12 @@ targets-top-faults:
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/wide_channel.log 2>&1
 	grep '^FAIL channels' $(CHECKS)/targets/wide_channel.log
 	@echo "targets-top-faults: wide channel caught"
+	awk '/^ *- tms / {pin = 1} pin && /PLACED/ {$$4 = $$4 + 4800; pin = 0} {print}' $(TARGETS_TOP_DEF) > $(CHECKS)/targets/moved_pin.def
+	@if cmp -s $(TARGETS_TOP_DEF) $(CHECKS)/targets/moved_pin.def; then echo "targets-top-faults: fault not planted"; exit 1; fi
+	-$(TARGET_CHECK) --level top --def $(CHECKS)/targets/moved_pin.def --pin-positions flow/ctp_top/pin_positions.tcl \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/moved_pin.log 2>&1
+	grep '^FAIL pin positions' $(CHECKS)/targets/moved_pin.log
+	@echo "targets-top-faults: moved pin caught"
 
 # IR drop of both levels at 1.25 times the workload power
 IR_PART_LAYOUT ?= $(CHECK_PART_RESULTS)/6_final.def

@@ -261,7 +261,7 @@ TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) PART_RESULTS=$(abspath $(PART_
 TOP_SYNTH_INPUTS = $(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/ctp_top.common.sdc $(PART_ABSTRACT)
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) flow/common/outline.tcl flow/common/scan_swap.tcl \
   flow/common/tracks.tcl flow/ctp_top/macros.tcl flow/ctp_top/pdn.tcl flow/ctp_top/taps.tcl flow/ctp_top/stacks.tcl flow/common/pdn_check.tcl
-TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl \
+TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/ctp_top/pins.tcl flow/ctp_top/pin_positions.tcl flow/common/place_repair.tcl flow/common/place_gate.tcl \
   flow/common/signal_tree.tcl
 TOP_CTS_INPUTS = flow/common/backend.mk flow/common/spares.tcl flow/common/cts_post.tcl flow/ctp_top/cts_post.tcl
 TOP_ROUTE_INPUTS = flow/common/route_setup.tcl flow/ctp_top/block_antennas.tcl flow/common/antenna.tcl flow/common/decap.tcl \

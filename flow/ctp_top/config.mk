@@ -72,6 +72,8 @@ export PINS_EAST = dep_*
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+# Pin positions of release 1.1, held for every later build and the ECO
+export PIN_POSITIONS = $(TOP_DIR)/pin_positions.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
