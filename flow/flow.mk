@@ -318,15 +318,20 @@ route-top: top-inputs
 # routed database before the filler cells go in, with every corner loaded,
 # and is redone whenever the routed database changes. Its buffers took a
 # register read path of the functional mode 0.16 ns under its slack, so
-# setup of the functional mode is repaired again after it.
+# setup of the functional mode is repaired again after it, and its hold
+# too: release 1.1 left the removal check of trst_n into the TAP 0.028 ns
+# over hold at the fast corner, since no hold repair of the functional
+# mode ran on the routed wires. Both passes keep 0.1 ns, so that sign-off
+# reads at least 0.05 ns and a later reroute near the TAP has some in hand.
 TOP_ECO_HOLD_SDC = constraints/ctp_top.shift.sdc
 TOP_ECO_CORNERS = slow fast typ
-TOP_ECO_HOLD_MARGIN = 0.05
+TOP_ECO_HOLD_MARGIN = 0.1
 
 .PHONY: eco-top
 eco-top: top-inputs
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/5_2_route.odb
-	@if [ "$$(sha256sum < $(TOP_RESULTS)/5_2_route.odb)" != "$$(cat $(TOP_RESULTS)/stamps/eco_hold 2>/dev/null)" ]; then \
+	@if [ "$$({ sha256sum < $(TOP_RESULTS)/5_2_route.odb; echo '$(TOP_ECO_CORNERS) $(TOP_ECO_HOLD_MARGIN)'; } | sha256sum)" \
+	  != "$$(cat $(TOP_RESULTS)/stamps/eco_hold 2>/dev/null)" ]; then \
 	  echo "flow: hold repair of the shift mode on the routed top"; \
 	  ECO_HOLD_SDC=$(abspath $(TOP_ECO_HOLD_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
@@ -334,12 +339,12 @@ eco-top: top-inputs
 	  grep -q "^eco_hold: written" $(TOP_LOGS)/5_2_route_eco.log || exit 1; \
 	  grep -E "^eco:|Number of violations" $(TOP_LOGS)/5_2_route_eco.log | tail -n 4; \
 	  echo "flow: setup repair of the functional mode after the hold repair"; \
-	  ECO_HOLD_SDC=$(abspath $(TOP_FLOW_SDC)) \
+	  ECO_HOLD_SDC=$(abspath $(TOP_FLOW_SDC)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_setup \
 	    CORNERS="slow fast" > /dev/null || exit 1; \
 	  grep -q "^eco_hold: written" $(TOP_LOGS)/5_2_route_eco_setup.log || exit 1; \
 	  grep -E "^eco:|Number of violations" $(TOP_LOGS)/5_2_route_eco_setup.log | tail -n 4; \
-	  sha256sum < $(TOP_RESULTS)/5_2_route.odb > $(TOP_RESULTS)/stamps/eco_hold; \
+	  { sha256sum < $(TOP_RESULTS)/5_2_route.odb; echo '$(TOP_ECO_CORNERS) $(TOP_ECO_HOLD_MARGIN)'; } | sha256sum > $(TOP_RESULTS)/stamps/eco_hold; \
 	fi
 
 finish-top: eco-top
