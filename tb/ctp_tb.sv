@@ -24,6 +24,11 @@ module ctp_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
 
+  // IDCODE from Nandina-CTP interface, section TAP instructions
+  // The value is typed in rather than taken from ctp_pkg, because the RTL
+  // reads that package and a changed constant would otherwise still pass.
+  localparam logic [31:0] EXPECTED_IDCODE = 32'h1C7B_0001;
+
   // Latency bound from the last camera beat of a segment to its dep_last
   localparam int IDLE_LATENCY_BOUND = 8000;
 
@@ -657,8 +662,8 @@ module ctp_tb;
   task automatic tap_check_idcode(string what);
     logic [63:0] captured;
     tap_shift_dr(32, 64'h0, captured);
-    if (captured[31:0] !== IDCODE)
-      note_error($sformatf("%s: IDCODE %08h, expected %08h", what, captured[31:0], IDCODE));
+    if (captured[31:0] !== EXPECTED_IDCODE)
+      note_error($sformatf("%s: IDCODE %08h, expected %08h", what, captured[31:0], EXPECTED_IDCODE));
     else
       $display("[%0t] %s: IDCODE %08h", $time, what, captured[31:0]);
   endtask
@@ -1240,8 +1245,8 @@ module ctp_tb;
     tap_check_bypass("BYPASS loaded through Pause-IR");
     tap_shift_ir_paused(4'b0000, 1'b1);
     tap_shift_dr_paused(32, 16, captured);
-    if (captured[31:0] !== IDCODE)
-      note_error($sformatf("IDCODE scanned through Pause-DR: %08h, expected %08h", captured[31:0], IDCODE));
+    if (captured[31:0] !== EXPECTED_IDCODE)
+      note_error($sformatf("IDCODE scanned through Pause-DR: %08h, expected %08h", captured[31:0], EXPECTED_IDCODE));
     tap_pass_dr_unshifted();
     tap_check_idcode("IDCODE after a DR pass without Shift-DR");
     $display("[%0t] TAP scans through Pause-IR and Pause-DR checked", $time);
