@@ -91,6 +91,31 @@ sim: $(BUILD)/lists/bench.f
 	tail -n 5 $(BUILD)/sim/$(RUN).log
 	tail -n 1 $(BUILD)/sim/$(RUN).log | grep -qx 'BENCH PASS'
 
+# Show the IDCODE check failing on a package copy whose IDCODE differs in one bit
+IDCODE_FAULT_BIT ?= 28
+IDCODE_FAULTS := $(BUILD)/idcode-faults
+
+.PHONY: idcode-faults
+idcode-faults: $(BUILD)/lists/bench.f
+	@mkdir -p $(IDCODE_FAULTS)
+	@value=$$(sed -n "s/^ *localparam logic \[31:0\] IDCODE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/ctp_pkg.sv | tr -d _); \
+	if [ -z "$$value" ]; then echo "idcode-faults: no IDCODE constant in rtl/ctp_pkg.sv"; exit 1; fi; \
+	if [ $(IDCODE_FAULT_BIT) -lt 0 ] || [ $(IDCODE_FAULT_BIT) -gt 31 ]; then echo "idcode-faults: bit $(IDCODE_FAULT_BIT) is outside IDCODE"; exit 1; fi; \
+	printf '%08x\n' $$(( 0x$$value ^ (1 << $(IDCODE_FAULT_BIT)) )) > $(IDCODE_FAULTS)/idcode; \
+	echo "idcode-faults: IDCODE $$value with bit $(IDCODE_FAULT_BIT) flipped is $$(cat $(IDCODE_FAULTS)/idcode)"
+	sed "s/\(localparam logic \[31:0\] IDCODE = 32'h\)[0-9A-Fa-f_]*;/\1$$(cat $(IDCODE_FAULTS)/idcode);/" \
+	  rtl/ctp_pkg.sv > $(IDCODE_FAULTS)/ctp_pkg.sv
+	@if cmp -s rtl/ctp_pkg.sv $(IDCODE_FAULTS)/ctp_pkg.sv; then echo "idcode-faults: fault not planted"; exit 1; fi
+	sed "s:^rtl/ctp_pkg.sv$$:$(IDCODE_FAULTS)/ctp_pkg.sv:" $(BUILD)/lists/bench.f > $(IDCODE_FAULTS)/bench.f
+	@if grep -qx rtl/ctp_pkg.sv $(IDCODE_FAULTS)/bench.f || ! grep -qx $(IDCODE_FAULTS)/ctp_pkg.sv $(IDCODE_FAULTS)/bench.f; then \
+	  echo "idcode-faults: the file list does not take the copy"; exit 1; fi
+	@echo "idcode-faults: +test=tap, seed $(SEED)"
+	@if $(call simulate,tap,$(IDCODE_FAULTS)/bench.f,$(IDCODE_FAULTS)/tap.log); then \
+	  tail -n 1 $(IDCODE_FAULTS)/tap.log; echo "idcode-faults: the wrong IDCODE passed the tap run"; exit 1; fi
+	grep -m 3 -E "ERROR .*IDCODE.* $$(cat $(IDCODE_FAULTS)/idcode), expected" $(IDCODE_FAULTS)/tap.log
+	grep -m 1 '^BENCH FAIL: tap' $(IDCODE_FAULTS)/tap.log
+	@echo "idcode-faults: wrong IDCODE caught"
+
 # Synthesis
 .PHONY: synth-part synth-top
 synth-part: $(BUILD)/synth/ctp_part/netlist.v

@@ -195,8 +195,11 @@ fab_reset      fringe_identity segments 0 to 3 bit-exact while six fabric       
                entry changed.
 tap            ``trst_n`` released on a falling edge with TMS low at the next    R6
                rising edge, and an IR scan of BYPASS started on that edge.
-               The captured IR, the bypass bit and IDCODE (0x1C7B0001) are
-               checked, and an unused code (0101) must act as BYPASS. BYPASS is
+               The captured IR, the bypass bit and IDCODE are checked, and an
+               unused code (0101) must act as BYPASS. IDCODE is compared with
+               0x1C7B0001 as *Nandina-CTP interface*, TAP instructions, gives
+               it, typed into the bench and not read from the RTL package,
+               so a changed constant fails the run. BYPASS is
                then loaded in two parts through Pause-IR, IDCODE is selected by
                an IR pass without Shift-IR and read in two parts through
                Pause-DR, and a DR pass without Shift-DR must leave it selected.
@@ -568,6 +571,12 @@ reset in test mode. The checks for unknown values and for an
 ERROR without its second cycle, the ERROR responses of the two AHB writes at
 the end of the core_reset run, the background reads and the ``tdo`` checks in
 the pause states have not been seen to fail.
+
+``make idcode-faults`` runs tap on a copy of the RTL package in the build
+folder whose IDCODE has bit 28 flipped (0x0C7B0001), and passes only if the
+run fails with that IDCODE reported. The run failed with all four IDCODE reads
+and the Pause-DR read in error (5 errors), and the same copy passed the tap
+run while the bench still compared with the package constant.
 
 What is not checked
 -------------------
