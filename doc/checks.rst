@@ -127,8 +127,12 @@ target       rule
 ============ ======================================================================
 decap        ``sg13g2_decap_*`` cells cover at least 4% of the area of the
              partition's other standard cells (fill cells and macros left out)
-spares       cells named ``spare_*`` number at least 2% of the level's other
-             standard cells (fill, decap and antenna diodes left out)
+spares       unused spare gates and flops (cells named ``spare_*``, their
+             groups' tie cells left out) number at least 2% of the level's
+             other standard cells (fill, decap, antenna diodes and spares
+             left out); a spare whose output drives anything but its own scan
+             link counts as used, and the check lists spares by kind, used
+             and unused apart
 spare flops  at least one spare is a scan flop
 spare reach  every flop of the level lies within 150 um (centre to centre) of
              a spare group that holds a spare scan flop; spares less than
@@ -138,6 +142,8 @@ channels     the partitions stand in one row, with every channel between
 pin sides    ``cam_*`` on the west edge, ``dep_*`` on the east edge and every
              other signal pin on the south edge at the top, every pin on the
              south edge of the partition
+pin position every signal pin of the top stands on the layer and at the
+             centre that ``flow/ctp_top/pin_positions.tcl`` fixes (top only)
 ============ ======================================================================
 
 Decap is judged in the partition only, and the top's share is printed as a
@@ -149,7 +155,13 @@ settings.
 
 ``make targets-top-faults`` moves ``u_part3`` 20 um east in a copy of the
 top DEF, which widens the channel between ``u_part2`` and ``u_part3`` to
-50.24 um, and passes only when the channel target fails.
+50.24 um, and passes only when the channel target fails. It then moves the
+pin ``tms`` 4.8 um along the south edge and passes only when the pin
+position target fails. The spare count was seen failing on the final
+partition of release 1.1 (648 spare gates and flops for 32,666 other
+cells, 1.98%), and the pin positions on the top of the build before it
+(221 of 407 pins away from their fixed places). The run record of the
+sixth pass keeps both outputs.
 
 IR drop of both levels
 ----------------------

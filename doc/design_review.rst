@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review read the plan and the
-requirements again later and found four more cases (C1 to C4). Each finding
-below held for the plan as first written. The fix is in the specification,
+requirements again later and found four more cases (C1 to C4). The plan
+for a metal-only ECO of the top (a diagnostic RAW mode in CTRL and IDCODE
+version 2) was read against release 1.1 by concrete cases (E1 to E5),
+without running anything. Each finding below held for the plan or the
+release as first written. The fix is in the specification,
 and the last column names the testbench run (``+test=NAME``) or assertion
 that covers it.
 
@@ -127,3 +130,59 @@ that covers it.
      - The segment in progress is completed first. The camera is held off
        at the segment boundary and BIST starts once the datapath is empty.
      - ``bist``
+   * - E1
+     - The testbench compared IDCODE with the package constant that the
+       RTL also reads, so a changed or mutated constant still passed, and a
+       check of version 2 could not fail on the RTL of 1.1.
+     - high
+     - The testbench compares with the literal value of the specification.
+     - ``tap``; ``make idcode-faults`` shows the check failing on a
+       package copy with one IDCODE bit flipped. The sign-off mutant run
+       of release 1.2 is the run that judges mutants of the constant.
+   * - E2
+     - Copying the changed registers' whole fan-in cones into the routed
+       database needs the 128-entry background read multiplexer and the
+       table read multiplexers, thousands of cells against about 600
+       spares, and sweeping the old gates removes cells, which a
+       base-layer freeze forbids.
+     - high
+     - Patch only the difference, on the existing nets of the routed
+       netlist. The revised RTL keeps every register of the released RTL
+       and adds only new ones.
+     - Open until the ECO is made: sign-off ``frozen`` and ``equiv``
+       against the resynthesized netlist on the ECO layout.
+   * - E3
+     - RAW set at a frame's first beat and cleared mid-frame with BG_EN set
+       makes the background update read the live RAW and write
+       16,384 + ((mean - 16,384) >>> BG_SHIFT) into the entry. Gating the
+       update write instead lands on the ``bg_enable`` path to the 128 row
+       clock-gate enables.
+     - high
+     - The frame's first beat decides both its subtraction and its update,
+       through the existing per-frame skip register, and nothing is added
+       to the ``bg_enable`` path.
+     - Open until the ECO is made: a testbench run that sets and clears
+       RAW mid-frame with BG_EN both ways.
+   * - E4
+     - The top's spare groups held seven cells (scan flop, NAND2, NOR2,
+       INV, MUX2, AOI21, OAI21), with no buffer, no AND and no second
+       flop, so a RAW bit driving 19 pins breaks the fanout limit of 8 and
+       hold padding has no buffer to use.
+     - high
+     - Every group at both levels holds a designed mix of 13 cells with
+       buffers, inverters and a delay cell (Floorplan and flow, section Clock tree,
+       routing and finishing), and the targets check lists spares by kind.
+     - ``make targets-part``, ``targets-top`` on the final layouts of
+       release 1.2 (spare inventory)
+   * - E5
+     - The spare count included the groups' tie cells: the partition of 1.1
+       held 648 spare gates and flops for 32,666 other cells (1.98%),
+       under the 2% target, reported as 2.5%, and after an ECO the count
+       would take used spares as free.
+     - high
+     - The targets check counts unused spare gates and flops alone against
+       the level's other placed cells at the final layout, and reports used
+       spares apart. The spare step plans for the cells that the tree and
+       the repairs add.
+     - ``make targets-part``, ``targets-top``; seen failing on the final
+       partition of release 1.1

@@ -252,19 +252,42 @@ settings are in ``flow/common/backend.mk``, and each stage has a hook script
 in ``flow/common``.
 
 Spare cells are created at the start of the clock tree step, after global
-and detailed placement (``spares.tcl``). A level gets spares for 2% of its
-standard cells, in groups of about eight: scan flops
-(``sg13g2_sdfrbpq_1``), NAND, NOR, inverters, buffers, a mux, AOI, OAI,
-AND and XOR gates. The groups are seeded on the flops themselves, one on
-every flop that no earlier group reaches within 130 um, so that every
-group stands where cells can be placed. The inputs of each group are tied
-by its own tie cells. The gates and ties are set ``dont_touch``. The spare
-flops stay free and are clocked by ``core_clk``, because a ``dont_touch``
-flop would stop the tree builder. A group seeded on a capture register
-joins that macro's capture strip, since legalization would otherwise push it
-out of the band. After legalization the script measures the distance from
-every flop to the middle of its nearest group, adds a group wherever that
-is over 140 um and stops the flow if any flop stays over 150 um.
+and detailed placement (``spares.tcl``). Every group holds the same 13
+cells at both levels, chosen for metal-only patches:
+
+================================ ===== ==========================================
+cell                             count use in a patch
+================================ ===== ==========================================
+``sg13g2_sdfrbpq_1``             1     a new register bit, on a scan chain
+``sg13g2_buf_2``                 2     fanout trees under Liberty's limit of 8,
+                                       and rebuffering a patched net
+``sg13g2_dlygate4sd3_1``         1     hold padding of a patched short path
+``sg13g2_inv_2``                 2     polarity, or a pair as a buffer
+``sg13g2_nand2_1``, ``nor2_1``   1     two-input functions in both polarities,
+``and2_1``, ``or2_1``            each  so that a patch needs no extra inverter
+``sg13g2_mux2_1``                1     a mode select
+``sg13g2_a21oi_1``, ``o21ai_1``  1     the next-state term of a register with
+                                 each  enable
+================================ ===== ==========================================
+
+A signal that must reach 19 pins needs three drivers of at most 8 loads,
+so two buffers of its own group and one of a neighbouring group build the
+tree. The groups are seeded on the flops themselves, one on every flop that
+no earlier group reaches within 130 um, so that every group stands where
+cells can be placed. Spares must make 2% of the level's other cells at the
+final layout, after the clock tree and every repair. Those added 5.4%
+(partition) and 10.7% (top) to the cells after this step in release 1.1, so
+the step plans for 15% more cells than it counts and seeds the groups
+closer if the reach alone gives too few. With 13 cells to a group the reach
+decides at both levels. The inputs of each group are tied by its own tie
+cells, which the spare count leaves out. The gates and ties are set
+``dont_touch``. The spare flops stay free and are clocked by ``core_clk``,
+because a ``dont_touch`` flop would stop the tree builder. A group seeded on
+a capture register joins that macro's capture strip, since legalization
+would otherwise push it out of the band. After legalization the script
+measures the distance from every flop to the middle of its nearest group,
+adds a group wherever that is over 140 um and stops the flow if any flop
+stays over 150 um. It lists the spares by kind in its log.
 
 Each spare flop is then put on a scan chain, ahead of the nearest flop
 that is clocked by the same ``core_clk`` net, so that it can be shifted and

@@ -21,7 +21,7 @@ check_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
 
 .PHONY: checks scan-part scan-top scan-part-faults xprop-part xprop-top xprop-top-faults \
-  targets-part targets-top targets-top-faults ir-budget ir-budget-cases \
+  targets-part targets-top targets-part-faults targets-top-faults ir-budget ir-budget-cases \
   flat-timing flat-timing-dev flat-timing-faults drc-macros drc-macros-faults cell-counts
 
 checks: scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
@@ -103,6 +103,23 @@ targets-part:
 targets-top:
 	$(TARGET_CHECK) --level top --def $(TARGETS_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) \
 	  --pin-positions flow/ctp_top/pin_positions.tcl
+
+# Show that the spare count fails with every other spare group taken out,
+# and that a spare whose output drives a net of another group counts as used
+targets-part-faults:
+	@mkdir -p $(CHECKS)/targets
+	awk '!/^ *- spare_[0-9]*[02468]_/' $(TARGETS_PART_DEF) > $(CHECKS)/targets/half_spares.def
+	@if cmp -s $(TARGETS_PART_DEF) $(CHECKS)/targets/half_spares.def; then echo "targets-part-faults: fault not planted"; exit 1; fi
+	-$(TARGET_CHECK) --level part --def $(CHECKS)/targets/half_spares.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  > $(CHECKS)/targets/half_spares.log 2>&1
+	grep '^FAIL spares' $(CHECKS)/targets/half_spares.log
+	@echo "targets-part-faults: missing spares caught"
+	awk '/^ *- spare_1_low / {sub(/\(/, "( spare_0_6 Y ) (")} {print}' $(TARGETS_PART_DEF) > $(CHECKS)/targets/used_spare.def
+	@if cmp -s $(TARGETS_PART_DEF) $(CHECKS)/targets/used_spare.def; then echo "targets-part-faults: fault not planted"; exit 1; fi
+	$(TARGET_CHECK) --level part --def $(CHECKS)/targets/used_spare.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  > $(CHECKS)/targets/used_spare.log 2>&1 || true
+	grep -E '^note spare inventory: sg13g2_nand2_1 [0-9]+ unused, 1 used$$' $(CHECKS)/targets/used_spare.log
+	@echo "targets-part-faults: used spare caught"
 
 # Show that the target check fails when u_part3 moves 20 um east, and
 # when the pin tms moves 4.8 um along the south edge
