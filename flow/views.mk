@@ -58,6 +58,7 @@ endef
 
 VIEWS_PART_FILES = $(addprefix ctp_part/,ctp_part.gds ctp_part.lef ctp_part.v \
   $(foreach corner,$(VIEWS_CORNERS),ctp_part_$(corner).lib ctp_part_$(corner).spef) \
+  $(foreach corner,$(VIEWS_CORNERS),ctp_part_shift_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),ctp_part.$(mode).sdc))
 VIEWS_TOP_FILES = $(addprefix ctp_top/,ctp_top.gds ctp_top.v \
   $(foreach corner,$(VIEWS_CORNERS),ctp_top_$(corner).spef) \
@@ -108,6 +109,8 @@ $(VIEWS)/.stamps/part-timing: FORCE
 $(VIEWS_PART_TIMING) &: $(VIEWS)/.stamps/part-timing
 	$(call views_session,part_timing,python3 -B flow/common/views_check.py timing --results $(PART_RESULTS) \
 	  --top ctp_part $(addprefix --corner ,$(VIEWS_PART_SPEFS)))
+	$(call views_session,part_corners,python3 -B flow/common/views_check.py corners \
+	  $(foreach corner,$(VIEWS_CORNERS),--library $(corner)=$(PART_RESULTS)/ctp_part_$(corner).lib))
 	@mkdir -p $(VIEWS_PART)
 	$(foreach corner,$(VIEWS_CORNERS),cp $(PART_RESULTS)/ctp_part_$(corner).lib $(PART_RESULTS)/ctp_part_$(corner).spef $(VIEWS_PART)/ &&) true
 	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_PART_TIMING)))
@@ -130,6 +133,48 @@ $(VIEWS_PART_SDC) &: $(VIEWS)/.stamps/part-sdc
 	@mkdir -p $(VIEWS)/.checks
 	$(foreach mode,$(VIEWS_MODES),$(call views_sdc,ctp_part,$(mode),$(VIEWS_PART_SDC_ENV))$(newline))
 	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_PART_SDC)))
+
+# Partition timing views of the shift mode
+# The flow writes the timing views in the functional mode, which holds
+# scan_en at 0, so they carry no arc for it, and one view can hold only one
+# mode's case analysis. The shift views are written as the functional ones
+# are (a session for each corner, the routed partition with sign-off's
+# extraction of that corner, no port driving cell, no source latency), from
+# the shift constraints as resolved above. Each is then read in OpenSTA and
+# in the layout tool, and its scan ports must carry their arcs.
+VIEWS_SHIFT_STAGE = 6_final
+VIEWS_PART_SHIFT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART)/ctp_part_shift_$(corner).lib)
+VIEWS_PART_SHIFT_SDC = $(PART_RESULTS)/$(VIEWS_SHIFT_STAGE).shift.abstract.sdc
+VIEWS_SHIFT_PINS = scan_en scan_in[*] scan_out[*]
+VIEWS_LIBERTY_ENV = VIEWS_CELL=ctp_part VIEWS_CLOCK=core_clk VIEWS_LIBERTY_PINS="$(VIEWS_SHIFT_PINS)"
+
+$(VIEWS)/.stamps/part-shift-timing: $(VIEWS_PART)/ctp_part.shift.sdc FORCE
+	$(call views_stamp,$(PART_RESULTS)/$(VIEWS_SHIFT_STAGE).odb $(VIEWS_PART)/ctp_part.shift.sdc \
+	  $(foreach corner,$(VIEWS_CORNERS),$(PART_SPEF_$(corner)) $(LIBS_$(corner))) flow/common/abstract_shift.tcl \
+	  flow/common/views_check.py flow/common/views_liberty.tcl,$(VIEWS_PART_SPEFS) $(VIEWS_SHIFT_PINS))
+
+$(VIEWS_PART_SHIFT) &: $(VIEWS)/.stamps/part-shift-timing
+	grep -v set_driving_cell $(VIEWS_PART)/ctp_part.shift.sdc > $(VIEWS_PART_SHIFT_SDC)
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,part_shift_$(corner),RESULTS_DIR=$(PART_RESULTS) \
+	  ABSTRACT_STAGE=$(VIEWS_SHIFT_STAGE) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(VIEWS_PART_SHIFT_SDC) \
+	  ABSTRACT_SPEF=$(PART_SPEF_$(corner)) ABSTRACT_LIBS="$(LIBS_$(corner))" FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_SESSION) flow/common/abstract_shift.tcl)$(newline))
+	echo $(VIEWS_SHIFT_STAGE) > $(PART_RESULTS)/abstract_shift_stage.txt
+	$(call views_session,part_shift_timing,python3 -B flow/common/views_check.py timing --results $(PART_RESULTS) \
+	  --top ctp_part --view ctp_part_shift --sdc $(VIEWS_PART_SHIFT_SDC) --stage-record abstract_shift_stage.txt \
+	  $(addprefix --corner ,$(VIEWS_PART_SPEFS)))
+	$(call views_session,part_shift_corners,python3 -B flow/common/views_check.py corners \
+	  $(foreach corner,$(VIEWS_CORNERS),--library $(corner)=$(PART_RESULTS)/ctp_part_shift_$(corner).lib))
+	@mkdir -p $(VIEWS)/.checks
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,part_shift_$(corner)_sta,$(VIEWS_LIBERTY_ENV) \
+	  VIEWS_LIBERTY=$(PART_RESULTS)/ctp_part_shift_$(corner).lib VIEWS_WRAPPER=$(VIEWS)/.checks/shift_$(corner)_sta.v \
+	  $(VIEWS_STA) -no_init -no_splash -exit flow/common/views_liberty.tcl)$(newline)\
+	  $(call views_session,part_shift_$(corner)_layout,$(VIEWS_LIBERTY_ENV) \
+	  VIEWS_LIBERTY=$(PART_RESULTS)/ctp_part_shift_$(corner).lib VIEWS_WRAPPER=$(VIEWS)/.checks/shift_$(corner)_layout.v \
+	  $(VIEWS_SESSION) flow/common/views_liberty.tcl)$(newline))
+	@mkdir -p $(VIEWS_PART)
+	cp $(foreach corner,$(VIEWS_CORNERS),$(PART_RESULTS)/ctp_part_shift_$(corner).lib) $(VIEWS_PART)/
+	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_PART_SHIFT)))
 
 # Top GDS, merged with the partitions and the kit's SRAMs, and filled
 $(VIEWS)/.stamps/top-gds: FORCE
@@ -183,7 +228,8 @@ VIEWS_SOURCES = \
   ctp_part:ctp_part/ctp_part.v=$(PART_RESULTS)/6_final.odb \
   $(foreach corner,$(VIEWS_CORNERS),\
     ctp_part:ctp_part/ctp_part_$(corner).lib=$(PART_RESULTS)/ctp_part_$(corner).lib \
-    ctp_part:ctp_part/ctp_part_$(corner).spef=$(PART_RESULTS)/ctp_part_$(corner).spef) \
+    ctp_part:ctp_part/ctp_part_$(corner).spef=$(PART_RESULTS)/ctp_part_$(corner).spef \
+    ctp_part:ctp_part/ctp_part_shift_$(corner).lib=$(PART_RESULTS)/ctp_part_shift_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),\
     ctp_part:ctp_part/ctp_part.$(mode).sdc=constraints/ctp_part.$(mode).sdc,constraints/ctp_part.common.sdc) \
   ctp_top:ctp_top/ctp_top.gds=$(TOP_RESULTS)/6_final.gds \

@@ -101,7 +101,7 @@ def main():
                 "signoff_report": report["path"],
                 "signoff_verdict": "%s, %d of %d checks passed" % (report["verdict"], report["passed"], report["checks"]),
             })
-            print("views-manifest: %-28s %12d bytes  %s" % (view, rows[-1]["bytes"], rows[-1]["sha256"][:16]))
+            print("views-manifest: %-32s %12d bytes  %s" % (view, rows[-1]["bytes"], rows[-1]["sha256"][:16]))
     except (ManifestError, OSError, ValueError) as error:
         print("FAIL views-manifest: %s" % error)
         return 1
