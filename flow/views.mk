@@ -283,9 +283,11 @@ endef
 # Both sessions of a mode and corner read the top's resolved constraints,
 # so that the port budgets count from the same register in both. The flat
 # side takes the sign-off run's netlists and parasitics, as flat timing
-# does.
+# does. The shift mode takes the shift views, and times each scan port and
+# scan_en of every copy on its own.
 MODEL_COMPARE ?= $(BUILD)/checks/model-compare
-MODEL_COMPARE_MODES ?= func
+MODEL_COMPARE_MODES ?= func shift
+MODEL_COMPARE_PINS_shift = scan_in[*] scan_out[*] scan_en
 MODEL_COMPARE_CORNERS ?= slow fast
 MODEL_COMPARE_TOLERANCE ?= 0.030
 MODEL_COMPARE_SPEF_slow = slow_1p08V_125C
@@ -296,20 +298,28 @@ MODEL_COMPARE_PART_SPEF_slow ?= $(VIEWS_PART_SIGNOFF)/parasitics/$(MODEL_COMPARE
 MODEL_COMPARE_PART_SPEF_fast ?= $(VIEWS_PART_SIGNOFF)/parasitics/$(MODEL_COMPARE_SPEF_fast).spef
 MODEL_COMPARE_PART_LIB_slow ?= $(VIEWS_PART)/ctp_part_slow.lib
 MODEL_COMPARE_PART_LIB_fast ?= $(VIEWS_PART)/ctp_part_fast.lib
+MODEL_COMPARE_PART_LIB_shift_slow ?= $(VIEWS_PART)/ctp_part_shift_slow.lib
+MODEL_COMPARE_PART_LIB_shift_fast ?= $(VIEWS_PART)/ctp_part_shift_fast.lib
+
+# Run the comparison: modes, corners, output folder, table
+model_compare = python3 -B scripts/model_compare.py --session "$(VIEWS_SESSION)" --script scripts/model_compare.tcl \
+  $(foreach mode,$(1),--mode-sdc $(VIEWS_TOP)/ctp_top.$(mode).sdc \
+    $(if $(MODEL_COMPARE_PINS_$(mode)),--pins "$(mode)=$(MODEL_COMPARE_PINS_$(mode))")) \
+  $(addprefix --corner ,$(2)) \
+  --top-netlist $(VIEWS_TOP_SIGNOFF)/layout/final.v --part-netlist $(VIEWS_PART_SIGNOFF)/layout/final.v \
+  $(foreach corner,$(2),--top-spef $(corner)=$(MODEL_COMPARE_TOP_SPEF_$(corner)) \
+    --part-spef $(corner)=$(MODEL_COMPARE_PART_SPEF_$(corner)) --part-lib $(corner)=$(MODEL_COMPARE_PART_LIB_$(corner)) \
+    $(foreach mode,$(1),$(if $(MODEL_COMPARE_PART_LIB_$(mode)_$(corner)),\
+      --part-lib $(mode):$(corner)=$(MODEL_COMPARE_PART_LIB_$(mode)_$(corner)))) \
+    --libs "$(corner)=$(LIBS_$(corner))") \
+  --lefs "$(PART_LEFS) $(VIEWS_PART)/ctp_part.lef" --tolerance $(MODEL_COMPARE_TOLERANCE) \
+  --title "Layouts $(PART_RESULTS) and $(TOP_RESULTS), sign-off runs $(VIEWS_PART_SIGNOFF) and $(VIEWS_TOP_SIGNOFF)." \
+  --out $(3) --table $(4)
 
 .PHONY: model-compare
-model-compare: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING)
+model-compare: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING) $(VIEWS_PART_SHIFT)
 	@mkdir -p $(MODEL_COMPARE)
-	python3 -B scripts/model_compare.py --session "$(VIEWS_SESSION)" --script scripts/model_compare.tcl \
-	  $(foreach mode,$(MODEL_COMPARE_MODES),--mode-sdc $(VIEWS_TOP)/ctp_top.$(mode).sdc) \
-	  $(addprefix --corner ,$(MODEL_COMPARE_CORNERS)) \
-	  --top-netlist $(VIEWS_TOP_SIGNOFF)/layout/final.v --part-netlist $(VIEWS_PART_SIGNOFF)/layout/final.v \
-	  $(foreach corner,$(MODEL_COMPARE_CORNERS),--top-spef $(corner)=$(MODEL_COMPARE_TOP_SPEF_$(corner)) \
-	    --part-spef $(corner)=$(MODEL_COMPARE_PART_SPEF_$(corner)) --part-lib $(corner)=$(MODEL_COMPARE_PART_LIB_$(corner)) \
-	    --libs "$(corner)=$(LIBS_$(corner))") \
-	  --lefs "$(PART_LEFS) $(VIEWS_PART)/ctp_part.lef" --tolerance $(MODEL_COMPARE_TOLERANCE) \
-	  --title "Layouts $(PART_RESULTS) and $(TOP_RESULTS), sign-off runs $(VIEWS_PART_SIGNOFF) and $(VIEWS_TOP_SIGNOFF)." \
-	  --out $(MODEL_COMPARE) --table $(MODEL_COMPARE)/model_compare.rst
+	$(call model_compare,$(MODEL_COMPARE_MODES),$(MODEL_COMPARE_CORNERS),$(MODEL_COMPARE),$(MODEL_COMPARE)/model_compare.rst)
 
 define newline
 

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -37,6 +38,11 @@ def pairs(entries, what):
     return found
 
 
+def part_library(files, mode, corner):
+    """The partition's timing view of a mode and corner, or of the corner alone."""
+    return files["part_lib"].get("%s:%s" % (mode, corner), files["part_lib"].get(corner))
+
+
 def run_session(args, view, mode, corner, sdc, files):
     stem = os.path.join(args.out, "%s.%s.%s" % (mode, corner, view))
     env = dict(os.environ)
@@ -50,14 +56,17 @@ def run_session(args, view, mode, corner, sdc, files):
         "COMPARE_PART_NETLIST": args.part_netlist,
         "COMPARE_TOP_SPEF": files["top_spef"][corner],
         "COMPARE_PART_SPEF": files["part_spef"][corner],
-        "COMPARE_PART_LIB": files["part_lib"][corner],
+        "COMPARE_PART_LIB": part_library(files, mode, corner),
         "COMPARE_LIBS": files["libs"][corner],
         "COMPARE_LEFS": args.lefs,
         "COMPARE_OUT": stem + ".tsv",
         "COMPARE_PATHS": stem + ".paths.txt",
+        "COMPARE_PINS": args.pins.get(mode, ""),
+        "COMPARE_PIN_OUT": stem + ".pins.tsv",
     })
-    if os.path.exists(stem + ".tsv"):
-        os.remove(stem + ".tsv")
+    for suffix in (".tsv", ".pins.tsv"):
+        if os.path.exists(stem + suffix):
+            os.remove(stem + suffix)
     print("model-compare: timing %s %s at %s, log in %s.log" % (view, mode, corner, stem), flush=True)
     with open(stem + ".log", "w") as log:
         subprocess.run(shlex.split(args.session) + [args.script], env=env, stdout=log, stderr=subprocess.STDOUT)
@@ -77,7 +86,15 @@ def run_session(args, view, mode, corner, sdc, files):
         rows[key] = {"slack": None if row[7] == "-" else float(row[7]), "from": row[8], "to": row[9]}
     if not rows:
         raise CompareError("%s.tsv holds no rows" % stem)
-    return rows
+    pins = {}
+    for row in csv.reader(open(stem + ".pins.tsv"), delimiter="\t"):
+        if len(row) != 10:
+            raise CompareError("%s.pins.tsv: row of %d fields: %s" % (stem, len(row), row))
+        key = (row[3], row[4], row[5], row[6])
+        pins[key] = {"slack": None if row[7] == "-" else float(row[7]), "from": row[8], "to": row[9]}
+    if args.pins.get(mode) and not pins:
+        raise CompareError("%s.pins.tsv holds no rows" % stem)
+    return rows, pins
 
 
 def cell(value):
@@ -100,6 +117,14 @@ def table(header, rows):
     return lines
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def pin_class(name, direction):
+    return "%s %s" % (re.sub(r"\[\d+\]", "[*]", name), "in" if direction == "input" else "out")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--session", required=True, help="timing session command, given the script last")
@@ -112,26 +137,34 @@ def main():
     parser.add_argument("--part-netlist", required=True)
     parser.add_argument("--top-spef", action="append", required=True, metavar="CORNER=SPEF")
     parser.add_argument("--part-spef", action="append", required=True, metavar="CORNER=SPEF")
-    parser.add_argument("--part-lib", action="append", required=True, metavar="CORNER=LIBERTY")
+    parser.add_argument("--part-lib", action="append", required=True, metavar="[MODE:]CORNER=LIBERTY",
+                        help="the partition's timing view of a corner, or of one mode at a corner")
     parser.add_argument("--libs", action="append", required=True, metavar="CORNER=LIBERTY...")
     parser.add_argument("--lefs", required=True)
+    parser.add_argument("--pins", action="append", default=[], metavar="MODE=PATTERN...",
+                        help="partition pins that a mode times one by one")
     parser.add_argument("--tolerance", type=float, default=0.030, help="largest difference (ns) without a finding")
     parser.add_argument("--title", default="", help="line that names the runs compared")
     parser.add_argument("--out", required=True, help="folder for the sessions")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
+    modes = [(os.path.basename(sdc).split(".")[1], sdc) for sdc in args.mode_sdc]
     try:
         files = {key: pairs(getattr(args, key), key) for key in ("top_spef", "part_spef", "part_lib", "libs")}
+        args.pins = pairs(args.pins, "pins")
         for corner in args.corner:
             for key, values in files.items():
-                if corner not in values:
+                if corner not in values and not (key == "part_lib" and all(
+                        "%s:%s" % (mode, corner) in values for mode, sdc in modes)):
                     raise CompareError("no %s for the %s corner" % (key, corner))
+        for mode in args.pins:
+            if mode not in [name for name, sdc in modes]:
+                raise CompareError("pins are given for %s, which is not compared" % mode)
         os.makedirs(args.out, exist_ok=True)
 
         results = {}
-        for sdc in args.mode_sdc:
-            mode = os.path.basename(sdc).split(".")[1]
+        for mode, sdc in modes:
             for corner in args.corner:
                 for view in VIEWS:
                     results[(mode, corner, view)] = run_session(args, view, mode, corner, sdc, files)
@@ -139,17 +172,38 @@ def main():
         print("FAIL model compare: %s" % error)
         return 1
 
-    # Join the two views of each copy, port group and check
-    lines = []
+    # Compare one check of the two views; a path that only one view times is a miss
     over = []
     summary = {}
-    for sdc in args.mode_sdc:
-        mode = os.path.basename(sdc).split(".")[1]
+    compared = []
+
+    def compare(mode, corner, copy, label, check, model_entry, flat_entry, item=None):
+        slack_model = model_entry["slack"]
+        slack_flat = flat_entry["slack"]
+        delta = difference(slack_model, slack_flat)
+        cells = [cell(slack_model), cell(slack_flat), "\\-" if delta is None else "%+.0f" % (1000 * delta)]
+        if slack_model is not None or slack_flat is not None:
+            compared.append(label)
+        if delta is not None:
+            summary.setdefault((mode, corner, label, check), []).append((delta, slack_flat))
+            if abs(delta) > args.tolerance + 1e-9:
+                over.append("%s %s %s %s %s: model %.3f, flat %.3f ns (%s to %s)"
+                            % (mode, corner, copy, item or label, check, slack_model, slack_flat,
+                               flat_entry["from"], flat_entry["to"]))
+        elif (slack_model is None) != (slack_flat is None):
+            summary.setdefault((mode, corner, label, check), [])
+            over.append("%s %s %s %s %s: only the %s view times a path"
+                        % (mode, corner, copy, item or label, check, "model" if slack_flat is None else "flat"))
+        return cells
+
+    # Join the two views of each copy, port group and check
+    lines = []
+    for mode, sdc in modes:
         for corner in args.corner:
-            model = results[(mode, corner, "model")]
-            flat = results[(mode, corner, "flat")]
-            if set(model) != set(flat):
-                print("FAIL model compare: the two views of %s at %s time different port groups" % (mode, corner))
+            model, model_pins = results[(mode, corner, "model")]
+            flat, flat_pins = results[(mode, corner, "flat")]
+            if set(model) != set(flat) or set(model_pins) != set(flat_pins):
+                print("FAIL model compare: the two views of %s at %s time different port groups or pins" % (mode, corner))
                 return 1
             body = []
             for copy in sorted({key[0] for key in model}):
@@ -162,25 +216,35 @@ def main():
                             row += ["\\-"] * 3
                             continue
                         present = True
-                        slack_model = model[key]["slack"]
-                        slack_flat = flat[key]["slack"]
-                        delta = difference(slack_model, slack_flat)
-                        row += [cell(slack_model), cell(slack_flat), "\\-" if delta is None else "%+.0f" % (1000 * delta)]
-                        if delta is not None:
-                            entry = summary.setdefault((mode, corner, GROUP_NAMES[(group, direction)], check), [])
-                            entry.append((delta, slack_flat))
-                            if abs(delta) > args.tolerance + 1e-9:
-                                over.append("%s %s %s %s %s: model %.3f, flat %.3f ns (%s to %s)"
-                                            % (mode, corner, copy, GROUP_NAMES[(group, direction)], check,
-                                               slack_model, slack_flat, flat[key]["from"], flat[key]["to"]))
+                        row += compare(mode, corner, copy, GROUP_NAMES[(group, direction)], check, model[key], flat[key])
                     if present:
                         body.append(row)
-            lines += ["", "%s mode, %s corner" % (mode, corner), "-" * len("%s mode, %s corner" % (mode, corner)), ""]
+            title = "%s mode, %s corner" % (mode, corner)
+            lines += ["", title, "-" * len(title), ""]
             lines += table(["copy", "group", "setup model", "flat", "diff (ps)", "hold model", "flat", "diff (ps)"], body)
+
+            # Single pins of each copy
+            if not model_pins:
+                continue
+            body = []
+            names = sorted({(key[0], key[1], key[2]) for key in model_pins},
+                           key=lambda entry: (entry[0], entry[2] == "output", natural(entry[1])))
+            for copy, name, direction in names:
+                row = [copy, name]
+                for check in CHECKS:
+                    key = (copy, name, direction, check)
+                    row += compare(mode, corner, copy, pin_class(name, direction), check, model_pins[key], flat_pins[key],
+                                   "pin %s" % name)
+                body.append(row)
+            lines += ["", "Single pins of the %s mode at the %s corner:" % (mode, corner), ""]
+            lines += table(["copy", "pin", "setup model", "flat", "diff (ps)", "hold model", "flat", "diff (ps)"], body)
 
     # Range of the differences of each group over the copies
     rows = []
     for (mode, corner, group, check), entries in summary.items():
+        if not entries:
+            rows.append([mode, corner, group, check, "\\-", "\\-", "\\-"])
+            continue
         deltas = [delta for delta, slack in entries]
         worst = min(slack for delta, slack in entries)
         rows.append([mode, corner, group, check, "%.3f" % worst,
@@ -190,12 +254,16 @@ def main():
         head += [args.title, ""]
     head += ["Slack in ns, difference in ps as the model's slack less the flat slack, so a positive",
              "difference is a model that is optimistic. Tolerance %.0f ps." % (1000 * args.tolerance), ""]
+    for mode in args.pins:
+        head += ["The %s mode also times each of these pins on its own: %s. Their rows give the"
+                 % (mode, ", ".join(args.pins[mode].split())),
+                 "range over every pin of the kind in the four copies.", ""]
     head += table(["mode", "corner", "group", "check", "worst flat slack", "diff from (ps)", "diff to (ps)"], rows)
     with open(args.table, "w") as handle:
         handle.write("\n".join(head + lines) + "\n")
     print("model-compare: table written to %s" % args.table)
     for row in rows:
-        print("model-compare: %-5s %-4s %-10s %-5s worst flat %s ns, model less flat %s to %s ps" % tuple(row))
+        print("model-compare: %-5s %-4s %-13s %-5s worst flat %s ns, model less flat %s to %s ps" % tuple(row))
 
     with open(os.path.splitext(args.table)[0] + ".over.txt", "w") as handle:
         handle.write("".join(line + "\n" for line in over))
@@ -204,8 +272,8 @@ def main():
     if len(over) > 10:
         print("model-compare: %d more in %s" % (len(over) - 10, os.path.splitext(args.table)[0] + ".over.txt"))
     if over:
-        print("FAIL model compare: %d of %d comparisons differ by more than %.0f ps"
-              % (len(over), sum(len(entries) for entries in summary.values()), 1000 * args.tolerance))
+        print("FAIL model compare: %d of %d comparisons differ by more than %.0f ps or have a path in one view only"
+              % (len(over), len(compared), 1000 * args.tolerance))
         return 1
     print("PASS model compare: every boundary path within %.0f ps of flat timing" % (1000 * args.tolerance))
     return 0

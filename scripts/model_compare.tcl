@@ -131,4 +131,37 @@ foreach copy $copies {
   }
 }
 close $rows
+
+# Single pins of the partition, each timed on its own
+set pin_patterns [expr {[info exists ::env(COMPARE_PINS)] ? $::env(COMPARE_PINS) : ""}]
+set pin_rows [open [setting COMPARE_PIN_OUT] w]
+set pin_count 0
+foreach copy $copies {
+  foreach pattern $pin_patterns {
+    set matched [get_pins -quiet $copy/$pattern]
+    if {[llength $matched] == 0} {
+      puts "FAIL model compare: no pin $copy/$pattern"
+      exit 1
+    }
+    foreach pin $matched {
+      set name [string range [get_full_name $pin] [string length $copy/] end]
+      set direction [get_property $pin direction]
+      foreach {delay check} {max setup min hold} {
+        set worst [worst_path $pin $delay]
+        if {$worst eq ""} {
+          puts $pin_rows [join [list $view $mode $corner $copy $name $direction $check - - -] "\t"]
+          continue
+        }
+        lassign $worst slack startpoint endpoint
+        puts $pin_rows [join [list $view $mode $corner $copy $name $direction $check \
+          [format %.4f $slack] $startpoint $endpoint] "\t"]
+      }
+      incr pin_count
+    }
+  }
+}
+close $pin_rows
+if {$pin_patterns ne ""} {
+  puts "compare: $pin_count single pins timed ($pin_patterns)"
+}
 puts "PASS model compare: $view $mode $corner written"
