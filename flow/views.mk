@@ -249,12 +249,13 @@ $(VIEWS)/MANIFEST.csv: $(addprefix $(VIEWS)/,$(VIEWS_PART_FILES) $(VIEWS_TOP_FIL
 # Show that the view checks fail on bad inputs
 # The faults are a pin moved to the north edge of the LEF, the original
 # constraints read as if written out, the slow parasitics checked against
-# sign-off's fast extraction, and a sign-off report that judged another
-# partition GDS.
+# sign-off's fast extraction, a sign-off report that judged another
+# partition GDS, the slow shift view given as the fast one, and the
+# functional fast view, which holds scan_en at 0, checked as a shift view.
 VIEWS_FAULTS = $(VIEWS)/.faults
 
 .PHONY: views-faults
-views-faults: $(VIEWS_PART)/ctp_part.v $(VIEWS_PART)/ctp_part_slow.spef
+views-faults: $(VIEWS_PART)/ctp_part.v $(VIEWS_PART)/ctp_part_slow.spef $(VIEWS_PART_SHIFT)
 	@mkdir -p $(VIEWS_FAULTS)/report
 	awk '/^  PIN out_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 = 1269.36; $$5 = 1270.08; pin = 0} {print}' \
 	  $(PART_RESULTS)/ctp_part.lef > $(VIEWS_FAULTS)/north_pin.lef
@@ -270,6 +271,11 @@ views-faults: $(VIEWS_PART)/ctp_part.v $(VIEWS_PART)/ctp_part_slow.spef
 	$(call views_fault,other_gds,python3 -B flow/common/views_manifest.py --views $(VIEWS) \
 	  --level ctp_part=$(PART_RESULTS)=$(VIEWS_FAULTS)/report \
 	  --view ctp_part:ctp_part/ctp_part.gds=$(PART_RESULTS)/6_final.gds --out $(VIEWS_FAULTS)/MANIFEST.csv)
+	$(call views_fault,slow_as_fast,python3 -B flow/common/views_check.py corners \
+	  --library slow=$(VIEWS_PART)/ctp_part_shift_slow.lib --library typ=$(VIEWS_PART)/ctp_part_shift_typ.lib \
+	  --library fast=$(VIEWS_PART)/ctp_part_shift_slow.lib)
+	$(call views_fault,scan_en_held,$(VIEWS_LIBERTY_ENV) VIEWS_LIBERTY=$(VIEWS_PART)/ctp_part_fast.lib \
+	  VIEWS_WRAPPER=$(VIEWS_FAULTS)/scan_en_held.v $(VIEWS_STA) -no_init -no_splash -exit flow/common/views_liberty.tcl)
 
 # Run a check that must fail: fault name, command
 define views_fault
@@ -320,6 +326,28 @@ model_compare = python3 -B scripts/model_compare.py --session "$(VIEWS_SESSION)"
 model-compare: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING) $(VIEWS_PART_SHIFT)
 	@mkdir -p $(MODEL_COMPARE)
 	$(call model_compare,$(MODEL_COMPARE_MODES),$(MODEL_COMPARE_CORNERS),$(MODEL_COMPARE),$(MODEL_COMPARE)/model_compare.rst)
+
+# Show that the comparison fails on a shift view whose scan_out delays are
+# 0.1 ns too long
+MODEL_COMPARE_FAULT = $(MODEL_COMPARE)/faults
+
+.PHONY: model-compare-faults
+model-compare-faults: MODEL_COMPARE_PART_LIB_shift_slow = $(MODEL_COMPARE_FAULT)/ctp_part_shift_slow.lib
+model-compare-faults: MODEL_COMPARE_PINS_shift = scan_out[*]
+model-compare-faults: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING) $(VIEWS_PART_SHIFT)
+	@mkdir -p $(MODEL_COMPARE_FAULT)
+	python3 -B flow/common/views_fault_delay.py --lib $(VIEWS_PART)/ctp_part_shift_slow.lib --pins 'scan_out[*]' \
+	  --add 0.1 --out $(MODEL_COMPARE_PART_LIB_shift_slow)
+	@echo "model-compare-faults: slow_scan_out"
+	@if $(call model_compare,shift,slow,$(MODEL_COMPARE_FAULT),$(MODEL_COMPARE_FAULT)/model_compare.rst) \
+	    > $(MODEL_COMPARE_FAULT)/slow_scan_out.log 2>&1; then \
+	  echo "model-compare-faults: slow_scan_out passed the comparison"; exit 1; fi
+	@grep -E '^FAIL' $(MODEL_COMPARE_FAULT)/slow_scan_out.log
+	@grep -q ' pin scan_out' $(MODEL_COMPARE_FAULT)/model_compare.over.txt || \
+	  { echo "model-compare-faults: slow_scan_out failed, but not on a scan_out pin"; exit 1; }
+	@echo "model-compare-faults: $$(grep -c ' pin scan_out' $(MODEL_COMPARE_FAULT)/model_compare.over.txt) scan_out checks over, such as"
+	@grep -m 2 ' pin scan_out' $(MODEL_COMPARE_FAULT)/model_compare.over.txt
+	@echo "model-compare-faults: slow_scan_out caught"
 
 define newline
 
