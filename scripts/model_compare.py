@@ -255,9 +255,8 @@ def main():
     head += ["Slack in ns, difference in ps as the model's slack less the flat slack, so a positive",
              "difference is a model that is optimistic. Tolerance %.0f ps." % (1000 * args.tolerance), ""]
     for mode in args.pins:
-        head += ["The %s mode also times each of these pins on its own: %s. Their rows give the"
-                 % (mode, ", ".join(args.pins[mode].split())),
-                 "range over every pin of the kind in the four copies.", ""]
+        head += ["The %s mode also times each pin on its own (%s)." % (mode, ", ".join(args.pins[mode].split())),
+                 "Their rows give the range over every pin of the kind in the four copies.", ""]
     head += table(["mode", "corner", "group", "check", "worst flat slack", "diff from (ps)", "diff to (ps)"], rows)
     with open(args.table, "w") as handle:
         handle.write("\n".join(head + lines) + "\n")
