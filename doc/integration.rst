@@ -33,6 +33,7 @@ constraints, three modes    ``ctp_top``  ``ctp_top/ctp_top.MODE.sdc``
 filled GDS                  ``ctp_part`` ``ctp_part/ctp_part.gds``
 abstract                    ``ctp_part`` ``ctp_part/ctp_part.lef``
 timing models               ``ctp_part`` ``ctp_part/ctp_part_CORNER.lib``
+timing models, shift mode   ``ctp_part`` ``ctp_part/ctp_part_shift_CORNER.lib``
 netlist, parasitics,        ``ctp_part`` ``ctp_part/ctp_part.v``,
 constraints                              ``ctp_part_CORNER.spef``,
                                          ``ctp_part.MODE.sdc``
@@ -47,6 +48,62 @@ each reads ``ctp_top.common.sdc``. That file takes the mean clock arrival
 at the registers from the sign-off tool's SDC procedure
 ``at_mean_arrival`` (*Clocking and constraints*), so a timer without it
 needs the arrivals of the Clocks section below.
+
+Partition timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing model holds the case analysis of one mode, so the partition comes
+with two sets, each with a slow, a typical and a fast file:
+
+=============================== ============ ===========================================
+file                            mode         held inside the partition
+=============================== ============ ===========================================
+``ctp_part_CORNER.lib``         functional   ``scan_en`` and ``test_mode`` at 0
+``ctp_part_shift_CORNER.lib``   scan shift   ``test_mode`` and ``core_rst_n`` at 1,
+                                             ``scan_en`` free
+=============================== ============ ===========================================
+
+Both define the cell ``ctp_part``, so read one set in a timing session: the
+shift set when you time ``ctp_top.shift.sdc``, and the functional set for
+``ctp_top.func.sdc``. Only the shift set has setup and hold arcs on
+``scan_en``. The BIST mode differs inside the partition only on the
+macros' BIST enables, which carry no arcs, and the project's own sessions
+read the functional set for it, but that use has not been compared with
+flat timing. Each file was written in a session that loaded only its own
+corner, from the routed partition with sign-off's extraction of that
+corner, without a port driving cell and with no source latency, so your
+clock tree to the ``core_clk`` pin adds its own latency. ``make views``
+checks that the fast files' clock-to-output delays are 0.40 to 0.42 of the
+slow ones, which a view written with the slow cells loaded would not be
+(``scan_out[0]`` from 2.426 ns slow to 1.007 ns fast).
+
+``make model-compare`` times the top's boundary paths once with the models
+and once flat, with both partition netlists and sign-off's extractions. In
+the shift mode it times ``scan_en`` and every ``scan_in`` and ``scan_out``
+pin of each copy on its own. Every difference stayed within the 30 ps
+tolerance (*Boundary timing of the partition copies*, made at commit
+``769e849`` on the layouts of runs part-10 and top-10). The range over the four copies,
+in ps, as the model's slack less the flat slack (positive is optimistic):
+
+================= ====== ========== ========== ====================
+pins              corner setup      hold       worst flat hold (ns)
+================= ====== ========== ========== ====================
+``scan_in`` (88)  slow   -15 to +1  -1 to +14  0.574
+``scan_in`` (88)  fast   -11 to +1  -1 to +11  0.151
+``scan_out`` (88) slow   -2 to +1   -2 to +1   1.127
+``scan_out`` (88) fast   -2 to 0    -1 to +1   0.427
+``scan_en`` (4)   slow   0 to +1    -1 to 0    2.703
+``scan_en`` (4)   fast   0 to 0     0 to 0     1.085
+================= ====== ========== ========== ====================
+
+The largest differences are on ``scan_in`` pins that the top drives with
+an ``sg13g2_buf_1`` over a long wire. The model loads that driver with the
+partition's input as a lumped capacitance, so the driver's delay comes out
+longer than flat (0.544 ns against 0.521 ns for ``u_part0/scan_in[11]`` at
+the slow corner, with 0.63 ns of slew). The model's setup is then
+pessimistic and its hold optimistic by up to 15 ps. The pins whose hold is
+more than 5 ps optimistic have at least 0.178 ns of flat hold slack at the
+fast corner. The typical corner was not compared.
 
 Outline and pins
 ----------------
