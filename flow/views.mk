@@ -58,6 +58,7 @@ endef
 
 VIEWS_PART_FILES = $(addprefix ctp_part/,ctp_part.gds ctp_part.lef ctp_part.v \
   $(foreach corner,$(VIEWS_CORNERS),ctp_part_$(corner).lib ctp_part_$(corner).spef) \
+  $(foreach corner,$(VIEWS_CORNERS),ctp_part_shift_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),ctp_part.$(mode).sdc))
 VIEWS_TOP_FILES = $(addprefix ctp_top/,ctp_top.gds ctp_top.v \
   $(foreach corner,$(VIEWS_CORNERS),ctp_top_$(corner).spef) \
@@ -108,6 +109,8 @@ $(VIEWS)/.stamps/part-timing: FORCE
 $(VIEWS_PART_TIMING) &: $(VIEWS)/.stamps/part-timing
 	$(call views_session,part_timing,python3 -B flow/common/views_check.py timing --results $(PART_RESULTS) \
 	  --top ctp_part $(addprefix --corner ,$(VIEWS_PART_SPEFS)))
+	$(call views_session,part_corners,python3 -B flow/common/views_check.py corners \
+	  $(foreach corner,$(VIEWS_CORNERS),--library $(corner)=$(PART_RESULTS)/ctp_part_$(corner).lib))
 	@mkdir -p $(VIEWS_PART)
 	$(foreach corner,$(VIEWS_CORNERS),cp $(PART_RESULTS)/ctp_part_$(corner).lib $(PART_RESULTS)/ctp_part_$(corner).spef $(VIEWS_PART)/ &&) true
 	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_PART_TIMING)))
@@ -130,6 +133,48 @@ $(VIEWS_PART_SDC) &: $(VIEWS)/.stamps/part-sdc
 	@mkdir -p $(VIEWS)/.checks
 	$(foreach mode,$(VIEWS_MODES),$(call views_sdc,ctp_part,$(mode),$(VIEWS_PART_SDC_ENV))$(newline))
 	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_PART_SDC)))
+
+# Partition timing views of the shift mode
+# The flow writes the timing views in the functional mode, which holds
+# scan_en at 0, so they carry no arc for it, and one view can hold only one
+# mode's case analysis. The shift views are written as the functional ones
+# are (a session for each corner, the routed partition with sign-off's
+# extraction of that corner, no port driving cell, no source latency), from
+# the shift constraints as resolved above. Each is then read in OpenSTA and
+# in the layout tool, and its scan ports must carry their arcs.
+VIEWS_SHIFT_STAGE = 6_final
+VIEWS_PART_SHIFT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PART)/ctp_part_shift_$(corner).lib)
+VIEWS_PART_SHIFT_SDC = $(PART_RESULTS)/$(VIEWS_SHIFT_STAGE).shift.abstract.sdc
+VIEWS_SHIFT_PINS = scan_en scan_in[*] scan_out[*]
+VIEWS_LIBERTY_ENV = VIEWS_CELL=ctp_part VIEWS_CLOCK=core_clk VIEWS_LIBERTY_PINS="$(VIEWS_SHIFT_PINS)"
+
+$(VIEWS)/.stamps/part-shift-timing: $(VIEWS_PART)/ctp_part.shift.sdc FORCE
+	$(call views_stamp,$(PART_RESULTS)/$(VIEWS_SHIFT_STAGE).odb $(VIEWS_PART)/ctp_part.shift.sdc \
+	  $(foreach corner,$(VIEWS_CORNERS),$(PART_SPEF_$(corner)) $(LIBS_$(corner))) flow/common/abstract_shift.tcl \
+	  flow/common/views_check.py flow/common/views_liberty.tcl,$(VIEWS_PART_SPEFS) $(VIEWS_SHIFT_PINS))
+
+$(VIEWS_PART_SHIFT) &: $(VIEWS)/.stamps/part-shift-timing
+	grep -v set_driving_cell $(VIEWS_PART)/ctp_part.shift.sdc > $(VIEWS_PART_SHIFT_SDC)
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,part_shift_$(corner),RESULTS_DIR=$(PART_RESULTS) \
+	  ABSTRACT_STAGE=$(VIEWS_SHIFT_STAGE) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(VIEWS_PART_SHIFT_SDC) \
+	  ABSTRACT_SPEF=$(PART_SPEF_$(corner)) ABSTRACT_LIBS="$(LIBS_$(corner))" FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_SESSION) flow/common/abstract_shift.tcl)$(newline))
+	echo $(VIEWS_SHIFT_STAGE) > $(PART_RESULTS)/abstract_shift_stage.txt
+	$(call views_session,part_shift_timing,python3 -B flow/common/views_check.py timing --results $(PART_RESULTS) \
+	  --top ctp_part --view ctp_part_shift --sdc $(VIEWS_PART_SHIFT_SDC) --stage-record abstract_shift_stage.txt \
+	  $(addprefix --corner ,$(VIEWS_PART_SPEFS)))
+	$(call views_session,part_shift_corners,python3 -B flow/common/views_check.py corners \
+	  $(foreach corner,$(VIEWS_CORNERS),--library $(corner)=$(PART_RESULTS)/ctp_part_shift_$(corner).lib))
+	@mkdir -p $(VIEWS)/.checks
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,part_shift_$(corner)_sta,$(VIEWS_LIBERTY_ENV) \
+	  VIEWS_LIBERTY=$(PART_RESULTS)/ctp_part_shift_$(corner).lib VIEWS_WRAPPER=$(VIEWS)/.checks/shift_$(corner)_sta.v \
+	  $(VIEWS_STA) -no_init -no_splash -exit flow/common/views_liberty.tcl)$(newline)\
+	  $(call views_session,part_shift_$(corner)_layout,$(VIEWS_LIBERTY_ENV) \
+	  VIEWS_LIBERTY=$(PART_RESULTS)/ctp_part_shift_$(corner).lib VIEWS_WRAPPER=$(VIEWS)/.checks/shift_$(corner)_layout.v \
+	  $(VIEWS_SESSION) flow/common/views_liberty.tcl)$(newline))
+	@mkdir -p $(VIEWS_PART)
+	cp $(foreach corner,$(VIEWS_CORNERS),$(PART_RESULTS)/ctp_part_shift_$(corner).lib) $(VIEWS_PART)/
+	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_PART_SHIFT)))
 
 # Top GDS, merged with the partitions and the kit's SRAMs, and filled
 $(VIEWS)/.stamps/top-gds: FORCE
@@ -183,7 +228,8 @@ VIEWS_SOURCES = \
   ctp_part:ctp_part/ctp_part.v=$(PART_RESULTS)/6_final.odb \
   $(foreach corner,$(VIEWS_CORNERS),\
     ctp_part:ctp_part/ctp_part_$(corner).lib=$(PART_RESULTS)/ctp_part_$(corner).lib \
-    ctp_part:ctp_part/ctp_part_$(corner).spef=$(PART_RESULTS)/ctp_part_$(corner).spef) \
+    ctp_part:ctp_part/ctp_part_$(corner).spef=$(PART_RESULTS)/ctp_part_$(corner).spef \
+    ctp_part:ctp_part/ctp_part_shift_$(corner).lib=$(PART_RESULTS)/ctp_part_shift_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),\
     ctp_part:ctp_part/ctp_part.$(mode).sdc=constraints/ctp_part.$(mode).sdc,constraints/ctp_part.common.sdc) \
   ctp_top:ctp_top/ctp_top.gds=$(TOP_RESULTS)/6_final.gds \
@@ -203,12 +249,13 @@ $(VIEWS)/MANIFEST.csv: $(addprefix $(VIEWS)/,$(VIEWS_PART_FILES) $(VIEWS_TOP_FIL
 # Show that the view checks fail on bad inputs
 # The faults are a pin moved to the north edge of the LEF, the original
 # constraints read as if written out, the slow parasitics checked against
-# sign-off's fast extraction, and a sign-off report that judged another
-# partition GDS.
+# sign-off's fast extraction, a sign-off report that judged another
+# partition GDS, the slow shift view given as the fast one, and the
+# functional fast view, which holds scan_en at 0, checked as a shift view.
 VIEWS_FAULTS = $(VIEWS)/.faults
 
 .PHONY: views-faults
-views-faults: $(VIEWS_PART)/ctp_part.v $(VIEWS_PART)/ctp_part_slow.spef
+views-faults: $(VIEWS_PART)/ctp_part.v $(VIEWS_PART)/ctp_part_slow.spef $(VIEWS_PART_SHIFT)
 	@mkdir -p $(VIEWS_FAULTS)/report
 	awk '/^  PIN out_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 = 1269.36; $$5 = 1270.08; pin = 0} {print}' \
 	  $(PART_RESULTS)/ctp_part.lef > $(VIEWS_FAULTS)/north_pin.lef
@@ -224,6 +271,11 @@ views-faults: $(VIEWS_PART)/ctp_part.v $(VIEWS_PART)/ctp_part_slow.spef
 	$(call views_fault,other_gds,python3 -B flow/common/views_manifest.py --views $(VIEWS) \
 	  --level ctp_part=$(PART_RESULTS)=$(VIEWS_FAULTS)/report \
 	  --view ctp_part:ctp_part/ctp_part.gds=$(PART_RESULTS)/6_final.gds --out $(VIEWS_FAULTS)/MANIFEST.csv)
+	$(call views_fault,slow_as_fast,python3 -B flow/common/views_check.py corners \
+	  --library slow=$(VIEWS_PART)/ctp_part_shift_slow.lib --library typ=$(VIEWS_PART)/ctp_part_shift_typ.lib \
+	  --library fast=$(VIEWS_PART)/ctp_part_shift_slow.lib)
+	$(call views_fault,scan_en_held,$(VIEWS_LIBERTY_ENV) VIEWS_LIBERTY=$(VIEWS_PART)/ctp_part_fast.lib \
+	  VIEWS_WRAPPER=$(VIEWS_FAULTS)/scan_en_held.v $(VIEWS_STA) -no_init -no_splash -exit flow/common/views_liberty.tcl)
 
 # Run a check that must fail: fault name, command
 define views_fault
@@ -237,9 +289,11 @@ endef
 # Both sessions of a mode and corner read the top's resolved constraints,
 # so that the port budgets count from the same register in both. The flat
 # side takes the sign-off run's netlists and parasitics, as flat timing
-# does.
+# does. The shift mode takes the shift views, and times each scan port and
+# scan_en of every copy on its own.
 MODEL_COMPARE ?= $(BUILD)/checks/model-compare
-MODEL_COMPARE_MODES ?= func
+MODEL_COMPARE_MODES ?= func shift
+MODEL_COMPARE_PINS_shift = scan_in[*] scan_out[*] scan_en
 MODEL_COMPARE_CORNERS ?= slow fast
 MODEL_COMPARE_TOLERANCE ?= 0.030
 MODEL_COMPARE_SPEF_slow = slow_1p08V_125C
@@ -250,20 +304,50 @@ MODEL_COMPARE_PART_SPEF_slow ?= $(VIEWS_PART_SIGNOFF)/parasitics/$(MODEL_COMPARE
 MODEL_COMPARE_PART_SPEF_fast ?= $(VIEWS_PART_SIGNOFF)/parasitics/$(MODEL_COMPARE_SPEF_fast).spef
 MODEL_COMPARE_PART_LIB_slow ?= $(VIEWS_PART)/ctp_part_slow.lib
 MODEL_COMPARE_PART_LIB_fast ?= $(VIEWS_PART)/ctp_part_fast.lib
+MODEL_COMPARE_PART_LIB_shift_slow ?= $(VIEWS_PART)/ctp_part_shift_slow.lib
+MODEL_COMPARE_PART_LIB_shift_fast ?= $(VIEWS_PART)/ctp_part_shift_fast.lib
+
+# Run the comparison: modes, corners, output folder, table
+model_compare = python3 -B scripts/model_compare.py --session "$(VIEWS_SESSION)" --script scripts/model_compare.tcl \
+  $(foreach mode,$(1),--mode-sdc $(VIEWS_TOP)/ctp_top.$(mode).sdc \
+    $(if $(MODEL_COMPARE_PINS_$(mode)),--pins "$(mode)=$(MODEL_COMPARE_PINS_$(mode))")) \
+  $(addprefix --corner ,$(2)) \
+  --top-netlist $(VIEWS_TOP_SIGNOFF)/layout/final.v --part-netlist $(VIEWS_PART_SIGNOFF)/layout/final.v \
+  $(foreach corner,$(2),--top-spef $(corner)=$(MODEL_COMPARE_TOP_SPEF_$(corner)) \
+    --part-spef $(corner)=$(MODEL_COMPARE_PART_SPEF_$(corner)) --part-lib $(corner)=$(MODEL_COMPARE_PART_LIB_$(corner)) \
+    $(foreach mode,$(1),$(if $(MODEL_COMPARE_PART_LIB_$(mode)_$(corner)),\
+      --part-lib $(mode):$(corner)=$(MODEL_COMPARE_PART_LIB_$(mode)_$(corner)))) \
+    --libs "$(corner)=$(LIBS_$(corner))") \
+  --lefs "$(PART_LEFS) $(VIEWS_PART)/ctp_part.lef" --tolerance $(MODEL_COMPARE_TOLERANCE) \
+  --title "Layouts $(PART_RESULTS) and $(TOP_RESULTS), sign-off runs $(VIEWS_PART_SIGNOFF) and $(VIEWS_TOP_SIGNOFF)." \
+  --out $(3) --table $(4)
 
 .PHONY: model-compare
-model-compare: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING)
+model-compare: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING) $(VIEWS_PART_SHIFT)
 	@mkdir -p $(MODEL_COMPARE)
-	python3 -B scripts/model_compare.py --session "$(VIEWS_SESSION)" --script scripts/model_compare.tcl \
-	  $(foreach mode,$(MODEL_COMPARE_MODES),--mode-sdc $(VIEWS_TOP)/ctp_top.$(mode).sdc) \
-	  $(addprefix --corner ,$(MODEL_COMPARE_CORNERS)) \
-	  --top-netlist $(VIEWS_TOP_SIGNOFF)/layout/final.v --part-netlist $(VIEWS_PART_SIGNOFF)/layout/final.v \
-	  $(foreach corner,$(MODEL_COMPARE_CORNERS),--top-spef $(corner)=$(MODEL_COMPARE_TOP_SPEF_$(corner)) \
-	    --part-spef $(corner)=$(MODEL_COMPARE_PART_SPEF_$(corner)) --part-lib $(corner)=$(MODEL_COMPARE_PART_LIB_$(corner)) \
-	    --libs "$(corner)=$(LIBS_$(corner))") \
-	  --lefs "$(PART_LEFS) $(VIEWS_PART)/ctp_part.lef" --tolerance $(MODEL_COMPARE_TOLERANCE) \
-	  --title "Layouts $(PART_RESULTS) and $(TOP_RESULTS), sign-off runs $(VIEWS_PART_SIGNOFF) and $(VIEWS_TOP_SIGNOFF)." \
-	  --out $(MODEL_COMPARE) --table $(MODEL_COMPARE)/model_compare.rst
+	$(call model_compare,$(MODEL_COMPARE_MODES),$(MODEL_COMPARE_CORNERS),$(MODEL_COMPARE),$(MODEL_COMPARE)/model_compare.rst)
+
+# Show that the comparison fails on a shift view whose scan_out delays are
+# 0.1 ns too long
+MODEL_COMPARE_FAULT = $(MODEL_COMPARE)/faults
+
+.PHONY: model-compare-faults
+model-compare-faults: MODEL_COMPARE_PART_LIB_shift_slow = $(MODEL_COMPARE_FAULT)/ctp_part_shift_slow.lib
+model-compare-faults: MODEL_COMPARE_PINS_shift = scan_out[*]
+model-compare-faults: $(VIEWS_TOP_SDC) $(VIEWS_PART_TIMING) $(VIEWS_PART_SHIFT)
+	@mkdir -p $(MODEL_COMPARE_FAULT)
+	python3 -B flow/common/views_fault_delay.py --lib $(VIEWS_PART)/ctp_part_shift_slow.lib --pins 'scan_out[*]' \
+	  --add 0.1 --out $(MODEL_COMPARE_PART_LIB_shift_slow)
+	@echo "model-compare-faults: slow_scan_out"
+	@if $(call model_compare,shift,slow,$(MODEL_COMPARE_FAULT),$(MODEL_COMPARE_FAULT)/model_compare.rst) \
+	    > $(MODEL_COMPARE_FAULT)/slow_scan_out.log 2>&1; then \
+	  echo "model-compare-faults: slow_scan_out passed the comparison"; exit 1; fi
+	@grep -E '^FAIL' $(MODEL_COMPARE_FAULT)/slow_scan_out.log
+	@grep -q ' pin scan_out' $(MODEL_COMPARE_FAULT)/model_compare.over.txt || \
+	  { echo "model-compare-faults: slow_scan_out failed, but not on a scan_out pin"; exit 1; }
+	@echo "model-compare-faults: $$(grep -c ' pin scan_out' $(MODEL_COMPARE_FAULT)/model_compare.over.txt) scan_out checks over, such as"
+	@grep -m 2 ' pin scan_out' $(MODEL_COMPARE_FAULT)/model_compare.over.txt
+	@echo "model-compare-faults: slow_scan_out caught"
 
 define newline
 
