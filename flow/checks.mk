@@ -131,7 +131,7 @@ targets-top-faults:
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/wide_channel.log 2>&1
 	grep '^FAIL channels' $(CHECKS)/targets/wide_channel.log
 	@echo "targets-top-faults: wide channel caught"
-	awk '/^ *- tms / {pin = 1} pin && /PLACED/ {$$4 = $$4 + 4800; pin = 0} {print}' $(TARGETS_TOP_DEF) > $(CHECKS)/targets/moved_pin.def
+	awk '/^ *- tms / {pin = 1} pin && /(PLACED|FIXED) \(/ {$$4 = $$4 + 4800; pin = 0} {print}' $(TARGETS_TOP_DEF) > $(CHECKS)/targets/moved_pin.def
 	@if cmp -s $(TARGETS_TOP_DEF) $(CHECKS)/targets/moved_pin.def; then echo "targets-top-faults: fault not planted"; exit 1; fi
 	-$(TARGET_CHECK) --level top --def $(CHECKS)/targets/moved_pin.def --pin-positions flow/ctp_top/pin_positions.tcl \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/moved_pin.log 2>&1

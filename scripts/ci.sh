@@ -28,6 +28,7 @@ place_target="$(flow_value FLOW_PART_PLACE)"
 early_part="$(flow_value EARLY_PART)"
 
 run_step "lint" make "${make_args[@]}" lint
+run_step "testbench IDCODE check on a wrong constant" make "${make_args[@]}" idcode-faults
 run_step "sign-off lock, design and bench of ctp_part" make "${make_args[@]}" signoff-ci-part
 run_step "sign-off lock, design, bench, mutants and coverage of ctp_top" make "${make_args[@]}" signoff-ci-top
 
