@@ -116,12 +116,12 @@ east edges are on Metal3, those on the south edge on Metal4. The block
 routes signals up to Metal5 and uses TopMetal1 and TopMetal2 for its
 supply, so no chip-level wire may cross it.
 
-The edge of each port is fixed, but the pin placer chooses the positions
-along it in every build, so they moved between runs top-9 and top-10
-(221 of the 407 signal pins, ``tms`` by 2.46 mm along the south edge). Take the positions from the release
-that you integrate; a chip plan that needs them fixed would have to pin
-them in the flow. The tables below are generated from the top's final DEF
-by ``scripts/pin_table.py``. Run it again on a new layout:
+Every signal pin is fixed on its layer and position. The positions are
+those of release 1.1 (run top-10), which ``flow/ctp_top/pin_positions.tcl``
+holds for every later build and for a metal-only ECO, and the target check
+of the top fails on any pin that moved. The tables below are generated from
+the top's final DEF by ``scripts/pin_table.py``. Run it again on a new
+layout:
 
 ::
 
