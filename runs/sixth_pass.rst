@@ -1,0 +1,136 @@
+Sixth layout pass
+=================
+
+This pass corrects the base layers and the hand-off views of release 1.1
+(runs part-10 and top-10, layouts of commit ``526342f``) ahead of a
+metal-only ECO of the top, with no change of function: the RTL stays
+frozen. It takes up findings E1, E4 and E5 of the review of the ECO plan
+(*Design review*), fixes the top's pins, widens the top's hold margin and
+adds the partition's shift-mode timing views.
+
+Spare count of release 1.1
+--------------------------
+
+The targets check counted every cell named ``spare_*``, the groups' tie
+cells among them, against the level's other cells. It now counts spare
+gates and flops alone, takes a spare whose output drives anything but its
+own scan link as used, judges the unused ones against 2% of the level's
+other placed cells (fill, decap, antenna diodes and spares left out) and
+lists the spares by kind. On the final partition of release 1.1 it fails,
+as the review found:
+
+::
+
+  note spare inventory: sg13g2_a21oi_1 81 unused, 0 used
+  note spare inventory: sg13g2_buf_2 81 unused, 0 used
+  ...
+  note spare inventory: sg13g2_sdfrbpq_1 81 unused, 0 used
+  FAIL spares: 648 unused spare gates and flops (0 used, 162 tie cells not counted) for 32666 other cells, 1.98% (at least 654, 2%)
+  FAIL targets: 1 of 5 missed (spares)
+
+The top of 1.1 passed it with 595 for 28,926 other cells (2.06%), each of
+its 85 groups holding seven cells (scan flop, NAND2, NOR2, INV, MUX2,
+AOI21, OAI21). The spare step had taken the cells of its list in order up
+to a group size computed from 2% of the cells at the step, so neither
+level's groups held the buffer, AND or OR that the floorplan document
+described, and the clock tree and the repairs then added 5.4% (partition)
+and 10.7% (top) to the cells.
+
+``make targets-part-faults`` plants two more faults in a copy of the final
+partition: every other spare group taken out (the spare target must fail)
+and a spare NAND2's output joined to the tie net of another group (the
+inventory must list it as used). On dev-14 both were caught:
+
+::
+
+  FAIL spares: 520 unused spare gates and flops (0 used, 80 tie cells not counted) for 32548 other cells, 1.60% (at least 651, 2%)
+  targets-part-faults: missing spares caught
+  note spare inventory: sg13g2_nand2_1 80 unused, 1 used
+  targets-part-faults: used spare caught
+
+Spare groups by design
+----------------------
+
+Every group now holds the same 13 cells at both levels: a scan flop, two
+``sg13g2_buf_2``, a ``sg13g2_dlygate4sd3_1``, two ``sg13g2_inv_2``, NAND2,
+NOR2, AND2, OR2, MUX2, AOI21 and OAI21 (the reasons for the counts are in
+*Floorplan and flow*, section Clock tree, routing and finishing). The step
+plans for 15% more cells than it counts and would seed the groups closer
+than 130 um if the reach alone gave too few; with 13 cells a group the
+reach decides at both levels. Tried on the placed databases of 1.1:
+
+::
+
+  spares: 30998 cells, 4649 more planned after the tree and repair, need 713 spares: 81 groups of 13 seeded 130 um apart
+  spares: 1053 spare cells in 81 groups (3.40% of 30998), 81 of them scan flops, farthest flop 120.9 um from a group
+  spares: 26136 cells, 3920 more planned after the tree and repair, need 602 spares: 85 groups of 13 seeded 130 um apart
+  spares: 1105 spare cells in 85 groups (4.23% of 26136), 85 of them scan flops, farthest flop 94.7 um from a group
+
+Fixed top pins
+--------------
+
+The pin placer chose the top's pin positions along their edges in every
+build (221 of 407 pins moved between top-9 and top-10). The positions of
+top-10 are now a file of ``place_pin`` commands
+(``flow/ctp_top/pin_positions.tcl``, written by ``scripts/pin_positions.py``
+from the routed DEF of top-10), which the top's pin step sources, so the
+pin placer has no pin left to place. The targets check of the top compares
+every pin with the file. On the top of 1.1 it reads 0 moved, on top-9 221
+moved, and ``make targets-top-faults`` shows it failing on ``tms`` moved
+4.8 um along the south edge:
+
+::
+
+  FAIL pin positions: 407 signal pins against flow/ctp_top/pin_positions.tcl, 221 moved (first ahb_haddr[0] at Metal4 (4048.800 0.360), fixed at Metal4 (2659.680 0.360))
+  FAIL pin positions: 407 signal pins against flow/ctp_top/pin_positions.tcl, 1 moved (first tms at Metal4 (4357.920 0.360), fixed at Metal4 (4353.120 0.360))
+
+Hold margin at the top
+----------------------
+
+Sign-off read the top of 1.1 at +0.028 ns of hold on the removal check of
+``trst_n`` into ``u_tap.ir_shift[3]`` (fast corner, functional and BIST
+modes) and +0.056 ns between registers in the shift mode
+(``u_bist.fail[1]`` to ``u_tap.dr_shift[4]``). The routed top's repair ran
+hold only in the shift mode, to 0.05 ns, and its second, functional pass
+repaired setup alone. Both passes now repair hold to 0.1 ns. In dev-14 the
+functional pass then stopped at 0.042 ns on the ``trst_n`` path:
+
+::
+
+  [INFO RSZ-0046] Found 111 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% |   0.042 |   0.000 | u_tap.ir_shift\[2\]$_DFFE_PN0P_/RESET_B
+      final |      31 |     279 |            0 |    +0.0% |   0.042 |   0.000 | u_tap.ir_shift\[2\]$_DFFE_PN0P_/RESET_B
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The path runs from the port through the reset tree's root and one leaf
+buffer, and the reset and scan enable trees are ``dont_touch`` as built,
+so the repair had no net to pad. The repair now frees the port's own net
+into each kept tree root (``trst_n``, ``core_rst_n``, ``fab_rst_n``) for
+its run and sets it back afterwards. Rebuilt on the partition of dev-14,
+the top's shift pass put in 1,030 hold buffers and the functional pass 232,
+and sign-off's timing of that top (``signoff run --only
+slack,clocks,electrical``, all passing) read:
+
+================ ============== ============== ==============
+mode             slow setup     fast hold      typical hold
+================ ============== ============== ==============
+func, bist       +0.103 ns      +0.129 ns      +0.215 ns
+shift            +2.076 ns      +0.129 ns      +0.215 ns
+================ ============== ============== ==============
+
+The partition of dev-14 (``--only slack,clocks,electrical``) read setup
++0.800 ns and hold +0.092 ns, against +0.820 and +0.101 ns in part-10.
+
+Shift-mode timing views
+-----------------------
+
+The partition's timing views held the functional mode alone, with no arc
+for ``scan_en``. ``make views`` now also writes
+``ctp_part_shift_{slow,typ,fast}.lib``, one corner a session, from the
+routed partition with sign-off's parasitics of that corner and the
+resolved shift constraints, and ``make model-compare`` compares every
+``scan_in``, ``scan_out`` and ``scan_en`` check in the top's context with
+flat timing (*Model comparison*). On the layouts of 1.1 every shift check
+was within 15 ps of flat timing, against 30 ps allowed, and the comparison
+failed, as it should, on a view whose ``scan_out`` delays were raised by
+0.1 ns.
