@@ -145,5 +145,11 @@ if topmetal2_rows:
         bottom += row_pitch
     fill(allowed & rows, 134, 10.0, row_height, 13.0, row_height, "FILL_TOPMETAL2")
 
-layout.write(output)
+# Write the GDS without dates
+# The writer stamps the library and every cell with the time of writing
+# unless told not to, which gives every rebuild another checksum.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"density_fill: wrote {output}")
