@@ -27,15 +27,22 @@ define refresh
 	if cmp -s $(1) $(2); then rm -f $(1); else mv $(1) $(2); fi
 endef
 
-# Fill the merged GDS for density: results, logs, top cell, hardened blocks,
+# Fill a level's merged GDS for density: results, top cell, hardened blocks,
 # TopMetal2 fill rows
 # The router's database carries no fill, and the kit's own fill script is
 # slow on a large die, so the fill is drawn on the GDS alone.
+density_fill = klayout -b -r flow/common/density_fill.py -rd input=$(1)/6_1_merged.gds -rd def=$(1)/6_final.def \
+  -rd top=$(2) -rd hardened=$(3) -rd topmetal2_rows=$(4)
+
+# Write a level's final GDS: fill command, results, logs
+# The flow's merge stamps 6_1_merged.gds with its dates. They never reach
+# 6_final.gds, but zeroing them lets the merged GDS of two builds be
+# compared byte for byte too.
 define finish_gds
-	klayout -b -r flow/common/density_fill.py -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_final.fill.gds \
-	  -rd top=$(3) -rd def=$(1)/6_final.def -rd hardened=$(4) -rd topmetal2_rows=$(5) > $(2)/6_2_density_fill.log 2>&1
-	mv $(1)/6_final.fill.gds $(1)/6_final.gds
-	tail -n 12 $(2)/6_2_density_fill.log
+	python3 -B flow/common/gds_records.py undate $(2)/6_1_merged.gds
+	$(1) -rd output=$(2)/6_final.fill.gds > $(3)/6_2_density_fill.log 2>&1
+	mv $(2)/6_final.fill.gds $(2)/6_final.gds
+	tail -n 12 $(3)/6_2_density_fill.log
 endef
 
 # Restart a stage whose inputs changed: results, stamp name, first result, inputs
@@ -220,10 +227,11 @@ finish-part: part-inputs
 # under the middle of each strap. Move them with the top's grid or
 # partition row.
 PART_TOPMETAL2_FILL_ROWS ?= 25.0,11.0,10.0
+PART_FILL = $(call density_fill,$(PART_RESULTS),ctp_part,,$(PART_TOPMETAL2_FILL_ROWS))
 
 gds-part: finish-part
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/6_1_merged.gds
-	$(call finish_gds,$(PART_RESULTS),$(PART_LOGS),ctp_part,,$(PART_TOPMETAL2_FILL_ROWS))
+	$(call finish_gds,$(PART_FILL),$(PART_RESULTS),$(PART_LOGS))
 
 # Sign-off's extraction of the routed partition, for its timing views
 # It is redone whenever the routed DEF or GDS changes.
@@ -345,9 +353,11 @@ eco-top: top-inputs
 finish-top: eco-top
 	$(TOP_ORFS) $(abspath $(TOP_LOGS))/6_report.log $(abspath $(TOP_RESULTS))/6_final.sdc
 
+TOP_FILL = $(call density_fill,$(TOP_RESULTS),ctp_top,ctp_part,)
+
 gds-top: finish-top $(PART_RESULTS)/6_final.gds
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/6_1_merged.gds
-	$(call finish_gds,$(TOP_RESULTS),$(TOP_LOGS),ctp_top,ctp_part)
+	$(call finish_gds,$(TOP_FILL),$(TOP_RESULTS),$(TOP_LOGS))
 
 final-top: gds-top
 
