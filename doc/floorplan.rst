@@ -803,6 +803,8 @@ target                                  does
 ``make route-part``                     partition through detailed routing and filler cells
 ``make final-part``                     partition to the filled GDS, then its views from the routed database
 ``make final-top``                      the same for the top (``cts-top``, ``grt-top``, ``route-top`` alike)
+``make gds-repeat``                     each level's filled GDS written again and compared by sha256
+``make gds-repeat-faults``              shows that the comparison fails on a dated GDS
 ``make check-part``, ``check-top``      floorplan and scan check of the placed level
 ``make check-part-faults``              shows that the check fails on two faults
 ``make check-floorplan``                check of the partition after global placement (CI)

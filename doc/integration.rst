@@ -41,6 +41,14 @@ constraints                              ``ctp_part_CORNER.spef``,
 The written constraints have every value resolved and read in a plain
 timing session. The partition's GDS is merged into the top's, so the top's
 GDS is complete.
+
+Both GDS files are written without the dates that GDSII allows in its
+library and cell records, so two writes of the same databases give the same
+bytes and a rebuild can be checked against the checksums of
+``MANIFEST.csv``. ``make gds-repeat`` fills each level's merged GDS a
+second time, prints the sha256 of both writes and fails unless they are
+equal.
+
 The constraints are in ``constraints/``, one file for each mode
 (``ctp_top.func.sdc``, ``ctp_top.bist.sdc``, ``ctp_top.shift.sdc``), and
 each reads ``ctp_top.common.sdc``. That file takes the mean clock arrival

@@ -361,6 +361,49 @@ gds-top: finish-top $(PART_RESULTS)/6_final.gds
 
 final-top: gds-top
 
+# Write each level's final GDS a second time from the same merged GDS and
+# DEF, and compare the two by sha256
+.PHONY: gds-repeat gds-repeat-part gds-repeat-top gds-repeat-faults
+GDS_REPEAT_PART_REFERENCE ?= $(PART_RESULTS)/6_final.gds
+GDS_REPEAT_TOP_REFERENCE ?= $(TOP_RESULTS)/6_final.gds
+
+# Fill again into a scratch file and compare: fill command, results, logs, reference
+define repeat_gds
+	@test -f $(4) || { echo "FAIL gds-repeat: no $(4) to compare with"; exit 1; }
+	@echo "gds-repeat: filling $(2)/6_1_merged.gds again, log in $(3)/6_2_density_fill_repeat.log"
+	@$(1) -rd output=$(2)/6_final.repeat.gds > $(3)/6_2_density_fill_repeat.log 2>&1 || \
+	  { tail -n 20 $(3)/6_2_density_fill_repeat.log; exit 1; }
+	@python3 -B flow/common/gds_records.py compare $(4) $(2)/6_final.repeat.gds
+	@rm -f $(2)/6_final.repeat.gds
+endef
+
+gds-repeat: gds-repeat-part gds-repeat-top
+
+gds-repeat-part:
+	$(call repeat_gds,$(PART_FILL),$(PART_RESULTS),$(PART_LOGS),$(GDS_REPEAT_PART_REFERENCE))
+
+gds-repeat-top:
+	$(call repeat_gds,$(TOP_FILL),$(TOP_RESULTS),$(TOP_LOGS),$(GDS_REPEAT_TOP_REFERENCE))
+
+# Show that the comparison fails on a dated GDS
+# The copy of the partition's GDS gets the year 2026 in the modification
+# date of its library record, which follows the 6-byte HEADER record.
+GDS_REPEAT_FAULTS = $(PART_RESULTS)/faults
+gds-repeat-faults:
+	@mkdir -p $(GDS_REPEAT_FAULTS)
+	@cp $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_FAULTS)/6_final.dated.gds
+	@printf '\007\352' | dd of=$(GDS_REPEAT_FAULTS)/6_final.dated.gds bs=1 seek=10 conv=notrunc status=none
+	@! cmp -s $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_FAULTS)/6_final.dated.gds || \
+	  { echo "gds-repeat-faults: the copy was dated already"; exit 1; }
+	@if $(MAKE) --no-print-directory -f flow/flow.mk gds-repeat-part \
+	  GDS_REPEAT_PART_REFERENCE=$(GDS_REPEAT_FAULTS)/6_final.dated.gds > $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log 2>&1; then \
+	  cat $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log; echo "gds-repeat-faults: dated passed the comparison"; exit 1; fi
+	@grep -E '^(gds-repeat|PASS|FAIL)' $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log
+	@grep -q '^FAIL gds-repeat: .* first in BGNLIB' $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log || \
+	  { echo "gds-repeat-faults: the comparison failed, but not on the library date"; exit 1; }
+	@rm -f $(PART_RESULTS)/6_final.repeat.gds
+	@echo "gds-repeat-faults: dated caught"
+
 TOP_IMAGE ?= doc/images/ctp_top_place.png
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def
 	@mkdir -p $(dir $@)

@@ -1,6 +1,7 @@
 # GDSII record tools
 
 import argparse
+import hashlib
 import os
 import struct
 import sys
@@ -16,7 +17,7 @@ RECORD_NAMES = {
     0x2A: "NODETYPE", 0x2B: "PROPATTR", 0x2C: "PROPVALUE", 0x2D: "BOX",
     0x2E: "BOXTYPE", 0x2F: "PLEX", 0x30: "BGNEXTN", 0x31: "ENDEXTN",
 }
-HEADER, BGNLIB, ENDLIB, BGNSTR = 0x00, 0x01, 0x04, 0x05
+HEADER, BGNLIB, ENDLIB, BGNSTR, STRNAME = 0x00, 0x01, 0x04, 0x05, 0x06
 
 # BGNLIB and BGNSTR hold twelve 2-byte integers: the modification date and
 # time, then the access date and time.
@@ -85,15 +86,54 @@ def undate(path):
         os.replace(scratch, path)
 
 
+def first_difference(reference, repeat, reference_path, repeat_path):
+    """Name the first record of the reference in which the two streams
+    differ, with the cell that holds it."""
+    cell = None
+    walk = zip(records(reference, reference_path), records(repeat, repeat_path))
+    for (offset, kind, length), other in walk:
+        if kind == BGNSTR and offset + length + 4 <= len(reference):
+            name_length, name_kind = struct.unpack_from(">HB", reference, offset + length)
+            if name_kind == STRNAME:
+                start = offset + length + 4
+                cell = reference[start:start + name_length - 4].rstrip(b"\0").decode("ascii", "replace")
+        if other != (offset, kind, length) or reference[offset:offset + length] != repeat[offset:offset + length]:
+            where = "the library" if kind in (HEADER, BGNLIB) or cell is None else f"cell {cell}"
+            return f"{RECORD_NAMES.get(kind, f'record type 0x{kind:02x}')} at byte {offset}, in {where}"
+    return "the bytes after the last record"
+
+
+def compare(reference_path, repeat_path):
+    reference = read(reference_path)
+    repeat = read(repeat_path)
+    for _record in records(reference, reference_path):
+        pass
+    sums = []
+    for path, data in ((reference_path, reference), (repeat_path, repeat)):
+        sums.append(hashlib.sha256(data).hexdigest())
+        print(f"gds-repeat: {sums[-1]}  {path}")
+    if sums[0] == sums[1]:
+        print("PASS gds-repeat: the two writes are byte for byte the same")
+        return True
+    place = first_difference(reference, repeat, reference_path, repeat_path)
+    print(f"FAIL gds-repeat: the two writes differ, first in {place}")
+    return False
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Zero the dates of a GDSII stream")
+    parser = argparse.ArgumentParser(description="Zero the dates of a GDSII stream or compare two streams")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("undate", help="zero the dates of BGNLIB and BGNSTR in place")
     command.add_argument("gds")
+    command = commands.add_parser("compare", help="compare two streams by sha256")
+    command.add_argument("reference")
+    command.add_argument("repeat")
     args = parser.parse_args()
     try:
-        undate(args.gds)
-        return 0
+        if args.command == "undate":
+            undate(args.gds)
+            return 0
+        return 0 if compare(args.reference, args.repeat) else 1
     except GdsError as error:
         print(f"FAIL gds-records: {error}")
         return 1
