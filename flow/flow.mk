@@ -27,15 +27,22 @@ define refresh
 	if cmp -s $(1) $(2); then rm -f $(1); else mv $(1) $(2); fi
 endef
 
-# Fill the merged GDS for density: results, logs, top cell, hardened blocks,
+# Fill a level's merged GDS for density: results, top cell, hardened blocks,
 # TopMetal2 fill rows
 # The router's database carries no fill, and the kit's own fill script is
 # slow on a large die, so the fill is drawn on the GDS alone.
+density_fill = klayout -b -r flow/common/density_fill.py -rd input=$(1)/6_1_merged.gds -rd def=$(1)/6_final.def \
+  -rd top=$(2) -rd hardened=$(3) -rd topmetal2_rows=$(4)
+
+# Write a level's final GDS: fill command, results, logs
+# The flow's merge stamps 6_1_merged.gds with its dates. They never reach
+# 6_final.gds, but zeroing them lets the merged GDS of two builds be
+# compared byte for byte too.
 define finish_gds
-	klayout -b -r flow/common/density_fill.py -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_final.fill.gds \
-	  -rd top=$(3) -rd def=$(1)/6_final.def -rd hardened=$(4) -rd topmetal2_rows=$(5) > $(2)/6_2_density_fill.log 2>&1
-	mv $(1)/6_final.fill.gds $(1)/6_final.gds
-	tail -n 12 $(2)/6_2_density_fill.log
+	python3 -B flow/common/gds_records.py undate $(2)/6_1_merged.gds
+	$(1) -rd output=$(2)/6_final.fill.gds > $(3)/6_2_density_fill.log 2>&1
+	mv $(2)/6_final.fill.gds $(2)/6_final.gds
+	tail -n 12 $(3)/6_2_density_fill.log
 endef
 
 # Restart a stage whose inputs changed: results, stamp name, first result, inputs
@@ -220,10 +227,11 @@ finish-part: part-inputs
 # under the middle of each strap. Move them with the top's grid or
 # partition row.
 PART_TOPMETAL2_FILL_ROWS ?= 25.0,11.0,10.0
+PART_FILL = $(call density_fill,$(PART_RESULTS),ctp_part,,$(PART_TOPMETAL2_FILL_ROWS))
 
 gds-part: finish-part
 	$(PART_ORFS) $(abspath $(PART_RESULTS))/6_1_merged.gds
-	$(call finish_gds,$(PART_RESULTS),$(PART_LOGS),ctp_part,,$(PART_TOPMETAL2_FILL_ROWS))
+	$(call finish_gds,$(PART_FILL),$(PART_RESULTS),$(PART_LOGS))
 
 # Sign-off's extraction of the routed partition, for its timing views
 # It is redone whenever the routed DEF or GDS changes.
@@ -350,11 +358,56 @@ eco-top: top-inputs
 finish-top: eco-top
 	$(TOP_ORFS) $(abspath $(TOP_LOGS))/6_report.log $(abspath $(TOP_RESULTS))/6_final.sdc
 
+TOP_FILL = $(call density_fill,$(TOP_RESULTS),ctp_top,ctp_part,)
+
 gds-top: finish-top $(PART_RESULTS)/6_final.gds
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/6_1_merged.gds
-	$(call finish_gds,$(TOP_RESULTS),$(TOP_LOGS),ctp_top,ctp_part)
+	$(call finish_gds,$(TOP_FILL),$(TOP_RESULTS),$(TOP_LOGS))
 
 final-top: gds-top
+
+# Write each level's final GDS a second time from the same merged GDS and
+# DEF, and compare the two by sha256
+.PHONY: gds-repeat gds-repeat-part gds-repeat-top gds-repeat-faults
+GDS_REPEAT_PART_REFERENCE ?= $(PART_RESULTS)/6_final.gds
+GDS_REPEAT_TOP_REFERENCE ?= $(TOP_RESULTS)/6_final.gds
+
+# Fill again into a scratch file and compare: fill command, results, logs, reference
+define repeat_gds
+	@test -f $(4) || { echo "FAIL gds-repeat: no $(4) to compare with"; exit 1; }
+	@echo "gds-repeat: filling $(2)/6_1_merged.gds again, log in $(3)/6_2_density_fill_repeat.log"
+	@$(1) -rd output=$(2)/6_final.repeat.gds > $(3)/6_2_density_fill_repeat.log 2>&1 || \
+	  { tail -n 20 $(3)/6_2_density_fill_repeat.log; exit 1; }
+	@python3 -B flow/common/gds_records.py compare $(4) $(2)/6_final.repeat.gds
+	@rm -f $(2)/6_final.repeat.gds
+endef
+
+gds-repeat: gds-repeat-part gds-repeat-top
+
+gds-repeat-part:
+	$(call repeat_gds,$(PART_FILL),$(PART_RESULTS),$(PART_LOGS),$(GDS_REPEAT_PART_REFERENCE))
+
+gds-repeat-top:
+	$(call repeat_gds,$(TOP_FILL),$(TOP_RESULTS),$(TOP_LOGS),$(GDS_REPEAT_TOP_REFERENCE))
+
+# Show that the comparison fails on a dated GDS
+# The copy of the partition's GDS gets the year 2026 in the modification
+# date of its library record, which follows the 6-byte HEADER record.
+GDS_REPEAT_FAULTS = $(PART_RESULTS)/faults
+gds-repeat-faults:
+	@mkdir -p $(GDS_REPEAT_FAULTS)
+	@cp $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_FAULTS)/6_final.dated.gds
+	@printf '\007\352' | dd of=$(GDS_REPEAT_FAULTS)/6_final.dated.gds bs=1 seek=10 conv=notrunc status=none
+	@! cmp -s $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_FAULTS)/6_final.dated.gds || \
+	  { echo "gds-repeat-faults: the copy was dated already"; exit 1; }
+	@if $(MAKE) --no-print-directory -f flow/flow.mk gds-repeat-part \
+	  GDS_REPEAT_PART_REFERENCE=$(GDS_REPEAT_FAULTS)/6_final.dated.gds > $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log 2>&1; then \
+	  cat $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log; echo "gds-repeat-faults: dated passed the comparison"; exit 1; fi
+	@grep -E '^(gds-repeat|PASS|FAIL)' $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log
+	@grep -q '^FAIL gds-repeat: .* first in BGNLIB' $(GDS_REPEAT_FAULTS)/gds_repeat_dated.log || \
+	  { echo "gds-repeat-faults: the comparison failed, but not on the library date"; exit 1; }
+	@rm -f $(PART_RESULTS)/6_final.repeat.gds
+	@echo "gds-repeat-faults: dated caught"
 
 TOP_IMAGE ?= doc/images/ctp_top_place.png
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def
