@@ -215,20 +215,35 @@ def power_section(level, levels):
 def hierarchy_power(level, powers, runs):
     run = level.run
     own, _ = powers[run.level]
-    rows = [[run.level, run.label, "1", "%.2f" % own, "%.2f" % (own * POWER_SCALE)]]
+    counted = {}
+    for note in run.check("power").get("notes", []):
+        match = re.search(r"each (\S+) counts with the ([0-9.]+) mW of its own run", note)
+        if match:
+            counted[match.group(1)] = float(match.group(2))
+    rows = []
     total = own
     for child, members in sorted(level.children.items()):
         need(child in powers, "%s holds %s, whose run was not given" % (run.level, child))
         child_power, _ = powers[child]
         count = len(members)
+
+        # Take the children out of a total that already holds them
+        if child in counted:
+            need(abs(counted[child] - child_power) < 0.01,
+                 "%s counts %s at %.2f mW, its run gives %.2f mW" % (run.level, child, counted[child], child_power))
+            own -= count * child_power
+        else:
+            total += count * child_power
         rows.append([child, runs[child].label, "%d" % count, "%.2f" % (count * child_power),
                      "%.2f" % (count * child_power * POWER_SCALE)])
-        total += count * child_power
+    need(own >= 0, "%s: its own share of the power comes out negative (%.2f mW)" % (run.level, own))
+    rows.insert(0, [run.level + " alone", run.label, "1", "%.2f" % own, "%.2f" % (own * POWER_SCALE)])
     rows.append(["all levels", "sum", "", "%.2f" % total, "%.2f" % (total * POWER_SCALE)])
     level.add(heading("Power of the block with its partitions (estimate)", "-"))
     level.add(["This is the sum of the runs named in the table, each level at the workload of its own",
-               "run. It is an estimate, because the run of %s counts its hardened instances as" % run.level,
-               "stated above.", ""])
+               "run. Where a note of the run of %s says that it counts a hardened block at the power" % run.level,
+               "of the block's own run, its total already holds them and its own share is the rest.",
+               "It is an estimate, because the hardened blocks' activity comes from their own runs.", ""])
     level.add(table(["level", "run", "instances", "mW at the workload",
                      "mW at %.2f times" % POWER_SCALE], rows))
     level.add([""])
