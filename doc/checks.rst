@@ -231,8 +231,8 @@ fails.
 Results on the current layouts
 ------------------------------
 
-The runs below were made by ``make signoff`` at commit ``526342f`` on the
-routed layouts of runs part-10 and top-10 (*Fifth layout pass*), with
+The runs below were made by ``make signoff`` at commit ``8fa2444`` on the
+routed layouts of runs part-11 and top-11 (*Sixth layout pass*), with
 sign-off's final netlists and parasitics for flat timing.
 
 =========================== ======= =================================================================
@@ -244,14 +244,15 @@ run                         result  figures
                                     6.2% of the longest apart, 0 mismatches in 836 cycles
 ``make xprop-part``         PASS    no control output unknown after reset
 ``make xprop-top``          PASS    no control output unknown after reset
-``make targets-part``       PASS    decap 84.29% of the other cells' area, 810 spare cells, farthest
-                                    flop 116.1 um from a spare flop, 193 pins on the south edge
-``make targets-top``        PASS    765 spare cells, farthest flop 108.8 um, channels 30.24 um,
-                                    407 pins on their sides
-``make ir-budget``          PASS    VDD 0.170% + 0.427% = 0.746%, VSS 0.129% + 0.357% = 0.608% at
+``make targets-part``       PASS    decap 84.04% of the other cells' area, 1,053 unused spare gates
+                                    and flops (3.24%), farthest flop 109.0 um from a spare flop,
+                                    193 pins on the south edge
+``make targets-top``        PASS    1,118 unused spare gates and flops (3.67%), farthest flop
+                                    98.5 um, channels 30.24 um, 407 pins on their sides, 0 moved
+``make ir-budget``          PASS    VDD 0.108% + 0.480% = 0.736%, VSS 0.114% + 0.354% = 0.585% at
                                     1.25 times the workload power (at most 2%)
 ``make flat-timing``        PASS    every register path meets setup and hold in the three modes at
-                                    both corners (worst setup +0.108 ns, worst hold +0.055 ns)
+                                    both corners (worst setup +0.102 ns, worst hold +0.092 ns)
 =========================== ======= =================================================================
 
 The figures of each flat timing session of an earlier layout are in *Second layout pass*.

@@ -137,8 +137,9 @@ that covers it.
      - high
      - The testbench compares with the literal value of the specification.
      - ``tap``; ``make idcode-faults`` shows the check failing on a
-       package copy with one IDCODE bit flipped. The sign-off mutant run
-       of release 1.2 is the run that judges mutants of the constant.
+       package copy with one IDCODE bit flipped (in CI). Sign-off's mutant
+       draw of release 1.2 (top-11) held no mutant of the constant, so no
+       sign-off run has shown one killed.
    * - E2
      - Copying the changed registers' whole fan-in cones into the routed
        database needs the 128-entry background read multiplexer and the

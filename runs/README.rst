@@ -378,3 +378,33 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - \-
      - fifth_pass.rst
+   * - dev-14
+     - ctp_part, ctp_top
+     - merged, filled GDS (development: spare groups of 13 cells, top pins fixed, top hold repaired to 0.1 ns after routing)
+     - +0.800, +0.103 (sign-off, slack only)
+     - 0
+     - +0.092, +0.129 (sign-off, slack only)
+     - 0
+     - 0
+     - 668,565, 673,899
+     - sixth_pass.rst
+   * - part-11
+     - ctp_part
+     - merged, filled GDS; sign-off PASS (make signoff at 8fa2444, all project checks passed)
+     - +0.800 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 668,565
+     - sixth_pass.rst
+   * - top-11
+     - ctp_top
+     - merged, filled GDS; sign-off PASS (make signoff at 8fa2444, all project checks passed)
+     - +0.103 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - sixth_pass.rst

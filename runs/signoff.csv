@@ -1,28 +1,28 @@
 name,figure,value
 ctp_part,bench_segment_cycles,2048
-ctp_part,cell_area_um2,666914
+ctp_part,cell_area_um2,668565
 ctp_part,core_area_um2,1.74836e+06
 ctp_part,die_area_um2,1.80575e+06
 ctp_part,excepted_endpoints,0
 ctp_part,exceptions,6
-ctp_part,hold_slack_ns,0.101449
+ctp_part,hold_slack_ns,0.092059
 ctp_part,period_ns,7.142
-ctp_part,power_mw,52.7801
-ctp_part,setup_slack_ns,0.820064
+ctp_part,power_mw,52.0196
+ctp_part,setup_slack_ns,0.799636
 ctp_part,synth_cells,27691
 ctp_part,timed_endpoints,46631
-ctp_part,wire_length_um,1.51537e+06
+ctp_part,wire_length_um,1.51695e+06
 ctp_top,bench_segment_cycles,2048
-ctp_top,cell_area_um2,650497
+ctp_top,cell_area_um2,673899
 ctp_top,core_area_um2,8.43021e+06
 ctp_top,die_area_um2,8.59113e+06
 ctp_top,excepted_endpoints,16924
 ctp_top,exceptions,23
-ctp_top,hold_slack_ns,0.028118
+ctp_top,hold_slack_ns,0.129425
 ctp_top,max_delays_ns,7.142
 ctp_top,period_ns,7.142
-ctp_top,power_mw,236.204
-ctp_top,setup_slack_ns,0.109463
+ctp_top,power_mw,233.762
+ctp_top,setup_slack_ns,0.103275
 ctp_top,synth_cells,20136
-ctp_top,timed_endpoints,58891
-ctp_top,wire_length_um,3.37185e+06
+ctp_top,timed_endpoints,58895
+ctp_top,wire_length_um,3.6134e+06

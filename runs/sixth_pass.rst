@@ -134,3 +134,152 @@ flat timing (*Model comparison*). On the layouts of 1.1 every shift check
 was within 15 ps of flat timing, against 30 ps allowed, and the comparison
 failed, as it should, on a view whose ``scan_out`` delays were raised by
 0.1 ns.
+
+Sign-off run at ``8fa2444`` (part-11, top-11)
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``8fa2444`` in an empty build folder, in 110 minutes (the CI run of the
+same commit ran beside it at the start). Development runs dev-14 (the
+partition from its floorplan, the top from its synthesis on the partition
+of dev-14) had shown the same figures before. Both levels reached detailed
+routing with their global route within the adjusted capacity at the gate,
+and the router left no violation. The top's routed repair put in 1,030
+hold buffers in the shift mode (1,885 nets routed again) and 232 in the
+functional mode (463 nets), against 323 and 207 in top-10; the second
+round of each found nothing to repair. Both levels passed their whole
+sign-off:
+
+::
+
+  SIGNOFF PASS ctp_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS ctp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+  PASS  drc          3 of 3 items passed, 3853 s
+          note: black boxes, not checked inside: ctp_part (passed in build/signoff/ctp_part/report.json)
+
+================================== ======================== ========================
+figure                             ``ctp_part`` (part-11)   ``ctp_top`` (top-11)
+================================== ======================== ========================
+verdict                            SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
+worst setup slack                  +0.800 ns                +0.103 ns
+worst hold slack                   +0.092 ns                +0.129 ns (removal at
+                                                            ``trst_n`` +0.152 ns)
+IR drop VDD / VSS                  0.108% / 0.114%          0.480% / 0.354%
+power at the workload              52.02 mW                 233.76 mW
+die area                           1,805,749 um2            8,591,126 um2
+utilization (cells and macros)     60.0%                    \-
+placed standard cells (no filler,  33,763                   32,496
+decap)
+mutants (all / control)            27 of 30, 19 of 20       27 of 30, 17 of 20
+coverage lines / branches          100% / 100%              99.5% / 99.6%
+global route overflow at the gate  0                        0
+router violations                  0                        0
+Activ / Metal2 / Metal5 density    38.61% / 35.93% / 57.38% 38.12% / 35.71% / 54.07%
+TopMetal2 density                  30.18%                   59.52%
+================================== ======================== ========================
+
+The project checks ran on the same build, and all eight passed:
+
+================================== ===================================================
+check                              result
+================================== ===================================================
+scan shift, partition              PASS: 22 chains of 289 to 290 flops, 0 mismatches
+                                   in 656 cycles
+scan shift, top                    PASS: 112 chains of 272 to 290 flops (6.2% of the
+                                   longest apart), 0 mismatches in 836 cycles
+reset X check                      PASS at both levels
+targets, partition                 PASS: decap 84.04%; 1,053 unused spare gates and
+                                   flops for 32,548 other cells (3.24%), 0 used;
+                                   farthest flop 109.0 um from a spare flop
+targets, top                       PASS: 1,118 unused spare gates and flops for
+                                   30,433 other cells (3.67%), 0 used; farthest flop
+                                   98.5 um; channels 30.24 um; 0 of 407 pins moved
+IR budget                          PASS: VDD 0.108% + 0.480% = 0.736%, VSS 0.114% +
+                                   0.354% = 0.585% at 1.25 times the power (at most 2%)
+flat timing                        PASS: setup +0.102 ns, hold +0.092 ns between
+                                   registers, three modes, slow and fast; port paths
+                                   no worse
+================================== ===================================================
+
+::
+
+  signoff-checks: ctp_part: SIGNOFF PASS ctp_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  signoff-checks: ctp_top: SIGNOFF PASS ctp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  signoff-checks: all 8 project checks passed
+
+Spares by kind at the final layouts, from the targets check:
+
+=========================== ============= =============
+cell                        ``ctp_part``  ``ctp_top``
+=========================== ============= =============
+``sg13g2_sdfrbpq_1``        81            85
+``sg13g2_sdfrbpq_2``        0             1
+``sg13g2_buf_2``            162           172
+``sg13g2_dlygate4sd3_1``    81            86
+``sg13g2_inv_2``            162           172
+``sg13g2_nand2_1``          81            86
+``sg13g2_nor2_1``           81            86
+``sg13g2_and2_1``           81            86
+``sg13g2_or2_1``            81            86
+``sg13g2_mux2_1``           81            86
+``sg13g2_a21oi_1``          81            86
+``sg13g2_o21ai_1``          81            86
+groups                      81            86
+total, all unused           1,053         1,118
+=========================== ============= =============
+
+The top gained one group after legalization for a flop left out of reach.
+The repair upsized that level's one spare flop to ``sg13g2_sdfrbpq_2``,
+since the spare flops stay free for the tree builder; it is still a scan
+flop on its chain.
+
+Against release 1.1:
+
+===================================== ============================ ============================
+figure                                1.1 (part-10, top-10)        1.2 (part-11, top-11)
+===================================== ============================ ============================
+unused spare gates and flops,         648 (1.98%), 595 (2.06%)     1,053 (3.24%), 1,118 (3.67%)
+partition and top
+cells in a spare group                8 (partition), 7 (top)       13 at both levels
+placed cells, partition and top       33,476, 30,464               33,763, 32,496
+partition utilization                 59.9%                        60.0%
+setup, partition and top              +0.820, +0.109 ns            +0.800, +0.103 ns
+hold, partition and top               +0.101, +0.028 ns            +0.092, +0.129 ns
+``trst_n`` removal into the TAP       +0.028 ns                    +0.152 ns
+top's hold buffers after routing      530                          1,262
+IR drop, both levels at 1.25 times    0.746% / 0.608%              0.736% / 0.585%
+the power (VDD / VSS)
+power, partition and top              52.78, 236.20 mW             52.02, 233.76 mW
+top pins moved                        221 (top-9 to top-10)        0 (against 1.1)
+GDS sha256 on a second write          differs (dated header)       the same
+===================================== ============================ ============================
+
+The GDS of each level was written a second time from the same merged GDS
+and DEF (``make gds-repeat``) and came out byte for byte the same:
+
+::
+
+  gds-repeat: 6aaacae86cb07b301dc29b88b13963490ad968dcc8455481d4815f22a72a2e6e  build/ctp_part/results/ihp-sg13g2/ctp_part/base/6_final.gds
+  gds-repeat: 6aaacae86cb07b301dc29b88b13963490ad968dcc8455481d4815f22a72a2e6e  build/ctp_part/results/ihp-sg13g2/ctp_part/base/6_final.repeat.gds
+  PASS gds-repeat: the two writes are byte for byte the same
+
+The global route's maps of this run show no edge over the adjusted
+capacity at the end of the first route of either level. The router's
+tightest area reads 119% at the top, at (1,915, 115) um in the spine band,
+with 4.0% of the die above 100% (top-10: 119%, 5.0%), and 103% in the
+partition (101% in part-10):
+
+.. image:: ../doc/images/ctp_part_congestion_part11.png
+   :width: 400
+
+.. image:: ../doc/images/ctp_top_congestion_top11.png
+   :width: 600
+
+The routed levels of part-11 and top-11 (signal wiring and TopMetal1):
+
+.. image:: ../doc/images/ctp_part_route.png
+   :width: 45%
+
+.. image:: ../doc/images/ctp_top_route.png
+   :width: 90%
