@@ -11,8 +11,8 @@ ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
 Every figure below names the run that produced it. The partition's figures
-come from run part-10 and the top's from run top-10, both made by one
-``make signoff`` run of commit ``526342f`` (*Runs*, *Fifth layout pass*),
+come from run part-11 and the top's from run top-11, both made by one
+``make signoff`` run of commit ``8fa2444`` (*Runs*, *Sixth layout pass*),
 unless a figure names an earlier run.
 
 Views
@@ -81,37 +81,38 @@ flat timing. Each file was written in a session that loaded only its own
 corner, from the routed partition with sign-off's extraction of that
 corner, without a port driving cell and with no source latency, so your
 clock tree to the ``core_clk`` pin adds its own latency. ``make views``
-checks that the fast files' clock-to-output delays are 0.40 to 0.42 of the
-slow ones, which a view written with the slow cells loaded would not be
-(``scan_out[0]`` from 2.426 ns slow to 1.007 ns fast).
+checks that the fast files' clock-to-output delays are 0.40 to 0.43 of the
+slow ones (part-11), which a view written with the slow cells loaded would
+not be (``bist_fail[0]`` from 2.918 ns slow to 1.256 ns fast).
 
 ``make model-compare`` times the top's boundary paths once with the models
 and once flat, with both partition netlists and sign-off's extractions. In
 the shift mode it times ``scan_en`` and every ``scan_in`` and ``scan_out``
 pin of each copy on its own. Every difference stayed within the 30 ps
 tolerance (*Boundary timing of the partition copies*, made at commit
-``769e849`` on the layouts of runs part-10 and top-10). The range over the four copies,
-in ps, as the model's slack less the flat slack (positive is optimistic):
+``8fa2444`` on the layouts of runs part-11 and top-11): the functional
+boundary paths within 17 ps, the shift-mode checks within 18 ps. The range
+over the four copies, in ps, as the model's slack less the flat slack
+(positive is optimistic):
 
 ================= ====== ========== ========== ====================
 pins              corner setup      hold       worst flat hold (ns)
 ================= ====== ========== ========== ====================
-``scan_in`` (88)  slow   -15 to +1  -1 to +14  0.574
-``scan_in`` (88)  fast   -11 to +1  -1 to +11  0.151
-``scan_out`` (88) slow   -2 to +1   -2 to +1   1.127
-``scan_out`` (88) fast   -2 to 0    -1 to +1   0.427
-``scan_en`` (4)   slow   0 to +1    -1 to 0    2.703
-``scan_en`` (4)   fast   0 to 0     0 to 0     1.085
+``scan_in`` (88)  slow   -18 to +1  -1 to +17  0.649
+``scan_in`` (88)  fast   -13 to +1  -1 to +13  0.208
+``scan_out`` (88) slow   -2 to +1   -2 to +2   1.002
+``scan_out`` (88) fast   -2 to 0    -2 to +1   0.358
+``scan_en`` (4)   slow   0 to +1    -1 to -1   2.534
+``scan_en`` (4)   fast   0 to +1    -1 to 0    1.045
 ================= ====== ========== ========== ====================
 
 The largest differences are on ``scan_in`` pins that the top drives with
 an ``sg13g2_buf_1`` over a long wire. The model loads that driver with the
 partition's input as a lumped capacitance, so the driver's delay comes out
 longer than flat (0.544 ns against 0.521 ns for ``u_part0/scan_in[11]`` at
-the slow corner, with 0.63 ns of slew). The model's setup is then
-pessimistic and its hold optimistic by up to 15 ps. The pins whose hold is
-more than 5 ps optimistic have at least 0.178 ns of flat hold slack at the
-fast corner. The typical corner was not compared.
+the slow corner of part-10, with 0.63 ns of slew). The model's setup is
+then pessimistic and its hold optimistic by up to 17 ps (part-11), on pins
+with at least 0.2 ns of flat hold slack at the fast corner. The typical corner was not compared.
 
 Outline and pins
 ----------------
@@ -164,31 +165,31 @@ north-south to the partitions' cells (*Floorplan and flow*, section Power
 grid).
 
 Power at the sustained fringe workload, at the typical corner, with the
-activity of the workload run of the testbench (runs part-10 and top-10):
+activity of the workload run of the testbench (runs part-11 and top-11):
 
 =============================== ============ =================== ======================
 level                           workload     1.25 times workload run
 =============================== ============ =================== ======================
-``ctp_part``, each              52.78 mW     65.98 mW            part-10
-whole block                     236.20 mW    295.25 mW           top-10, each partition
-                                                                 at its part-10 power
+``ctp_part``, each              52.02 mW     65.03 mW            part-11
+whole block                     233.76 mW    292.20 mW           top-11, each partition
+                                                                 at its part-11 power
 =============================== ============ =================== ======================
 
-At 1.2 V the whole block draws about 197 mA, or 246 mA at 1.25 times the
+At 1.2 V the whole block draws about 195 mA, or 244 mA at 1.25 times the
 power. The partitions' power comes from their own run, so the whole
 block's figure is an estimate for their share.
 
 The IR limit is 2% per rail at 1.25 times the workload power. The drops
 of the two levels add, and each level is judged at the workload power
 against its own share (0.6% for the partition and 1.0% for the top). The
-top's analysis carries each partition's 52.78 mW through the top's grid to
+top's analysis carries each partition's 52.02 mW through the top's grid to
 the partition's TopMetal1 pins.
 
 ====== ======================= ======================= ========================
-rail   partition (part-10)     top (top-10)            both at 1.25 times
+rail   partition (part-11)     top (top-11)            both at 1.25 times
 ====== ======================= ======================= ========================
-VDD    0.170% (2.03 mV)        0.427% (5.13 mV)        0.746%
-VSS    0.129% (1.55 mV)        0.357% (4.29 mV)        0.608%
+VDD    0.108% (1.30 mV)        0.480% (5.76 mV)        0.736%
+VSS    0.114% (1.37 mV)        0.354% (4.24 mV)        0.585%
 ====== ======================= ======================= ========================
 
 Clocks
@@ -340,15 +341,15 @@ gated clocks run while you shift. In functional use and in BIST hold
 ======================== ======================== ============================= =======
 chains                   flops per chain          lockup latches                run
 ======================== ======================== ============================= =======
-0 to 87 (partitions)     289 to 290               none (one clock)              part-10
-88 to 110 (top)          272 to 273               none                          top-10
-111 (top)                272, one on the falling  2, from ``core_clk`` to       top-10
+0 to 87 (partitions)     289 to 290               none (one clock)              part-11
+88 to 110 (top)          272 to 273               none                          top-11
+111 (top)                272, one on the falling  2, from ``core_clk`` to       top-11
                          edge                     ``fab_clk`` and to ``tck``
 ======================== ======================== ============================= =======
 
 A full load takes 290 shift cycles, about 11.6 us at 25 MHz. The project's
 scan shift simulation passed through all 112 chains of the top's final
-netlist (top-10) with the partition's final netlist (part-10) linked in,
+netlist (top-11) with the partition's final netlist (part-11) linked in,
 without a mismatch; the chains differ by 6.2% of the longest, within the
 10% that the requirements allow (*Project checks*, section Scan shift). Capture and scan coverage have not been
 simulated.
@@ -402,9 +403,9 @@ What is not signed off
 ----------------------
 
 Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
-``526342f`` (runs part-10 and top-10), every project check of that run
+``8fa2444`` (runs part-11 and top-11), every project check of that run
 passed, and the release runs of sign-off (``signoff run --release``) on the
-same layouts passed at both levels (30 and 31 checks). No target of the requirements is open. What
+same layouts passed at both levels (30 and 31 checks, runs part-11 and top-11). No target of the requirements is open. What
 sign-off and the project's checks do not cover:
 
 - No gate-level run simulates both final netlists together. The top's runs

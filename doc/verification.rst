@@ -537,6 +537,10 @@ reasons in the table and the paragraph above. The partition's unit
 testbench catches the ``stage_real`` and ``out_idle`` mutants, but it does
 not count at a release.
 
+The release run on run part-11 (layout of commit ``8fa2444``) drew the same
+mutants and gave the same counts and survivors: 26 of 30 and 18 of 20 in
+the control draw, and the check passed.
+
 Coverage over the eleven runs (``--only coverage``) was 97.6% of lines and
 94.8% of branches before the additions, and 99.1% of lines (999 of 1,008)
 and 99.2% of branches (482 of 486) after them. The background BG reads now

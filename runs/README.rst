@@ -408,3 +408,13 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 673,899
      - sixth_pass.rst
+   * - part-11, top-11 release
+     - ctp_part, ctp_top
+     - sign-off --release on the layouts of part-11 and top-11: PASS and PASS
+     - +0.800, +0.103 (sign-off)
+     - 0
+     - +0.092, +0.129 (sign-off)
+     - 0
+     - 0
+     - \-
+     - sixth_pass.rst

@@ -263,6 +263,16 @@ and DEF (``make gds-repeat``) and came out byte for byte the same:
   gds-repeat: 6aaacae86cb07b301dc29b88b13963490ad968dcc8455481d4815f22a72a2e6e  build/ctp_part/results/ihp-sg13g2/ctp_part/base/6_final.gds
   gds-repeat: 6aaacae86cb07b301dc29b88b13963490ad968dcc8455481d4815f22a72a2e6e  build/ctp_part/results/ihp-sg13g2/ctp_part/base/6_final.repeat.gds
   PASS gds-repeat: the two writes are byte for byte the same
+  gds-repeat: bc29e4165354279e7ca1c84fa5986963be528072051609a15223b913f274f337  build/ctp_top/results/ihp-sg13g2/ctp_top/base/6_final.gds
+  gds-repeat: bc29e4165354279e7ca1c84fa5986963be528072051609a15223b913f274f337  build/ctp_top/results/ihp-sg13g2/ctp_top/base/6_final.repeat.gds
+  PASS gds-repeat: the two writes are byte for byte the same
+
+Both checksums are those of the hand-off manifest that ``make views`` wrote
+on this run (23 files, each naming commit ``8fa2444``, a clean tree and
+its level's verdict PASS). The repeat covers the fill step, which writes
+the final GDS, on this machine's KLayout; the flow's merge before it was
+compared by hand once a level on the layouts of 1.1 and differed only in
+its dates, which the flow now zeroes. It took 28 minutes for both levels.
 
 The global route's maps of this run show no edge over the adjusted
 capacity at the end of the first route of either level. The router's
@@ -283,3 +293,65 @@ The routed levels of part-11 and top-11 (signal wiring and TopMetal1):
 
 .. image:: ../doc/images/ctp_top_route.png
    :width: 90%
+
+Hand-off views of the run
+-------------------------
+
+``make views``, ``make model-compare`` and ``make handoff-report`` ran on
+this build from a clean checkout of ``8fa2444``. The views are 23 files,
+the three shift-mode timing views of the partition among them, each
+checked as ``make views`` checks them (fast clock-to-output 0.40 to 0.43
+of the slow one). The comparison of the partition's timing models with
+flat timing passed: every functional boundary path within 17 ps and every
+shift-mode check of ``scan_in``, ``scan_out`` and ``scan_en`` within 18 ps,
+against 30 ps allowed (*Boundary timing of the partition copies*).
+
+::
+
+  model-compare: shift slow scan_in[*] in setup worst flat 20.499 ns, model less flat -18 to +1 ps
+  model-compare: shift slow scan_in[*] in hold  worst flat 0.649 ns, model less flat -1 to +17 ps
+  model-compare: shift fast scan_out[*] out hold  worst flat 0.358 ns, model less flat -2 to +1 ps
+  PASS model compare: every boundary path within 30 ps of flat timing
+
+The hand-off report lists no item not met at either level. Its table of
+the block's power with its partitions counted the partitions twice (441.84
+mW), since sign-off's top run already holds each partition at the power of
+its own run; the report now takes them out of the top's total (commit
+``5e4f380``, run again on the same build: 25.68 mW for the top alone,
+233.76 mW for the block).
+
+Release runs (part-11, top-11)
+------------------------------
+
+``make release-signoff`` ran ``signoff run --release`` on the layouts of
+the run above, the partition first with its own output folder, then the
+top reading the partition's release run, in 92 minutes:
+
+::
+
+  SIGNOFF PASS ctp_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS ctp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  PASS  drc          3 of 3 items passed, 3986 s
+          note: black boxes, not checked inside: ctp_part (passed in build/signoff/ctp_part.release/report.json)
+  PASS  record       16 of 16 items passed, 0 s
+
+At a release only the top-level runs count for the mutants. Both draws
+are the same as those of release 1.1 (the mutants' lists compare equal),
+and so are the counts and the survivors: the partition's draw caught 26 of
+30 (86.7%, bar 85%) and 18 of 20 in control logic, the top's 27 of 30 and
+17 of 20. The survivors and the reasons that no top-level run catches them
+are those of the *Fifth layout pass* (release runs) and *Verification*,
+section Mutants and coverage. The record check compared each run's figures
+with ``runs/signoff.csv`` and passed.
+
+What was not run
+----------------
+
+No gate-level run simulates both final netlists together, as before. The
+repeat of the GDS covers the fill step, not the flow's merge. The typical
+corner of the timing models and the BIST mode were not compared with flat
+timing. The spare groups were not used in any patch, so no check has seen
+a used spare in a real layout; ``make targets-part-faults`` shows the count
+on a planted one. Findings E2 and E3 of the review of the ECO plan stay
+open until the ECO is made.
