@@ -147,7 +147,9 @@ routing with their global route within the adjusted capacity at the gate,
 and the router left no violation. The top's routed repair put in 1,030
 hold buffers in the shift mode (1,885 nets routed again) and 232 in the
 functional mode (463 nets), against 323 and 207 in top-10; the second
-round of each found nothing to repair. Both levels passed their whole
+round of each found nothing to repair. The final top holds 1,951 hold
+buffers, 1,420 of which feed only scan data inputs (read from the routed
+DEF). Both levels passed their whole
 sign-off:
 
 ::

@@ -79,10 +79,11 @@ made (*Design review*).
 Weaknesses found and listed in the records: Metal2 density meets its 35%
 by about one point at both levels and Metal5 reaches 57.4% of its 60% in
 the partition; the top's horizontal routing in the spine band has little
-to spare (the router's tightest area reads 119%, 4.0% of the die above 100%); the top's hold repair after routing now keeps
-0.1 ns in both modes and put in 1,262 hold buffers, most of them on
-scan paths of the shift mode, which toggle with their flops in functional
-use; the top's post-route repair needs OpenROAD's extraction and a second
+to spare (the router's tightest area reads 119%, 4.0% of the die above
+100%); the top's hold repair after routing now keeps 0.1 ns in both modes
+and put in 1,262 hold buffers, and of the top's 1,951 hold buffers 1,420
+feed only scan data inputs, where they toggle with their flops in
+functional use; the top's post-route repair needs OpenROAD's extraction and a second
 functional pass after the shift-mode hold repair to agree with sign-off;
 equivalence runs with its control rule off at both levels; flat timing
 reports port paths and judges only paths between registers; one spare
