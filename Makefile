@@ -116,6 +116,49 @@ idcode-faults: $(BUILD)/lists/bench.f
 	grep -m 1 '^BENCH FAIL: tap' $(IDCODE_FAULTS)/tap.log
 	@echo "idcode-faults: wrong IDCODE caught"
 
+# Revision 1.3
+# The released RTL in rtl/ stays as it was at release 1.2, so that make
+# rebuilds the 1.2 layout. Revision 1.3 (CTRL.RAW and IDCODE version 2) is a
+# patch, applied to a copy of rtl/ in $(ECO_RTL_DIR), from which the 1.3
+# netlist is synthesized and the 1.3 bench runs. The patch must apply
+# without offset or fuzz.
+ECO_PATCH := eco/rtl.patch
+ECO_RTL_DIR := $(BUILD)/eco/rtl
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
+
+$(BUILD)/stamps/eco-rtl: $(TOP_RTL) $(ECO_PATCH) FORCE
+	$(content_stamp)
+
+$(ECO_RTL_DIR)/patched: $(BUILD)/stamps/eco-rtl
+	@rm -rf $(ECO_RTL_DIR)
+	@mkdir -p $(ECO_RTL_DIR)
+	cp $(TOP_RTL) $(ECO_RTL_DIR)/
+	patch --no-backup-if-mismatch --fuzz=0 -p0 -d $(BUILD)/eco < $(ECO_PATCH) | tee $(ECO_RTL_DIR)/patch.log
+	@if grep -q -E 'offset|fuzz|FAILED|reject' $(ECO_RTL_DIR)/patch.log; then echo "eco-rtl: the patch did not apply cleanly"; exit 1; fi
+	@for file in $(TOP_RTL); do cmp -s $$file $(ECO_RTL_DIR)/$$(basename $$file) || echo "eco-rtl: $$file patched"; done
+	touch $@
+
+.PHONY: eco-rtl sim-eco synth-top-eco
+eco-rtl: $(ECO_RTL_DIR)/patched
+
+$(BUILD)/lists/top_eco.f: $(ECO_RTL_DIR)/patched
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_RTL) > $@
+
+$(BUILD)/lists/bench_eco.f: $(ECO_RTL_DIR)/patched $(BENCH)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_RTL) $(BENCH) > $@
+
+# A run of the 1.3 bench on the 1.3 RTL: RUN names the test, ECO_BENCH_ARGS
+# adds plusargs (the tap run takes +revision=1.3)
+ECO_BENCH_ARGS ?= +revision=1.3
+sim-eco: $(BUILD)/lists/bench_eco.f
+	@mkdir -p $(BUILD)/sim-eco
+	@echo "sim-eco: +test=$(RUN) $(ECO_BENCH_ARGS), seed $(SEED)"
+	$(call simulate,$(RUN) $(ECO_BENCH_ARGS),$(BUILD)/lists/bench_eco.f,$(BUILD)/sim-eco/$(RUN).log) || { tail -n 20 $(BUILD)/sim-eco/$(RUN).log; exit 1; }
+	tail -n 5 $(BUILD)/sim-eco/$(RUN).log
+	tail -n 1 $(BUILD)/sim-eco/$(RUN).log | grep -qx 'BENCH PASS'
+
 # Synthesis
 .PHONY: synth-part synth-top
 synth-part: $(BUILD)/synth/ctp_part/netlist.v
@@ -133,6 +176,21 @@ $(BUILD)/synth/ctp_top/netlist.v: $(BUILD)/stamps/synth-top $(BUILD)/lists/top.f
 	@mkdir -p $(@D)
 	@echo "synthesis: ctp_top, with ctp_part as a black box"
 	$(call synthesize,ctp_top,$(BUILD)/lists/top.f,constraints/ctp_top.func.sdc,$(@D),ctp_part)
+	cat $(@D)/results.txt
+
+# The 1.3 netlist, synthesized from the patched copy with the same script
+# and constraints as the 1.2 top. It is the reference of the ECO layout's
+# equivalence check; the layout itself is patched with spare cells.
+$(BUILD)/stamps/synth-top-eco: $(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(BUILD)/stamps/eco-rtl FORCE
+	$(content_stamp)
+
+synth-top-eco: $(BUILD)/synth/ctp_top_eco/netlist.v
+
+$(BUILD)/synth/ctp_top_eco/netlist.v: $(BUILD)/stamps/synth-top-eco $(BUILD)/lists/top_eco.f
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "synthesis: ctp_top revision 1.3, with ctp_part as a black box"
+	$(call synthesize,ctp_top,$(BUILD)/lists/top_eco.f,constraints/ctp_top.func.sdc,$(@D),ctp_part)
 	cat $(@D)/results.txt
 
 # Equivalence
