@@ -409,6 +409,76 @@ gds-repeat-faults:
 	@rm -f $(PART_RESULTS)/6_final.repeat.gds
 	@echo "gds-repeat-faults: dated caught"
 
+# Revision 1.3: metal-only patch of the routed top
+# The patch starts from the routed and filled top of release 1.2, which must
+# be the released layout: its GDS and the partition's must carry the
+# checksums of the 1.2 manifest. The patch rewires spare cells alone, routes
+# the touched nets again, and ends with the same results as the full flow
+# in a flow variant of its own (6_final.odb, .def, .v, .sdc and the filled
+# GDS). It is redone whenever the base database, the patch or its script
+# changes.
+ECO_VARIANT = eco13
+ECO_SCRIPT = flow/ctp_top/eco_1_3.tcl
+ECO_BASE_MANIFEST = runs/manifest_1_2.csv
+ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ctp_top/$(ECO_VARIANT)
+ECO_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/ctp_top/$(ECO_VARIANT)
+ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/ctp_top/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) FLOW_VARIANT=$(ECO_VARIANT) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) PART_RESULTS=$(abspath $(PART_RESULTS))
+ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_SCRIPT) flow/common/eco_func.tcl \
+  flow/common/route_setup.tcl
+ECO_FILL = $(call density_fill,$(ECO_RESULTS),ctp_top,ctp_part,)
+
+.PHONY: eco-base-check eco-route-top eco-finish-top final-top-eco
+
+# Compare the rebuilt base with the 1.2 manifest
+eco-base-check:
+	@mkdir -p $(ECO_RESULTS)
+	@for view in ctp_part/ctp_part.gds=$(PART_RESULTS)/6_final.gds ctp_top/ctp_top.gds=$(TOP_RESULTS)/6_final.gds; do \
+	  name=$${view%%=*}; file=$${view#*=}; \
+	  expected=$$(awk -F, -v name=$$name '$$1 == name {print $$3}' $(ECO_BASE_MANIFEST)); \
+	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
+	  if [ -z "$$expected" ]; then echo "FAIL eco-base-check: $$name is not in $(ECO_BASE_MANIFEST)"; exit 1; fi; \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "FAIL eco-base-check: $$file is $$actual, release 1.2 has $$expected"; exit 1; fi; \
+	  echo "eco-base-check: $$file is $$actual, equal to release 1.2's $$name"; \
+	done | tee $(ECO_RESULTS)/base_check.txt
+
+# Patch and route
+eco-route-top: eco-base-check
+	@mkdir -p $(ECO_RESULTS)/stamps $(ECO_LOGS) $(ECO_REPORTS)
+	@for input in $(ECO_INPUTS); do sha256sum < $$input || exit 1; done > $(ECO_RESULTS)/stamps/route.new
+	@if ! cmp -s $(ECO_RESULTS)/stamps/route.new $(ECO_RESULTS)/stamps/route || [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  echo "flow: metal-only patch of the routed top ($(ECO_SCRIPT))"; \
+	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/stamps/finish; \
+	  cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb; \
+	  cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc; \
+	  ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_eco > /dev/null || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }; \
+	  grep -q "^eco: written" $(ECO_LOGS)/6_0_eco.log || exit 1; \
+	  grep -E "^eco:|Number of violations|Total wire length" $(ECO_LOGS)/6_0_eco.log | tail -n 8; \
+	  cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_route.sdc; \
+	  mv $(ECO_RESULTS)/stamps/route.new $(ECO_RESULTS)/stamps/route; \
+	else rm -f $(ECO_RESULTS)/stamps/route.new; fi
+
+# Final report, netlist, DEF and GDS of the patched top
+eco-finish-top: eco-route-top $(PART_RESULTS)/6_final.gds
+	@if [ "$$(sha256sum < $(ECO_RESULTS)/6_1_fill.odb)" != "$$(cat $(ECO_RESULTS)/stamps/finish 2>/dev/null)" ] \
+	  || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "flow: final report and GDS of the patched top"; \
+	  $(ECO_ORFS) do-6_report do-6_final.sdc > $(ECO_LOGS)/6_report_make.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_report_make.log; exit 1; }; \
+	  $(ECO_ORFS) do-gds > $(ECO_LOGS)/6_gds_make.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_gds_make.log; exit 1; }; \
+	  python3 -B flow/common/gds_records.py undate $(ECO_RESULTS)/6_1_merged.gds; \
+	  $(ECO_FILL) -rd output=$(ECO_RESULTS)/6_final.fill.gds > $(ECO_LOGS)/6_2_density_fill.log 2>&1 || exit 1; \
+	  mv $(ECO_RESULTS)/6_final.fill.gds $(ECO_RESULTS)/6_final.gds; \
+	  tail -n 12 $(ECO_LOGS)/6_2_density_fill.log; \
+	  sha256sum < $(ECO_RESULTS)/6_1_fill.odb > $(ECO_RESULTS)/stamps/finish; \
+	fi
+
+final-top-eco: eco-finish-top
+
 TOP_IMAGE ?= doc/images/ctp_top_place.png
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def
 	@mkdir -p $(dir $@)
