@@ -237,7 +237,7 @@ early-top: $(EARLY_TOP)
 
 # Sign-off pieces that CI runs
 .PHONY: signoff-ci signoff-ci-part signoff-ci-top
-signoff-ci: signoff-ci-part signoff-ci-top
+signoff-ci: signoff-ci-part signoff-ci-top signoff-ci-eco
 
 signoff-ci-part:
 	signoff run signoff/ctp_part.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_part
@@ -247,6 +247,11 @@ signoff-ci-part:
 signoff-ci-top:
 	signoff run signoff/ctp_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci/ctp_top
 
+# The 1.3 copy's lock, design and bench, which run the 1.3 bench
+.PHONY: signoff-ci-eco
+signoff-ci-eco: eco-rtl
+	signoff run signoff/ctp_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_top_eco
+
 # Continuous integration
 .PHONY: ci
 ci:
@@ -255,20 +260,29 @@ ci:
 # Whole sign-off of every level from this checkout
 # The partition is signed off first, with its layout inside the project, so
 # that the top's lvs and levels checks find its GDS through its report. The
-# top's layout is built while the partition's sign-off runs. The project's
-# own checks then run on the final layouts and the sign-off reports, and
-# the target fails if any of them fails or cannot run, or if either level's
-# verdict is neither SIGNOFF PASS nor SIGNOFF OPEN (or is missing).
+# 1.2 top is rebuilt while the partition's sign-off runs, and must match the
+# 1.2 manifest; the metal-only 1.3 patch is made on it and signed off as
+# ctp_top_eco. The base top is not signed off again here, because its GDS
+# checksum shows that it is the layout that release 1.2 signed off
+# (signoff-top-run signs it off on its own). The project's own checks then
+# run on the partition and the patched top, and the target fails if any of
+# them fails or cannot run, or if either verdict is neither SIGNOFF PASS nor
+# SIGNOFF OPEN (or is missing).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
+SIGNOFF_LEVELS ?= ctp_part ctp_top
+ECO_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_top_eco
+ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/ctp_top_eco \
+  XPROP_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SIGNOFF_LEVELS="ctp_part ctp_top_eco"
 
-.PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-checks
+.PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-top-eco-run signoff-checks
 signoff:
 	$(MAKE) --no-print-directory final-part
 	$(MAKE) --no-print-directory -j 2 signoff-part-run final-top
-	$(MAKE) --no-print-directory signoff-top-run
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory final-top-eco eco-rtl synth-top-eco
+	$(MAKE) --no-print-directory signoff-top-eco-run
+	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_VARS)
 
 signoff-part:
 	$(MAKE) --no-print-directory final-part
@@ -288,6 +302,11 @@ signoff-top-run:
 	  --out $(BUILD)/signoff/ctp_top 2>&1 | tee $(BUILD)/signoff-ctp_top.log
 	tail -n 1 $(BUILD)/signoff-ctp_top.log
 
+signoff-top-eco-run:
+	signoff run signoff/ctp_top_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/ctp_top_eco 2>&1 | tee $(BUILD)/signoff-ctp_top_eco.log
+	tail -n 1 $(BUILD)/signoff-ctp_top_eco.log
+
 signoff-checks:
 	@mkdir -p $(BUILD)/checks
 	@failed=; for check in $(SIGNOFF_CHECKS); do \
@@ -298,7 +317,7 @@ signoff-checks:
 	    tail -n 20 $(BUILD)/checks/$$check.log; echo "signoff-checks: $$check FAILED"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	for level in ctp_part ctp_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(grep -h '^SIGNOFF' $(BUILD)/signoff-$$level.log 2>/dev/null | tail -n 1 || true); \
 	  echo "signoff-checks: $$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in \
@@ -310,16 +329,16 @@ signoff-checks:
 	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) project checks passed"
 
 # Release bars
-# After make signoff, on the same layouts: each level's whole sign-off with
-# --release, in folders of their own, the partition first so that the top
-# reads the partition's release run.
+# After make signoff, on the same layouts: the partition's and the patched
+# top's whole sign-off with --release, in folders of their own, the
+# partition first so that the top reads the partition's release run.
 .PHONY: release-signoff
 release-signoff:
 	signoff run signoff/ctp_part.toml --release -j $(SIGNOFF_THREADS) $(PART_SIGNOFF_VARS) \
 	  --out $(BUILD)/signoff/ctp_part.release 2>&1 | tee $(BUILD)/release-ctp_part.log
-	signoff run signoff/ctp_top.toml --release -j $(SIGNOFF_THREADS) $(TOP_SIGNOFF_VARS) \
+	signoff run signoff/ctp_top_eco.toml --release -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_VARS) \
 	  -D part_signoff=$(BUILD)/signoff/ctp_part.release \
-	  --out $(BUILD)/signoff/ctp_top.release 2>&1 | tee $(BUILD)/release-ctp_top.log
+	  --out $(BUILD)/signoff/ctp_top_eco.release 2>&1 | tee $(BUILD)/release-ctp_top_eco.log
 
 # Tool versions
 .PHONY: versions

@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_PART_RESULTS ?= $(BUILD)/ctp_part/results/ihp-sg13g2/ctp_part/base
 CHECK_TOP_RESULTS ?= $(BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
 CHECK_SIGNOFF ?= $(BUILD)/signoff
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)/ctp_top
 
 # Most advanced stage of a level that exists: results folder, extension
 # With none, the final stage is named, so that the check reports it missing.
@@ -145,7 +146,7 @@ IR_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/6_final.def
 ir-budget:
 	python3 -B scripts/ir_budget.py \
 	  --level ctp_part=$(CHECK_SIGNOFF)/ctp_part/report.json=$(IR_PART_LAYOUT) \
-	  --level ctp_top=$(CHECK_SIGNOFF)/ctp_top/report.json=$(IR_TOP_LAYOUT)
+	  --level ctp_top=$(CHECK_TOP_SIGNOFF)/report.json=$(IR_TOP_LAYOUT)
 
 # Show that the budget passes on reports within it and fails on one over it
 ir-budget-cases:
@@ -167,10 +168,10 @@ FLAT_MODE_FILES = constraints/ctp_top.func.sdc constraints/ctp_top.bist.sdc cons
 FLAT_ENV = FLAT_MODES="$(FLAT_MODE_FILES)" FLAT_LEFS="$(CHECK_LEFS)" FLAT_THREADS=$(THREADS) \
   FLAT_LIBS_slow="$(call check_libs,slow_1p08V_125C,slow_1p08V_125C)" \
   FLAT_LIBS_fast="$(call check_libs,fast_1p32V_m40C,fast_1p32V_m55C)"
-FLAT_FINAL_ENV = FLAT_TOP_NETLIST=$(CHECK_SIGNOFF)/ctp_top/layout/final.v \
+FLAT_FINAL_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
   FLAT_PART_NETLIST=$(CHECK_SIGNOFF)/ctp_part/layout/final.v \
-  FLAT_TOP_SPEF_slow=$(CHECK_SIGNOFF)/ctp_top/parasitics/slow_1p08V_125C.spef \
-  FLAT_TOP_SPEF_fast=$(CHECK_SIGNOFF)/ctp_top/parasitics/fast_1p32V_m40C.spef \
+  FLAT_TOP_SPEF_slow=$(CHECK_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_fast=$(CHECK_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
   FLAT_PART_SPEF_slow=$(CHECK_SIGNOFF)/ctp_part/parasitics/slow_1p08V_125C.spef \
   FLAT_PART_SPEF_fast=$(CHECK_SIGNOFF)/ctp_part/parasitics/fast_1p32V_m40C.spef
 
@@ -203,7 +204,7 @@ flat-timing-faults:
 # the one-port SRAM holds metal1_pin shapes off the 5 nm grid. This check
 # passes only if every marker of the rule lies inside a kit SRAM's outline.
 DRC_MACROS_RULE ?= metal1_pin_Offgrid
-DRC_MACROS_REPORT ?= $(CHECK_SIGNOFF)/ctp_top/drc/back.lyrdb
+DRC_MACROS_REPORT ?= $(CHECK_TOP_SIGNOFF)/drc/back.lyrdb
 DRC_MACROS = python3 -B scripts/check_drc_macros.py --rule $(DRC_MACROS_RULE) \
   --top-def $(CHECK_TOP_RESULTS)/6_final.def --block ctp_part --block-def $(CHECK_PART_RESULTS)/6_final.def \
   $(addprefix --macro ,$(CHECK_SRAMS)) \
@@ -233,7 +234,7 @@ HANDOFF_LOGS ?= $(BUILD)/checks
 handoff-report:
 	python3 -B scripts/handoff_report.py \
 	  --level ctp_part=$(CHECK_SIGNOFF)/ctp_part --run ctp_part=$(HANDOFF_RUN) \
-	  --level ctp_top=$(CHECK_SIGNOFF)/ctp_top --run ctp_top=$(HANDOFF_RUN) \
+	  --level ctp_top=$(CHECK_TOP_SIGNOFF) --run ctp_top=$(HANDOFF_RUN) \
 	  --ir-budget $(HANDOFF_LOGS)/ir-budget.log \
 	  --scan ctp_part=$(HANDOFF_LOGS)/scan-part.log --scan ctp_top=$(HANDOFF_LOGS)/scan-top.log \
 	  --xprop ctp_part=$(HANDOFF_LOGS)/xprop-part.log --xprop ctp_top=$(HANDOFF_LOGS)/xprop-top.log \

@@ -420,6 +420,7 @@ gds-repeat-faults:
 ECO_VARIANT = eco13
 ECO_SCRIPT = flow/ctp_top/eco_1_3.tcl
 ECO_BASE_MANIFEST = runs/manifest_1_2.csv
+ECO_HELD_CELLS = u_tap.*
 ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ctp_top/$(ECO_VARIANT)
 ECO_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/ctp_top/$(ECO_VARIANT)
 ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/ctp_top/$(ECO_VARIANT)
@@ -454,7 +455,7 @@ eco-route-top: eco-base-check
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/stamps/finish; \
 	  cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb; \
 	  cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc; \
-	  ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
+	  ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) ECO_HELD_CELLS="$(ECO_HELD_CELLS)" $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
 	    RUN_LOG_NAME_STEM=6_0_eco > /dev/null || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }; \
 	  grep -q "^eco: written" $(ECO_LOGS)/6_0_eco.log || exit 1; \
 	  grep -E "^eco:|Number of violations|Total wire length" $(ECO_LOGS)/6_0_eco.log | tail -n 8; \

@@ -31,6 +31,7 @@ run_step "lint" make "${make_args[@]}" lint
 run_step "testbench IDCODE check on a wrong constant" make "${make_args[@]}" idcode-faults
 run_step "sign-off lock, design and bench of ctp_part" make "${make_args[@]}" signoff-ci-part
 run_step "sign-off lock, design, bench, mutants and coverage of ctp_top" make "${make_args[@]}" signoff-ci-top
+run_step "sign-off lock, design and bench of the revision 1.3 copy of ctp_top" make "${make_args[@]}" signoff-ci-eco
 
 if [ ! -f flow/flow.mk ] || [ -z "$placed_netlist" ] || [ -z "$placed_stages" ]; then
   echo "ci: flow/flow.mk does not give FLOW_PART_PLACE, FLOW_PART_PLACED_NETLIST and FLOW_PART_PLACED_STAGES"

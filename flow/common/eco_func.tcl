@@ -135,5 +135,27 @@ foreach net [$block getNets] {
 close $report
 puts "eco: $rerouted nets rerouted, $untouched_rerouted of them not touched by the patch"
 
+# Stop if the router moved a wire that the patch did not touch at a kept
+# block: the TAP's registers hold the top's thinnest hold paths, and the
+# patch joins its ID bits there.
+if {[info exists ::env(ECO_HELD_CELLS)]} {
+  set report [open $::env(REPORTS_DIR)/6_eco_nets.txt r]
+  foreach line [split [read $report] "\n"] {
+    if {[lindex $line 0] ne "moved"} {
+      continue
+    }
+    set net [$block findNet [lindex $line 1]]
+    foreach iterm [$net getITerms] {
+      foreach pattern $::env(ECO_HELD_CELLS) {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+          utl::error FLW 970 "eco: the router moved [$net getName] at [[$iterm getInst] getName], which the patch did not touch"
+        }
+      }
+    }
+  }
+  close $report
+  puts "eco: no wire moved at $::env(ECO_HELD_CELLS) beyond the patched nets"
+}
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco: written $::env(RESULTS_DIR)/6_1_fill.odb"
