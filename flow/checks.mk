@@ -7,6 +7,7 @@ CHECKS ?= $(BUILD)/checks
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_PART_RESULTS ?= $(BUILD)/ctp_part/results/ihp-sg13g2/ctp_part/base
 CHECK_TOP_RESULTS ?= $(BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
+CHECK_ECO_RESULTS ?= $(BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/eco13
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 
 # Most advanced stage of a level that exists: results folder, extension
@@ -21,7 +22,8 @@ check_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(2).lib)
 
 .PHONY: checks scan-part scan-top scan-part-faults xprop-part xprop-top xprop-top-faults \
-  targets-part targets-top targets-part-faults targets-top-faults ir-budget ir-budget-cases \
+  targets-part targets-top targets-part-faults targets-top-faults targets-top-eco targets-eco-faults \
+  ir-budget ir-budget-cases \
   flat-timing flat-timing-dev flat-timing-faults drc-macros drc-macros-faults cell-counts
 
 checks: scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
@@ -137,6 +139,31 @@ targets-top-faults:
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/moved_pin.log 2>&1
 	grep '^FAIL pin positions' $(CHECKS)/targets/moved_pin.log
 	@echo "targets-top-faults: moved pin caught"
+
+# Targets of the patched top, with the used spares by kind and group
+targets-top-eco:
+	$(TARGET_CHECK) --level top --def $(CHECK_ECO_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) --pin-positions flow/ctp_top/pin_positions.tcl
+
+# Show that the reach fails when a patch takes the spare flops of groups 35,
+# 37 and 39: each flop's output gets the NAND2 input of its own group as an
+# extra load, and the flops around them are left without an unused one
+ECO_FAULT_GROUPS ?= 35 37 39
+targets-eco-faults:
+	@mkdir -p $(CHECKS)/targets
+	awk -v groups='$(ECO_FAULT_GROUPS)' \
+	  'BEGIN {count = split(groups, list); for (i = 1; i <= count; i++) taken["spare_" list[i] "_0_scan"] = list[i]} \
+	  $$1 == "-" && ($$2 in taken) {sub(/\) \(/, ") ( spare_" taken[$$2] "_6 A ) (")} {print}' \
+	  $(TARGETS_TOP_DEF) > $(CHECKS)/targets/used_flops.def
+	@test "$$(diff $(TARGETS_TOP_DEF) $(CHECKS)/targets/used_flops.def | grep -c '^>')" -eq $(words $(ECO_FAULT_GROUPS)) || \
+	  { echo "targets-eco-faults: fault not planted on every group"; exit 1; }
+	-$(TARGET_CHECK) --level top --def $(CHECKS)/targets/used_flops.def \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) > $(CHECKS)/targets/used_flops.log 2>&1
+	grep -E '^note spare used: group [0-9]+: sdfrbpq_1 1$$' $(CHECKS)/targets/used_flops.log
+	@test "$$(grep -cE '^note spare used: group [0-9]+: sdfrbpq_1 1$$' $(CHECKS)/targets/used_flops.log)" -eq $(words $(ECO_FAULT_GROUPS)) || \
+	  { echo "targets-eco-faults: not every planted flop counts as used"; exit 1; }
+	grep '^FAIL spare reach' $(CHECKS)/targets/used_flops.log
+	@echo "targets-eco-faults: spare flops out of reach caught"
 
 # IR drop of both levels at 1.25 times the workload power
 IR_PART_LAYOUT ?= $(CHECK_PART_RESULTS)/6_final.def

@@ -30,6 +30,9 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf")
 # Spare cells closer than this to each other form one group
 SPARE_LINK = 20.0
 
+# Spare cells are named spare_<group>_<index> and spare_<group>_tie_<level>
+SPARE_NAME = re.compile(r"spare_(\d+)_")
+
 # Port sides of each level, first match wins
 SIDES = {
     "top": [("cam_*", "west"), ("dep_*", "east"), ("*", "south")],
@@ -99,6 +102,17 @@ def spare_groups(spares):
     return groups
 
 
+def spare_group(name):
+    match = SPARE_NAME.match(name)
+    if not match:
+        raise ValueError("spare cell %s has no group number in its name" % name)
+    return int(match.group(1))
+
+
+def short_master(master):
+    return master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
+
+
 def pin_nets(design):
     nets = {}
     for net_name, net in design["nets"].items():
@@ -164,16 +178,35 @@ def check_spares(results, design, cells):
     for master in sorted(kinds):
         print("note spare inventory: %s %d unused, %d used" % (master, kinds[master][0], kinds[master][1]))
 
+    # List the used spares by group
+    used_groups = {}
+    for name in sorted(used, key=lambda name: (spare_group(name), len(name), name)):
+        kinds_used = used_groups.setdefault(spare_group(name), {})
+        master = short_master(cells[name][0]["master"])
+        kinds_used[master] = kinds_used.get(master, 0) + 1
+    if not used_groups:
+        print("note spare used: none")
+    for group in sorted(used_groups):
+        print("note spare used: group %d: %s" % (group, ", ".join(
+            "%s %d" % (master, count) for master, count in used_groups[group].items())))
+
     results.report("spares", unused >= needed,
                    "%d unused spare gates and flops (%d used, %d tie cells not counted) for %d other cells, %.2f%% "
                    "(at least %d, %.0f%%)" % (unused, len(used), len(ties), len(logic), 100.0 * unused / len(logic),
                                               needed, 100 * SPARE_SHARE))
-    results.report("spare flops", bool(spare_flops), "%d spare scan flops" % len(spare_flops))
 
-    # Measure every flop against the groups that hold a spare flop
-    groups = [group for group in spare_groups(spares)
-              if any(SCAN_FLOP.match(cells[name][0]["master"]) for name in group["names"])]
+    unused_flops = [name for name in spare_flops if name not in used]
+    results.report("spare flops", bool(unused_flops), "%d spare scan flops, %d of them used"
+                   % (len(spare_flops), len(spare_flops) - len(unused_flops)))
+
+    # Measure every flop against the groups that still hold an unused spare flop
+    # A group here is a cluster of spares as placed, so a member that
+    # legalization pushed away gives no reach. A used spare flop is a
+    # register of the design now, and needs a spare flop within reach like
+    # every other flop.
+    groups = [group for group in spare_groups(spares) if any(name in unused_flops for name in group["names"])]
     flops = {name: center(*item) for name, item in logic.items() if FLOP.match(item[0]["master"])}
+    flops.update((name, spares[name]) for name in spare_flops if name in used)
     worst_name, worst = None, 0.0
     far = 0
     for name, point in flops.items():
@@ -184,8 +217,10 @@ def check_spares(results, design, cells):
         if distance > worst:
             worst_name, worst = name, distance
     results.report("spare reach", far == 0 and bool(groups),
-                   "%d groups with a spare flop, %d of %d flops farther than %.0f um, farthest %s at %.1f um"
-                   % (len(groups), far, len(flops), SPARE_REACH, worst_name, worst))
+                   "%d groups with an unused spare flop, %d of %d flops (%d used spare flops among them) "
+                   "farther than %.0f um, farthest %s at %.1f um"
+                   % (len(groups), far, len(flops), len(spare_flops) - len(unused_flops), SPARE_REACH,
+                      worst_name, worst))
 
 
 def check_channels(results, design, lefs, level):
