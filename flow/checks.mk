@@ -165,6 +165,24 @@ targets-eco-faults:
 	grep '^FAIL spare reach' $(CHECKS)/targets/used_flops.log
 	@echo "targets-eco-faults: spare flops out of reach caught"
 
+# Spares within reach of the logic that revision 1.3 patches, listed from the
+# rebuilt 1.2 top before the patch is written
+ECO_SPARES_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
+ECO_SPARES_RECORD ?= runs/eco_spares_1_3.rst
+ECO_SPARES_TARGETS = ctrl=u_registers.bg_enable* read_data=u_reg_bridge.read_hold* \
+  frame_bg=u_background.frame_bg* skip=u_background.receive_overwritten*,u_background.update_skip* \
+  tap_id=u_tap.dr_shift*
+
+.PHONY: eco-spares
+eco-spares:
+	@mkdir -p $(CHECKS)/eco
+	python3 -B scripts/eco_spares.py --def $(ECO_SPARES_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) \
+	  $(foreach target,$(ECO_SPARES_TARGETS),--target '$(target)') \
+	  --out $(CHECKS)/eco/spares_before.txt --record $(ECO_SPARES_RECORD) --command eco-spares \
+	  --title 'Spares within reach of the revision 1.3 patch' \
+	  --layout 'the rebuilt 1.2 top, the layout that the revision 1.3 patch starts from,'
+
 # IR drop of both levels at 1.25 times the workload power
 IR_PART_LAYOUT ?= $(CHECK_PART_RESULTS)/6_final.def
 IR_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/6_final.def
