@@ -507,6 +507,18 @@ $(TOP_ROUTE_IMAGE): $(TOP_RESULTS)/6_final.def
 	  openroad -no_init -threads 2 -exit flow/common/image.tcl > $(TOP_LOGS)/image_route.log 2>&1
 	magick $@ -colors 32 -strip PNG8:$@
 
+# Picture of the revision 1.3 patch along the spine, with the used spares by group
+# The three crops hold the patch: frame_bg, the skip registers and CTRL to
+# the west, the read data in the middle and the TAP to the east.
+.PHONY: eco-picture
+ECO_IMAGE ?= doc/images/ctp_top_eco_1_3.png
+ECO_IMAGE_CROPS = 1740,0,2700,200 2820,0,3540,200 4180,0,4400,200
+eco-picture:
+	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the layout viewer's module)) -B scripts/eco_picture.py \
+	  --def $(ECO_RESULTS)/6_final.def --base-def $(TOP_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PART_LEFS) $(PART_RESULTS)/ctp_part.lef) $(addprefix --crop ,$(ECO_IMAGE_CROPS)) \
+	  --title 'ctp_top revision 1.3, flow variant $(ECO_VARIANT) against the 1.2 base (make eco-picture)' --out $(ECO_IMAGE)
+
 # Maps of the cells of global routing over their capacity, after the last
 # global route of each level
 .PHONY: congestion-maps
