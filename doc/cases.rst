@@ -16,7 +16,7 @@ file         lines                            content
 ============ ================================ ============================================
 beats.hex    2,048 per segment                one camera beat, ``cam_data[47:0]``, 12 hex digits
 resamp.hex   128                              RESAMP[n] register value, 4 hex digits
-ctrl.hex     1                                CTRL register value, 8 hex digits
+ctrl.hex     1, or 128 per segment            CTRL register value, 8 hex digits
 depth.hex    2,048 per segment                expected ``dep_data[31:0]``, 8 hex digits
 bg.hex       128 per segment                  BG table after each segment, 4 hex digits
 ============ ================================ ============================================
@@ -27,6 +27,15 @@ from the state after a core reset (every BG entry 0) and holds CTRL and the
 resampling table fixed for the whole case, so you must write ctrl.hex and
 resamp.hex into the registers before the first beat. Where a case uses the
 identity table and the reset value of CTRL, no write is needed.
+
+A ctrl.hex with one line for each frame gives the CTRL value in force at
+that frame's first beat (revision 1.3, where the first beat decides the
+frame's RAW subtraction and update). The testbench must then write each new
+value inside the frame before the one where it first appears. Only the raw
+case has such a file. Its generator allows BG_EN and BG_SHIFT to change
+only in the middle of a RAW frame, whose update is skipped whatever they
+say, so the expected files do not depend on the cycle in which an update
+samples them.
 
 Cases
 -----
@@ -44,6 +53,9 @@ extremes          2        i = n, w = 0, 255, 128, 1 by n mod 4,        0x000000
 random_table      2        random i and w, entries 3, 50 and 99 at      0x00000011   table order not monotonic, full-range random pixels
                            i = 127 with w = 1, 128, 255
 bg_hold           2        identity                                     0x00000040   background update disabled (BG_EN = 0)
+raw               3        identity                                     one for each RAW (revision 1.3) set and cleared in mid-frame in
+                                                                        frame        both directions with BG_EN 1 and 0, BG_EN changed
+                                                                                     inside a RAW frame, a whole RAW segment
 ================= ======== ============================================ ============ ===================================================
 
 The fringe cases model a swept source. The source spectrum is a Gaussian
@@ -61,6 +73,32 @@ start to end. The table reads output sample n at the position where the
 wavenumber is n, with the weight rounded to 1/256. The source power falls to
 0.35 in segment 2, so the background moves down in that segment.
 
+In raw the scene is a fringe case of three segments with one clipped
+pixel (33). CTRL changes at the first beat of these frames (segment 0
+unless given):
+
+============================ ============ ===============================================
+frames                       CTRL         RAW, BG_EN
+============================ ============ ===============================================
+0 to 19                      0x00000041   0, 1
+20 to 23                     0x00000043   1, 1
+24 to 59                     0x00000041   0, 1
+60                           0x00000043   1, 1 (cleared together with BG_EN inside it)
+61 to 89                     0x00000040   0, 0
+90 to 95                     0x00000042   1, 0
+96 to 99                     0x00000040   0, 0
+100                          0x00000042   1, 0 (cleared with BG_EN set inside it)
+101 to 127                   0x00000041   0, 1
+all of segment 1             0x00000043   1, 1
+segment 2, 0 to 63           0x00000041   0, 1
+segment 2, 64                0x00000043   1, 1
+segment 2, 65 to 127         0x00000041   0, 1
+============================ ============ ===============================================
+
+The background therefore stays at 0 in RAW frames of segment 0 while its
+other frames learn, holds its value through segment 1, and segment 1
+carries the raw spectrum, fringe and DC together, to the depth stream.
+
 In extremes the first segment alternates all-4095 frames (even k) with
 all-0 frames (odd k), which takes the background entries to 32,760 and 0 at
 once. The second segment swaps them, so even frames saturate at -2048 and odd
@@ -73,7 +111,8 @@ Figures
 
 The figures below are printed by ``python3 scripts/gen_cases.py``. A
 sample counts as saturated when the difference ``(p << 3) - bg[k]`` shifted
-right by 3 lies outside -2048 to 2047. The last column gives the pixels, in
+right by 3 lies outside -2048 to 2047 (in a RAW frame 16,384 stands for
+``bg[k]``, and no sample saturates). The last column gives the pixels, in
 the last segment, whose strongest bin above bin 2 lies within one bin of
 their main reflector.
 
@@ -85,6 +124,7 @@ fringe_resampled  32           102          2,091          0             64     
 extremes          8,192        8,192        7,168          3,072         64               not applicable
 random_table      3            5            6,191          0             0                not applicable
 bg_hold           13           52           2,844          0             0                64 of 64
+raw               21           78           2,587          0             0                64 of 64
 ================= ============ ============ ============== ============= ================ ============
 
 A peak is missed where the second reflector of a pixel is drawn as strong as

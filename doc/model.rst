@@ -19,8 +19,10 @@ where ``>>`` on a negative value rounds toward minus infinity exactly as
 function                   step
 ========================== ==========================================================
 ``unpack_segment``         2,048 camera beats to raw pixels [frame k, pixel]
-``subtract_background``    ``(p << 3) - bg[k]``, shifted and saturated to 12 bits
-``update_background``      frame sum, mean and the step by ``CTRL.BG_SHIFT``
+``subtract_background``    ``(p << 3) - bg[k]``, or 16,384 in place of ``bg[k]`` in a
+                           RAW frame, shifted and saturated to 12 bits
+``update_background``      frame sum, mean and the step by ``CTRL.BG_SHIFT``, skipped
+                           in a RAW frame
 ``interpolate``            resampling with i + 1 clamped to 127
 ``hann_table``, ``window`` fixed periodic Hann window and the shift by 12
 ``twiddle_table``          c[m] and s[m], m = 0 to 63
@@ -35,7 +37,10 @@ function                   step
 
 ``run_stream(ctrl, table, segments, bg=None)`` takes the CTRL register
 value, the 128 RESAMP register values and a list of segments of 2,048
-camera beats each. It returns the depth beats of every segment in stream
+camera beats each. CTRL can also be a list with one value for each frame of
+the stream, the value in force at that frame's first beat, which decides
+the frame's RAW subtraction, its BG_EN and its BG_SHIFT. A single value is
+the same as that value repeated for every frame. It returns the depth beats of every segment in stream
 order (pair, then bin, then partition) and the BG table after every
 segment. Without ``bg`` it starts from the reset state, with every entry 0.
 You can pass a BG table to model a testbench that loads BG through the
@@ -87,13 +92,18 @@ counts as a failed check. The checks are:
   between x[i] and x[i1], and the largest step rounded toward minus infinity;
 - saturation of the subtraction at both ends, convergence of the background
   to the frame mean, a falling update never passing the mean, and BG_EN = 0;
+- RAW frames storing p - 2048 for all 4,096 pixel values, unclipped, and
+  keeping their entry with BG_EN = 1 while the other frames of the segment
+  subtract and update as before, CTRL given for each frame without RAW
+  giving the same stream as one CTRL value, and a RAW segment of pixels at
+  2,048 giving zero depth;
 - a pure fringe of 8 known depths through the whole segment stream, each
   pixel found at its own bin in the depth stream order;
 - every stored case in ``tests/cases`` recomputed and compared with its
   depth.hex and bg.hex.
 
 ``python3 model/ctp_model.py --check`` on this checkout ends with
-``SELF-TEST PASS: 34 checks`` in about one second. It reports a worst FFT
+``SELF-TEST PASS: 40 checks`` in about one second. It reports a worst FFT
 error of 3.89 LSB and an rms error of 1.10 LSB, crosstalk of 0.0003 between pixels
 A and B, and a magnitude ratio of 0.9721 to 1.0680.
 
@@ -109,13 +119,20 @@ ends with exit status 1 and these lines::
   FAIL  case fringe_identity matches its depth.hex and bg.hex  (117 depth beats differ)
   FAIL  case fringe_resampled matches its depth.hex and bg.hex  (32 depth beats differ)
   FAIL  case random_table matches its depth.hex and bg.hex  (43 depth beats differ)
-  SELF-TEST FAIL: 5 of 34 checks failed: ...
+  FAIL  case raw matches its depth.hex and bg.hex  (62 depth beats differ)
+  SELF-TEST FAIL: 6 of 40 checks failed: ...
 
 Note what the same run shows about the checks that pass. The comparison
 with NumPy's FFT does not see an error of 1 LSB in one twiddle, because it
 lies within the quantization error that the check allows. The extremes case
 still matches, so its data do not expose that twiddle. Only the table check
 and the bit-exact cases catch a change of this size.
+
+The RAW checks were seen to fail by loading the model as a module and
+changing it for one call of the RAW step of the self-test. With the fixed
+background set to 16,376 (2,047 in place of 2,048), the check of p - 2048 and
+the zero-depth segment failed. With the update ignoring RAW, the check of
+the kept entry and the zero-depth segment failed.
 
 What the model leaves out
 -------------------------
@@ -125,5 +142,7 @@ flow control on either stream, the stacks and their bank schedule, the read
 sequencer, flush frames or aborted pairs, resets, the discarding of beats
 before ``cam_first``, STATUS, the register port and its crossing, register
 writes in the middle of a segment, the TAP or BIST. A testbench that changes
-CTRL, BG or RESAMP during a case must split the case at that point and pass
-the new values to ``run_stream``.
+BG or RESAMP during a case must split the case at that point and pass
+the new values to ``run_stream``. A CTRL write is modelled only through the
+frame whose first beat it precedes, so a testbench must place it where that
+frame is known (the raw run stops the camera for each write).

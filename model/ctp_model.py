@@ -22,6 +22,7 @@ FFT_STAGES = 7
 
 CTRL_RESET = 0x41
 BG_MAX = (1 << 15) - 1
+RAW_BACKGROUND = 2048 << 3
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
@@ -36,8 +37,18 @@ def ctrl_fields(ctrl):
     return ctrl & 1, (ctrl >> 4) & 0xF
 
 
-def make_ctrl(bg_enable, bg_shift):
-    return (bg_enable & 1) | ((bg_shift & 0xF) << 4)
+def ctrl_raw(ctrl):
+    return (ctrl >> 1) & 1
+
+
+def make_ctrl(bg_enable, bg_shift, raw=0):
+    return (bg_enable & 1) | ((raw & 1) << 1) | ((bg_shift & 0xF) << 4)
+
+
+# CTRL in force at the first beat of each frame of a segment
+def frame_ctrl(ctrl):
+    values = np.broadcast_to(np.asarray(ctrl, dtype=np.int64), (FRAMES,))
+    return values & 1, (values >> 1) & 1, (values >> 4) & 0xF
 
 
 def resamp_fields(value):
@@ -75,20 +86,24 @@ def pack_segment(raw):
 
 # background subtraction and update
 
-def subtract_background(raw, bg):
+# A RAW frame subtracts the fixed 2,048 (12.3) in place of its entry.
+def subtract_background(raw, bg, raw_mode=0):
     raw = np.asarray(raw, dtype=np.int64)
     bg = np.asarray(bg, dtype=np.int64)
-    difference = (raw << 3) - bg[:, None]
+    frame_bg = np.where(np.asarray(raw_mode, dtype=np.int64) != 0, RAW_BACKGROUND, bg)
+    difference = (raw << 3) - frame_bg[:, None]
     return np.clip(difference >> 3, -2048, 2047)
 
 
-def update_background(raw, bg, bg_enable, bg_shift):
+# bg_enable, bg_shift and raw_mode may be given for each frame
+def update_background(raw, bg, bg_enable, bg_shift, raw_mode=0):
     bg = np.asarray(bg, dtype=np.int64)
-    if not bg_enable:
+    enabled = (np.asarray(bg_enable, dtype=np.int64) != 0) & (np.asarray(raw_mode, dtype=np.int64) == 0)
+    if not np.any(enabled):
         return bg.copy()
     frame_sum = np.asarray(raw, dtype=np.int64).sum(axis=1)
     mean = frame_sum >> 3
-    updated = bg + ((mean - bg) >> bg_shift)
+    updated = np.where(enabled, bg + ((mean - bg) >> np.asarray(bg_shift, dtype=np.int64)), bg)
     if updated.min() < 0 or updated.max() > BG_MAX:
         raise AssertionError("background left its 15-bit range")
     return updated
@@ -233,10 +248,11 @@ def beat_index(pair, k, part):
     return (pair * BINS + k) * PARTS + part
 
 
+# ctrl is one CTRL value, or 128, one taken at the first beat of each frame
 def process_segment(raw, bg, ctrl, table):
-    bg_enable, bg_shift = ctrl_fields(ctrl)
-    stored = subtract_background(raw, bg)
-    bg_after = update_background(raw, bg, bg_enable, bg_shift)
+    bg_enable, raw_mode, bg_shift = frame_ctrl(ctrl)
+    stored = subtract_background(raw, bg, raw_mode)
+    bg_after = update_background(raw, bg, bg_enable, bg_shift, raw_mode)
 
     # pixel A of pair q in partition p is 16p + 2q, pixel B the next one
     pixels = stored.T.reshape(PARTS, PAIRS, 2, FRAMES)
@@ -250,14 +266,19 @@ def process_segment(raw, bg, ctrl, table):
     return beats, bg_after
 
 
+# ctrl is one CTRL value for the whole stream, or one for each frame
 def run_stream(ctrl, table, segments, bg=None):
     if len(table) != FRAMES:
         raise ValueError("the resampling table has 128 entries")
+    per_frame = np.ndim(ctrl) > 0
+    if per_frame and len(ctrl) != FRAMES * len(segments):
+        raise ValueError(f"{len(ctrl)} CTRL values for {len(segments)} segments, expected one for each frame")
     bg = np.zeros(FRAMES, dtype=np.int64) if bg is None else np.asarray(bg, dtype=np.int64)
     depth = []
     backgrounds = []
-    for beats in segments:
-        segment_depth, bg = process_segment(unpack_segment(beats), bg, ctrl, table)
+    for number, beats in enumerate(segments):
+        segment_ctrl = ctrl[number * FRAMES:(number + 1) * FRAMES] if per_frame else ctrl
+        segment_depth, bg = process_segment(unpack_segment(beats), bg, segment_ctrl, table)
         depth.append(segment_depth)
         backgrounds.append(bg.copy())
     return depth, backgrounds
@@ -294,11 +315,12 @@ def read_case(case_dir):
     ctrl = read_hex(case_dir / "ctrl.hex", 32)
     if len(beats) == 0 or len(beats) % BEATS_PER_SEGMENT:
         raise ValueError(f"{case_dir}: beats.hex holds {len(beats)} beats, not whole segments")
-    if len(table) != FRAMES or len(ctrl) != 1:
-        raise ValueError(f"{case_dir}: resamp.hex needs 128 lines and ctrl.hex one")
+    frames = len(beats) // BEATS_PER_FRAME
+    if len(table) != FRAMES or len(ctrl) not in (1, frames):
+        raise ValueError(f"{case_dir}: resamp.hex needs 128 lines and ctrl.hex one, or one for each frame ({frames})")
     segments = [beats[start:start + BEATS_PER_SEGMENT]
                 for start in range(0, len(beats), BEATS_PER_SEGMENT)]
-    return ctrl[0], table, segments
+    return (ctrl[0] if len(ctrl) == 1 else ctrl), table, segments
 
 
 def expected_case(case_dir):
@@ -506,6 +528,38 @@ def check_interpolation(test):
     test.check("BG_EN = 0 keeps the table", bool(np.all(update_background(raw, bg, 0, 4) == bg)))
 
 
+def check_raw(test):
+    print("RAW mode", flush=True)
+    rng = np.random.RandomState(4)
+    pixels = np.arange(4096).reshape(FRAMES // 2, PIXELS)
+    pixels = np.concatenate([pixels, pixels[::-1]])
+    bg = rng.randint(0, BG_MAX + 1, FRAMES)
+    raw_mode = np.arange(FRAMES) % 2
+    stored = subtract_background(pixels, bg, raw_mode)
+    test.check("RAW frame stores p - 2048 for every p, unclipped",
+               bool(np.all(stored[1::2] == pixels[1::2] - 2048)))
+    test.check("frames without RAW still subtract their entry",
+               bool(np.all(stored[0::2] == subtract_background(pixels, bg)[0::2])))
+
+    raw = rng.randint(0, 4096, size=(FRAMES, PIXELS))
+    updated = update_background(raw, bg, 1, 4, raw_mode)
+    normal = update_background(raw, bg, 1, 4)
+    test.check("RAW frame keeps its entry with BG_EN = 1",
+               bool(np.all(updated[1::2] == bg[1::2]) and np.all(updated[0::2] == normal[0::2])))
+
+    segments = [pack_segment(raw)] * 2
+    table = identity_table()
+    single, single_bg = run_stream(CTRL_RESET, table, segments)
+    framed, framed_bg = run_stream([CTRL_RESET] * (2 * FRAMES), table, segments)
+    test.check("CTRL given for each frame without RAW matches one CTRL value",
+               all(np.array_equal(a, b) for a, b in zip(single + single_bg, framed + framed_bg)))
+
+    flat = pack_segment(np.full((FRAMES, PIXELS), 2048))
+    depth, backgrounds = run_stream(make_ctrl(1, 4, raw=1), table, [flat])
+    test.check("RAW segment of pixels at 2048 gives zero depth and leaves BG at 0",
+               bool(np.all(depth[0] == 0) and np.all(backgrounds[0] == 0)))
+
+
 def check_stream(test):
     print("segment stream", flush=True)
     depths = [5, 17, 29, 41, 53, 60, 11, 35]
@@ -553,7 +607,7 @@ def check_cases(test):
 
 def self_test():
     test = SelfTest()
-    for step in (check_tables, check_fft, check_separation, check_interpolation, check_stream, check_cases):
+    for step in (check_tables, check_fft, check_separation, check_interpolation, check_raw, check_stream, check_cases):
         try:
             step(test)
         except Exception as error:

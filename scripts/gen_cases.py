@@ -150,12 +150,49 @@ def case_bg_hold():
     return dict(seed=14, ctrl=model.make_ctrl(0, 4), table=model.identity_table(), segments=segments, scene=scene)
 
 
+# CTRL at each frame's first beat: (first frame of the stream, value) in order.
+# The bench writes each value in the middle of the frame before it. BG_EN
+# and BG_SHIFT change only inside a RAW frame, whose update is skipped
+# whatever they say, so the outcome does not depend on when the update
+# samples them.
+RAW_SCHEDULE = [
+    (0, 0x41),
+    (20, 0x43), (24, 0x41),
+    (60, 0x43), (61, 0x40),
+    (90, 0x42), (96, 0x40),
+    (100, 0x42), (101, 0x41),
+    (128, 0x43),
+    (256, 0x41),
+    (320, 0x43), (321, 0x41),
+]
+
+
+def schedule_ctrl(schedule, frames):
+    ctrl = []
+    for index, (start, value) in enumerate(schedule):
+        end = schedule[index + 1][0] if index + 1 < len(schedule) else frames
+        ctrl.extend([value] * (end - start))
+    for frame in range(1, frames):
+        before, after = ctrl[frame - 1], ctrl[frame]
+        if not model.ctrl_raw(before) and (before ^ after) & 0xF1:
+            raise AssertionError(f"BG_EN or BG_SHIFT changes in frame {frame - 1}, which is not a RAW frame")
+    return ctrl
+
+
+def case_raw():
+    rng = np.random.RandomState(15)
+    segments, scene = fringe_segments(rng, [1.0, 1.0, 1.0], linear_sweep(), (33,))
+    ctrl = schedule_ctrl(RAW_SCHEDULE, len(segments) * FRAMES)
+    return dict(seed=15, ctrl=ctrl, table=model.identity_table(), segments=segments, scene=scene)
+
+
 CASES = {
     "fringe_identity": case_fringe_identity,
     "fringe_resampled": case_fringe_resampled,
     "extremes": case_extremes,
     "random_table": case_random_table,
     "bg_hold": case_bg_hold,
+    "raw": case_raw,
 }
 
 
@@ -165,17 +202,25 @@ def summarize(name, case):
     segments = case["segments"]
     raw = np.stack(segments)
     ctrl, table = case["ctrl"], case["table"]
-    bg_enable, bg_shift = model.ctrl_fields(ctrl)
+    per_frame = np.ndim(ctrl) > 0
     bg = np.zeros(FRAMES, dtype=np.int64)
     saturated_high = saturated_low = falling_updates = 0
-    for segment in segments:
-        difference = ((segment << 3) - bg[:, None]) >> 3
+    for number, segment in enumerate(segments):
+        bg_enable, raw_mode, bg_shift = model.frame_ctrl(ctrl[number * FRAMES:(number + 1) * FRAMES] if per_frame else ctrl)
+        frame_bg = np.where(raw_mode != 0, model.RAW_BACKGROUND, bg)
+        difference = ((segment << 3) - frame_bg[:, None]) >> 3
         saturated_high += int(np.sum(difference > 2047))
         saturated_low += int(np.sum(difference < -2048))
-        bg_next = model.update_background(segment, bg, bg_enable, bg_shift)
+        bg_next = model.update_background(segment, bg, bg_enable, bg_shift, raw_mode)
         falling_updates += int(np.sum(bg_next < bg))
         bg = bg_next
-    print(f"  {name}: {len(segments)} segments, CTRL 0x{ctrl:08x}, raw at 0: {int(np.sum(raw == 0))}, "
+    if per_frame:
+        changes = sum(1 for before, after in zip(ctrl, ctrl[1:]) if before != after)
+        raw_frames = sum(model.ctrl_raw(value) for value in ctrl)
+        ctrl_text = f"CTRL for each frame ({changes} changes, {raw_frames} RAW frames)"
+    else:
+        ctrl_text = f"CTRL 0x{ctrl:08x}"
+    print(f"  {name}: {len(segments)} segments, {ctrl_text}, raw at 0: {int(np.sum(raw == 0))}, "
           f"at 4095: {int(np.sum(raw == 4095))}, saturated after subtraction: "
           f"{saturated_high} high, {saturated_low} low, falling background updates: {falling_updates}",
           flush=True)
@@ -208,7 +253,7 @@ def write_case(name):
         beats.extend(model.pack_segment(segment))
     model.write_hex(case_dir / "beats.hex", beats, 12, note)
     model.write_hex(case_dir / "resamp.hex", case["table"], 4, note)
-    model.write_hex(case_dir / "ctrl.hex", [case["ctrl"]], 8, note)
+    model.write_hex(case_dir / "ctrl.hex", np.atleast_1d(case["ctrl"]), 8, note)
     print(f"{name}: wrote beats.hex ({len(beats)} beats), resamp.hex, ctrl.hex", flush=True)
 
     segments = model.write_expected(case_dir)
