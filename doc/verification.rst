@@ -50,6 +50,8 @@ plusarg                      effect
 ``+test=NAME``               selects the run (default ``workload``)
 ``+period_ns=P``             ``core_clk`` period in ns (default 7.142)
 ``+seed=N``                  seed of the random valid and ready patterns
+``+revision=R``              specification revision that the run checks,
+                             1.2 (default) or 1.3 (*Revision 1.3* below)
 ``+source_rate=N``           ``backpressure`` only: percentage of cycles with
 ``+sink_rate=N``             ``cam_valid`` or ``dep_ready`` high
 ``+ahb_trace``               prints the AHB port in every ``fab_clk`` cycle
@@ -197,7 +199,8 @@ tap            ``trst_n`` released on a falling edge with TMS low at the next   
                rising edge, and an IR scan of BYPASS started on that edge.
                The captured IR, the bypass bit and IDCODE are checked, and an
                unused code (0101) must act as BYPASS. IDCODE is compared with
-               0x1C7B0001 as *Nandina-CTP interface*, TAP instructions, gives
+               0x1C7B0001 (0x2C7B0001 with ``+revision=1.3``) as
+               *Nandina-CTP interface*, TAP instructions, gives
                it, typed into the bench and not read from the RTL package,
                so a changed constant fails the run. BYPASS is
                then loaded in two parts through Pause-IR, IDCODE is selected by
@@ -254,6 +257,15 @@ cases          extremes, random_table and bg_hold, each after a core reset,     
                and the BG table compared with bg.hex at the end. Then
                fringe_identity from a further core reset, with BG writes on
                the first beat of their frame (*BG write on a first beat*).
+raw            Revision 1.3 only (``+revision=1.3``). CTRL must read 0x41        E3
+               after reset. The raw case runs with its CTRL values for each
+               frame: the camera is stopped 8, 1 or 15 beats into the frame
+               before each of the 12 changes, CTRL is written and read back
+               with its RAW bit, and the camera goes on. RAW is set and
+               cleared in both directions with BG_EN 1 and 0, and BG_EN
+               changes only inside RAW frames. At the end of each segment
+               the camera is stopped and all 128 BG entries are compared
+               with bg.hex. All three segments must be bit-exact.
 ============== ================================================================= ===============
 
 BG write on a first beat
@@ -292,6 +304,20 @@ Idle cycles at FFT input position 127
   15 cycles placing the read in that cycle, and the delay occurred in
   segments 0, 1 and 3. Each segment is followed by idle input, so its flush
   frames come right after the delayed command.
+
+Revision 1.3
+  ``+revision=1.3`` makes the tap run expect IDCODE 0x2C7B0001 and the
+  tables run expect CTRL to read 0xF3 after all ones are written (RAW is
+  writable), and it enables the raw run, which fails at once without it.
+  Every other check is the same in both revisions, and without the plusarg
+  the twelve runs below behave exactly as before. The raw run and the two
+  changed expectations are written from the specification text alone and
+  not from the 1.3 RTL change. ``make sim-eco RUN=NAME`` runs the bench on
+  the patched 1.3 copy with ``+revision=1.3``. ``make rev13-faults`` runs
+  raw and tap with ``+revision=1.3`` on the 1.2 RTL and passes only if both
+  fail, raw on the read-back of CTRL with RAW set and tap on IDCODE version
+  1, and CI runs it. The sign-off run list below is that of the 1.2 RTL and
+  holds neither the plusarg nor the raw run.
 
 The run list for sign-off is these twelve plusargs strings, each run once:
 ``+test=workload``, ``+test=backpressure``, ``+test=tables``,
@@ -612,6 +638,12 @@ What is not checked
   set up on purpose.
   The last occurs in the idle and pause runs, but its timing is not
   controlled.
+- The raw run places every CTRL write with the camera stopped inside a
+  frame. A write that reaches CTRL in the cycle of a first beat, a change of
+  BG_EN or BG_SHIFT inside a frame without RAW, a BG write in a RAW frame
+  and RAW with a resampling table other than the identity are not set up.
+  Only the tap, tables and raw runs have been run with ``+revision=1.3`` on
+  the 1.3 RTL.
 - AHB-Lite bursts (SEQ, BUSY), a word access at a non-word address (illegal
   for the master), ``ahb_hready`` low from another slave and back-to-back
   transfers are not generated.

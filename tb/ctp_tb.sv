@@ -27,7 +27,17 @@ module ctp_tb;
   // IDCODE from Nandina-CTP interface, section TAP instructions
   // The value is typed in rather than taken from ctp_pkg, because the RTL
   // reads that package and a changed constant would otherwise still pass.
-  localparam logic [31:0] EXPECTED_IDCODE = 32'h1C7B_0001;
+  localparam logic [31:0] IDCODE_REVISION_12 = 32'h1C7B_0001;
+  localparam logic [31:0] IDCODE_REVISION_13 = 32'h2C7B_0001;
+
+  // writable CTRL bits, RAW (bit 1) from revision 1.3 on
+  localparam logic [31:0] CTRL_BITS_REVISION_12 = 32'h0000_00f1;
+  localparam logic [31:0] CTRL_BITS_REVISION_13 = 32'h0000_00f3;
+
+  // revision of the specification that the run checks (+revision=1.3)
+  bit revision_13 = 1'b0;
+  logic [31:0] expected_idcode = IDCODE_REVISION_12;
+  logic [31:0] ctrl_bits = CTRL_BITS_REVISION_12;
 
   // Latency bound from the last camera beat of a segment to its dep_last
   localparam int IDLE_LATENCY_BOUND = 8000;
@@ -212,8 +222,9 @@ module ctp_tb;
   logic [31:0] depth_memory [MAX_BEATS];
   logic [31:0] resamp_memory [FRAMES];
   logic [31:0] bg_memory [MAX_SEGMENTS * FRAMES];
-  logic [31:0] ctrl_memory [1];
+  logic [31:0] ctrl_memory [MAX_SEGMENTS * FRAMES];
   int case_segments = 0;
+  int case_ctrl_words = 0;
 
   function automatic int count_words(string path);
     int fd;
@@ -239,20 +250,23 @@ module ctp_tb;
     directory = {"tests/cases/", name};
     beat_words = count_words({directory, "/beats.hex"});
     depth_words = count_words({directory, "/depth.hex"});
+    case_ctrl_words = count_words({directory, "/ctrl.hex"});
     if (beat_words <= 0 || beat_words % SEGMENT_BEATS != 0 || beat_words > MAX_BEATS)
       fail_now($sformatf("%s/beats.hex: %0d words, expected whole segments", directory, beat_words));
     if (depth_words != beat_words)
       fail_now($sformatf("%s/depth.hex: %0d words, beats.hex has %0d", directory, depth_words, beat_words));
-    if (count_words({directory, "/resamp.hex"}) != FRAMES || count_words({directory, "/ctrl.hex"}) != 1
+    if (count_words({directory, "/resamp.hex"}) != FRAMES
+        || (case_ctrl_words != 1 && case_ctrl_words != beat_words / BEATS_PER_FRAME)
         || count_words({directory, "/bg.hex"}) != beat_words / BEATS_PER_FRAME)
       fail_now($sformatf("%s: resamp.hex, bg.hex or ctrl.hex has the wrong length", directory));
     $readmemh({directory, "/beats.hex"}, beat_memory, 0, beat_words - 1);
     $readmemh({directory, "/depth.hex"}, depth_memory, 0, depth_words - 1);
     $readmemh({directory, "/resamp.hex"}, resamp_memory);
     $readmemh({directory, "/bg.hex"}, bg_memory, 0, beat_words / BEATS_PER_FRAME - 1);
-    $readmemh({directory, "/ctrl.hex"}, ctrl_memory);
+    $readmemh({directory, "/ctrl.hex"}, ctrl_memory, 0, case_ctrl_words - 1);
     case_segments = beat_words / SEGMENT_BEATS;
-    $display("[%0t] case %s: %0d segments, CTRL %08h", $time, name, case_segments, ctrl_memory[0]);
+    $display("[%0t] case %s: %0d segments, CTRL %08h%s", $time, name, case_segments, ctrl_memory[0],
+             case_ctrl_words == 1 ? "" : " at the first frame, one value for each frame");
   endtask
 
   // camera source
@@ -662,8 +676,8 @@ module ctp_tb;
   task automatic tap_check_idcode(string what);
     logic [63:0] captured;
     tap_shift_dr(32, 64'h0, captured);
-    if (captured[31:0] !== EXPECTED_IDCODE)
-      note_error($sformatf("%s: IDCODE %08h, expected %08h", what, captured[31:0], EXPECTED_IDCODE));
+    if (captured[31:0] !== expected_idcode)
+      note_error($sformatf("%s: IDCODE %08h, expected %08h", what, captured[31:0], expected_idcode));
     else
       $display("[%0t] %s: IDCODE %08h", $time, what, captured[31:0]);
   endtask
@@ -860,7 +874,7 @@ module ctp_tb;
 
     // field widths and unused bits
     ahb_write_ok(CTRL_ADDR, 32'hffff_ffff);
-    ahb_check(CTRL_ADDR, 32'h0000_00f1, "CTRL with all bits written");
+    ahb_check(CTRL_ADDR, ctrl_bits, "CTRL with all bits written");
     ahb_write_ok(bg_address(17), 32'hffff_ffff);
     ahb_check(bg_address(17), 32'h0000_7fff, "BG[17] with all bits written");
     ahb_write_ok(resamp_address(99), 32'hffff_ffff);
@@ -897,7 +911,7 @@ module ctp_tb;
     if (!error)
       note_error("64-bit write to CTRL: no ERROR response");
     ahb_check(bg_address(40), 32'h0000_1234, "BG[40] after rejected sub-word writes");
-    ahb_check(CTRL_ADDR, 32'h0000_00f1, "CTRL after a rejected 64-bit write");
+    ahb_check(CTRL_ADDR, ctrl_bits, "CTRL after a rejected 64-bit write");
     $display("[%0t] unmapped and sub-word accesses checked", $time);
 
     // load the case's tables
@@ -1245,8 +1259,8 @@ module ctp_tb;
     tap_check_bypass("BYPASS loaded through Pause-IR");
     tap_shift_ir_paused(4'b0000, 1'b1);
     tap_shift_dr_paused(32, 16, captured);
-    if (captured[31:0] !== EXPECTED_IDCODE)
-      note_error($sformatf("IDCODE scanned through Pause-DR: %08h, expected %08h", captured[31:0], EXPECTED_IDCODE));
+    if (captured[31:0] !== expected_idcode)
+      note_error($sformatf("IDCODE scanned through Pause-DR: %08h, expected %08h", captured[31:0], expected_idcode));
     tap_pass_dr_unshifted();
     tap_check_idcode("IDCODE after a DR pass without Shift-DR");
     $display("[%0t] TAP scans through Pause-IR and Pause-DR checked", $time);
@@ -1768,19 +1782,89 @@ module ctp_tb;
     check_bg_first_beat_writes();
   endtask
 
+  // RAW mode set and cleared across frames
+  // ctrl.hex of the case gives CTRL at the first beat of every frame. The
+  // camera is stopped inside the frame before each change, 1, 8 or 15 beats
+  // in, and the write and its read-back complete before the frame goes on,
+  // so the write lands in mid-frame and must act from the next frame only.
+  task automatic check_bg_table(int segment, string what);
+    for (int n = 0; n < FRAMES; n++)
+      ahb_check(bg_address(n), bg_memory[segment * FRAMES + n], $sformatf("BG[%0d] %s", n, what));
+  endtask
+
+  task automatic run_raw();
+    int frames;
+    int changes;
+    int stops [3] = '{8, 1, 15};
+    load_case("raw");
+    frames = case_segments * FRAMES;
+    if (!revision_13)
+      fail_now("the raw run checks CTRL.RAW, which revision 1.3 adds: give +revision=1.3");
+    if (case_ctrl_words != frames)
+      fail_now($sformatf("case raw: ctrl.hex has %0d values, expected one for each of %0d frames", case_ctrl_words, frames));
+    watchdog_cycles = frames * BEATS_PER_FRAME + 20000;
+    start_up(1'b1);
+
+    ahb_check(CTRL_ADDR, CTRL_RESET, "CTRL after reset, RAW clear");
+    ahb_write_ok(CTRL_ADDR, ctrl_memory[0]);
+    ahb_check(CTRL_ADDR, ctrl_memory[0], "CTRL, RAW written before the first frame");
+    expect_all_checked(0, case_segments);
+
+    changes = 0;
+    for (int frame = 1; frame <= frames; frame++) begin
+      // write the next frame's CTRL in mid-frame
+      if (frame < frames && ctrl_memory[frame] !== ctrl_memory[frame - 1]) begin
+        int stop;
+        stop = stops[changes % 3];
+        source_limit = (frame - 1) * BEATS_PER_FRAME + stop;
+        wait_source(source_limit, 8000, "raw");
+        ahb_write_ok(CTRL_ADDR, ctrl_memory[frame]);
+        ahb_check(CTRL_ADDR, ctrl_memory[frame], $sformatf("CTRL, RAW %0d written in frame %0d of segment %0d",
+                  ctrl_memory[frame][1], (frame - 1) % FRAMES, (frame - 1) / FRAMES));
+        $display("[%0t] cycle %0d: CTRL %08h -> %08h (RAW %0d, BG_EN %0d) written %0d beats into frame %0d of segment %0d",
+                 $time, cycle, ctrl_memory[frame - 1], ctrl_memory[frame], ctrl_memory[frame][1], ctrl_memory[frame][0],
+                 stop, (frame - 1) % FRAMES, (frame - 1) / FRAMES);
+        changes++;
+        source_limit = 32'h7fff_ffff;
+      end
+
+      // read the background table at the end of each segment
+      if (frame % FRAMES == 0) begin
+        source_limit = frame * BEATS_PER_FRAME;
+        wait_source(source_limit, 8000, "raw");
+        wait_core(40);
+        check_bg_table(frame / FRAMES - 1, $sformatf("after segment %0d", frame / FRAMES - 1));
+        $display("[%0t] cycle %0d: background table after segment %0d read back", $time, cycle, frame / FRAMES - 1);
+        source_limit = 32'h7fff_ffff;
+      end
+    end
+    $display("[%0t] %0d CTRL writes in mid-frame", $time, changes);
+    wait_segments(case_segments, 12000, "raw");
+  endtask
+
   // run selection
   initial begin
     int seed;
+    string revision;
     seed = 1;
+    revision = "1.2";
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("revision=%s", revision)) begin
+      if (revision == "1.3")
+        revision_13 = 1'b1;
+      else if (revision != "1.2")
+        fail_now($sformatf("unknown revision %s, expected 1.2 or 1.3", revision));
+    end
+    expected_idcode = revision_13 ? IDCODE_REVISION_13 : IDCODE_REVISION_12;
+    ctrl_bits = revision_13 ? CTRL_BITS_REVISION_13 : CTRL_BITS_REVISION_12;
     corrupt_expected = $test$plusargs("corrupt_expected");
     ahb_trace = $test$plusargs("ahb_trace");
     random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
-    $display("[%0t] run %s, seed %0d, core_clk period %0.3f ns", $time, test_name, seed, core_period_ns);
+    $display("[%0t] run %s, seed %0d, core_clk period %0.3f ns, revision %s", $time, test_name, seed, core_period_ns, revision);
     case (test_name)
       "workload":     run_workload();
       "backpressure": run_backpressure();
@@ -1794,6 +1878,7 @@ module ctp_tb;
       "bist_fault":   run_bist_fault();
       "align":        run_align();
       "cases":        run_cases();
+      "raw":          run_raw();
       default:        fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
