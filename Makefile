@@ -150,7 +150,7 @@ $(BUILD)/lists/bench_eco.f: $(ECO_RTL_DIR)/patched $(BENCH)
 	printf '%s\n' $(ECO_TOP_RTL) $(BENCH) > $@
 
 # A run of the 1.3 bench on the 1.3 RTL: RUN names the test, ECO_BENCH_ARGS
-# adds plusargs (the tap run takes +revision=1.3)
+# adds plusargs (the tap, tables and raw runs check 1.3 with +revision=1.3)
 ECO_BENCH_ARGS ?= +revision=1.3
 sim-eco: $(BUILD)/lists/bench_eco.f
 	@mkdir -p $(BUILD)/sim-eco
@@ -158,6 +158,26 @@ sim-eco: $(BUILD)/lists/bench_eco.f
 	$(call simulate,$(RUN) $(ECO_BENCH_ARGS),$(BUILD)/lists/bench_eco.f,$(BUILD)/sim-eco/$(RUN).log) || { tail -n 20 $(BUILD)/sim-eco/$(RUN).log; exit 1; }
 	tail -n 5 $(BUILD)/sim-eco/$(RUN).log
 	tail -n 1 $(BUILD)/sim-eco/$(RUN).log | grep -qx 'BENCH PASS'
+
+# Show the 1.3 checks failing on the 1.2 RTL
+# The raw run must fail on the read-back of CTRL.RAW and the tap run on
+# IDCODE version 1, so that neither passes for another reason.
+REV13_FAULTS := $(BUILD)/rev13-faults
+
+.PHONY: rev13-faults
+rev13-faults: $(BUILD)/lists/bench.f
+	@mkdir -p $(REV13_FAULTS)
+	@echo "rev13-faults: +test=raw +revision=1.3 on the 1.2 RTL, seed $(SEED)"
+	@if $(call simulate,raw +revision=1.3,$(BUILD)/lists/bench.f,$(REV13_FAULTS)/raw.log); then \
+	  tail -n 1 $(REV13_FAULTS)/raw.log; echo "rev13-faults: the raw run passed on the 1.2 RTL"; exit 1; fi
+	grep -m 3 -E "ERROR AHB read of CTRL, RAW 1 written in frame [0-9]+ of segment [0-9]+ \(000\): [0-9a-f]{8}, expected" $(REV13_FAULTS)/raw.log
+	grep -m 1 '^BENCH FAIL: raw' $(REV13_FAULTS)/raw.log
+	@echo "rev13-faults: +test=tap +revision=1.3 on the 1.2 RTL, seed $(SEED)"
+	@if $(call simulate,tap +revision=1.3,$(BUILD)/lists/bench.f,$(REV13_FAULTS)/tap.log); then \
+	  tail -n 1 $(REV13_FAULTS)/tap.log; echo "rev13-faults: the tap run passed on the 1.2 RTL"; exit 1; fi
+	grep -m 3 -E "ERROR .*IDCODE 1c7b0001, expected 2c7b0001" $(REV13_FAULTS)/tap.log
+	grep -m 1 '^BENCH FAIL: tap' $(REV13_FAULTS)/tap.log
+	@echo "rev13-faults: both 1.3 runs fail on the 1.2 RTL"
 
 # Synthesis
 .PHONY: synth-part synth-top

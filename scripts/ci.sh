@@ -29,6 +29,7 @@ early_part="$(flow_value EARLY_PART)"
 
 run_step "lint" make "${make_args[@]}" lint
 run_step "testbench IDCODE check on a wrong constant" make "${make_args[@]}" idcode-faults
+run_step "revision 1.3 runs failing on the 1.2 RTL" make "${make_args[@]}" rev13-faults
 run_step "sign-off lock, design and bench of ctp_part" make "${make_args[@]}" signoff-ci-part
 run_step "sign-off lock, design, bench, mutants and coverage of ctp_top" make "${make_args[@]}" signoff-ci-top
 
