@@ -89,13 +89,19 @@ listed read as zero and ignore writes.
 =============== ========== ====== ====================================================
 address         name       access fields
 =============== ========== ====== ====================================================
-0x000           CTRL       RW     [0] BG_EN (reset 1), [7:4] BG_SHIFT (reset 4)
+0x000           CTRL       RW     [0] BG_EN (reset 1), [1] RAW (reset 0, revision 1.3),
+                                  [7:4] BG_SHIFT (reset 4)
 0x004           STATUS     RO/W1C [0] SYNC_WAIT, [1] BIST_BUSY, [2] BIST_DONE,
                                   [3] BIST_FAIL, [4] ALIGN_ERR (write 1 to clear)
 0x008           BIST_FAIL  RO     [19:0] fail flag of macro m of partition p at bit 5p+m
 0x200 + 4n      BG[n]      RW     [14:0] background entry n (12.3), n = 0 to 127
 0x400 + 4n      RESAMP[n]  RW     [6:0] index i, [15:8] weight w, n = 0 to 127
 =============== ========== ====== ====================================================
+
+RAW exists from revision 1.3 on. While it is set, each frame subtracts
+2,048 in place of its background entry and leaves the entry unchanged, as
+*Nandina-CTP specification*, Background subtraction, gives it. In 1.2 the
+bit reads as zero and ignores writes.
 
 The registers and tables live in the core domain and are reset by
 ``core_rst_n`` only: BG to 0, RESAMP[n] to i = n and w = 0, CTRL and STATUS
@@ -116,6 +122,15 @@ AHB write to RESAMP[n] while a segment is read  commands issued after the core c
                                                 write use the new entry; a pair in flight may
                                                 see old entries before and new ones after it
 AHB write to CTRL.BG_SHIFT during a frame       takes effect at the next frame's update
+AHB write that sets CTRL.RAW during a frame     takes effect at the next frame's first beat;
+                                                the frame in progress subtracts and updates
+                                                as it started, with BG_EN set or clear
+AHB write that clears CTRL.RAW during a frame   takes effect at the next frame's first beat;
+                                                the frame in progress still subtracts 2,048
+                                                and its entry is not updated, with BG_EN set
+                                                or clear
+AHB write to BG[k] during a RAW frame k         the entry takes the AHB value; a RAW frame's
+                                                entry is never updated
 AHB access during a core reset                  ERROR, no effect
 AHB access in the first cycles after a core     ERROR with no effect while the fabric side
 reset ends                                      still sees the reset (up to 4 ``fab_clk``
@@ -146,8 +161,9 @@ IDCODE.
 =========== ============ ====== ===============================================================
 code        name         length data register
 =========== ============ ====== ===============================================================
-0001        IDCODE       32     ``0x1C7B0001``: version 1, part 0xC7B0; the manufacturer field
-                                is zero until chip integration assigns one
+0001        IDCODE       32     ``0x2C7B0001`` in revision 1.3: version 2, part 0xC7B0; the
+                                manufacturer field is zero until chip integration assigns
+                                one (revision 1.2 read ``0x1C7B0001``, version 1)
 1000        BIST_CTRL    1      Capture loads the request; Update-DR sets it (1 runs, 0 aborts)
 1001        BIST_STATUS  23     [0] busy, [1] done, [2] pass, [22:3] fail flags as BIST_FAIL
 1111        BYPASS       1      bypass register; every other code also selects it

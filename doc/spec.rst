@@ -46,7 +46,33 @@ commit      change                                           reason
 ``973b216`` the partition's assertions wait for a clock edge sign-off's gate-level simulation of
             with the reset low (simulation only, outside     the top failed from a random start,
             ``SYNTHESIS``; both netlists unchanged)          at the first clock edge
+``7145176`` revision 1.3 is a patch (``eco/rtl.patch``)      specification revision 1.3
+            that ``make eco-rtl`` applies to a copy of the
+            RTL; ``rtl/`` stays as released in 1.2
 =========== ================================================ =====================================
+
+Revision 1.3
+------------
+
+Revision 1.3 adds a diagnostic mode to the background subtraction and a
+new IDCODE version. These are the changes from 1.2:
+
+- CTRL[1] RAW is a new read/write bit, reset to 0 by ``core_rst_n`` with
+  the rest of CTRL. While RAW is set, a frame subtracts the fixed value
+  2,048 in place of its background entry, and its background update is
+  skipped whatever BG_EN says. The raw spectrum then goes through the
+  whole transform to the depth stream, with its fringe and its DC part.
+  The arithmetic is given under Background subtraction.
+- The first beat of a frame decides both its subtraction and its update.
+  A write of RAW in the middle of a frame takes effect at the next frame,
+  whether it sets or clears RAW and whatever BG_EN is.
+- The IDCODE version field is 2, so IDCODE reads 0x2C7B0001 (1.2 read
+  0x1C7B0001).
+
+With RAW clear, a 1.3 block gives the same depth stream and background
+table as 1.2. The 1.3 RTL is built from the released RTL by the patch in
+the RTL freeze table above, and the testbench checks 1.3 when it is given
+``+revision=1.3``.
 
 Sizing parameter
 ----------------
@@ -107,6 +133,22 @@ enabled (``CTRL.BG_EN``), the entry moves toward the frame's mean:
 
 All 64 pixels of frame k use the value of ``bg[k]`` from before this update.
 ``bg[k]`` stays within 0 to 32,767 because the step never passes the mean.
+
+From revision 1.3 on, a frame that starts with ``CTRL.RAW`` set is a RAW
+frame. It uses 16,384 (2,048 in 12.3) in place of ``bg[k]``:
+
+::
+
+  t = (p << 3) - 16384
+  x = t >>> 3 = p - 2048               (always within -2048 to 2047)
+
+so every stored sample is the raw pixel moved into the signed range, never
+clipped. The entry ``bg[k]`` keeps its value, with BG_EN set or clear. RAW
+is taken as it is at the frame's first beat for both the subtraction and
+the update, so a write of RAW that lands later in the frame acts from the
+next frame on, in either direction. The 1.2 rule for a BG[k] write that
+lands between frame k's first beat and its update still holds, and that
+frame's update is skipped.
 
 Resampling
 ~~~~~~~~~~
