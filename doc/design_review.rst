@@ -139,7 +139,9 @@ that covers it.
      - ``tap``; ``make idcode-faults`` shows the check failing on a
        package copy with one IDCODE bit flipped (in CI). Sign-off's mutant
        draw of release 1.2 (top-11) held no mutant of the constant, so no
-       sign-off run has shown one killed.
+       sign-off run has shown one killed. With ``+revision=1.3`` the tap
+       run expects 0x2C7B0001, and ``make rev13-faults`` (in CI) shows it
+       failing on the 1.2 RTL.
    * - E2
      - Copying the changed registers' whole fan-in cones into the routed
        database needs the 128-entry background read multiplexer and the
@@ -162,8 +164,10 @@ that covers it.
      - The frame's first beat decides both its subtraction and its update,
        through the existing per-frame skip register, and nothing is added
        to the ``bg_enable`` path.
-     - Open until the ECO is made: a testbench run that sets and clears
-       RAW mid-frame with BG_EN both ways.
+     - ``raw`` with ``+revision=1.3`` sets and clears RAW mid-frame with
+       BG_EN both ways and passes on the 1.3 RTL copy. It fails against
+       expected files computed with the faulty update (*Revision 1.3 bench
+       runs*). No netlist or ECO layout of 1.3 has run it yet.
    * - E4
      - The top's spare groups held seven cells (scan flop, NAND2, NOR2,
        INV, MUX2, AOI21, OAI21), with no buffer, no AND and no second

@@ -167,6 +167,8 @@ bad-input demonstration. Other targets:
 | `make spares-faults` | the spare step's chain check stopping on a cut scan link |
 | `make targets-part-faults targets-top-faults` | the target checks failing on missing spares, a used spare, a wide channel and a moved pin |
 | `make idcode-faults` | the testbench's IDCODE check failing on a package copy with one IDCODE bit flipped |
+| `make sim-eco RUN=raw` | one testbench run on the revision 1.3 RTL copy, checking 1.3 |
+| `make rev13-faults` | the raw and tap runs of revision 1.3 failing on the 1.2 RTL |
 | `make gds-repeat` | each level's filled GDS written a second time and compared by sha256 (`gds-repeat-faults` shows it failing on a dated copy) |
 | `make congestion-maps images-route` | the global route's overflow maps and the routed pictures |
 | `python3 model/ctp_model.py --check` | the reference model's self-test |
