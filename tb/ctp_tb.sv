@@ -1782,16 +1782,17 @@ module ctp_tb;
     check_bg_first_beat_writes();
   endtask
 
-  // RAW mode set and cleared across frames
-  // ctrl.hex of the case gives CTRL at the first beat of every frame. The
-  // camera is stopped inside the frame before each change, 1, 8 or 15 beats
-  // in, and the write and its read-back complete before the frame goes on,
-  // so the write lands in mid-frame and must act from the next frame only.
+  // BG table against bg.hex after a segment
   task automatic check_bg_table(int segment, string what);
     for (int n = 0; n < FRAMES; n++)
       ahb_check(bg_address(n), bg_memory[segment * FRAMES + n], $sformatf("BG[%0d] %s", n, what));
   endtask
 
+  // RAW mode set and cleared across frames
+  // ctrl.hex of the case gives CTRL at the first beat of every frame. The
+  // camera is stopped inside the frame before each change, 1, 8 or 15 beats
+  // in, and the write and its read-back complete before the frame goes on,
+  // so the write lands in mid-frame and must act from the next frame only.
   task automatic run_raw();
     int frames;
     int changes;
