@@ -132,11 +132,12 @@ spares       unused spare gates and flops (cells named ``spare_*``, their
              other standard cells (fill, decap, antenna diodes and spares
              left out); a spare whose output drives anything but its own scan
              link counts as used, and the check lists spares by kind, used
-             and unused apart
+             and unused apart, and the used ones by group
 spare flops  at least one spare is a scan flop
-spare reach  every flop of the level lies within 150 um (centre to centre) of
-             a spare group that holds a spare scan flop; spares less than
-             20 um apart form one group
+spare reach  every flop of the level, a used spare flop among them, lies
+             within 150 um (centre to centre) of a spare group that still
+             holds an unused spare scan flop; spares less than 20 um apart
+             form one group
 channels     the partitions stand in one row, with every channel between
              neighbours from 0 to 40 um wide (top only)
 pin sides    ``cam_*`` on the west edge, ``dep_*`` on the east edge and every
@@ -152,6 +153,11 @@ message that says so. The floorplan check (``make check-part``,
 ``check-top``) also judges channels and pin sides at placement. This check
 takes the sides from the specification rather than from the flow's
 settings.
+
+``make targets-eco-faults`` marks the spare flops of groups 35, 37 and 39
+as used in a copy of the 1.2 top DEF, by giving each output an extra load,
+and passes only when the reach target fails (18 flops then lie farther
+than 150 um from an unused spare flop, the farthest at 174.8 um).
 
 ``make targets-top-faults`` moves ``u_part3`` 20 um east in a copy of the
 top DEF, which widens the channel between ``u_part2`` and ``u_part3`` to

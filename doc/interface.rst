@@ -122,6 +122,9 @@ AHB write to RESAMP[n] while a segment is read  commands issued after the core c
                                                 write use the new entry; a pair in flight may
                                                 see old entries before and new ones after it
 AHB write to CTRL.BG_SHIFT during a frame       takes effect at the next frame's update
+AHB write to CTRL.BG_EN or BG_SHIFT before an   an update uses BG_EN and BG_SHIFT as they are
+update is written                               in the core cycle in which it is written,
+                                                after the frame's last beat
 AHB write that sets CTRL.RAW during a frame     takes effect at the next frame's first beat;
                                                 the frame in progress subtracts and updates
                                                 as it started, with BG_EN set or clear
@@ -131,6 +134,8 @@ AHB write that clears CTRL.RAW during a frame   takes effect at the next frame's
                                                 or clear
 AHB write to BG[k] during a RAW frame k         the entry takes the AHB value; a RAW frame's
                                                 entry is never updated
+CTRL write that reaches the core in the cycle   the frame uses RAW as it was before the write;
+of a frame's first beat                         the new value acts from the next frame
 AHB access during a core reset                  ERROR, no effect
 AHB access in the first cycles after a core     ERROR with no effect while the fabric side
 reset ends                                      still sees the reset (up to 4 ``fab_clk``

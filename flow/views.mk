@@ -3,7 +3,11 @@
 BUILD ?= build
 VIEWS ?= $(BUILD)/views
 VIEWS_PART_SIGNOFF ?= $(BUILD)/signoff/ctp_part
-VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/ctp_top
+# The top's views come from the release's layout, the revision 1.3 patch,
+# and the manifest says which views keep the checksums of release 1.2.
+VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/ctp_top_eco
+VIEWS_TOP_RESULTS ?= $(ECO_RESULTS)
+VIEWS_PREVIOUS ?= 1.2=runs/manifest_1_2.csv
 VIEWS_STA ?= sta
 VIEWS_STA_TOLERANCE ?= 0.005
 VIEWS_SDC_HELPER ?= /opt/signoff/sdc.tcl
@@ -178,13 +182,13 @@ $(VIEWS_PART_SHIFT) &: $(VIEWS)/.stamps/part-shift-timing
 
 # Top GDS, merged with the partitions and the kit's SRAMs, and filled
 $(VIEWS)/.stamps/top-gds: FORCE
-	$(call views_stamp,$(TOP_RESULTS)/6_final.gds flow/common/views_check.py)
+	$(call views_stamp,$(VIEWS_TOP_RESULTS)/6_final.gds flow/common/views_check.py)
 
 $(VIEWS_TOP)/ctp_top.gds: $(VIEWS)/.stamps/top-gds
-	$(call views_session,top_gds,python3 -B flow/common/views_check.py gds --gds $(TOP_RESULTS)/6_final.gds \
+	$(call views_session,top_gds,python3 -B flow/common/views_check.py gds --gds $(VIEWS_TOP_RESULTS)/6_final.gds \
 	  --top ctp_top --block ctp_part --copies 4 $(addprefix --macro ,$(VIEWS_SRAMS)))
 	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $(VIEWS_TOP_RESULTS)/6_final.gds $@
 	$(call views_record,ctp_top/ctp_top.gds)
 
 # Top netlist from the routed database, and sign-off's extraction of it
@@ -196,11 +200,11 @@ VIEWS_SPEF_NAME_typ = typ_1p20V_25C
 VIEWS_TOP_SPEF_SOURCES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP_SIGNOFF)/parasitics/$(VIEWS_SPEF_NAME_$(corner)).spef)
 
 $(VIEWS)/.stamps/top-layout: FORCE
-	$(call views_stamp,$(TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF_SOURCES) flow/common/views_layout.tcl)
+	$(call views_stamp,$(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_SPEF_SOURCES) flow/common/views_layout.tcl)
 
 $(VIEWS_TOP_LAYOUT) &: $(VIEWS)/.stamps/top-layout
 	@mkdir -p $(VIEWS_TOP)
-	$(call views_session,top_layout,VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_NETLIST=$(VIEWS_TOP)/ctp_top.v \
+	$(call views_session,top_layout,VIEWS_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb VIEWS_NETLIST=$(VIEWS_TOP)/ctp_top.v \
 	  $(VIEWS_SESSION) flow/common/views_layout.tcl)
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_TOP_SIGNOFF)/parasitics/$(VIEWS_SPEF_NAME_$(corner)).spef $(VIEWS_TOP)/ctp_top_$(corner).spef &&) true
 	$(call views_record,$(patsubst $(VIEWS)/%,%,$(VIEWS_TOP_LAYOUT)))
@@ -232,8 +236,8 @@ VIEWS_SOURCES = \
     ctp_part:ctp_part/ctp_part_shift_$(corner).lib=$(PART_RESULTS)/ctp_part_shift_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),\
     ctp_part:ctp_part/ctp_part.$(mode).sdc=constraints/ctp_part.$(mode).sdc,constraints/ctp_part.common.sdc) \
-  ctp_top:ctp_top/ctp_top.gds=$(TOP_RESULTS)/6_final.gds \
-  ctp_top:ctp_top/ctp_top.v=$(TOP_RESULTS)/6_final.odb \
+  ctp_top:ctp_top/ctp_top.gds=$(VIEWS_TOP_RESULTS)/6_final.gds \
+  ctp_top:ctp_top/ctp_top.v=$(VIEWS_TOP_RESULTS)/6_final.odb \
   $(foreach corner,$(VIEWS_CORNERS),ctp_top:ctp_top/ctp_top_$(corner).spef=$(VIEWS_TOP_SIGNOFF)/parasitics/$(VIEWS_SPEF_NAME_$(corner)).spef) \
   $(foreach mode,$(VIEWS_MODES),\
     ctp_top:ctp_top/ctp_top.$(mode).sdc=constraints/ctp_top.$(mode).sdc,constraints/ctp_top.common.sdc)
@@ -243,8 +247,8 @@ $(VIEWS)/.stamps/reports: FORCE
 
 $(VIEWS)/MANIFEST.csv: $(addprefix $(VIEWS)/,$(VIEWS_PART_FILES) $(VIEWS_TOP_FILES)) $(VIEWS)/.stamps/reports
 	$(call views_session,manifest,python3 -B flow/common/views_manifest.py --views $(VIEWS) \
-	  --level ctp_part=$(PART_RESULTS)=$(VIEWS_PART_SIGNOFF) --level ctp_top=$(TOP_RESULTS)=$(VIEWS_TOP_SIGNOFF) \
-	  $(addprefix --view ,$(VIEWS_SOURCES)) --out $@)
+	  --level ctp_part=$(PART_RESULTS)=$(VIEWS_PART_SIGNOFF) --level ctp_top=$(VIEWS_TOP_RESULTS)=$(VIEWS_TOP_SIGNOFF) \
+	  $(addprefix --view ,$(VIEWS_SOURCES)) $(addprefix --previous ,$(VIEWS_PREVIOUS)) --out $@)
 
 # Show that the view checks fail on bad inputs
 # The faults are a pin moved to the north edge of the LEF, the original
@@ -319,7 +323,7 @@ model_compare = python3 -B scripts/model_compare.py --session "$(VIEWS_SESSION)"
       --part-lib $(mode):$(corner)=$(MODEL_COMPARE_PART_LIB_$(mode)_$(corner)))) \
     --libs "$(corner)=$(LIBS_$(corner))") \
   --lefs "$(PART_LEFS) $(VIEWS_PART)/ctp_part.lef" --tolerance $(MODEL_COMPARE_TOLERANCE) \
-  --title "Layouts $(PART_RESULTS) and $(TOP_RESULTS), sign-off runs $(VIEWS_PART_SIGNOFF) and $(VIEWS_TOP_SIGNOFF)." \
+  --title "Layouts $(PART_RESULTS) and $(VIEWS_TOP_RESULTS), sign-off runs $(VIEWS_PART_SIGNOFF) and $(VIEWS_TOP_SIGNOFF)." \
   --out $(3) --table $(4)
 
 .PHONY: model-compare

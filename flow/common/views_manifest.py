@@ -47,10 +47,19 @@ def main():
                         help="a level, its flow results folder and its sign-off folder")
     parser.add_argument("--view", action="append", required=True, metavar="LEVEL:FILE=SOURCE[,SOURCE]",
                         help="a view, relative to the views folder, and the files that it was made from")
+    parser.add_argument("--previous", metavar="RELEASE=MANIFEST",
+                        help="a released manifest whose checksums each view is compared with")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
+        previous = None
+        if args.previous:
+            release, manifest = args.previous.split("=", 1)
+            with open(manifest, newline="") as handle:
+                previous = {row["file"]: row["sha256"] for row in csv.DictReader(handle)}
+            print("views-manifest: checksums compared with release %s (%s, %d files)" % (release, manifest, len(previous)))
+
         levels = {}
         for entry in args.level:
             level, results, signoff = entry.split("=")
@@ -101,6 +110,15 @@ def main():
                 "signoff_report": report["path"],
                 "signoff_verdict": "%s, %d of %d checks passed" % (report["verdict"], report["passed"], report["checks"]),
             })
+
+            # Say whether the view is the one that the previous release handed off
+            if previous is not None:
+                if view not in previous:
+                    rows[-1]["release_" + release] = "new"
+                elif previous[view] == rows[-1]["sha256"]:
+                    rows[-1]["release_" + release] = "same checksum"
+                else:
+                    rows[-1]["release_" + release] = "changed"
             print("views-manifest: %-32s %12d bytes  %s" % (view, rows[-1]["bytes"], rows[-1]["sha256"][:16]))
     except (ManifestError, OSError, ValueError) as error:
         print("FAIL views-manifest: %s" % error)
