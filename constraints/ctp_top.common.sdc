@@ -171,9 +171,11 @@ if {$ctp_mode ne "shift"} {
 
     set ahb_command [get_cells u_ahb_slave.cross_*]
     # Bound the AHB address, write data and direction at every core_clk
-    # register that reads them. They stand still from before the request
-    # rises until the acknowledge returns, and the core reads them only
-    # behind the synchronized request.
+    # register that reads them: the tables, the table read ports, the
+    # register bridge and the control registers, CTRL.RAW of revision 1.3
+    # among them. They stand still from before the request rises until the
+    # acknowledge returns, and the core reads them only behind the
+    # synchronized request.
     set_max_delay $core_period -ignore_clock_latency -from $ahb_command -to [get_clocks core_clk]
     set_false_path -hold -from $ahb_command -to [get_clocks core_clk]
 

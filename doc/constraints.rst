@@ -259,8 +259,12 @@ table read ports   ``u_background.frame_bg``, ``receive_overwritten``,          
                    ``update_skip``, ``u_resample_table.entry_index``,
                    ``entry_weight``, ``u_sequencer.entry_ready``
 register bridge    ``u_reg_bridge.read_hold``, ``acknowledge``, ``state``        34
-control registers  ``u_registers.bg_enable``, ``bg_shift``, ``align_flag``       6
+control registers  ``u_registers.bg_enable``, ``bg_shift``, ``align_flag``,      7
+                   and from revision 1.3 ``bg_raw`` (CTRL.RAW), which the
+                   patched layout holds in the spare flop ``spare_39_0``
 ================== ============================================================= =========
+
+Release 1.2 has 6 control register endpoints, without ``bg_raw``.
 
 Scan paths between clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
