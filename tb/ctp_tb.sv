@@ -1744,42 +1744,18 @@ module ctp_tb;
     wait_segments(done + case_segments, 12000, "BG write on a first beat");
   endtask
 
-  // the remaining cases, each from a core reset with its tables loaded over AHB
-  task automatic run_cases();
-    string names [3];
-    names[0] = "extremes";
-    names[1] = "random_table";
-    names[2] = "bg_hold";
-    watchdog_cycles = 60000;
-    for (int c = 0; c < 3; c++) begin
-      int done;
-      load_case(names[c]);
-      if (c == 0) begin
-        start_up(1'b1);
-      end else begin
-        core_reset_assert();
-        wait_core(20);
-        core_reset_release();
-        repeat (8) @(posedge fab_clk);
-      end
-      ahb_write_ok(CTRL_ADDR, ctrl_memory[0]);
-      for (int n = 0; n < FRAMES; n++)
-        ahb_write_ok(resamp_address(n), resamp_memory[n]);
-      ahb_check(CTRL_ADDR, ctrl_memory[0], {names[c], " CTRL"});
-      done = segments_done;
-      expect_all_checked(0, case_segments);
-      wait_segments(done + case_segments, case_segments * SEGMENT_BEATS + 10000, names[c]);
-      for (int n = 0; n < FRAMES; n++)
-        ahb_check(bg_address(n), bg_memory[(case_segments - 1) * FRAMES + n], $sformatf("%s BG[%0d]", names[c], n));
-      $display("[%0t] case %s: %0d segments and the background table checked", $time, names[c], case_segments);
-    end
-
-    // BG writes on the first beat of their frame, from the reset state
+  // reset the core between cases
+  task automatic reset_between_cases();
     core_reset_assert();
     wait_core(20);
     core_reset_release();
     repeat (8) @(posedge fab_clk);
-    check_bg_first_beat_writes();
+  endtask
+
+  // write the case's resampling table
+  task automatic write_resamp_table();
+    for (int n = 0; n < FRAMES; n++)
+      ahb_write_ok(resamp_address(n), resamp_memory[n]);
   endtask
 
   // BG table against bg.hex after a segment
@@ -1788,23 +1764,32 @@ module ctp_tb;
       ahb_check(bg_address(n), bg_memory[segment * FRAMES + n], $sformatf("BG[%0d] %s", n, what));
   endtask
 
+  // load the raw case
+  task automatic load_raw_case();
+    load_case("raw");
+    if (!revision_13)
+      fail_now("the raw run checks CTRL.RAW, which revision 1.3 adds: give +revision=1.3");
+    if (case_ctrl_words != case_segments * FRAMES)
+      fail_now($sformatf("case raw: ctrl.hex has %0d values, expected one for each of %0d frames", case_ctrl_words,
+                         case_segments * FRAMES));
+  endtask
+
   // RAW mode set and cleared across frames
   // ctrl.hex of the case gives CTRL at the first beat of every frame. The
   // camera is stopped inside the frame before each change, 1, 8 or 15 beats
   // in, and the write and its read-back complete before the frame goes on,
   // so the write lands in mid-frame and must act from the next frame only.
-  task automatic run_raw();
+  // Camera beats and segments are counted from the start of the case, so the
+  // case can follow others in one run.
+  task automatic check_raw_frames();
     int frames;
     int changes;
+    int first;
+    int done;
     int stops [3] = '{8, 1, 15};
-    load_case("raw");
     frames = case_segments * FRAMES;
-    if (!revision_13)
-      fail_now("the raw run checks CTRL.RAW, which revision 1.3 adds: give +revision=1.3");
-    if (case_ctrl_words != frames)
-      fail_now($sformatf("case raw: ctrl.hex has %0d values, expected one for each of %0d frames", case_ctrl_words, frames));
-    watchdog_cycles = frames * BEATS_PER_FRAME + 20000;
-    start_up(1'b1);
+    first = source_count;
+    done = segments_done;
 
     ahb_check(CTRL_ADDR, CTRL_RESET, "CTRL after reset, RAW clear");
     ahb_write_ok(CTRL_ADDR, ctrl_memory[0]);
@@ -1817,7 +1802,7 @@ module ctp_tb;
       if (frame < frames && ctrl_memory[frame] !== ctrl_memory[frame - 1]) begin
         int stop;
         stop = stops[changes % 3];
-        source_limit = (frame - 1) * BEATS_PER_FRAME + stop;
+        source_limit = first + (frame - 1) * BEATS_PER_FRAME + stop;
         wait_source(source_limit, 8000, "raw");
         ahb_write_ok(CTRL_ADDR, ctrl_memory[frame]);
         ahb_check(CTRL_ADDR, ctrl_memory[frame], $sformatf("CTRL, RAW %0d written in frame %0d of segment %0d",
@@ -1831,7 +1816,7 @@ module ctp_tb;
 
       // read the background table at the end of each segment
       if (frame % FRAMES == 0) begin
-        source_limit = frame * BEATS_PER_FRAME;
+        source_limit = first + frame * BEATS_PER_FRAME;
         wait_source(source_limit, 8000, "raw");
         wait_core(40);
         check_bg_table(frame / FRAMES - 1, $sformatf("after segment %0d", frame / FRAMES - 1));
@@ -1840,7 +1825,57 @@ module ctp_tb;
       end
     end
     $display("[%0t] %0d CTRL writes in mid-frame", $time, changes);
-    wait_segments(case_segments, 12000, "raw");
+    wait_segments(done + case_segments, 12000, "raw");
+  endtask
+
+  // the remaining cases, each from a core reset with its tables loaded over AHB
+  task automatic run_cases();
+    string names [3];
+    names[0] = "extremes";
+    names[1] = "random_table";
+    names[2] = "bg_hold";
+    watchdog_cycles = 60000;
+    for (int c = 0; c < 3; c++) begin
+      int done;
+      load_case(names[c]);
+      if (c == 0)
+        start_up(1'b1);
+      else
+        reset_between_cases();
+      ahb_write_ok(CTRL_ADDR, ctrl_memory[0]);
+      write_resamp_table();
+      ahb_check(CTRL_ADDR, ctrl_memory[0], {names[c], " CTRL"});
+      done = segments_done;
+      expect_all_checked(0, case_segments);
+      wait_segments(done + case_segments, case_segments * SEGMENT_BEATS + 10000, names[c]);
+      for (int n = 0; n < FRAMES; n++)
+        ahb_check(bg_address(n), bg_memory[(case_segments - 1) * FRAMES + n], $sformatf("%s BG[%0d]", names[c], n));
+      $display("[%0t] case %s: %0d segments and the background table checked", $time, names[c], case_segments);
+    end
+
+    // BG writes on the first beat of their frame, from the reset state
+    reset_between_cases();
+    check_bg_first_beat_writes();
+
+    // run the raw case last, revision 1.3 only
+    // CTRL is left at its reset value while the table is written, because the
+    // raw checks begin by reading it.
+    if (revision_13) begin
+      load_raw_case();
+      watchdog_cycles = cycle + case_segments * SEGMENT_BEATS + 20000;
+      reset_between_cases();
+      write_resamp_table();
+      check_raw_frames();
+      $display("[%0t] case raw: %0d segments and the background table after each checked", $time, case_segments);
+    end
+  endtask
+
+  // run the raw case alone
+  task automatic run_raw();
+    load_raw_case();
+    watchdog_cycles = case_segments * SEGMENT_BEATS + 20000;
+    start_up(1'b1);
+    check_raw_frames();
   endtask
 
   // run selection
