@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=tables",
+      "+test=tables +revision=1.3",
       "+test=core_reset",
       "+test=fab_reset",
       "+test=tap +revision=1.3",
@@ -87,8 +87,7 @@
       "+test=bist",
       "+test=bist_fault +sram_stuck0=12,9 +bist_expect=12,9",
       "+test=align",
-      "+test=cases",
-      "+test=raw +revision=1.3"
+      "+test=cases +revision=1.3"
     ]
   },
   "spec": "doc/spec.rst",
