@@ -252,11 +252,14 @@ align          After reset the camera starts at beat 100 of a segment without   
                segment 1 must set STATUS.ALIGN_ERR without disturbing the
                segment, writing 0 must leave the bit set and writing 1 must
                clear it.
-cases          extremes, random_table and bg_hold, each after a core reset,      R7
+cases          extremes, random_table and bg_hold, each after a core reset,      R7, E3
                with CTRL and RESAMP written over AHB, every segment bit-exact
                and the BG table compared with bg.hex at the end. Then
                fringe_identity from a further core reset, with BG writes on
                the first beat of their frame (*BG write on a first beat*).
+               With ``+revision=1.3`` the raw case follows from one more
+               core reset, with RESAMP written over AHB and CTRL left at its
+               reset value, and gets every check of the raw run.
 raw            Revision 1.3 only (``+revision=1.3``). CTRL must read 0x41        E3
                after reset. The raw case runs with its CTRL values for each
                frame: the camera is stopped 8, 1 or 15 beats into the frame
@@ -265,7 +268,8 @@ raw            Revision 1.3 only (``+revision=1.3``). CTRL must read 0x41       
                cleared in both directions with BG_EN 1 and 0, and BG_EN
                changes only inside RAW frames. At the end of each segment
                the camera is stopped and all 128 BG entries are compared
-               with bg.hex. All three segments must be bit-exact.
+               with bg.hex. All three segments must be bit-exact. The same
+               checks run inside the cases run, so sign-off lists only that.
 ============== ================================================================= ===============
 
 BG write on a first beat
@@ -308,24 +312,27 @@ Idle cycles at FFT input position 127
 Revision 1.3
   ``+revision=1.3`` makes the tap run expect IDCODE 0x2C7B0001 and the
   tables run expect CTRL to read 0xF3 after all ones are written (RAW is
-  writable), and it enables the raw run, which fails at once without it.
-  Every other check is the same in both revisions, and without the plusarg
-  the twelve runs below behave exactly as before. The raw run and the two
-  changed expectations are written from the specification text alone and
-  not from the 1.3 RTL change. ``make sim-eco RUN=NAME`` runs the bench on
-  the patched 1.3 copy with ``+revision=1.3``. ``make rev13-faults`` runs
-  raw and tap with ``+revision=1.3`` on the 1.2 RTL and passes only if both
-  fail, raw on the read-back of CTRL with RAW set and tap on IDCODE version
-  1, and CI runs it. The sign-off run list below is that of the 1.2 RTL and
-  holds neither the plusarg nor the raw run.
+  writable). It enables the raw run, which fails at once without it, and
+  appends the raw case to the cases run. Every other check is the same in
+  both revisions, and without the plusarg the twelve runs below behave
+  exactly as before. The raw checks and the two changed expectations are
+  written from the specification text alone and not from the 1.3 RTL
+  change. ``make sim-eco RUN=NAME`` runs the bench on the patched 1.3 copy
+  with ``+revision=1.3``. ``make rev13-faults`` runs raw and tap with
+  ``+revision=1.3`` on the 1.2 RTL and passes only if both fail, raw on the
+  read-back of CTRL with RAW set and tap on IDCODE version 1, and CI runs
+  it.
 
-The run list for sign-off is these twelve plusargs strings, each run once:
-``+test=workload``, ``+test=backpressure``, ``+test=tables``,
+The run list for sign-off of the 1.2 RTL is these twelve plusargs strings,
+each run once: ``+test=workload``, ``+test=backpressure``, ``+test=tables``,
 ``+test=core_reset``, ``+test=fab_reset``, ``+test=tap``, ``+test=idle``,
 ``+test=pause``, ``+test=bist``,
 ``+test=bist_fault +sram_stuck0=12,9 +bist_expect=12,9``, ``+test=align``
 and ``+test=cases``. The partition's sign-off runs the same list without
-``+test=cases``.
+``+test=cases``. The sign-off of the 1.3 RTL runs the same twelve, with
+``+revision=1.3`` added to tables, tap and cases. Sign-off allows twelve runs
+at most, so the raw case is checked there inside the cases run and the raw
+run is left to ``make``.
 
 Memory faults
   The kit's memory models never return a wrong word, and the testbench may

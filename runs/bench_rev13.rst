@@ -100,14 +100,96 @@ In the first row the RTL kept BG[23] and BG[100] (RAW cleared inside the
 frame with BG_EN set), where the wrong rule expects 16,384 moved toward the
 mean, so the 1.3 RTL does not have the fault of finding E3.
 
+Twelve runs for sign-off
+------------------------
+
+Sign-off allows at most twelve bench runs, and the 1.3 list had thirteen,
+the twelve of 1.2 and the raw run, so the bench check stopped at
+``13 runs (at most 12)``. From commit ``dfc9dec`` the cases run, given
+``+revision=1.3``, runs the raw case after its other cases, from a further
+core reset with RESAMP written over AHB, through the same task as the
+standalone raw run. Commit ``5e54eb8`` drops the raw entry from
+``designs/ctp_top_eco.json`` and gives the cases entry the plusarg. The first
+sign-off run of that list then failed in the tables run, which had no
+plusarg and so expected CTRL to read 0xF1 where the 1.3 RTL, with RAW
+writable, gives 0xF3:
+
+::
+
+  FAIL  bench        16 of 17 items passed, 63 s
+          fail run/test=tables: BENCH FAIL: tables, 2 errors, after: [29939.0 ns] reset values ...
+  [30168.0 ns] ERROR AHB read of CTRL with all bits written (000): 000000f3, expected 000000f1
+
+The tables entry got ``+revision=1.3`` as well, and the run of
+``signoff run signoff/ctp_top_eco.toml -j 4 --only lock,design,bench`` at
+``5e54eb8``, after ``make eco-rtl``, passed:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        17 of 17 items passed, 55 s
+  figures: bench_segment_cycles=2048
+
+Verilator wall-clock seconds of each run in that sign-off run, from the end
+of each log (the build is not included):
+
+====================================================== ======= ==============
+run                                                    seconds simulated time
+====================================================== ======= ==============
+workload                                               0.87    105 us
+backpressure                                           1.61    161 us
+tables +revision=1.3                                   1.66    205 us
+core_reset                                             1.35    169 us
+fab_reset                                              1.14    125 us
+tap +revision=1.3                                      0.81    89 us
+idle                                                   1.99    240 us
+pause                                                  0.89    84 us
+bist                                                   1.63    185 us
+bist_fault +sram_stuck0=12,9 +bist_expect=12,9         0.17    22 us
+align                                                  0.49    61 us
+cases +revision=1.3                                    3.26    447 us
+total                                                  15.9
+====================================================== ======= ==============
+
+The total is under the 40 s that sign-off allows for all runs together.
+The report's ``rtl_simulation_s`` figure for the same run is 14.9. The cases
+run grew from 338 us to 447 us of simulated time and now ends at core cycle
+62,530, within its watchdog.
+
+With ``+revision=1.3`` on the 1.3 RTL (``make sim-eco RUN=cases``, 10.1 s)
+the cases run ends:
+
+::
+
+  [446593.0 ns] cycle 62530: segment 14 complete (case segment 2), 28672 beats compared, 0 mismatches so far
+  [446600.0 ns] case raw: 3 segments and the background table after each checked
+  [446600.0 ns] cases: 15 segments complete, 28672 depth beats compared, 0 mismatches, 0 protocol errors, 0 other errors
+  BENCH PASS
+
+Its first 30 lines are those of the cases run with the bench of ``cf890e1``
+on the same RTL. Without the plusarg the cases run on the 1.2 RTL
+(``make sim RUN=cases``, 9.4 s, 12 segments, 22,528 beats, pass) printed a
+log identical to that of the bench of ``cf890e1``, and so did the
+standalone raw run on the 1.3 RTL (``make sim-eco RUN=raw``, 4.1 s, ends at
+cycle 13,149, pass). ``make rev13-faults`` passed in 7.7 s with the same
+errors as above. The cases run with ``+revision=1.3`` on the 1.2 RTL failed
+with ``BENCH FAIL: cases, 6409 errors``, the first at the read-back of
+CTRL with RAW set in frame 19, as the raw run does, so the raw checks
+inside the cases run are seen to fail.
+
 What was not run
 ----------------
 
-- bist_fault needs sign-off's memory models, so ``make`` cannot run it, and
-  it was run on neither RTL here.
-- No sign-off configuration runs the 1.3 bench, so the runs above have no
-  mutants or coverage of the RAW logic, and no gate-level run.
-- The Verilator runs of the 1.3 RTL are raw, tap and tables only.
+- bist_fault needs sign-off's memory models, so ``make`` cannot run it. It
+  ran on the 1.3 RTL only in the sign-off run of the twelve runs above, and
+  not on the 1.2 RTL.
+- Sign-off of the 1.3 copy was run for lock, design and bench only,
+  so there are no mutants or coverage of the RAW logic and no gate-level
+  run of the twelve runs.
+- The standalone raw run is no longer in a sign-off list, so it runs in
+  Verilator only by hand, and its checks reach sign-off through the cases
+  run.
 - The raw run stops the camera for each CTRL write, so writes against a
   running camera, a write in the cycle of a first beat and BG writes in a
   RAW frame are not set up (*Verification*, What is not checked).
