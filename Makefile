@@ -299,10 +299,16 @@ ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_SIGNOFF=$(BUILD)/sig
 .PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-top-eco-run signoff-checks
 signoff:
 	$(MAKE) --no-print-directory final-part
-	$(MAKE) --no-print-directory -j 2 signoff-part-run final-top
-	$(MAKE) --no-print-directory final-top-eco eco-rtl synth-top-eco
+	$(MAKE) --no-print-directory -j 2 signoff-part-run layout-top-eco
 	$(MAKE) --no-print-directory signoff-top-eco-run
 	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_VARS)
+
+# The 1.2 top, its check against the 1.2 manifest and the 1.3 patch, one
+# after the other
+.PHONY: layout-top-eco
+layout-top-eco:
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory final-top-eco eco-rtl synth-top-eco
 
 signoff-part:
 	$(MAKE) --no-print-directory final-part

@@ -174,7 +174,7 @@ ECO_SPARES_TARGETS = ctrl=u_registers.bg_enable* read_data=u_reg_bridge.read_hol
   frame_bg=u_background.frame_bg* skip=u_background.receive_overwritten*,u_background.update_skip* \
   tap_id=u_tap.dr_shift*
 
-.PHONY: eco-spares
+.PHONY: eco-spares eco-candidates
 eco-spares:
 	@mkdir -p $(CHECKS)/eco
 	python3 -B scripts/eco_spares.py --def $(ECO_SPARES_DEF) \
@@ -291,3 +291,17 @@ cell-counts:
 	python3 -B scripts/cell_counts.py --def $(CHECK_PART_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(foreach macro,$(CHECK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
 	python3 -B scripts/cell_counts.py --def $(CHECK_TOP_RESULTS)/6_final.def --lef $(CHECK_PART_RESULTS)/ctp_part.lef
+
+# Setup slack through the candidate points of the revision 1.3 patch, on
+# the 1.2 top with its own sign-off parasitics (make signoff-top-run) at
+# the slow corner
+ECO_CANDIDATES_SIGNOFF ?= $(CHECK_SIGNOFF)/ctp_top
+eco-candidates:
+	@mkdir -p $(CHECKS)/eco
+	ECO_TIMING_NETLIST=$(ECO_CANDIDATES_SIGNOFF)/layout/final.v \
+	  ECO_TIMING_SPEF=$(ECO_CANDIDATES_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  ECO_TIMING_LIBS="$(call check_libs,slow_1p08V_125C,slow_1p08V_125C) $(CHECK_PART_RESULTS)/ctp_part_slow.lib" \
+	  ECO_TIMING_SDC=constraints/ctp_top.func.sdc SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow SIGNOFF_MODE=func \
+	  $(call timing_session,scripts/eco_candidates.tcl) > $(CHECKS)/eco/candidates.log 2>&1 || { tail -n 20 $(CHECKS)/eco/candidates.log; exit 1; }
+	grep -E '^(eco-candidates|FAIL)' $(CHECKS)/eco/candidates.log
+	grep -q '^eco-candidates: done' $(CHECKS)/eco/candidates.log
