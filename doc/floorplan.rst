@@ -826,7 +826,14 @@ target                                  does
 ``make route-part``                     partition through detailed routing and filler cells
 ``make final-part``                     partition to the filled GDS, then its views from the routed database
 ``make final-top``                      the same for the top (``cts-top``, ``grt-top``, ``route-top`` alike)
-``make gds-repeat``                     each level's filled GDS written again and compared by sha256
+``make final-top-eco``                  revision 1.3: checks the rebuilt 1.2 GDS of both levels against
+                                        the 1.2 manifest, patches the routed top with spare cells and
+                                        writes its final results and filled GDS (flow variant ``eco13``)
+``make eco-spares``, ``eco-candidates`` spares within reach of the logic to patch, and setup slack
+                                        through each candidate point, on the 1.2 top
+``make eco-picture``                    picture of the patched area with the used spares marked
+``make gds-repeat``                     each level's filled GDS, the patched top's too, written again
+                                        and compared by sha256
 ``make gds-repeat-faults``              shows that the comparison fails on a dated GDS
 ``make check-part``, ``check-top``      floorplan and scan check of the placed level
 ``make check-part-faults``              shows that the check fails on two faults
@@ -856,6 +863,30 @@ the shift mode's constraints at the slow, fast and typical corners,
 repairs hold with ``TOP_ECO_HOLD_MARGIN`` (50 ps) in hand, and routes the
 touched nets again. ``make final-top`` runs it whenever the routed
 database changes.
+
+Metal-only patches
+------------------
+
+A change of function after the base layers are ordered is made on the
+routed and filled top by ``make final-top-eco``, in a flow variant of its
+own (``eco13`` for revision 1.3). The stage first compares the rebuilt
+GDS of both levels with the manifest of the release it patches, so that
+the patch can only start from the released layout. The patch itself is a
+list of ``eco_connect`` lines (``flow/ctp_top/eco_1_3.tcl``), each joining
+one pin to a net. ``flow/common/eco_func.tcl`` makes them on the database
+with incremental global routing open, takes the wires off every net that
+changed, routes those nets again in detail and writes ``6_1_fill.odb``.
+The flow's own final report and GDS merge then run in the variant, and
+the GDS is filled as for the full flow, so the patched top ends with the
+same results (``6_final.odb``, ``.def``, ``.v``, ``.sdc`` and ``.gds``).
+
+The script allows only a spare cell to drive a new net, and stops if any
+cell is added, removed, resized, moved or turned. The spares and the reset
+and scan enable trees are ``dont_touch``; each is freed for its own
+connection alone. After routing the script lists every net whose wiring
+changed (``6_eco_nets.txt`` in the variant's reports) and stops if the
+router moved a wire at a TAP register that the patch did not touch. The
+stage is redone when the base database, the patch or its scripts change.
 
 Checks
 ------

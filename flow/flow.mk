@@ -368,7 +368,7 @@ final-top: gds-top
 
 # Write each level's final GDS a second time from the same merged GDS and
 # DEF, and compare the two by sha256
-.PHONY: gds-repeat gds-repeat-part gds-repeat-top gds-repeat-faults
+.PHONY: gds-repeat gds-repeat-part gds-repeat-top gds-repeat-top-eco gds-repeat-faults
 GDS_REPEAT_PART_REFERENCE ?= $(PART_RESULTS)/6_final.gds
 GDS_REPEAT_TOP_REFERENCE ?= $(TOP_RESULTS)/6_final.gds
 
@@ -382,13 +382,17 @@ define repeat_gds
 	@rm -f $(2)/6_final.repeat.gds
 endef
 
-gds-repeat: gds-repeat-part gds-repeat-top
+gds-repeat: gds-repeat-part gds-repeat-top gds-repeat-top-eco
 
 gds-repeat-part:
 	$(call repeat_gds,$(PART_FILL),$(PART_RESULTS),$(PART_LOGS),$(GDS_REPEAT_PART_REFERENCE))
 
 gds-repeat-top:
 	$(call repeat_gds,$(TOP_FILL),$(TOP_RESULTS),$(TOP_LOGS),$(GDS_REPEAT_TOP_REFERENCE))
+
+GDS_REPEAT_TOP_ECO_REFERENCE ?= $(ECO_RESULTS)/6_final.gds
+gds-repeat-top-eco:
+	$(call repeat_gds,$(ECO_FILL),$(ECO_RESULTS),$(ECO_LOGS),$(GDS_REPEAT_TOP_ECO_REFERENCE))
 
 # Show that the comparison fails on a dated GDS
 # The copy of the partition's GDS gets the year 2026 in the modification
