@@ -141,6 +141,9 @@ $(ECO_RTL_DIR)/patched: $(BUILD)/stamps/eco-rtl
 .PHONY: eco-rtl sim-eco synth-top-eco
 eco-rtl: $(ECO_RTL_DIR)/patched
 
+$(ECO_TOP_RTL): $(ECO_RTL_DIR)/patched
+	@test -f $@
+
 $(BUILD)/lists/top_eco.f: $(ECO_RTL_DIR)/patched
 	@mkdir -p $(@D)
 	printf '%s\n' $(ECO_TOP_RTL) > $@
