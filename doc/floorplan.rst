@@ -887,6 +887,10 @@ connection alone. After routing the script lists every net whose wiring
 changed (``6_eco_nets.txt`` in the variant's reports) and stops if the
 router moved a wire at a TAP register that the patch did not touch. The
 stage is redone when the base database, the patch or its scripts change.
+``make eco-faults`` shows it stopping on a patch line that joins the
+output of a base cell to a new net (FLW-0962), and on the wire of
+``net5382``, which the router moves at ``_17050_``, once that cell is
+held (FLW-0970).
 
 Checks
 ------

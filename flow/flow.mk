@@ -484,6 +484,25 @@ eco-finish-top: eco-route-top $(PART_RESULTS)/6_final.gds
 
 final-top-eco: eco-finish-top
 
+# Show that the patch stage stops on a patch that drives a net from a cell
+# of the base netlist, and on a wire that the router moves at a held cell
+# (net5382 at _17050_, which the router moves to clear its own violations)
+.PHONY: eco-faults
+ECO_FAULTS = $(TOP_WORK)/results/ihp-sg13g2/ctp_top/$(ECO_VARIANT)_faults
+eco-faults:
+	@mkdir -p $(ECO_FAULTS)
+	{ cat $(ECO_SCRIPT); echo 'eco_connect _27440_ Y eco13_fault'; } > $(ECO_FAULTS)/base_output.tcl
+	@if $(MAKE) --no-print-directory -f flow/flow.mk eco-route-top ECO_VARIANT=$(ECO_VARIANT)_base_output \
+	  ECO_SCRIPT=$(ECO_FAULTS)/base_output.tcl > $(ECO_FAULTS)/base_output.log 2>&1; then \
+	  echo "eco-faults: the patch stage took a driver from the base netlist"; exit 1; fi
+	grep -m 1 'FLW-0962' $(ECO_FAULTS)/base_output.log
+	@echo "eco-faults: base_output caught"
+	@if $(MAKE) --no-print-directory -f flow/flow.mk eco-route-top ECO_VARIANT=$(ECO_VARIANT)_held_moved \
+	  ECO_HELD_CELLS="$(ECO_HELD_CELLS) _17050_" > $(ECO_FAULTS)/held_moved.log 2>&1; then \
+	  echo "eco-faults: the patch stage let the router move a wire at a held cell"; exit 1; fi
+	grep -m 1 'FLW-0970' $(ECO_FAULTS)/held_moved.log
+	@echo "eco-faults: held_moved caught"
+
 TOP_IMAGE ?= doc/images/ctp_top_place.png
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def
 	@mkdir -p $(dir $@)
