@@ -152,8 +152,11 @@ that covers it.
      - Patch only the difference, on the existing nets of the routed
        netlist. The revised RTL keeps every register of the released RTL
        and adds only new ones.
-     - Open until the ECO is made: sign-off ``frozen`` and ``equiv``
-       against the resynthesized netlist on the ECO layout.
+     - Run eco-12 (*Revision 1.3: metal-only ECO of the top*): 65 pin
+       connections on existing nets and 16 spare cells, no cell added,
+       removed, resized or moved (sign-off ``frozen``), the patched top
+       proved equal to the resynthesized 1.3 netlist (``equiv``) and to
+       the 1.3 RTL (``rtl``).
    * - E3
      - RAW set at a frame's first beat and cleared mid-frame with BG_EN set
        makes the background update read the live RAW and write
@@ -167,7 +170,11 @@ that covers it.
      - ``raw`` with ``+revision=1.3`` sets and clears RAW mid-frame with
        BG_EN both ways and passes on the 1.3 RTL copy. It fails against
        expected files computed with the faulty update (*Revision 1.3 bench
-       runs*). No netlist or ECO layout of 1.3 has run it yet.
+       runs*). Run eco-12 passes it, inside the ``cases`` run with
+       ``+revision=1.3``, on the resynthesized and the patched netlist
+       (sign-off ``gatesim``); the patch adds the skip to
+       ``receive_overwritten`` at the first beat and nothing to
+       ``bg_enable``.
    * - E4
      - The top's spare groups held seven cells (scan flop, NAND2, NOR2,
        INV, MUX2, AOI21, OAI21), with no buffer, no AND and no second
@@ -178,7 +185,9 @@ that covers it.
        buffers, inverters and a delay cell (Floorplan and flow, section Clock tree,
        routing and finishing), and the targets check lists spares by kind.
      - ``make targets-part``, ``targets-top`` on the final layouts of
-       release 1.2 (spare inventory)
+       release 1.2 (spare inventory); ``make eco-spares`` listed the
+       spares within reach before the 1.3 patch, which found every kind
+       it needed within 60 um
    * - E5
      - The spare count included the groups' tie cells: the partition of 1.1
        held 648 spare gates and flops for 32,666 other cells (1.98%),
@@ -190,4 +199,6 @@ that covers it.
        spares apart. The spare step plans for the cells that the tree and
        the repairs add.
      - ``make targets-part``, ``targets-top``; seen failing on the final
-       partition of release 1.1
+       partition of release 1.1. On the patched top (eco-12) the check
+       lists the 16 used spares by kind and group and measures reach
+       against unused spare flops alone (``make targets-eco-faults``)

@@ -10,18 +10,23 @@ clocks and reach its registers over AHB-Lite and its test logic over scan
 ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
-Every figure below names the run that produced it. The partition's figures
-come from run part-11 and the top's from run top-11, both made by one
-``make signoff`` run of commit ``8fa2444`` (*Runs*, *Sixth layout pass*),
-unless a figure names an earlier run.
+Every figure below names the run that produced it. Release 1.3 is the
+top of release 1.2 with a metal-only patch that adds CTRL.RAW and IDCODE
+version 2 (*Revision 1.3: metal-only ECO of the top*). Its partition
+(run part-12) and patched top (run eco-12) come from one ``make signoff``
+run of commit ``2b9406d``. The partition is the layout of release 1.2
+(run part-11), and the top's cells, places, pins and grid are those of
+run top-11 (*Sixth layout pass*), so figures of the layout that the patch
+does not change still name runs part-11 and top-11.
 
 Views
 -----
 
 ``make views``, after ``make signoff``, writes the hand-off views into
 ``build/views`` from the signed-off databases and sign-off's extraction of
-them, with ``MANIFEST.csv`` giving each file's size, checksum, commit and
-the sign-off run that judged its source:
+them, the top's from the patched layout, with ``MANIFEST.csv`` giving each
+file's size, checksum, commit, the sign-off run that judged its source and
+whether it keeps the checksum of release 1.2 (every partition view does):
 
 =========================== ============ ====================================
 view                        level        file
@@ -364,7 +369,7 @@ private TAP instructions. The instruction register has 4 bits, captures
 =========== ============ ====== ============================================================
 code        name         length data register
 =========== ============ ====== ============================================================
-0001        IDCODE       32     ``0x1C7B0001``
+0001        IDCODE       32     ``0x2C7B0001`` (release 1.2: ``0x1C7B0001``)
 1000        BIST_CTRL    1      Update-DR sets the request (1 runs, 0 aborts)
 1001        BIST_STATUS  23     [0] busy, [1] done, [2] pass, [22:3] fail flag of macro m of
                                 partition p at bit 3 + 5p + m
@@ -402,11 +407,17 @@ keeps in ``build/checks/``.
 What is not signed off
 ----------------------
 
-Both levels say ``SIGNOFF PASS`` in one ``make signoff`` run from commit
-``8fa2444`` (runs part-11 and top-11), every project check of that run
-passed, and the release runs of sign-off (``signoff run --release``) on the
-same layouts passed at both levels (30 and 31 checks, runs part-11 and top-11). No target of the requirements is open. What
-sign-off and the project's checks do not cover:
+The partition and the patched top say ``SIGNOFF PASS`` in one ``make
+signoff`` run from commit ``2b9406d`` (runs part-12 and eco-12), every
+project check of that run passed, and the release runs of sign-off
+(``signoff run --release``) on the same layouts are recorded in *Revision
+1.3: metal-only ECO of the top*. No target of the requirements is open.
+What sign-off and the project's checks do not cover:
+
+- The 1.2 top under the patch was not signed off again in that run. Its
+  GDS has the checksum of release 1.2, whose top passed in run top-11.
+- RAW is checked by the testbench with every CTRL write made while the
+  camera is stopped, and BG_EN changes only inside RAW frames.
 
 - No gate-level run simulates both final netlists together. The top's runs
   take the partitions as RTL and the partition's runs take the top as RTL.

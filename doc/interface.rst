@@ -114,7 +114,7 @@ Meeting requests
 =============================================== ===============================================
 case                                            outcome
 =============================================== ===============================================
-AHB write to BG[k] that reaches the entry      the AHB value is kept and frame k's update is
+AHB write to BG[k] that reaches the entry       the AHB value is kept and frame k's update is
 between the first beat of frame k and the       skipped; the pixels of frame k use the entry as
 cycle in which its update is written            it was at the frame's first beat; at any other
                                                 time the write and the update apply in order

@@ -213,7 +213,7 @@ inputs, for m = 0 to L-1, with a = x[m] and b = x[m+L]:
 The twiddles also hold exact values, so c[32] = 0 and s[32] = 16,384.
 
 The fixed scaling schedule is therefore one bit at every stage, 1/128 in all.
-Because |z| <= 16384 * sqrt(2) and no step increases the modulus, no
+Because the modulus of z is at most 16384 * sqrt(2) and no step increases the modulus, no
 intermediate value leaves 16 bits and nothing saturates. Multiplying by the
 twiddles 1 and -j through these formulas is exact, so a stage may implement
 them as wiring. After stage 6, output position r holds bin

@@ -344,22 +344,22 @@ the edge detector resets high, so a request that is still high after a core
 reset does not start a run. A rise that comes while a run or its exit is in
 progress is ignored.
 
-=========== =================================================== ===============
-step        action                                              cycles
-=========== =================================================== ===============
-drain       ``BIST_BUSY`` set, starts of segment held; wait      until quiet
+=========== ===================================================== ===============
+step        action                                                cycles
+=========== ===================================================== ===============
+drain       ``BIST_BUSY`` set, starts of segment held; wait       until quiet
             until the datapath is quiet
-quiet       quiet for 16 consecutive cycles                     16
-enter       ``bist_en`` and a ``bist_clear`` pulse, no operation 4
-run         March C- over 256 addresses, one operation a cycle  2,560
-settle      ``bist_en`` high, no operation, results return      32
-done        fail flags latched, ``BIST_DONE`` set, ``bist_en``  1
+quiet       quiet for 16 consecutive cycles                       16
+enter       ``bist_en`` and a ``bist_clear`` pulse, no operation  4
+run         March C- over 256 addresses, one operation a cycle    2,560
+settle      ``bist_en`` high, no operation, results return        32
+done        fail flags latched, ``BIST_DONE`` set, ``bist_en``    1
             low
-leave       no operation                                        4
-clear       ``clear`` pulse to all partitions, then wait        8
-release     top datapath cleared, ``BIST_BUSY`` low, camera     1
+leave       no operation                                          4
+clear       ``clear`` pulse to all partitions, then wait          8
+release     top datapath cleared, ``BIST_BUSY`` low, camera       1
             expects ``cam_first``
-=========== =================================================== ===============
+=========== ===================================================== ===============
 
 The datapath is quiet when no segment is open at the camera gate, the
 background stages and the settle timer are idle, the sequencer is at a frame

@@ -418,3 +418,33 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - \-
      - sixth_pass.rst
+   * - eco-dev
+     - ctp_top
+     - revision 1.3 metal-only patch of the top of top-11 (development build): router 0 violations; sign-off of the patch with the 1.3 bench list of thirteen runs failed on that list alone
+     - +0.091 (sign-off, slack only)
+     - 0
+     - +0.130 (sign-off, slack only)
+     - 0
+     - 0
+     - 673,899
+     - eco_1_3.rst
+   * - part-12
+     - ctp_part
+     - merged, filled GDS equal to part-11's; sign-off PASS (make signoff at 2b9406d, all project checks passed)
+     - +0.800 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 668,565
+     - eco_1_3.rst
+   * - eco-12
+     - ctp_top
+     - revision 1.3 metal-only patch of the rebuilt top-11 (GDS equal to 1.2's); sign-off PASS of ctp_top_eco (make signoff at 2b9406d, all project checks passed)
+     - +0.091 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - eco_1_3.rst

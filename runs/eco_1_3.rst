@@ -42,18 +42,18 @@ of RAW. ``make eco-candidates`` timed the rebuilt 1.2 top with its own
 sign-off parasitics at the slow corner (functional mode) and read the worst
 path through each candidate:
 
-====================================== ================================ ===============
-candidate                              pins (1.2 netlist)               setup slack
-====================================== ================================ ===============
-data input of ``frame_bg``             OAI21 A2 of bits 5 to 8          0.102 to 0.303
-load select of ``frame_bg``            OAI21 A1, AOI22 A2, NAND2 B      2.539 to 3.650
-after ``frame_bg``, subtraction        OR3 and inverters of the borrow  1.127 to 2.576
-CTRL read data bit 1, table side       AOI22 A1 of ``read_hold[1]``     0.249
-CTRL read data bit 1, side path        NAND2B A_N of ``read_hold[1]``   0.507
-skip register at the first beat        AOI22 A2 of ``receive_overwritten`` 2.999
-ID bit 28 at Capture-DR                AOI221 C1 of ``dr_shift[28]``    46.214
-ID bit 29                              input of ``dr_shift[29]``        46.142
-====================================== ================================ ===============
+====================================== ===================================== ===============
+candidate                              pins (1.2 netlist)                    setup slack
+====================================== ===================================== ===============
+data input of ``frame_bg``             OAI21 A2 of bits 5 to 8               0.102 to 0.303
+load select of ``frame_bg``            OAI21 A1, AOI22 A2, NAND2 B           2.539 to 3.650
+after ``frame_bg``, subtraction        OR3 and inverters of the borrow       1.127 to 2.576
+CTRL read data bit 1, table side       AOI22 A1 of ``read_hold[1]``          0.249
+CTRL read data bit 1, side path        NAND2B A_N of ``read_hold[1]``        0.507
+skip register at the first beat        AOI22 A2 of ``receive_overwritten``   2.999
+ID bit 28 at Capture-DR                AOI221 C1 of ``dr_shift[28]``         46.214
+ID bit 29                              input of ``dr_shift[29]``             46.142
+====================================== ===================================== ===============
 
 A gate on the data input would cost most of the 0.10 ns that the table
 read path has. After ``frame_bg`` there is 1.1 ns, but the value would need
@@ -117,3 +117,209 @@ its own violations (``net5382``, ``net11731``, ``net13913``, in the
 register decode and the resampling table, away from the TAP). The stage
 stops if the router moves a wire at a TAP register that the patch did not
 touch, since the TAP holds the top's thinnest hold paths; it did not.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``2b9406d`` in an empty build folder. It rebuilt both 1.2 layouts, matched
+their GDS with the 1.2 manifest (the lines under Start), patched the top
+and ran:
+
+===================== =================================================
+step                  result
+===================== =================================================
+partition, part-12    ``SIGNOFF PASS ctp_part``: 29 passed; setup
+                      +0.800 ns, hold +0.092 ns, IR 0.108% / 0.114%,
+                      52.02 mW, mutants 27 of 30 and 19 of 20
+1.2 base check        both GDS equal to the 1.2 manifest (above)
+patch                 65 connections, 42 nets touched, 44 routed
+                      again, router violations 0
+patched top, eco-12   ``SIGNOFF PASS ctp_top_eco``: 31 passed
+                      (``rebuilt``, ``faults`` and ``record`` not
+                      applicable); setup +0.091 ns, hold +0.130 ns in
+                      every mode and corner, IR 0.480% / 0.354%
+                      (limit 1%), 233.76 mW, ``frozen``, ``equiv`` and
+                      ``rtl`` passed, every bench run on the
+                      resynthesized and patched netlists (``gatesim``
+                      24 of 24), mutants 27 of 30 and 17 of 20, DRC and
+                      LVS clean
+project checks        all eight passed: scan shift (22 chains of 289 to
+                      290, 112 of 272 to 290), reset X check (the top
+                      on the patched netlist), targets of both levels,
+                      IR budget (VDD 0.736%, VSS 0.585% at 1.25 times
+                      the power), flat timing (+0.090 ns setup, +0.092
+                      ns hold between registers)
+===================== =================================================
+
+The whole run took 129 minutes.
+The patched top's GDS has the sha256 27a8cb5e..., the same as the
+development run's (eco-dev) and the views of both.
+
+The first attempt, from commit ``d8d3220``, stopped after the base check
+had passed: the synthesis stamp of the 1.3 copy named the copy's files,
+for which no rule existed before the patch was applied. Commit
+``2b9406d`` gives them one, and the whole run was started again from an
+empty build folder.
+
+A development run of the same patch on the 1.2 build of run top-11 (run
+eco-dev) had found the same layout figures before. It ran the 1.3 bench
+with thirteen runs, one more than sign-off allows, and the tables run
+without ``+revision=1.3``, so its bench, coverage, mutant and gate-level
+checks failed on the bench list alone. The cases run now carries the raw
+case under ``+revision=1.3`` (*Revision 1.3 bench runs*).
+
+Frozen figures
+--------------
+
+==================== =======
+figure               eco-12
+==================== =======
+``cells_added``      0
+``cells_removed``    0
+``cells_resized``    0
+``cells_moved``      0
+``nets_rerouted``    45
+==================== =======
+
+Sign-off's ``frozen`` check compares the patched top with the rebuilt 1.2
+top (its DEF) and keeps ``base_layers``, ``pins``, ``outline``, ``ports``,
+``clock_tree`` and the grid layers TopMetal1 and TopMetal2: every item
+reads 0 changes. Sign-off counts 45 nets routed again, one more than the
+patch stage's own list of 44. ``equiv`` proves the patched netlist equal
+to the resynthesized 1.3 netlist (6,440 registers, 70 outputs, 520 macro
+inputs) and ``rtl`` to the 1.3 RTL (6,450 registers). Synthesis of the 1.3
+copy drops ten registers that 1.2's synthesis kept, the last flag of
+partition 1 in the spine's return stage and the merge FIFO, which no
+output reads because ``dep_last`` takes the flag of partition 3 alone; the
+layout keeps them.
+
+Timing at the patched endpoints
+-------------------------------
+
+``scripts/eco_timing.py`` reads the timing tables of sign-off run top-11
+(release 1.2) and of run eco-12 and gives the worst setup and hold slack
+of each group of endpoints that the patch reaches:
+
+::
+
+  group      mode   corner           check      before      after    change
+  frame_bg   func   slow_1p08V_125C  setup       0.103      0.091    -0.012
+  frame_bg   func   slow_1p08V_125C  hold        0.651      0.651    -0.000
+  skip       func   slow_1p08V_125C  setup       2.815      2.752    -0.063
+  skip       func   slow_1p08V_125C  hold        0.726      0.725    -0.001
+  read_hold1 func   slow_1p08V_125C  setup       0.249      0.126    -0.123
+  read_hold1 func   slow_1p08V_125C  hold        0.758      0.766    +0.008
+  id_bit28   func   slow_1p08V_125C  setup      46.107     46.107    -0.000
+  id_bit28   func   slow_1p08V_125C  hold        0.733      0.719    -0.014
+  id_bit29   func   slow_1p08V_125C  setup      46.142     45.966    -0.176
+  id_bit29   func   slow_1p08V_125C  hold        0.719      0.873    +0.154
+  raw        func   slow_1p08V_125C  setup           -      0.931       new
+  raw        func   slow_1p08V_125C  hold            -      0.867       new
+  all        func   slow_1p08V_125C  setup       0.103      0.091    -0.012
+  all        func   slow_1p08V_125C  hold        0.380      0.381    +0.001
+  frame_bg   func   fast_1p32V_m40C  setup       4.215      4.215    +0.000
+  frame_bg   func   fast_1p32V_m40C  hold        0.235      0.235    -0.000
+  skip       func   fast_1p32V_m40C  setup       5.387      5.346    -0.041
+  skip       func   fast_1p32V_m40C  hold        0.262      0.262    -0.000
+  read_hold1 func   fast_1p32V_m40C  setup       4.213      4.118    -0.095
+  read_hold1 func   fast_1p32V_m40C  hold        0.276      0.277    +0.002
+  id_bit28   func   fast_1p32V_m40C  setup      47.551     47.551    -0.000
+  id_bit28   func   fast_1p32V_m40C  hold        0.267      0.264    -0.002
+  id_bit29   func   fast_1p32V_m40C  setup      47.567     47.501    -0.065
+  id_bit29   func   fast_1p32V_m40C  hold        0.260      0.318    +0.057
+  raw        func   fast_1p32V_m40C  setup           -      4.654       new
+  raw        func   fast_1p32V_m40C  hold            -      0.311       new
+  all        func   fast_1p32V_m40C  setup       1.367      1.365    -0.002
+  all        func   fast_1p32V_m40C  hold        0.129      0.130    +0.001
+  frame_bg   shift  slow_1p08V_125C  setup      31.961     31.949    -0.012
+  frame_bg   shift  slow_1p08V_125C  hold        0.651      0.651    -0.000
+  skip       shift  slow_1p08V_125C  setup      34.574     34.511    -0.063
+  skip       shift  slow_1p08V_125C  hold        0.436      0.611    +0.175
+  read_hold1 shift  slow_1p08V_125C  setup      32.107     31.984    -0.123
+  read_hold1 shift  slow_1p08V_125C  hold        0.758      0.766    +0.008
+  id_bit28   shift  slow_1p08V_125C  setup      36.407     36.407    -0.000
+  id_bit28   shift  slow_1p08V_125C  hold        0.733      0.719    -0.014
+  id_bit29   shift  slow_1p08V_125C  setup      36.442     36.266    -0.176
+  id_bit29   shift  slow_1p08V_125C  hold        0.719      0.873    +0.154
+  raw        shift  slow_1p08V_125C  setup           -     32.559       new
+  raw        shift  slow_1p08V_125C  hold            -      0.867       new
+  all        shift  slow_1p08V_125C  setup      12.375     12.373    -0.003
+  all        shift  slow_1p08V_125C  hold        0.380      0.381    +0.001
+  frame_bg   shift  fast_1p32V_m40C  setup      36.073     36.073    +0.000
+  frame_bg   shift  fast_1p32V_m40C  hold        0.235      0.235    -0.000
+  skip       shift  fast_1p32V_m40C  setup      37.196     37.153    -0.043
+  skip       shift  fast_1p32V_m40C  hold        0.148      0.214    +0.066
+  read_hold1 shift  fast_1p32V_m40C  setup      36.071     35.976    -0.095
+  read_hold1 shift  fast_1p32V_m40C  hold        0.276      0.277    +0.002
+  id_bit28   shift  fast_1p32V_m40C  setup      37.851     37.851    -0.000
+  id_bit28   shift  fast_1p32V_m40C  hold        0.267      0.264    -0.002
+  id_bit29   shift  fast_1p32V_m40C  setup      37.867     37.801    -0.065
+  id_bit29   shift  fast_1p32V_m40C  hold        0.260      0.318    +0.057
+  raw        shift  fast_1p32V_m40C  setup           -     36.263       new
+  raw        shift  fast_1p32V_m40C  hold            -      0.311       new
+  all        shift  fast_1p32V_m40C  setup      13.771     13.770    -0.001
+  all        shift  fast_1p32V_m40C  hold        0.129      0.130    +0.001
+  eco-timing: 7 endpoint groups in 2 modes and 2 corners
+
+The read data of RAW joins ``read_hold[1]`` on the side path, whose 0.51 ns
+became 0.13 ns: the OR2 of group 47 takes 0.34 ns to drive its 28 fF of
+wire and pin to the NAND2B, whose inverting input adds 0.07 ns more than
+its other input did, about twice the 0.15 ns estimated before the patch.
+``frame_bg[5]`` lost 12 ps on its table read path, the top's worst (from
++0.103 to +0.091 ns): the patch's new wires run beside that path, and
+sign-off's extraction gives its NAND4 output 1 fF more and its data input
+a slew of 0.081 ns in place of 0.070 ns. The TAP's bit 29 gains hold from
+its OR2. The worst hold of the top moved from +0.129 to +0.130 ns.
+
+Spares after the patch
+----------------------
+
+The targets check on the patched top (run eco-12)::
+
+  note spare used: group 27: nor2_1 1, or2_1 1, a21oi_1 1
+  note spare used: group 35: buf_2 2, nor2_1 1, or2_1 1
+  note spare used: group 37: mux2_1 1
+  note spare used: group 39: sdfrbpq_1 1, buf_2 2, mux2_1 1
+  note spare used: group 45: nand2_1 1
+  note spare used: group 47: nor2_1 1, or2_1 1
+  note spare used: group 63: or2_1 1
+  PASS spares: 1102 unused spare gates and flops (16 used, 172 tie cells not counted) for 30433 other cells, 3.62% (at least 609, 2%)
+  PASS spare flops: 86 spare scan flops, 1 of them used
+  PASS spare reach: 85 groups with an unused spare flop, 0 of 6450 flops (1 used spare flops among them) farther than 150 um, farthest u_ahb_slave.phase_addr[3]$_DFFE_PN0P_ at 116.9 um
+
+==================== ====== ==== ======
+kind                 unused used before
+==================== ====== ==== ======
+sdfrbpq_1 and _2     85     1    86
+buf_2                168    4    172
+inv_2                172    0    172
+dlygate4sd3_1        86     0    86
+nand2_1              85     1    86
+nor2_1               83     3    86
+and2_1               86     0    86
+or2_1                82     4    86
+mux2_1               84     2    86
+a21oi_1              85     1    86
+o21ai_1              86     0    86
+total                1,102  16   1,118
+==================== ====== ==== ======
+
+The farthest flop from an unused spare flop moved from 98.5 um to
+116.9 um, because group 39's flop now holds RAW. The RAW flop stays on its
+chain, and the scan shift check gives the chains of 1.2: 112 chains of 272
+to 290 flops.
+
+What was not done
+-----------------
+
+- The 1.2 top under the patch was not signed off again in run eco-12; its
+  GDS checksum equals that of run top-11, which passed.
+- The patch was written by hand from the 1.2 netlist, with the candidate
+  timing and the spare listing above; no tool mapped the 1.3 netlist onto
+  the spares. ``equiv`` and ``rtl`` are what show it right.
+- The testbench makes every RAW write with the camera stopped and changes
+  BG_EN only inside RAW frames (*Revision 1.3 bench runs*).
+- The stage's own count of moved wires compares each net's wire length,
+  so a wire rerouted to the same length would not show there; sign-off's
+  ``nets_rerouted`` counts 45 against the stage's 44.

@@ -26,3 +26,17 @@ ctp_top,setup_slack_ns,0.103275
 ctp_top,synth_cells,20136
 ctp_top,timed_endpoints,58895
 ctp_top,wire_length_um,3.6134e+06
+ctp_top_eco,bench_segment_cycles,2048
+ctp_top_eco,cell_area_um2,673899
+ctp_top_eco,core_area_um2,8.43021e+06
+ctp_top_eco,die_area_um2,8.59113e+06
+ctp_top_eco,excepted_endpoints,16928
+ctp_top_eco,exceptions,23
+ctp_top_eco,hold_slack_ns,0.130049
+ctp_top_eco,max_delays_ns,7.142
+ctp_top_eco,period_ns,7.142
+ctp_top_eco,power_mw,233.765
+ctp_top_eco,setup_slack_ns,0.091247
+ctp_top_eco,synth_cells,20127
+ctp_top_eco,timed_endpoints,58900
+ctp_top_eco,wire_length_um,3.61639e+06

@@ -15,80 +15,121 @@ partitions `ctp_part`, each with five SRAM macros.
 
 ## Status
 
-Every figure below comes from one `make signoff` run from a clean checkout
-of commit `8fa2444` in an empty build folder (runs part-11 and top-11,
-recorded in `runs/sixth_pass.rst`), unless its row names another run. The
-commits after `8fa2444` add records, documents, pictures and a correction
-of the hand-off report's power sum, not inputs of either layout.
+Release 1.3 is the revision 1.3 change (CTRL.RAW and IDCODE version 2)
+made as a metal-only ECO of the top of release 1.2. Every figure below
+comes from one `make signoff` run from a clean checkout of commit
+`2b9406d` in an empty build folder (runs part-12 and eco-12, recorded in
+`runs/eco_1_3.rst`), unless its row names another run. That run rebuilt
+the 1.2 layouts, whose GDS matched the 1.2 manifest at both levels,
+patched the top and signed off the partition and the patched top. The
+1.2 top itself was not signed off again there, because its checksum shows
+that it is the layout that run top-11 signed off.
 
 Both levels pass their whole sign-off in that run: `SIGNOFF PASS ctp_part`
-(29 checks) and `SIGNOFF PASS ctp_top` (30 checks), and all eight of the
-project's own checks passed on the same build (scan shift through every
-chain of both final netlists, the reset X check of both levels, the target
-checks of both levels, the IR budget and flat timing), so `make signoff`
-ended without an error. The release runs of sign-off on the same layouts
-are recorded in the release section below.
+(29 checks) and `SIGNOFF PASS ctp_top_eco` (31 checks, with `frozen`,
+`equiv` and `rtl`), and all eight of the project's own checks passed on
+the partition and the patched top, so `make signoff` ended without an
+error. The release runs are recorded in the release section below.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.800 ns, top +0.103 ns (sign-off, every mode and corner); flat across the levels +0.102 ns | part-11, top-11 |
-| hold, also at fast | partition +0.092 ns, top +0.129 ns (sign-off, every mode and corner; the removal check of `trst_n` into the TAP +0.152 ns); flat +0.092 ns between registers | part-11, top-11 |
-| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed (sign-off `crossings`, `exceptions`) | top-11 |
-| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-11, top-11 |
-| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-11, top-11 |
-| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-11, top-11 |
-| full scan, chains within 10%, none over 300 | partition: 22 chains of 289 to 290 flops; top: 112 chains of 272 to 290 (6.2% apart); spare flops included; the scan shift simulation passes through every chain of both final netlists | part-11, top-11 |
-| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-11, top-11 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); every signal pin at its fixed position (0 of 407 moved from release 1.1); target check passes | top-11 |
-| channels at most 40 um | 30.24 um | top-11 |
-| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 60.0% of the core with every placed cell (ties included, filler and decap not) and the macros | part-11 |
-| partition ports on the edge facing the spine | all 193 on the south edge | part-11 |
-| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um, band rails joined at every second strap) and TopMetal2 (15 um) | part-11, top-11 |
-| static IR drop 2% at 1.25 times the workload power | partition 0.108% (VDD) and 0.114% (VSS) at 52.02 mW; top 0.480% (VDD) and 0.354% (VSS) with each partition counted at its 52.02 mW; both levels together 0.736% on VDD and 0.585% on VSS at 1.25 times the power (`make ir-budget`) | part-11, top-11 |
-| antenna-clean, density fill | antenna clean at both levels; partition Activ 38.61%, Metal1 to Metal5 41.8, 35.9, 39.6, 47.9, 57.4%; top Activ 38.12%, Metal2 35.7%, Metal5 54.1%, TopMetal2 59.5% | part-11, top-11 |
-| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.0% of the other cells' area in the partition); unused spare gates and flops 3.24% of the other placed cells (partition, 1,053 in 81 groups of 13) and 3.67% (top, 1,118 in 86 groups), none used, farthest flop 109.0 um (partition) and 98.5 um (top) from a spare flop | part-11, top-11 |
-| global route within capacity before detailed routing | 0 at both levels after the first route, after each repair's reroute and at the gate before detailed routing; router violations 0 at both levels | part-11, top-11 |
-| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-11, top-11 |
-| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run among them | part-11, top-11 |
-| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-11 |
-| about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap (1,656 tie cells, 0 antenna diodes, 32,107 logic cells with buffers and clock tree); top: 32,496 (504, 773, 31,219); the block: 167,548 placed cells and 20 SRAM macros, 1.9 times the plan. Sign-off's utilization counts the tie cells | part-11, top-11 (`make cell-counts`) |
+| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.800 ns, top +0.091 ns (sign-off, every mode and corner); flat across the levels +0.090 ns | part-12, eco-12 |
+| hold, also at fast | partition +0.092 ns, top +0.130 ns (sign-off, every mode and corner); flat +0.092 ns between registers | part-12, eco-12 |
+| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed, CTRL.RAW among the control registers (sign-off `crossings`, `exceptions`) | eco-12 |
+| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-12, eco-12 |
+| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-12, eco-12 |
+| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-12, eco-12 |
+| full scan, chains within 10%, none over 300 | partition: 22 chains of 289 to 290 flops; top: 112 chains of 272 to 290 (6.2% apart), the same as 1.2 with the RAW flop on its chain; the scan shift simulation passes through every chain of both final netlists | part-12, eco-12 |
+| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-12, eco-12 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); every signal pin at its fixed position (0 of 407 moved); outline, pins and ports unchanged from 1.2 (sign-off `frozen`) | eco-12 |
+| channels at most 40 um | 30.24 um | eco-12 |
+| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 60.0% of the core with every placed cell (ties included, filler and decap not) and the macros | part-12 |
+| partition ports on the edge facing the spine | all 193 on the south edge | part-12 |
+| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um), both unchanged by the patch (sign-off `frozen`) | part-12, eco-12 |
+| static IR drop 2% at 1.25 times the workload power | partition 0.108% (VDD) and 0.114% (VSS) at 52.02 mW; top 0.480% (VDD) and 0.354% (VSS) with each partition at its 52.02 mW; both levels together within 2% at 1.25 times the power (`make ir-budget`) | part-12, eco-12 |
+| antenna-clean, density fill | antenna clean at both levels; density passes on the merged, filled GDS of both levels | part-12, eco-12 |
+| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.0% of the other cells' area in the partition); unused spare gates and flops 3.24% of the other placed cells in the partition (1,053 in 81 groups) and 3.62% at the top after the patch (1,102, 16 used in groups 27, 35, 37, 39, 45, 47 and 63); every flop within 150 um of an unused spare flop (partition 109.0 um, top 116.9 um) | part-12, eco-12 |
+| global route within capacity before detailed routing | 0 at both levels in the 1.2 base; the patch routed its nets with 0 router violations | part-12, eco-12 |
+| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-12, eco-12 |
+| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run, the tap run with IDCODE 0x2C7B0001 and the cases run with the RAW case among them | part-12, eco-12 |
+| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-12, eco-12 |
+| about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap; top: 32,496, the same cells as 1.2; the block: 167,548 placed cells and 20 SRAM macros | part-12, eco-12 (`make cell-counts`) |
 
-Closed: the specification, the reference model, the RTL of both levels
-(frozen at commit `25200c9`, with one simulation-only change since, listed
-in the specification), the self-checking testbench (twelve runs, with a
-memory-fault BIST run through the TAP, and IDCODE compared with the
-specification's literal value) and the partition's unit testbench,
+Closed: the specification with its revision 1.3, the reference model, the
+RTL of both levels (frozen at commit `25200c9`; revision 1.3 is a patch
+applied to a copy, listed in the specification), the self-checking
+testbench (twelve runs, with a memory-fault BIST run through the TAP,
+IDCODE compared with the specification's literal value of each revision,
+and RAW set and cleared across frames) and the partition's unit testbench,
 constraints by mode with every crossing bounded from its own registers,
 synthesis with equivalence, placement, designed scan-enable and reset
 trees, clock trees, routing with a gate that stops the flow before
 detailed routing on any global route overflow, decap, spare groups of a
-designed mix for metal-only patches, antennas, density fill, scan chains
-cut evenly once the spare flops have joined them, the top's pins fixed at
-the positions of release 1.1, both levels' whole sign-off in one run, flat
-timing across the levels, the IR budget with the partitions' current
-carried through the top's grid, the reset, target and floorplan checks,
-the hand-off views with a GDS written without dates, and the partition's
-timing models of the functional and shift modes against flat timing
-(functional boundary paths within 17 ps and shift-mode checks within 18
-ps, against 30 ps allowed, `runs/model_compare.rst`).
+designed mix for metal-only patches, antennas, density fill, scan chains,
+the top's pins fixed, the metal-only ECO of revision 1.3 as a scripted
+stage on the rebuilt 1.2 top (16 spare cells, 65 pin connections, no cell
+added, removed, resized or moved), both levels' whole sign-off in one run,
+flat timing across the levels, the IR budget, the reset, target and
+floorplan checks, and the hand-off views with a GDS written without dates.
 
-Open: no target of the requirements is open on the run above. Findings E2
-and E3 of the review of the metal-only ECO plan stay open until the ECO is
-made (*Design review*).
+Open: no target of the requirements is open on the run above. Review
+findings E2 and E3 are closed by run eco-12 (*Design review*).
 
-Weaknesses found and listed in the records: Metal2 density meets its 35%
-by about one point at both levels and Metal5 reaches 57.4% of its 60% in
-the partition; the top's horizontal routing in the spine band has little
-to spare (the router's tightest area reads 119%, 4.0% of the die above
-100%); the top's hold repair after routing now keeps 0.1 ns in both modes
-and put in 1,262 hold buffers, and of the top's 1,951 hold buffers 1,420
-feed only scan data inputs, where they toggle with their flops in
-functional use; the top's post-route repair needs OpenROAD's extraction and a second
-functional pass after the shift-mode hold repair to agree with sign-off;
-equivalence runs with its control rule off at both levels; flat timing
-reports port paths and judges only paths between registers; one spare
-flop of the top was upsized by the repair (`sg13g2_sdfrbpq_2`); the GDS
-repeat covers the fill step on this machine's KLayout, not the flow's merge.
+Weaknesses found and listed in the records: the patch costs the CTRL read
+data into `u_reg_bridge.read_hold[1]` 0.12 ns of setup slack (+0.126 ns
+left) and the table read path into `frame_bg[5]` 12 ps (+0.091 ns, the
+top's worst), through the load that the patched select nets lost and the
+wires around them; synthesis of the 1.3 RTL drops ten registers of
+partition 1's last flag that no output reads (dep_last takes partition 3's
+alone), which 1.2's synthesis kept, so the equivalence check pairs 6,440
+registers and the RTL check 6,450; the spec leaves open whether BG_EN
+changes inside a plain frame act on that frame's update, and the bench
+changes BG_EN only inside RAW frames and makes every RAW write with the
+camera stopped; Metal2 density meets its 35% by about one point at both
+levels and Metal5 reaches 57.4% of its 60% in the partition; the top's
+horizontal routing in the spine band has little to spare (119% at the
+tightest place of the 1.2 global route); of the top's 1,951 hold buffers
+1,420 feed only scan data inputs; the top's post-route repair needs
+OpenROAD's extraction and a second functional pass; equivalence runs with
+its control rule off at both levels; flat timing judges only paths
+between registers; one spare flop of the top was upsized by the repair of
+1.2; the GDS repeat covers the fill step on this machine's KLayout, not
+the flow's merge.
+
+## Release 1.3
+
+Release 1.3 is commit `2b9406d`. Its layouts, hand-off views and figures
+come from that commit (`make signoff`, runs part-12 and eco-12). It
+changes the function of the top in metal and vias alone, on the spare
+cells that 1.2 placed for it:
+
+- CTRL[1] RAW: a frame that starts with RAW set subtracts the fixed value
+  2,048 in place of its background entry and leaves the entry unchanged;
+  the frame's first beat decides both (*Nandina-CTP specification*,
+  section Revision 1.3).
+- IDCODE version 2 (0x2C7B0001).
+
+![The patched stretch of the spine, used spares in red](doc/images/ctp_top_eco_1_3.png)
+
+What stays from 1.2: the partition's layout, views and sign-off (its GDS
+and every partition view keep the 1.2 checksums), and the top's cells,
+places, fill, pins, outline, ports, clock tree and supply grid (sign-off
+`frozen` against the rebuilt 1.2 top: `cells_added`, `cells_removed`,
+`cells_resized` and `cells_moved` 0, 45 nets routed again). `rtl/` stays
+as released in 1.2; the 1.3 RTL is `rtl/` with `eco/rtl.patch` applied
+(`make eco-rtl`).
+
+| figure | 1.2 (part-11, top-11) | 1.3 (part-12, eco-12) |
+|---|---|---|
+| top GDS sha256 (merged, filled) | bc29e416... | 27a8cb5e... |
+| top setup, hold (sign-off) | +0.103, +0.129 ns | +0.091, +0.130 ns |
+| flat setup, hold | +0.102, +0.092 ns | +0.090, +0.092 ns |
+| top IR drop VDD / VSS | 0.480% / 0.354% | 0.480% / 0.354% |
+| top power at the workload | 233.76 mW | 233.76 mW |
+| unused spares at the top | 1,118 (3.67%) | 1,102 (3.62%), 16 used |
+| farthest flop from an unused spare flop (top) | 98.5 um | 116.9 um |
+| placed cells at the top | 32,496 | 32,496 |
+| IDCODE | 0x1C7B0001 | 0x2C7B0001 |
 
 ## Release 1.2
 
@@ -146,8 +187,10 @@ packages that it uses (make, python3, python3-numpy, git and rsync) and runs the
 
     make ci
 
-It runs lint, `signoff run --only lock,design,bench` on both levels with
-mutants and coverage at the top, the partition's layout through global
+It runs lint, the testbench's IDCODE check on a wrong constant, the
+revision 1.3 runs failing on the 1.2 RTL, `signoff run --only
+lock,design,bench` on both levels with mutants and coverage at the top and
+on the 1.3 copy of the top, the partition's layout through global
 placement, equivalence of that netlist with the RTL, `signoff run --early`
 on each level, and the floorplan and scan check together with its
 bad-input demonstration. Other targets:
@@ -158,8 +201,14 @@ bad-input demonstration. Other targets:
 | `make synth-part synth-top` | synthesis of each level |
 | `make equiv-part equiv-top` | equivalence of a netlist with the RTL |
 | `make place-part place-top STAGE=dpl` | floorplan and placement of each level |
-| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off, and every project check |
-| `make release-signoff` | each level's whole sign-off with `--release` on the layouts of `make signoff`, partition first |
+| `make signoff` | both levels of 1.2 from a clean checkout to GDS, checked against the 1.2 manifest, the 1.3 patch of the top, the whole sign-off of the partition and the patched top, and every project check |
+| `make release-signoff` | the whole sign-off with `--release` of the partition and the patched top on the layouts of `make signoff`, partition first |
+| `make signoff-top` | the 1.2 top's own sign-off (not part of `make signoff`) |
+| `make final-top-eco` | the 1.3 patch of the routed 1.2 top, after the GDS checksums of both levels have matched the 1.2 manifest |
+| `make eco-rtl synth-top-eco` | the 1.3 RTL copy (`eco/rtl.patch` applied to `rtl/`) and its synthesis |
+| `make eco-spares eco-candidates eco-picture` | the spares within reach of the patch, the setup slack through each candidate point, and the picture of the patched area |
+| `make targets-eco-faults` | the spare reach check failing when the spare flops of three groups are taken |
+| `make eco-faults` | the patch stage stopping on a driver taken from the base netlist and on a moved wire at a held cell |
 | `make views` | the hand-off views and their manifest in `build/views`, after `make signoff` |
 | `make model-compare` | the partition's timing models (functional and shift modes) against flat timing at its boundary |
 | `make handoff-report` | the IR and test report of each level in `build/handoff` |
