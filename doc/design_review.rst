@@ -152,7 +152,7 @@ that covers it.
      - Patch only the difference, on the existing nets of the routed
        netlist. The revised RTL keeps every register of the released RTL
        and adds only new ones.
-     - Run eco-12 (*Revision 1.3: metal-only ECO of the top*): 65 pin
+     - Runs eco-12 and eco-13 (*Revision 1.3: metal-only ECO of the top*): 65 pin
        connections on existing nets and 16 spare cells, no cell added,
        removed, resized or moved (sign-off ``frozen``), the patched top
        proved equal to the resynthesized 1.3 netlist (``equiv``) and to
@@ -170,7 +170,7 @@ that covers it.
      - ``raw`` with ``+revision=1.3`` sets and clears RAW mid-frame with
        BG_EN both ways and passes on the 1.3 RTL copy. It fails against
        expected files computed with the faulty update (*Revision 1.3 bench
-       runs*). Run eco-12 passes it, inside the ``cases`` run with
+       runs*). Runs eco-12 and eco-13 pass it, inside the ``cases`` run with
        ``+revision=1.3``, on the resynthesized and the patched netlist
        (sign-off ``gatesim``); the patch adds the skip to
        ``receive_overwritten`` at the first beat and nothing to

@@ -13,8 +13,10 @@ from the chip around it.
 Every figure below names the run that produced it. Release 1.3 is the
 top of release 1.2 with a metal-only patch that adds CTRL.RAW and IDCODE
 version 2 (*Revision 1.3: metal-only ECO of the top*). Its partition
-(run part-12) and patched top (run eco-12) come from one ``make signoff``
-run of commit ``2b9406d``. The partition is the layout of release 1.2
+(run part-13) and patched top (run eco-13) come from one ``make signoff``
+run of commit ``42e46bf``, whose layouts are those of the first signed run
+of the patch (part-12 and eco-12, commit ``2b9406d``), the same GDS at
+both levels. The partition is the layout of release 1.2
 (run part-11), and the top's cells, places, pins and grid are those of
 run top-11 (*Sixth layout pass*), so figures of the layout that the patch
 does not change still name runs part-11 and top-11.
@@ -26,7 +28,10 @@ Views
 ``build/views`` from the signed-off databases and sign-off's extraction of
 them, the top's from the patched layout, with ``MANIFEST.csv`` giving each
 file's size, checksum, commit, the sign-off run that judged its source and
-whether it keeps the checksum of release 1.2 (every partition view does):
+whether it keeps the checksum of release 1.2. In release 1.3 every
+partition view keeps it but the three parasitics files, whose header
+carries the date of the extraction (two extractions of the same partition
+differ in that line alone):
 
 =========================== ============ ====================================
 view                        level        file
@@ -43,6 +48,14 @@ netlist, parasitics,        ``ctp_part`` ``ctp_part/ctp_part.v``,
 constraints                              ``ctp_part_CORNER.spef``,
                                          ``ctp_part.MODE.sdc``
 =========================== ============ ====================================
+
+``runs/manifest_1_3.csv`` is the ``MANIFEST.csv`` of release 1.3, as
+``make views`` wrote it from a clean checkout of commit ``42e46bf`` on the
+build of runs part-13 and eco-13: 23 files, each with a clean tree and the
+verdict of the sign-off run that judged it (``PASS, 30 of 30`` for the
+partition's 15 files, ``PASS, 32 of 32`` for the top's 8). Twelve keep the
+checksum of release 1.2; the three partition parasitics files and all
+eight top files changed.
 
 The written constraints have every value resolved and read in a plain
 timing session. The partition's GDS is merged into the top's, so the top's
@@ -408,7 +421,7 @@ What is not signed off
 ----------------------
 
 The partition and the patched top say ``SIGNOFF PASS`` in one ``make
-signoff`` run from commit ``2b9406d`` (runs part-12 and eco-12), every
+signoff`` run from commit ``42e46bf`` (runs part-13 and eco-13), every
 project check of that run passed, and the release runs of sign-off
 (``signoff run --release``) on the same layouts are recorded in *Revision
 1.3: metal-only ECO of the top*. No target of the requirements is open.

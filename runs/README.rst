@@ -15,6 +15,13 @@ From part-3 on, the slack figures are sign-off's, marked so, at the mode
 and corner that binds. A dash means the stage does not give the figure. The record named in the
 last column has the paths, the diagnosis and the fix.
 
+Generated files: ``manifest_1_2.csv`` and ``manifest_1_3.csv`` are copies
+of the ``build/views/MANIFEST.csv`` that ``make views``
+(``flow/common/views_manifest.py``) wrote at commits ``8fa2444`` and
+``42e46bf``; ``signoff.csv`` holds the figures that sign-off's
+``--record`` wrote, at commit ``8fa2444`` for ``ctp_part`` and
+``ctp_top`` and in run eco-12 for ``ctp_top_eco``.
+
 .. list-table::
    :header-rows: 1
 
@@ -447,4 +454,44 @@ last column has the paths, the diagnosis and the fix.
      - 0
      - 0
      - 673,899
+     - eco_1_3.rst
+   * - eco-12 repeat
+     - ctp_part, ctp_top
+     - make signoff at 2b9406d on a second machine: 1.2 base check passed, ctp_part PASS, ctp_top_eco FAIL on record alone (no ctp_top_eco row in that checkout's signoff.csv); stopped
+     - +0.800, +0.091 (sign-off)
+     - 0
+     - +0.092, +0.130 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - eco_1_3.rst
+   * - part-13
+     - ctp_part
+     - merged, filled GDS equal to part-11's; sign-off PASS, 30 checks (make signoff at 42e46bf, all project checks passed)
+     - +0.800 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 668,565
+     - eco_1_3.rst
+   * - eco-13
+     - ctp_top
+     - revision 1.3 patch of the rebuilt top-11, GDS equal to eco-12's; sign-off PASS of ctp_top_eco, 32 checks (make signoff at 42e46bf, all project checks passed)
+     - +0.091 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - eco_1_3.rst
+   * - part-13, eco-13 release
+     - ctp_part, ctp_top
+     - sign-off --release on the layouts of part-13 and eco-13: PASS and PASS
+     - +0.800, +0.091 (sign-off)
+     - 0
+     - +0.092, +0.130 (sign-off)
+     - 0
+     - 0
+     - \-
      - eco_1_3.rst

@@ -169,18 +169,68 @@ without ``+revision=1.3``, so its bench, coverage, mutant and gate-level
 checks failed on the bench list alone. The cases run now carries the raw
 case under ``+revision=1.3`` (*Revision 1.3 bench runs*).
 
+Repeat and release runs
+-----------------------
+
+The build folder of run eco-12 did not outlive its machine, so the release
+runs were made on a second machine of the same kind, from clean checkouts
+in empty build folders, with the same tool versions (*Tools*).
+
+===================== =================================================
+run                   result
+===================== =================================================
+repeat of eco-12      ``make signoff`` from a clean checkout of
+(``2b9406d``)         ``2b9406d``: 1.2 base check passed at both levels,
+                      ``SIGNOFF PASS ctp_part`` (30 passed), and
+                      ``SIGNOFF FAIL ctp_top_eco`` on ``record`` alone
+                      (31 passed): that checkout has no
+                      ``runs/signoff.csv`` row for ``ctp_top_eco``,
+                      which run eco-12 wrote with ``--record`` and
+                      commit ``42e46bf`` holds. Every other figure
+                      equalled eco-12's. Stopped there.
+part-13, eco-13       ``make signoff`` from a clean checkout of
+(``42e46bf``)         ``42e46bf``, 60 minutes: 1.2 base check passed at
+                      both levels (the lines under Start),
+                      ``SIGNOFF PASS ctp_part`` (30 passed, ``record``
+                      among them), ``SIGNOFF PASS ctp_top_eco`` (32
+                      passed: ``frozen``, ``equiv``, ``rtl`` and
+                      ``record`` among them; ``rebuilt`` and ``faults``
+                      not applicable), all eight project checks passed.
+                      Setup +0.800 / +0.091 ns, hold +0.092 / +0.130
+                      ns, IR 0.108% / 0.114% and 0.480% / 0.354%,
+                      mutants 27 of 30 and 19 of 20 / 27 of 30 and 17
+                      of 20, frozen figures as below, flat timing
+                      passed at slow and fast in three modes. Patched
+                      top GDS 27a8cb5e..., the same as eco-12's.
+part-13, eco-13       ``make release-signoff`` on the layouts of
+release               part-13 and eco-13, 43 minutes: ``SIGNOFF PASS
+                      ctp_part`` (30 passed) and ``SIGNOFF PASS
+                      ctp_top_eco`` (32 passed, ``rebuilt`` and
+                      ``faults`` not applicable), both reports marked
+                      release; the same slack, power and frozen figures
+                      as eco-13
+views                 ``make views`` from a clean checkout of
+                      ``42e46bf`` on the same build: 23 files, manifest
+                      ``runs/manifest_1_3.csv``; 12 keep the 1.2
+                      checksum, 11 changed (the eight top files and the
+                      partition's three parasitics files, whose header
+                      carries the date of the extraction; the
+                      partition's parasitics of the repeat of eco-12
+                      and of part-13 differ in that line alone)
+===================== =================================================
+
 Frozen figures
 --------------
 
-==================== =======
-figure               eco-12
-==================== =======
-``cells_added``      0
-``cells_removed``    0
-``cells_resized``    0
-``cells_moved``      0
-``nets_rerouted``    45
-==================== =======
+==================== ======= =======
+figure               eco-12  eco-13
+==================== ======= =======
+``cells_added``      0       0
+``cells_removed``    0       0
+``cells_resized``    0       0
+``cells_moved``      0       0
+``nets_rerouted``    45      45
+==================== ======= =======
 
 Sign-off's ``frozen`` check compares the patched top with the rebuilt 1.2
 top (its DEF) and keeps ``base_layers``, ``pins``, ``outline``, ``ports``,
@@ -313,8 +363,8 @@ to 290 flops.
 What was not done
 -----------------
 
-- The 1.2 top under the patch was not signed off again in run eco-12; its
-  GDS checksum equals that of run top-11, which passed.
+- The 1.2 top under the patch was not signed off again in runs eco-12 and
+  eco-13; its GDS checksum equals that of run top-11, which passed.
 - The patch was written by hand from the 1.2 netlist, with the candidate
   timing and the spare listing above; no tool mapped the 1.3 netlist onto
   the spares. ``equiv`` and ``rtl`` are what show it right.

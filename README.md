@@ -18,42 +18,46 @@ partitions `ctp_part`, each with five SRAM macros.
 Release 1.3 is the revision 1.3 change (CTRL.RAW and IDCODE version 2)
 made as a metal-only ECO of the top of release 1.2. Every figure below
 comes from one `make signoff` run from a clean checkout of commit
-`2b9406d` in an empty build folder (runs part-12 and eco-12, recorded in
+`42e46bf` in an empty build folder (runs part-13 and eco-13, recorded in
 `runs/eco_1_3.rst`), unless its row names another run. That run rebuilt
 the 1.2 layouts, whose GDS matched the 1.2 manifest at both levels,
 patched the top and signed off the partition and the patched top. The
 1.2 top itself was not signed off again there, because its checksum shows
-that it is the layout that run top-11 signed off.
+that it is the layout that run top-11 signed off. The first signed run of
+the patch (part-12 and eco-12, commit `2b9406d`, which wrote the sign-off
+records) gave the same figures and the same GDS at both levels; the
+commits between the two add records and documents, not layout inputs.
 
 Both levels pass their whole sign-off in that run: `SIGNOFF PASS ctp_part`
-(29 checks) and `SIGNOFF PASS ctp_top_eco` (31 checks, with `frozen`,
-`equiv` and `rtl`), and all eight of the project's own checks passed on
-the partition and the patched top, so `make signoff` ended without an
-error. The release runs are recorded in the release section below.
+(30 checks) and `SIGNOFF PASS ctp_top_eco` (32 checks, with `frozen`,
+`equiv`, `rtl` and `record`), and all eight of the project's own checks
+passed on the partition and the patched top, so `make signoff` ended
+without an error. The release runs and the hand-off views of the same
+layouts are recorded in the Release 1.3 section below.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.800 ns, top +0.091 ns (sign-off, every mode and corner); flat across the levels +0.090 ns | part-12, eco-12 |
-| hold, also at fast | partition +0.092 ns, top +0.130 ns (sign-off, every mode and corner); flat +0.092 ns between registers | part-12, eco-12 |
-| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed, CTRL.RAW among the control registers (sign-off `crossings`, `exceptions`) | eco-12 |
-| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-12, eco-12 |
-| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-12, eco-12 |
-| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-12, eco-12 |
-| full scan, chains within 10%, none over 300 | partition: 22 chains of 289 to 290 flops; top: 112 chains of 272 to 290 (6.2% apart), the same as 1.2 with the RAW flop on its chain; the scan shift simulation passes through every chain of both final netlists | part-12, eco-12 |
-| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-12, eco-12 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); every signal pin at its fixed position (0 of 407 moved); outline, pins and ports unchanged from 1.2 (sign-off `frozen`) | eco-12 |
-| channels at most 40 um | 30.24 um | eco-12 |
-| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 60.0% of the core with every placed cell (ties included, filler and decap not) and the macros | part-12 |
-| partition ports on the edge facing the spine | all 193 on the south edge | part-12 |
-| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um), both unchanged by the patch (sign-off `frozen`) | part-12, eco-12 |
-| static IR drop 2% at 1.25 times the workload power | partition 0.108% (VDD) and 0.114% (VSS) at 52.02 mW; top 0.480% (VDD) and 0.354% (VSS) with each partition at its 52.02 mW; both levels together within 2% at 1.25 times the power (`make ir-budget`) | part-12, eco-12 |
-| antenna-clean, density fill | antenna clean at both levels; density passes on the merged, filled GDS of both levels | part-12, eco-12 |
-| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.0% of the other cells' area in the partition); unused spare gates and flops 3.24% of the other placed cells in the partition (1,053 in 81 groups) and 3.62% at the top after the patch (1,102, 16 used in groups 27, 35, 37, 39, 45, 47 and 63); every flop within 150 um of an unused spare flop (partition 109.0 um, top 116.9 um) | part-12, eco-12 |
-| global route within capacity before detailed routing | 0 at both levels in the 1.2 base; the patch routed its nets with 0 router violations | part-12, eco-12 |
-| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-12, eco-12 |
-| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run, the tap run with IDCODE 0x2C7B0001 and the cases run with the RAW case among them | part-12, eco-12 |
-| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-12, eco-12 |
-| about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap; top: 32,496, the same cells as 1.2; the block: 167,548 placed cells and 20 SRAM macros | part-12, eco-12 (`make cell-counts`) |
+| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.800 ns, top +0.091 ns (sign-off, every mode and corner); flat across the levels +0.090 ns | part-13, eco-13 |
+| hold, also at fast | partition +0.092 ns, top +0.130 ns (sign-off, every mode and corner); flat +0.092 ns between registers | part-13, eco-13 |
+| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed, CTRL.RAW among the control registers (sign-off `crossings`, `exceptions`) | eco-13 |
+| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-13, eco-13 |
+| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-13, eco-13 |
+| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-13, eco-13 |
+| full scan, chains within 10%, none over 300 | partition: 22 chains of 289 to 290 flops; top: 112 chains of 272 to 290 (6.2% apart), the same as 1.2 with the RAW flop on its chain; the scan shift simulation passes through every chain of both final netlists | part-13, eco-13 |
+| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-13, eco-13 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); every signal pin at its fixed position (0 of 407 moved); outline, pins and ports unchanged from 1.2 (sign-off `frozen`) | eco-13 |
+| channels at most 40 um | 30.24 um | eco-13 |
+| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 60.0% of the core with every placed cell (ties included, filler and decap not) and the macros | part-13 |
+| partition ports on the edge facing the spine | all 193 on the south edge | part-13 |
+| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um), both unchanged by the patch (sign-off `frozen`) | part-13, eco-13 |
+| static IR drop 2% at 1.25 times the workload power | partition 0.108% (VDD) and 0.114% (VSS) at 52.02 mW; top 0.480% (VDD) and 0.354% (VSS) with each partition at its 52.02 mW; both levels together within 2% at 1.25 times the power (`make ir-budget`) | part-13, eco-13 |
+| antenna-clean, density fill | antenna clean at both levels; density passes on the merged, filled GDS of both levels | part-13, eco-13 |
+| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.0% of the other cells' area in the partition); unused spare gates and flops 3.24% of the other placed cells in the partition (1,053 in 81 groups) and 3.62% at the top after the patch (1,102, 16 used in groups 27, 35, 37, 39, 45, 47 and 63); every flop within 150 um of an unused spare flop (partition 109.0 um, top 116.9 um) | part-13, eco-13 |
+| global route within capacity before detailed routing | 0 at both levels in the 1.2 base; the patch routed its nets with 0 router violations | part-13, eco-13 |
+| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-13, eco-13 |
+| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run, the tap run with IDCODE 0x2C7B0001 and the cases run with the RAW case among them | part-13, eco-13 |
+| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-13, eco-13 |
+| about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap; top: 32,496, the same cells as 1.2; the block: 167,548 placed cells and 20 SRAM macros | part-13, eco-13 (`make cell-counts`) |
 
 Closed: the specification with its revision 1.3, the reference model, the
 RTL of both levels (frozen at commit `25200c9`; revision 1.3 is a patch
@@ -73,7 +77,7 @@ flat timing across the levels, the IR budget, the reset, target and
 floorplan checks, and the hand-off views with a GDS written without dates.
 
 Open: no target of the requirements is open on the run above. Review
-findings E2 and E3 are closed by run eco-12 (*Design review*).
+findings E2 and E3 are closed by runs eco-12 and eco-13 (*Design review*).
 
 Weaknesses found and listed in the records: the patch costs the CTRL read
 data into `u_reg_bridge.read_hold[1]` 0.12 ns of setup slack (+0.126 ns
@@ -98,8 +102,8 @@ the flow's merge.
 
 ## Release 1.3
 
-Release 1.3 is commit `2b9406d`. Its layouts, hand-off views and figures
-come from that commit (`make signoff`, runs part-12 and eco-12). It
+Release 1.3 is commit `42e46bf`. Its layouts, hand-off views and figures
+come from that commit (`make signoff`, runs part-13 and eco-13). It
 changes the function of the top in metal and vias alone, on the spare
 cells that 1.2 placed for it:
 
@@ -111,15 +115,17 @@ cells that 1.2 placed for it:
 
 ![The patched stretch of the spine, used spares in red](doc/images/ctp_top_eco_1_3.png)
 
-What stays from 1.2: the partition's layout, views and sign-off (its GDS
-and every partition view keep the 1.2 checksums), and the top's cells,
+What stays from 1.2: the partition's layout, views and sign-off (its GDS,
+LEF, netlist, constraints and timing models keep the 1.2 checksums; its
+three parasitics files carry the date of their extraction in their header
+and differ there alone), and the top's cells,
 places, fill, pins, outline, ports, clock tree and supply grid (sign-off
 `frozen` against the rebuilt 1.2 top: `cells_added`, `cells_removed`,
 `cells_resized` and `cells_moved` 0, 45 nets routed again). `rtl/` stays
 as released in 1.2; the 1.3 RTL is `rtl/` with `eco/rtl.patch` applied
 (`make eco-rtl`).
 
-| figure | 1.2 (part-11, top-11) | 1.3 (part-12, eco-12) |
+| figure | 1.2 (part-11, top-11) | 1.3 (part-13, eco-13) |
 |---|---|---|
 | top GDS sha256 (merged, filled) | bc29e416... | 27a8cb5e... |
 | top setup, hold (sign-off) | +0.103, +0.129 ns | +0.091, +0.130 ns |
@@ -130,6 +136,25 @@ as released in 1.2; the 1.3 RTL is `rtl/` with `eco/rtl.patch` applied
 | farthest flop from an unused spare flop (top) | 98.5 um | 116.9 um |
 | placed cells at the top | 32,496 | 32,496 |
 | IDCODE | 0x1C7B0001 | 0x2C7B0001 |
+
+Spares used by the patch, by kind: one scan flop (RAW), four OR2, three
+NOR2, four BUF2, two MUX2, one NAND2 and one A21OI; left unused at the
+top: 84 scan flops (and the upsized one), 85 A21OI, 86 AND2, 168 BUF2,
+86 delay cells, 172 INV2, 84 MUX2, 85 NAND2, 83 NOR2, 86 OAI21 and 82
+OR2 (targets check of run eco-13).
+
+`make release-signoff` on the layouts of part-13 and eco-13 passed at both
+levels (`SIGNOFF PASS ctp_part`, 30 checks, and `SIGNOFF PASS
+ctp_top_eco`, 32 checks, both reports marked release). `make views` from a
+clean checkout of `42e46bf` on the same build wrote the 23 hand-off views
+and their manifest (`runs/manifest_1_3.csv`): every file names that
+commit, a clean tree and its level's PASS verdict; 12 keep the 1.2
+checksum and 11 changed (the eight top files, and the partition's three
+parasitics files, which differ only in the extraction date of their
+header). Before these runs, a `make signoff` of `2b9406d` on the same
+machine failed the top's `record` check alone, because that checkout
+predates the sign-off record rows of `ctp_top_eco`
+(`runs/eco_1_3.rst`).
 
 ## Release 1.2
 
