@@ -297,7 +297,7 @@ SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-to
 SIGNOFF_LEVELS ?= ctp_part ctp_top
 ECO_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_top_eco
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/ctp_top_eco \
-  XPROP_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SIGNOFF_LEVELS="ctp_part ctp_top_eco"
+  XPROP_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SIGNOFF_LEVELS="ctp_part ctp_top_eco" CHECK_TOP_CONFIG=ctp_top_eco
 
 .PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-top-eco-run signoff-checks
 signoff:
@@ -368,6 +368,12 @@ release-signoff:
 	signoff run signoff/ctp_top_eco.toml --release -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_VARS) \
 	  -D part_signoff=$(BUILD)/signoff/ctp_part.release \
 	  --out $(BUILD)/signoff/ctp_top_eco.release 2>&1 | tee $(BUILD)/release-ctp_top_eco.log
+
+# Hand-off report of the partition and the patched top that make signoff
+# signed off
+.PHONY: handoff-report-eco
+handoff-report-eco:
+	$(MAKE) --no-print-directory handoff-report $(ECO_CHECK_VARS)
 
 # Tool versions
 .PHONY: versions

@@ -10,6 +10,8 @@ CHECK_TOP_RESULTS ?= $(BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
 CHECK_ECO_RESULTS ?= $(BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/eco13
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)/ctp_top
+# Sign-off configuration of the top's run (ctp_top_eco for the patched top)
+CHECK_TOP_CONFIG ?= ctp_top
 
 # Most advanced stage of a level that exists: results folder, extension
 # With none, the final stage is named, so that the check reports it missing.
@@ -279,7 +281,7 @@ HANDOFF_LOGS ?= $(BUILD)/checks
 handoff-report:
 	python3 -B scripts/handoff_report.py \
 	  --level ctp_part=$(CHECK_SIGNOFF)/ctp_part --run ctp_part=$(HANDOFF_RUN) \
-	  --level ctp_top=$(CHECK_TOP_SIGNOFF) --run ctp_top=$(HANDOFF_RUN) \
+	  --level ctp_top=$(CHECK_TOP_SIGNOFF) --run ctp_top=$(HANDOFF_RUN) --config ctp_top=$(CHECK_TOP_CONFIG) \
 	  --ir-budget $(HANDOFF_LOGS)/ir-budget.log \
 	  --scan ctp_part=$(HANDOFF_LOGS)/scan-part.log --scan ctp_top=$(HANDOFF_LOGS)/scan-top.log \
 	  --xprop ctp_part=$(HANDOFF_LOGS)/xprop-part.log --xprop ctp_top=$(HANDOFF_LOGS)/xprop-top.log \

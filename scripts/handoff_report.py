@@ -91,8 +91,9 @@ def pending_reason(rows, level, check, items):
 class Run:
     """One whole sign-off run of a level, read from its output folder."""
 
-    def __init__(self, level, folder, label, root):
+    def __init__(self, level, folder, label, root, config=None):
         self.level = level
+        self.config = config or level
         self.folder = folder
         self.label = label
         self.root = root
@@ -100,7 +101,8 @@ class Run:
         need(os.path.isfile(path), "%s: no sign-off report (%s)" % (level, path))
         self.report_path = path
         self.report = json.load(open(path))
-        need(self.report.get("name") == level, "%s: %s is the report of %s" % (level, path, self.report.get("name")))
+        need(self.report.get("name") == self.config,
+             "%s: %s is the report of %s" % (level, path, self.report.get("name")))
         need(not self.report.get("early"), "%s: %s is an early run" % (level, path))
         need(isinstance(self.report.get("checks"), dict), "%s: %s has no checks" % (level, path))
         need(isinstance(self.report.get("figures"), dict), "%s: %s has no figures" % (level, path))
@@ -449,14 +451,19 @@ def macro_count(run, runs):
 # BIST and TAP
 def bist_section(level, names, runs):
     run = level.run
+    # A run is named by its test and any plusargs (tap,revision=1.3)
+    found = {}
     for name in ("bist", "tap"):
-        need(name in names, "%s: the bench of run %s has no %s run" % (run.level, run.label, name))
+        given = [entry for entry in names if entry == name or entry.startswith(name + ",")]
+        need(given, "%s: the bench of run %s has no %s run" % (run.level, run.label, name))
+        need(len(given) == 1, "%s: the bench of run %s has %d %s runs" % (run.level, run.label, len(given), name))
+        found[name] = given[0]
     macros = macro_count(run, runs)
 
     rows = []
     excerpt = None
     for where in ("RTL", "final netlist"):
-        for path, lines, verdict in bench_logs(run, "bist", where):
+        for path, lines, verdict in bench_logs(run, found["bist"], where):
             finished = [re.search(r"BIST finished after about (\d+) cycles", line) for line in lines]
             finished = [match.group(1) for match in finished if match]
             need(finished, "%s: %s has no finished BIST run" % (run.level, path))
@@ -464,7 +471,7 @@ def bist_section(level, names, runs):
                          "BIST finished after about %s cycles" % ", ".join(finished)])
             if excerpt is None:
                 excerpt = [line for line in lines if re.search(r"BIST|March|trst_n|segments complete", line)]
-        for path, lines, verdict in bench_logs(run, "tap", where):
+        for path, lines, verdict in bench_logs(run, found["tap"], where):
             codes = sorted({match.group(1).lower() for match in
                             (re.search(r"IDCODE ([0-9a-fA-F]{8})\b", line) for line in lines) if match})
             need(codes, "%s: %s read no IDCODE" % (run.level, path))
@@ -686,6 +693,9 @@ def main():
                         help="output folder of a level's whole sign-off run, partition before top")
     parser.add_argument("--run", action="append", required=True, metavar="NAME=LABEL",
                         help="name of that run in the run records, such as part-3")
+    parser.add_argument("--config", action="append", metavar="NAME=CONFIG",
+                        help="sign-off configuration whose report a level's folder holds, where it is not "
+                             "the level's own name (ctp_top_eco for the patched top)")
     parser.add_argument("--ir-budget", required=True, metavar="LOG", help="output of the IR budget")
     parser.add_argument("--scan", action="append", required=True, metavar="NAME=LOG",
                         help="output of the scan shift check of a level")
@@ -706,6 +716,7 @@ def main():
         scans = pairs(args.scan, "--scan")
         xprops = pairs(args.xprop, "--xprop")
         stand_ins = pairs(args.drc_stand_in, "--drc-stand-in")
+        configs = pairs(args.config, "--config")
         beside = {}
         for entry in args.beside or []:
             name, _, folder = entry.partition("=")
@@ -714,14 +725,14 @@ def main():
         for option, given in (("--run", labels), ("--scan", scans), ("--xprop", xprops)):
             need(set(given) == set(folders), "%s names %s, and --level names %s"
                  % (option, ", ".join(sorted(given)), ", ".join(sorted(folders))))
-        for option, given in (("--drc-stand-in", stand_ins), ("--beside", beside)):
+        for option, given in (("--drc-stand-in", stand_ins), ("--beside", beside), ("--config", configs)):
             need(set(given) <= set(folders), "%s names a level that --level does not" % option)
 
         # Read every run
         runs = {}
         for name, folder in folders.items():
             log("reading %s of run %s from %s" % (name, labels[name], folder))
-            runs[name] = Run(name, folder, labels[name], args.root)
+            runs[name] = Run(name, folder, labels[name], args.root, configs.get(name))
         budget = read_ir_budget(args.ir_budget)
         pending = read_pending(args.pending)
         log("IR budget %s from %s" % (budget["verdict"][0], args.ir_budget))
@@ -735,7 +746,8 @@ def main():
             level.add(heading("%s hand-off report (run %s)" % (name, run.label), "="))
             level.add(["Written by ``scripts/handoff_report.py`` from the whole sign-off run %s (%s, sign-off %s,"
                        % (run.label, run.report_path, run.report.get("version")),
-                       "verdict %s) and the project's own checks named in each section." % run.report.get("verdict"),
+                       "configuration %s, verdict %s) and the project's own checks named in each section."
+                       % (run.config, run.report.get("verdict")),
                        "Layout files that the run names: %s." % (
                            ", ".join("%s (sha256 %s)" % (path, digest[:16]) for path, digest in sorted(layouts.items()))
                            if layouts else "none, so the netlists of the project checks cannot be tied to it by hash"),
