@@ -219,6 +219,35 @@ views                 ``make views`` from a clean checkout of
                       and of part-13 differ in that line alone)
 ===================== =================================================
 
+Hand-off checks on the release layouts
+--------------------------------------
+
+On the build of part-13 and eco-13, from a clean checkout (``42e46bf``,
+and ``d4ca375`` for the hand-off report):
+
+- ``make gds-repeat`` wrote the partition's, the 1.2 top's and the patched
+  top's filled GDS a second time; each pair is byte for byte the same
+  (6aaacae8..., bc29e416..., 27a8cb5e...).
+- ``make model-compare`` timed the patched top's boundary paths with the
+  partition's timing models and flat: every path within 30 ps, at most
+  17 ps in the functional mode and 18 ps in the shift mode, as in 1.2.
+- ``make handoff-report-eco`` wrote the hand-off report of both levels
+  with 0 items not met. Its first run at ``42e46bf`` stopped: the report
+  script took the top's folder only as the report of ``ctp_top`` and
+  looked for a bench run named ``tap`` alone, where the 1.3 run is
+  ``tap,revision=1.3``. Commit ``d4ca375`` names the configuration
+  (``--config ctp_top=ctp_top_eco``) and finds a run by its test; the
+  name check still stops ``make handoff-report`` pointed at the patched
+  top's folder without it::
+
+    FAIL hand-off report: ctp_top: build/signoff/ctp_top_eco/report.json is the report of ctp_top_eco
+
+  Excerpt of the top's report (``build/handoff/ctp_top.rst``)::
+
+    tap  RTL           run.test=tap,revision=1.3.log       BENCH PASS IDCODE 2c7b0001
+    tap  final netlist run.test=tap,revision=1.3.ones.log  BENCH PASS IDCODE 2c7b0001
+    tap  final netlist run.test=tap,revision=1.3.seed1.log BENCH PASS IDCODE 2c7b0001
+
 Frozen figures
 --------------
 

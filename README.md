@@ -151,7 +151,11 @@ and their manifest (`runs/manifest_1_3.csv`): every file names that
 commit, a clean tree and its level's PASS verdict; 12 keep the 1.2
 checksum and 11 changed (the eight top files, and the partition's three
 parasitics files, which differ only in the extraction date of their
-header). Before these runs, a `make signoff` of `2b9406d` on the same
+header). `make gds-repeat` wrote all three GDS (partition, 1.2 top,
+patched top) again byte for byte, `make model-compare` passed (boundary
+paths within 17 ps functional and 18 ps shift of flat timing, 30 allowed)
+and `make handoff-report-eco` lists no item not met at either level.
+Before these runs, a `make signoff` of `2b9406d` on the same
 machine failed the top's `record` check alone, because that checkout
 predates the sign-off record rows of `ctp_top_eco`
 (`runs/eco_1_3.rst`).
@@ -237,6 +241,7 @@ bad-input demonstration. Other targets:
 | `make views` | the hand-off views and their manifest in `build/views`, after `make signoff` |
 | `make model-compare` | the partition's timing models (functional and shift modes) against flat timing at its boundary |
 | `make handoff-report` | the IR and test report of each level in `build/handoff` |
+| `make handoff-report-eco` | the same report for the partition and the patched top of `make signoff` |
 | `make cell-counts` | the placed cells of each level by kind |
 | `make spares-faults` | the spare step's chain check stopping on a cut scan link |
 | `make targets-part-faults targets-top-faults` | the target checks failing on missing spares, a used spare, a wide channel and a moved pin |
