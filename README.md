@@ -155,6 +155,8 @@ header). `make gds-repeat` wrote all three GDS (partition, 1.2 top,
 patched top) again byte for byte, `make model-compare` passed (boundary
 paths within 17 ps functional and 18 ps shift of flat timing, 30 allowed)
 and `make handoff-report-eco` lists no item not met at either level.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed at commit
+`7e71be6` in 13 minutes, all 11 steps.
 Before these runs, a `make signoff` of `2b9406d` on the same
 machine failed the top's `record` check alone, because that checkout
 predates the sign-off record rows of `ctp_top_eco`
