@@ -26,7 +26,9 @@ the target stack is still being read, and from the end of a segment in
 which BIST was requested until BIST has finished. After a core reset or a
 BIST run, beats are accepted and discarded until one arrives with
 ``cam_first`` set. A ``cam_first`` on any other beat of a segment is ignored
-and sets ``STATUS.ALIGN_ERR``.
+and sets ``STATUS.ALIGN_ERR``. A beat 0 held at the gate (target stack busy
+or a BIST request pending) is its frame's first beat in the cycle in which
+it passes the gate.
 
 Depth stream (``core_clk``, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -41,7 +43,10 @@ dep_last        out   set on the last beat of a segment
 =============== ===== ========================================================
 
 With ``dep_ready`` held high and the camera running, a segment leaves every
-2,048 cycles. A long ``dep_ready`` low stalls the block without loss, and
+2,048 cycles when no entry of the resampling table reads more than 112
+frames ahead of its own sample (i <= n + 112). A table that reads further
+ahead holds the camera at some segment starts, down to one segment every
+2,161 cycles for i = 127 - n, and loses no data. A long ``dep_ready`` low stalls the block without loss, and
 the camera is then held off through the stacks.
 
 AHB-Lite slave (``fab_clk``, south edge)
@@ -92,7 +97,9 @@ address         name       access fields
 0x000           CTRL       RW     [0] BG_EN (reset 1), [1] RAW (reset 0, revision 1.3),
                                   [7:4] BG_SHIFT (reset 4)
 0x004           STATUS     RO/W1C [0] SYNC_WAIT, [1] BIST_BUSY, [2] BIST_DONE,
-                                  [3] BIST_FAIL, [4] ALIGN_ERR (write 1 to clear)
+                                  [3] BIST_FAIL, [4] ALIGN_ERR (write 1 to clear);
+                                  BIST_DONE is cleared when a request is taken
+                                  and set when a run completes
 0x008           BIST_FAIL  RO     [19:0] fail flag of macro m of partition p at bit 5p+m
 0x200 + 4n      BG[n]      RW     [14:0] background entry n (12.3), n = 0 to 127
 0x400 + 4n      RESAMP[n]  RW     [6:0] index i, [15:8] weight w, n = 0 to 127
@@ -121,10 +128,10 @@ cycle in which its update is written            it was at the frame's first beat
 AHB write to RESAMP[n] while a segment is read  commands issued after the core cycle of the
                                                 write use the new entry; a pair in flight may
                                                 see old entries before and new ones after it
-AHB write to CTRL.BG_SHIFT during a frame       takes effect at the next frame's update
-AHB write to CTRL.BG_EN or BG_SHIFT before an   an update uses BG_EN and BG_SHIFT as they are
-update is written                               in the core cycle in which it is written,
-                                                after the frame's last beat
+AHB write to CTRL.BG_EN or BG_SHIFT            an update is written in the fourth core cycle
+                                                after the frame's last beat is accepted, and
+                                                uses BG_EN and BG_SHIFT as they are in that
+                                                cycle
 AHB write that sets CTRL.RAW during a frame     takes effect at the next frame's first beat;
                                                 the frame in progress subtracts and updates
                                                 as it started, with BG_EN set or clear
@@ -150,8 +157,8 @@ reset ends                                      beats are discarded until ``cam_
 BIST request during traffic                     the segment in progress is completed and its
                                                 depth beats leave; BIST then runs; the next
                                                 segment is processed normally after it
-TAP reset or core reset during BIST             the March test stops; the datapath is cleared;
-                                                BIST_DONE stays low
+TAP reset or core reset during a March test     the March test stops; the datapath is cleared;
+that has started                                BIST_DONE stays low
 BIST request again after completion             a new run needs the request to fall and rise
 flush frame meeting a new segment               the flush frame runs to its end; the new pair
                                                 starts at the next FFT frame boundary

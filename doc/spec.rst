@@ -288,7 +288,11 @@ Command (q, n) is issued only when frame i1 of its segment counts as
 written. All four partitions receive each command in the same cycle and run
 in lock-step. Samples of pair 0 wait for the camera in every segment, so
 reads of segment m start about 1,810 cycles into its writes and end about
-3,860 cycles in, before segment m + 2 needs the stack at 4,096.
+3,860 cycles in, before segment m + 2 needs the stack at 4,096. This holds
+when no table entry reads more than 112 frames ahead of its own sample
+(i <= n + 112). A table that reads further ahead holds the camera at some
+segment starts, down to one segment every 2,161 cycles for i = 127 - n, and
+loses no data.
 
 The FFT advances only on a command. A command with ``rd_flush`` set carries
 zero data and reads no bank. The FFT input is counted in frames of 128
@@ -380,7 +384,9 @@ complete, then holds ``cam_ready`` low. BIST starts once the sequencer has
 issued every read of the stored segments and its flush frames and the
 output buffers are empty. After the test, or after an abort, the stacks,
 pipelines and reorder frames are marked empty before ``cam_ready`` rises
-again, and the block expects beat 0 of a segment (``cam_first``) next. No
+again, and the block expects beat 0 of a segment (``cam_first``) next. A
+fall of the request during the drain, by BIST_CTRL 0 or a TAP reset,
+cancels it. Nothing is cleared then, and the camera input stays aligned. No
 March pattern leaves as depth data.
 
 The macro wrappers hold both the functional and the BIST memory enables low

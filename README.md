@@ -56,7 +56,7 @@ layouts are recorded in the Release 1.3 section below.
 | global route within capacity before detailed routing | 0 at both levels in the 1.2 base; the patch routed its nets with 0 router violations | part-13, eco-13 |
 | DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-13, eco-13 |
 | BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run, the tap run with IDCODE 0x2C7B0001 and the cases run with the RAW case among them | part-13, eco-13 |
-| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048` | part-13, eco-13 |
+| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048`, for resampling tables with i <= n + 112 in every entry (a table that reads further ahead holds the camera at some segment starts, *Nandina-CTP interface*, Depth stream) | part-13, eco-13 |
 | about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap; top: 32,496, the same cells as 1.2; the block: 167,548 placed cells and 20 SRAM macros | part-13, eco-13 (`make cell-counts`) |
 
 Closed: the specification with its revision 1.3, the reference model, the
@@ -86,9 +86,8 @@ top's worst), through the load that the patched select nets lost and the
 wires around them; synthesis of the 1.3 RTL drops ten registers of
 partition 1's last flag that no output reads (dep_last takes partition 3's
 alone), which 1.2's synthesis kept, so the equivalence check pairs 6,440
-registers and the RTL check 6,450; the spec leaves open whether BG_EN
-changes inside a plain frame act on that frame's update, and the bench
-changes BG_EN only inside RAW frames and makes every RAW write with the
+registers and the RTL check 6,450; the bench changes BG_EN only inside
+RAW frames and makes every RAW write with the
 camera stopped; Metal2 density meets its 35% by about one point at both
 levels and Metal5 reaches 57.4% of its 60% in the partition; the top's
 horizontal routing in the spine band has little to spare (119% at the
