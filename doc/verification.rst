@@ -54,6 +54,9 @@ plusarg                      effect
                              1.2 (default) or 1.3 (*Revision 1.3* below)
 ``+source_rate=N``           ``backpressure`` only: percentage of cycles with
 ``+sink_rate=N``             ``cam_valid`` or ``dep_ready`` high
+``+case=NAME``               ``workload`` only: runs case NAME in place of
+                             fringe_identity, with its CTRL and RESAMP written
+                             over AHB before the first beat
 ``+ahb_trace``               prints the AHB port in every ``fab_clk`` cycle
 ``+corrupt_expected``        flips one bit of expected beat 1,000 of case
                              segment 0, so a run that checks it must fail
@@ -358,6 +361,40 @@ over the five segments after the first, rounded to a whole cycle. Segment 5 is
 followed by idle input, so its tail is pushed out by flush frames instead of a
 further segment, and its interval is included. All five intervals measured
 2,048 cycles, and the run printed ``FIGURE segment_cycles 2048``.
+
+Power workload
+--------------
+
+The requirements set the power grid by the full-rate fringe workload, in
+which every multiplier toggles. With the identity table of fringe_identity
+every weight is 0, so the interpolation products are 0. Sign-off therefore
+takes the activity for power from ``+test=workload +case=fringe_power``.
+That case has eight fringe segments and a resampling table in which every
+entry has a non-zero weight and an index below 127, so the interpolation
+multiplier works on a non-zero step in every command. The
+camera offers a beat in every cycle and ``dep_ready`` stays high, as in the
+plain workload run, and the segment interval is measured in the same way.
+
+The run prints the window over which power is averaged, in ns of simulated
+time:
+
+::
+
+  FIGURE power_from_ns N      camera beat 0 of segment 2 is taken (rounded up)
+  FIGURE power_to_ns N        dep_last of segment S-3 is taken (rounded down)
+
+S is the number of segments of the case. At the start of the window the
+depth stream of segment 0 is already running, and at its end the camera is
+still sending segment S-1, so the window holds neither the filling of the
+pipeline nor its drain. The run fails if either stream is idle at an end of
+the window. The run also prints both figures for fringe_identity, where the
+window covers segments 2 and 3 only.
+
+With fringe_power the run took 0.97 s in Verilator against 0.71 s for the
+plain workload run, printed ``FIGURE segment_cycles 2048``, and gave the
+window 44,463 to 119,853 ns (core cycles 6,225 to 16,781, 75.4 us or about
+five segments) on the 1.2 RTL. The simulator gave the same figures on
+the 1.2 RTL and on the 1.3 copy.
 
 Results
 -------

@@ -87,6 +87,24 @@ def sweep_table(sweep):
     return table
 
 
+# Table from fractional read positions, one for each output sample n
+def position_table(positions):
+    table = []
+    for position in positions:
+        index = int(np.floor(position))
+        weight = int(np.floor((position - index) * 256 + 0.5))
+        if weight == 256:
+            index, weight = index + 1, 0
+        table.append(model.make_resamp(index, weight))
+    return table
+
+
+# read positions from first to last along a smooth curve
+def smooth_positions(first, last, bend):
+    u = np.arange(FRAMES) / (FRAMES - 1)
+    return first + (last - first) * (u + bend * u * (1 - u))
+
+
 # cases
 
 def case_fringe_identity():
@@ -111,6 +129,43 @@ def case_fringe_resampled():
     if any(b <= a for a, b in zip(positions, positions[1:])):
         raise AssertionError("resampling table is not monotonic")
     return dict(seed=12, ctrl=model.make_ctrl(1, 2), table=table, segments=segments, scene=scene)
+
+
+# Full-rate workload for power: every entry has a non-zero weight, so the
+# interpolation multiplier works on every command. The sweep of
+# fringe_resampled is squeezed into positions 0.5 to 126.5, which keeps
+# i below 127, where the step x[i1] - x[i] would be 0.
+def case_fringe_power():
+    rng = np.random.RandomState(16)
+    sweep = nonlinear_sweep(-0.3)
+    scales = [1.0, 1.0, 1.02, 0.98, 1.0, 1.01, 0.99, 1.0]
+    segments, scene = fringe_segments(rng, scales, sweep, (12, 47))
+    positions = [np.interp(n, sweep, np.arange(FRAMES)) for n in range(FRAMES)]
+    table = position_table(0.5 + np.array(positions) * (FRAMES - 2) / (FRAMES - 1))
+    fields = [model.resamp_fields(value) for value in table]
+    if any(weight == 0 or index > FRAMES - 2 for index, weight in fields):
+        raise AssertionError("an entry of the power table has w = 0 or i = 127")
+    return dict(seed=16, ctrl=model.CTRL_RESET, table=table, segments=segments, scene=scene)
+
+
+# Only frames 0 to 60 are read (i = floor(59 n / 127), w = 0), so the reads of
+# a segment can end long before its last frame arrives.
+def case_early_frames():
+    rng = np.random.RandomState(17)
+    segments, scene = fringe_segments(rng, [1.0, 1.0, 1.02, 0.98], linear_sweep(), (20,))
+    table = [model.make_resamp(n * 59 // (FRAMES - 1), 0) for n in range(FRAMES)]
+    return dict(seed=17, ctrl=model.CTRL_RESET, table=table, segments=segments, scene=None)
+
+
+# A smooth map that reads samples 5 to 100 only
+def case_middle_frames():
+    rng = np.random.RandomState(18)
+    segments, scene = fringe_segments(rng, [1.0, 0.97, 1.03], linear_sweep(), (41,))
+    table = position_table(smooth_positions(5.0, 99.75, 0.2))
+    reads = [(index, min(index + 1, FRAMES - 1)) for index, _ in map(model.resamp_fields, table)]
+    if min(low for low, _ in reads) != 5 or max(high for _, high in reads) != 100:
+        raise AssertionError("the middle_frames table does not read samples 5 to 100")
+    return dict(seed=18, ctrl=model.CTRL_RESET, table=table, segments=segments, scene=None)
 
 
 def case_extremes():
@@ -193,6 +248,9 @@ CASES = {
     "random_table": case_random_table,
     "bg_hold": case_bg_hold,
     "raw": case_raw,
+    "fringe_power": case_fringe_power,
+    "early_frames": case_early_frames,
+    "middle_frames": case_middle_frames,
 }
 
 

@@ -171,6 +171,7 @@ module ctp_tb;
   endtask
 
   int segments_done = 0;
+  int depth_beats = 0;
   int beats_compared = 0;
   int mismatches = 0;
 
@@ -282,6 +283,8 @@ module ctp_tb;
   longint source_accept_cycle = 0;
   int mark_count = -1;
   longint mark_cycle = 0;
+  realtime mark_time = 0.0;
+  int mark_depth_beats = 0;
 
   task automatic feed(int segment);
     feed_segment[feed_count] = segment;
@@ -292,8 +295,11 @@ module ctp_tb;
     if (cam_valid && cam_ready) begin
       source_count++;
       source_accept_cycle = cycle;
-      if (source_count == mark_count)
+      if (source_count == mark_count) begin
         mark_cycle = cycle;
+        mark_time = $realtime;
+        mark_depth_beats = depth_beats;
+      end
       feed_beat++;
       if (feed_beat == SEGMENT_BEATS) begin
         feed_beat = 0;
@@ -324,8 +330,8 @@ module ctp_tb;
   int plan_count = 0;
   int plan_index = 0;
   int plan_beat = 0;
-  int depth_beats = 0;
   longint last_cycle [32];
+  realtime last_time [32];
   bit corrupt_expected = 1'b0;
 
   task automatic expect_segment(int segment);
@@ -366,6 +372,7 @@ module ctp_tb;
         plan_beat++;
         if (expected_last) begin
           last_cycle[plan_index] = cycle;
+          last_time[plan_index] = $realtime;
           segments_done++;
           if (segment == UNCHECKED)
             $display("[%0t] cycle %0d: segment %0d complete, unchecked", $time, cycle, plan_index);
@@ -733,15 +740,41 @@ module ctp_tb;
   endtask
 
   // workload
+  // +case names another case than fringe_identity, whose CTRL and RESAMP are
+  // written over AHB before the first beat. The power window runs from the
+  // camera's first beat of segment 2 to dep_last of the third segment from the
+  // end, so that the camera and the depth stream both run all through it.
   task automatic run_workload();
     longint total;
     int figure;
     int intervals;
-    load_case("fringe_identity");
+    string case_name;
+    bit own_tables;
+    int window_last;
+    int power_from_ns;
+    int power_to_ns;
+    case_name = "fringe_identity";
+    own_tables = $value$plusargs("case=%s", case_name);
+    load_case(case_name);
     if (case_segments < 6)
       fail_now("the workload needs at least six segments");
-    watchdog_cycles = case_segments * SEGMENT_BEATS + 12000;
+    if (case_ctrl_words != 1)
+      fail_now($sformatf("case %s gives CTRL for each frame, which the workload does not write", case_name));
+    watchdog_cycles = case_segments * SEGMENT_BEATS + 12000 + (own_tables ? 4000 : 0);
     start_up(1'b1);
+
+    // tables of the case
+    if (own_tables) begin
+      if (ctrl_memory[0] !== CTRL_RESET)
+        ahb_write_ok(CTRL_ADDR, ctrl_memory[0]);
+      write_resamp_table();
+      ahb_check(CTRL_ADDR, ctrl_memory[0], {case_name, " CTRL"});
+      ahb_check(resamp_address(FRAMES - 1), resamp_memory[FRAMES - 1], {case_name, " RESAMP[127]"});
+      $display("[%0t] cycle %0d: CTRL and RESAMP of case %s written", $time, cycle, case_name);
+    end
+
+    mark_count = 2 * SEGMENT_BEATS + 1;
+    mark_cycle = 0;
     expect_all_checked(0, case_segments);
     wait_segments(case_segments, case_segments * SEGMENT_BEATS + 10000, "workload");
     for (int s = 1; s < case_segments; s++)
@@ -754,6 +787,17 @@ module ctp_tb;
     $display("FIGURE segment_cycles %0d", figure);
     if (figure > SEGMENT_BEATS)
       note_error($sformatf("segment interval %0d cycles exceeds %0d", figure, SEGMENT_BEATS));
+
+    // steady-state window for power
+    window_last = case_segments - 3;
+    power_from_ns = int'($ceil(mark_time));
+    power_to_ns = int'($floor(last_time[window_last]));
+    $display("power window: camera beat 0 of segment 2 in cycle %0d (%0d depth beats out by then), dep_last of segment %0d in cycle %0d, last camera beat in cycle %0d",
+             mark_cycle, mark_depth_beats, window_last, last_cycle[window_last], source_accept_cycle);
+    if (mark_depth_beats == 0 || last_cycle[window_last] >= source_accept_cycle || power_to_ns <= power_from_ns)
+      note_error("the power window does not lie where both streams run");
+    $display("FIGURE power_from_ns %0d", power_from_ns);
+    $display("FIGURE power_to_ns %0d", power_to_ns);
   endtask
 
   // AHB reads in the background of a run
