@@ -51,7 +51,8 @@ plusarg                      effect
 ``+period_ns=P``             ``core_clk`` period in ns (default 7.142)
 ``+seed=N``                  seed of the random valid and ready patterns
 ``+revision=R``              specification revision that the run checks,
-                             1.2 (default) or 1.3 (*Revision 1.3* below)
+                             1.2 (default), 1.3 or 1.4 (*Revision 1.3* and
+                             *Revision 1.4* below)
 ``+source_rate=N``           ``backpressure`` only: percentage of cycles with
 ``+sink_rate=N``             ``cam_valid`` or ``dep_ready`` high
 ``+case=NAME``               ``workload`` only: runs case NAME in place of
@@ -325,6 +326,27 @@ Revision 1.3
   ``+revision=1.3`` on the 1.2 RTL and passes only if both fail, raw on the
   read-back of CTRL with RAW set and tap on IDCODE version 1, and CI runs
   it.
+
+Revision 1.4
+  ``+revision=1.4`` keeps every expectation of ``+revision=1.3`` (IDCODE
+  0x2C7B0001, RAW writable, the raw case in the cases run) and adds the
+  checks below to the core_reset run. Without it every run behaves as
+  before. The checks are written from the revision 1.4 behaviour that the
+  specification states, not from the 1.4 RTL change.
+
+  AHB read met by a core reset (core_reset run). *Nandina-CTP
+  specification*, Resets, requires an AHB access during a core reset to end
+  with ERROR and no effect, and an OKAY read returns the register's value.
+  With the camera stopped, CTRL is written 0x35 and must read back 0x31.
+  A single-word read of CTRL then starts (address phase in one ``fab_clk``
+  cycle, data phase from the next), and ``core_rst_n`` falls 0.4 core
+  period after core edge k + 1 of the data phase, for k = 0 to 16 (8 to
+  121 ns into the data phase), and stays low for 5 ``fab_clk`` cycles (10
+  core cycles). The read must end with ERROR, or with OKAY and 0x31. Once
+  the fabric sees the core again, CTRL must read its reset value 0x41.
+  CTRL is written again before each of the 17 trials. The same 17 trials
+  follow on BG[77], written 0x5A3C, which must read back 0 after the
+  reset.
 
 The run list for sign-off of the 1.2 RTL is these twelve plusargs strings,
 each run once: ``+test=workload``, ``+test=backpressure``, ``+test=tables``,

@@ -34,8 +34,10 @@ module ctp_tb;
   localparam logic [31:0] CTRL_BITS_REVISION_12 = 32'h0000_00f1;
   localparam logic [31:0] CTRL_BITS_REVISION_13 = 32'h0000_00f3;
 
-  // revision of the specification that the run checks (+revision=1.3)
+  // revision of the specification that the run checks (+revision=1.3 or 1.4)
+  // Revision 1.4 keeps every change of 1.3, so revision_13 is set for both.
   bit revision_13 = 1'b0;
+  bit revision_14 = 1'b0;
   logic [31:0] expected_idcode = IDCODE_REVISION_12;
   logic [31:0] ctrl_bits = CTRL_BITS_REVISION_12;
 
@@ -457,6 +459,7 @@ module ctp_tb;
   bit ahb_lock = 1'b0;
   int ahb_waits = 0;
   longint ahb_accept_cycle = 0;
+  event ahb_address_taken;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data,
@@ -484,6 +487,7 @@ module ctp_tb;
         fail_now($sformatf("AHB address phase at %03h not accepted", address));
     end while (ahb_hready !== 1'b1);
     ahb_accept_cycle = cycle;
+    -> ahb_address_taken;
 
     // data phase
     #1.0;
@@ -1193,6 +1197,68 @@ module ctp_tb;
       wait_segments(done_before + 1, 12000, "core_reset in test mode");
     end
     test_mode = 1'b0;
+
+    if (revision_14)
+      check_reads_met_by_core_reset();
+  endtask
+
+  // AHB read met by a core reset (revision 1.4)
+  // The read is a single word, its address phase in one fab_clk cycle and
+  // its data phase from the next. core_rst_n falls 0.4 core period after
+  // core edge k + 1 of the data phase, so k counts the whole core cycles
+  // before the reset, and is held for 5 fab_clk cycles (10 core cycles).
+  // The read must end ERROR, or OKAY with the value from before the reset.
+  int reset_read_errors = 0;
+  int reset_read_okays = 0;
+
+  task automatic read_met_by_core_reset(logic [11:0] address, logic [31:0] written, logic [31:0] prior,
+                                        logic [31:0] reset_value, int k, string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    realtime start;
+    realtime offset;
+    ahb_write_ok(address, written);
+    ahb_check(address, prior, {what, " before the read"});
+    @(posedge fab_clk);
+    fork
+      ahb_transfer(1'b0, address, 3'd2, 32'h0, data, error, aborted);
+      begin
+        @(ahb_address_taken);
+        start = $realtime;
+        repeat (k + 1) @(posedge core_clk);
+        #(core_period_ns * 0.4);
+        core_rst_n = 1'b0;
+        abandon_expected();
+        offset = $realtime - start;
+        repeat (5) @(posedge fab_clk);
+        core_reset_release();
+      end
+    join
+    if (aborted)
+      note_error($sformatf("AHB read of %s met by a core reset: abandoned", what));
+    else if (error)
+      reset_read_errors++;
+    else if (data !== prior)
+      note_error($sformatf("AHB read of %s met by a core reset %0d core cycles into its data phase: OKAY with %08h, expected %08h or ERROR",
+                           what, k, data, prior));
+    else
+      reset_read_okays++;
+    $display("[%0t] %s read, core reset %0.1f ns into the data phase (k = %0d): %s %08h", $time, what, offset, k,
+             error ? "ERROR" : "OKAY", data);
+
+    // the register holds its reset value once the fabric sees the core again
+    repeat (8) @(posedge fab_clk);
+    ahb_check(address, reset_value, {what, " after a core reset during its read"});
+  endtask
+
+  task automatic check_reads_met_by_core_reset();
+    for (int k = 0; k <= 16; k++)
+      read_met_by_core_reset(CTRL_ADDR, 32'h0000_0035, 32'h0000_0031, CTRL_RESET, k, "CTRL");
+    for (int k = 0; k <= 16; k++)
+      read_met_by_core_reset(bg_address(77), 32'h0000_5a3c, 32'h0000_5a3c, 32'h0, k, "BG[77]");
+    $display("[%0t] 34 reads met by a core reset: %0d ERROR, %0d OKAY with the value before the reset", $time,
+             reset_read_errors, reset_read_okays);
   endtask
 
   // fabric reset alone in mid-traffic and during table writes
@@ -1932,10 +1998,12 @@ module ctp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("revision=%s", revision)) begin
-      if (revision == "1.3")
+      if (revision == "1.3" || revision == "1.4")
         revision_13 = 1'b1;
-      else if (revision != "1.2")
-        fail_now($sformatf("unknown revision %s, expected 1.2 or 1.3", revision));
+      if (revision == "1.4")
+        revision_14 = 1'b1;
+      else if (revision != "1.2" && revision != "1.3")
+        fail_now($sformatf("unknown revision %s, expected 1.2, 1.3 or 1.4", revision));
     end
     expected_idcode = revision_13 ? IDCODE_REVISION_13 : IDCODE_REVISION_12;
     ctrl_bits = revision_13 ? CTRL_BITS_REVISION_13 : CTRL_BITS_REVISION_12;
