@@ -330,8 +330,8 @@ Revision 1.3
 Revision 1.4
   ``+revision=1.4`` keeps every expectation of ``+revision=1.3`` (IDCODE
   0x2C7B0001, RAW writable, the raw case in the cases run) and adds the
-  checks below to the core_reset run. Without it every run behaves as
-  before. The checks are written from the revision 1.4 behaviour that the
+  checks below to the core_reset, bist_fault and pause runs. Without it
+  every run behaves as before. The checks are written from the revision 1.4 behaviour that the
   specification states, not from the 1.4 RTL change.
 
   AHB read met by a core reset (core_reset run). *Nandina-CTP
@@ -347,6 +347,29 @@ Revision 1.4
   CTRL is written again before each of the 17 trials. The same 17 trials
   follow on BG[77], written 0x5A3C, which must read back 0 after the
   reset.
+
+  BIST_STATUS captured around a core reset (bist_fault run). BIST_STATUS
+  gives busy, done, pass and the fail flags (*Nandina-CTP interface*, TAP
+  instructions), and around a core reset it may show the state before the
+  reset or the state after it, never one that did not exist. In revision
+  1.4 a core reset leaves the fail flags as they were, and every reader
+  takes them only while done is set. After the checks of 1.2, eleven more
+  March tests run, each completing with the planted faults of macros 12
+  and 9. During each, STATUS must show BIST_DONE and BIST_FAIL clear and
+  the BIST_FAIL register must read 0, and after it STATUS must show
+  BIST_DONE and BIST_FAIL and the register the two flags. BIST_STATUS is
+  then selected, the TAP waits two edges in Run-Test/Idle and scans the
+  register, and ``core_rst_n`` falls lead + 0.5 core periods before the
+  ``tck`` edge that leaves Capture-DR, for lead = 0, 2, ... 20. That puts
+  0 ``tck`` edges between the reset and the capture in four tests, 1 in
+  three and 2 in four, at offsets 3.6 to 146.4 ns. The captured value must
+  be 0x009002 or 0x000000 (done 1, pass 0, flags 12 and 9, or all clear),
+  with busy either way. The reset is held for 5 ``fab_clk`` cycles. Once
+  the fabric sees the core again, STATUS must show none of BIST_BUSY,
+  BIST_DONE and BIST_FAIL, the BIST_FAIL register must read 0 and
+  BIST_STATUS 0x000000. A thirteenth March test after the last reset must
+  give the flags again. The run fails if any of the three edge counts was
+  not met.
 
 The run list for sign-off of the 1.2 RTL is these twelve plusargs strings,
 each run once: ``+test=workload``, ``+test=backpressure``, ``+test=tables``,

@@ -1661,12 +1661,110 @@ module ctp_tb;
     end
   endfunction
 
+  // BIST_STATUS captured around a core reset (revision 1.4)
+  // A March test has completed with its faults and BIST_STATUS is selected.
+  // core_rst_n falls lead + 0.5 core periods before the tck edge that leaves
+  // Capture-DR, so 0, 1 or 2 tck edges lie between the two. The capture must
+  // show the state before the reset or the state after it, with busy either
+  // way. Over AHB, BIST_FAIL reads the flags only while BIST_DONE is set.
+  localparam realtime TCK_PERIOD_NS = 50.0;
+  int status_cases [3] = '{0, 0, 0};
+
+  task automatic bist_run_to_done(logic [19:0] expected, int run);
+    logic [31:0] data;
+    bit error;
+    string what;
+    what = $sformatf("BIST run %0d", run);
+    tap_bist_request(1'b0);
+    tap_bist_request(1'b1);
+    wait_bist_busy(1'b1, 4000, what);
+    ahb_read(STATUS_ADDR, data, error);
+    if (error || data[3:2] !== 2'b00)
+      note_error($sformatf("STATUS %08h during %s, expected BIST_DONE and BIST_FAIL clear", data, what));
+    ahb_check(BIST_FAIL_ADDR, 32'h0, {"BIST_FAIL during ", what});
+    wait_bist_busy(1'b0, 8000, what);
+    ahb_read(STATUS_ADDR, data, error);
+    if (error || data[3:1] !== {expected != 0, 2'b10})
+      note_error($sformatf("STATUS %08h after %s", data, what));
+    ahb_check(BIST_FAIL_ADDR, {12'h0, expected}, {"BIST_FAIL after ", what});
+  endtask
+
+  task automatic bist_status_met_by_core_reset(logic [19:0] expected, int run, int lead);
+    logic [63:0] captured;
+    logic [22:0] prior;
+    logic [31:0] data;
+    bit error;
+    realtime capture_time;
+    realtime reset_time;
+    int edges;
+    string what;
+    what = $sformatf("the core reset after BIST run %0d", run);
+    bist_run_to_done(expected, run);
+    tap_instruction(IR_BIST_STATUS);
+    prior = {expected, expected == 0, 2'b10};
+
+    // scan from Run-Test/Idle after two idle edges, so the reset can come first
+    edges = 0;
+    fork
+      begin
+        bit out;
+        tap_clock(1'b0, 1'b0, out);
+        tap_clock(1'b0, 1'b0, out);
+        tap_shift_dr(23, 64'h0, captured);
+      end
+      begin
+        @(negedge tck);
+        capture_time = $realtime + 4.5 * TCK_PERIOD_NS;
+        #(capture_time - $realtime - (lead + 0.5) * core_period_ns);
+        core_rst_n = 1'b0;
+        abandon_expected();
+        reset_time = $realtime;
+        while ($realtime < capture_time - 1.0) begin
+          @(posedge tck);
+          if ($realtime < capture_time - 1.0)
+            edges++;
+        end
+        repeat (5) @(posedge fab_clk);
+        core_reset_release();
+      end
+    join
+    if (edges <= 2)
+      status_cases[edges]++;
+    if (captured[22:1] !== prior[22:1] && captured[22:1] !== 22'h0 || $isunknown(captured[0]))
+      note_error($sformatf("BIST_STATUS captured %0d tck edges after a core reset (%0.1f ns before the capture): %06h, expected %06h before the reset or %06h after it, busy either way",
+                           edges, capture_time - reset_time, captured[22:0], prior, 23'h0));
+    $display("[%0t] BIST_STATUS captured %0d tck edges after a core reset, %0.1f ns before the capture: %06h (%s)", $time,
+             edges, capture_time - reset_time, captured[22:0],
+             captured[22:1] === prior[22:1] ? "before the reset" : captured[22:1] === 22'h0 ? "after the reset" : "neither");
+
+    // the flags read 0 while BIST_DONE is clear
+    repeat (8) @(posedge fab_clk);
+    ahb_read(STATUS_ADDR, data, error);
+    if (error || data[3:1] !== 3'b000)
+      note_error($sformatf("STATUS %08h after %s, expected no BIST_BUSY, BIST_DONE or BIST_FAIL", data, what));
+    ahb_check(BIST_FAIL_ADDR, 32'h0, {"BIST_FAIL after ", what});
+    tap_bist_status(captured[22:0]);
+    if (captured[22:0] !== 23'h0)
+      note_error($sformatf("BIST_STATUS %06h after %s, expected 000000", captured[22:0], what));
+  endtask
+
+  task automatic check_bist_status_met_by_core_reset(logic [19:0] expected);
+    for (int lead = 0; lead <= 20; lead += 2)
+      bist_status_met_by_core_reset(expected, lead / 2 + 2, lead);
+    bist_run_to_done(expected, 13);
+    $display("[%0t] BIST_STATUS captured 0, 1 and 2 tck edges after a core reset in %0d, %0d and %0d runs", $time,
+             status_cases[0], status_cases[1], status_cases[2]);
+    for (int e = 0; e <= 2; e++)
+      if (status_cases[e] == 0)
+        note_error($sformatf("no core reset fell %0d tck edges before Capture-DR", e));
+  endtask
+
   task automatic run_bist_fault();
     logic [22:0] status;
     logic [31:0] data;
     logic [19:0] expected;
     bit error;
-    watchdog_cycles = 12000;
+    watchdog_cycles = revision_14 ? 60000 : 12000;
     expected = macro_list("bist_expect");
     $display("BIST must fail in macros %05h", expected);
     start_up(1'b1);
@@ -1681,6 +1779,8 @@ module ctp_tb;
     if (status !== {expected, expected == 0, 2'b10})
       note_error($sformatf("BIST_STATUS %06h, expected %06h", status, {expected, expected == 0, 2'b10}));
     $display("[%0t] BIST_FAIL %05h", $time, status[22:3]);
+    if (revision_14)
+      check_bist_status_met_by_core_reset(expected);
   endtask
 
   // cam_first on a wrong beat, and a start without cam_first
