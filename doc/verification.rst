@@ -371,6 +371,29 @@ Revision 1.4
   give the flags again. The run fails if any of the three edge counts was
   not met.
 
+  Stack release (pause run). The specification, Reads, issues command
+  (q, n) only when frame i1 of its segment counts as written, every table
+  value is legal, and the camera may pause or run slower than the block.
+  In revision 1.4 a stack is free for segment m + 2 once the last read
+  command of segment m has passed the bank stage and all 128 frames of
+  segment m are written. Two cases let the reads of a segment end before
+  its last frames arrive. Each starts from a core reset, with its RESAMP
+  table written over AHB, ``dep_ready`` high and the depth stream checked
+  against the model:
+
+  - early_frames (four segments) has RESAMP[n] = (floor(59n/127), 0), so
+    it reads frames 0 to 60 only. The camera sends segment 0 and beats 0 to
+    1,199 of segment 1 at full rate and stops until segment 1 has left
+    (no beat of segment 2 may leave meanwhile), then sends the rest of
+    segment 1 and segments 2 and 3 at full rate.
+  - middle_frames (three segments) has a smooth table from position 5.0
+    to 99.75 (i from 5 to 99, so samples 5 to 100 are read). The camera
+    offers one beat every eighth cycle.
+
+  Every segment must leave exactly once and bit-exact, no depth beat may
+  leave in the 3,000 cycles after the last one, and no assertion of the
+  design may fire.
+
 The run list for sign-off of the 1.2 RTL is these twelve plusargs strings,
 each run once: ``+test=workload``, ``+test=backpressure``, ``+test=tables``,
 ``+test=core_reset``, ``+test=fab_reset``, ``+test=tap``, ``+test=idle``,

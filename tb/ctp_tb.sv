@@ -280,6 +280,8 @@ module ctp_tb;
   int source_count = 0;
   int source_limit = 32'h7fff_ffff;
   int source_rate = 100;
+  int source_interval = 1;
+  int source_gap = 0;
   int extra_first_index = -1;
   int extra_first_beat = -1;
   longint source_accept_cycle = 0;
@@ -294,7 +296,10 @@ module ctp_tb;
   endtask
 
   always @(posedge core_clk) begin
+    if (source_gap > 0)
+      source_gap--;
     if (cam_valid && cam_ready) begin
+      source_gap = source_interval - 1;
       source_count++;
       source_accept_cycle = cycle;
       if (source_count == mark_count) begin
@@ -309,7 +314,7 @@ module ctp_tb;
       end
     end
     if (!(cam_valid && !cam_ready)) begin
-      if (feed_index < feed_count && source_count < source_limit && chance(source_rate)) begin
+      if (feed_index < feed_count && source_count < source_limit && source_gap == 0 && chance(source_rate)) begin
         cam_valid <= 1'b1;
         cam_data <= beat_memory[feed_segment[feed_index] * SEGMENT_BEATS + feed_beat];
         cam_first <= feed_beat == 0 || (feed_index == extra_first_index && feed_beat == extra_first_beat);
@@ -1501,6 +1506,80 @@ module ctp_tb;
       note_error($sformatf("depth beats of the paused segment left during the pause (%0d)", plan_beat));
     source_limit = 32'h7fff_ffff;
     wait_segments(3, 12000, "pause");
+    if (revision_14) begin
+      check_reads_ended_before_writes();
+      check_slow_camera();
+    end
+  endtask
+
+  // Stack release (revision 1.4)
+  // A stack is free for segment m + 2 only once the last read of segment m has
+  // passed the bank stage and all 128 of its frames are written. Both cases
+  // below let the reads of a segment end before its last frames arrive.
+  task automatic start_case_from_reset(string name);
+    reset_between_cases();
+    load_case(name);
+    if (ctrl_memory[0] !== CTRL_RESET)
+      ahb_write_ok(CTRL_ADDR, ctrl_memory[0]);
+    write_resamp_table();
+    ahb_check(resamp_address(FRAMES - 1), resamp_memory[FRAMES - 1], {name, " RESAMP[127]"});
+  endtask
+
+  task automatic expect_no_more_beats(int cycles, string what);
+    int beats_before;
+    beats_before = depth_beats;
+    wait_core(cycles);
+    if (depth_beats != beats_before)
+      note_error($sformatf("%s: %0d depth beats after the last segment", what, depth_beats - beats_before));
+  endtask
+
+  // early_frames reads frames 0 to 60 only. The camera stops after beat
+  // 1,199 of segment 1 until all of segment 1 has left, then sends the rest
+  // of it and segments 2 and 3 at full rate.
+  task automatic check_reads_ended_before_writes();
+    int base;
+    int done;
+    longint stop_cycle;
+    start_case_from_reset("early_frames");
+    watchdog_cycles = cycle + case_segments * SEGMENT_BEATS + 30000;
+    base = source_count;
+    done = segments_done;
+    source_limit = base + SEGMENT_BEATS + 1200;
+    expect_all_checked(0, case_segments);
+    wait_source(source_limit, 8000, "early_frames");
+    stop_cycle = cycle;
+    wait_segments(done + 2, 8000, "early_frames, segment 1 with the camera stopped");
+    $display("[%0t] cycle %0d: segment 1 left %0d cycles after the camera stopped at its beat 1,200", $time, cycle,
+             last_cycle[done + 1] - stop_cycle);
+    wait_core(100);
+    if (plan_index != done + 2 || plan_beat != 0)
+      note_error("early_frames: depth beats of segment 2 left while the camera was stopped");
+    source_limit = 32'h7fff_ffff;
+    wait_segments(done + case_segments, case_segments * SEGMENT_BEATS + 8000, "early_frames");
+    expect_no_more_beats(3000, "early_frames");
+    $display("[%0t] case early_frames: %0d segments, each left once", $time, case_segments);
+  endtask
+
+  // middle_frames reads samples 5 to 100, and the camera sends one beat
+  // every eighth cycle.
+  task automatic check_slow_camera();
+    int base;
+    int done;
+    start_case_from_reset("middle_frames");
+    watchdog_cycles = cycle + 8 * case_segments * SEGMENT_BEATS + 12000;
+    base = source_count;
+    done = segments_done;
+    source_interval = 8;
+    expect_all_checked(0, case_segments);
+    for (int s = 0; s < case_segments; s++) begin
+      wait_segments(done + s + 1, 8 * SEGMENT_BEATS + 8000, "middle_frames");
+      $display("[%0t] cycle %0d: segment %0d left with the camera at beat %0d of segment %0d", $time, cycle, s,
+               (source_count - base) % SEGMENT_BEATS, (source_count - base) / SEGMENT_BEATS);
+    end
+    source_interval = 1;
+    expect_no_more_beats(3000, "middle_frames");
+    $display("[%0t] case middle_frames: %0d segments at one camera beat in 8 cycles, each left once", $time,
+             case_segments);
   endtask
 
   // BIST while traffic runs
