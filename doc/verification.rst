@@ -189,6 +189,8 @@ core_reset     fringe_identity segment 0 bit-exact, then CTRL, RESAMP[5],       
                depth beat may leave in the 1,500 cycles after the release,
                and segment 0 from the next ``cam_first`` must leave
                bit-exact. ``test_mode`` falls only after that segment.
+               With ``+revision=1.4`` the reads met by a core reset
+               follow (*Revision 1.4*).
 fab_reset      fringe_identity segments 0 to 3 bit-exact while six fabric        C3
                resets cut an AHB write of a RESAMP entry 0 to 5 cycles into
                its transfer. A read in the first ``fab_clk`` cycle after each
@@ -228,7 +230,8 @@ idle           fringe_identity segment 0, then idle input: all 2,048 beats and  
 pause          fringe_identity segments 0 to 2, the camera paused for 3,000      C1
                cycles after frame 119 of segment 1. Segment 0 must complete
                during the pause and no beat of segment 1 may leave, then all
-               three segments must be bit-exact.
+               three segments must be bit-exact. With ``+revision=1.4``
+               the two stack release cases follow (*Revision 1.4*).
 bist           A request raised at beat 400 of segment 0 and cleared by          R4, C4
                BIST_CTRL = 0 once STATUS.BIST_BUSY shows it must drop
                BIST_BUSY within 200 cycles without BIST_DONE, and the camera
@@ -250,6 +253,8 @@ bist_fault     The memory models hold one read data bit at 0 in macro 12        
                bit-exact after it), and a third by ``core_rst_n`` (BIST must
                neither restart nor complete in the next 1,000 cycles, and
                segment 0 from the reset state must be bit-exact).
+               In bist_fault, ``+revision=1.4`` adds the BIST_STATUS
+               captures around a core reset (*Revision 1.4*).
 align          After reset the camera starts at beat 100 of a segment without    C2
                ``cam_first``. Those beats must be discarded, so the following
                segment 0 is bit-exact. A stray ``cam_first`` on beat 700 of
@@ -331,8 +336,9 @@ Revision 1.4
   ``+revision=1.4`` keeps every expectation of ``+revision=1.3`` (IDCODE
   0x2C7B0001, RAW writable, the raw case in the cases run) and adds the
   checks below to the core_reset, bist_fault and pause runs. Without it
-  every run behaves as before. The checks are written from the revision 1.4 behaviour that the
-  specification states, not from the 1.4 RTL change.
+  every run behaves as before. The checks are written from the revision
+  1.4 behaviour that the specification states, not from the 1.4 RTL
+  change.
 
   AHB read met by a core reset (core_reset run). *Nandina-CTP
   specification*, Resets, requires an AHB access during a core reset to end
@@ -340,7 +346,7 @@ Revision 1.4
   With the camera stopped, CTRL is written 0x35 and must read back 0x31.
   A single-word read of CTRL then starts (address phase in one ``fab_clk``
   cycle, data phase from the next), and ``core_rst_n`` falls 0.4 core
-  period after core edge k + 1 of the data phase, for k = 0 to 16 (8 to
+  period after core edge k + 1 of the data phase, for k = 0 to 16 (7 to
   121 ns into the data phase), and stays low for 5 ``fab_clk`` cycles (10
   core cycles). The read must end with ERROR, or with OKAY and 0x31. Once
   the fabric sees the core again, CTRL must read its reset value 0x41.
@@ -364,14 +370,15 @@ Revision 1.4
   0 ``tck`` edges between the reset and the capture in four tests, 1 in
   three and 2 in four, at offsets 3.6 to 146.4 ns. The captured value must
   be 0x009002 or 0x000000 (done 1, pass 0, flags 12 and 9, or all clear),
-  with busy either way. The reset is held for 5 ``fab_clk`` cycles. Once
+  with busy either way. The reset is released 5 ``fab_clk`` cycles after
+  the capture. Once
   the fabric sees the core again, STATUS must show none of BIST_BUSY,
   BIST_DONE and BIST_FAIL, the BIST_FAIL register must read 0 and
   BIST_STATUS 0x000000. A thirteenth March test after the last reset must
   give the flags again. The run fails if any of the three edge counts was
   not met.
 
-  Stack release (pause run). The specification, Reads, issues command
+  Stack release (pause run). *Nandina-CTP specification*, Reads, issues command
   (q, n) only when frame i1 of its segment counts as written, every table
   value is legal, and the camera may pause or run slower than the block.
   In revision 1.4 a stack is free for segment m + 2 once the last read
@@ -392,7 +399,20 @@ Revision 1.4
 
   Every segment must leave exactly once and bit-exact, no depth beat may
   leave in the 3,000 cycles after the last one, and no assertion of the
-  design may fire.
+  design may fire (one that fires fails the run).
+
+  ``make sim-eco14 RUN=NAME`` runs the bench on the 1.4 copy with
+  ``+revision=1.4``. ``make rev14-faults`` runs core_reset, bist_fault
+  (with the faults of macros 12 and 9) and pause with ``+revision=1.4`` on
+  the 1.3 copy and passes only if each fails on its own check: core_reset
+  on a read that ended OKAY with 0, bist_fault on BIST_STATUS captured as
+  done and pass with no flag, and pause on the sequencer's assertion that
+  no frame is written into a stack that already counts 128 frames, which
+  the log names by its source line. ``make sim-eco14-all`` runs those
+  three and the power workload on the 1.4 copy. Both targets take the
+  project's memory models in place of the kit's, so that bist_fault can
+  plant its faults, and both live in ``tb/rev14.mk``. The results are
+  recorded in *Revision 1.4 bench runs*.
 
 The run list for sign-off of the 1.2 RTL is these twelve plusargs strings,
 each run once: ``+test=workload``, ``+test=backpressure``, ``+test=tables``,
@@ -403,7 +423,10 @@ and ``+test=cases``. The partition's sign-off runs the same list without
 ``+test=cases``. The sign-off of the 1.3 RTL runs the same twelve, with
 ``+revision=1.3`` added to tables, tap and cases. Sign-off allows twelve runs
 at most, so the raw case is checked there inside the cases run and the raw
-run is left to ``make``.
+run is left to ``make``. The sign-off of the 1.4 RTL runs the same twelve
+with ``+revision=1.4`` added to tables, core_reset, tap, pause, bist_fault
+and cases, and with ``+test=workload +case=fringe_power`` in place of the
+plain workload run, whose window also gives the activity for power.
 
 Memory faults
   The kit's memory models never return a wrong word, and the testbench may
@@ -769,3 +792,12 @@ What is not checked
   netlists of part-3 and top-6, where the idle run measured the same
   distances as on the RTL. The Verilator and simulator figures above are
   for the RTL only.
+- On the 1.3 RTL both stack release cases still leave every depth beat
+  bit-exact. The bench's own checks of the pause run do not fail there, and
+  only the sequencer's assertion does, so a stack released early in a
+  design without that assertion would pass these two cases.
+- The reads met by a core reset assert the reset 0.4 core period into a
+  core cycle only, and only after a read (no write) of CTRL and BG[77].
+  The BIST_STATUS captures step the reset by two core cycles, around a
+  core reset alone (not ``trst_n``), with the two planted faults only.
+- The revision 1.4 checks have run on the RTL only, not on a netlist.

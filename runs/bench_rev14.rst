@@ -1,0 +1,153 @@
+Revision 1.4 bench runs
+=======================
+
+Revision 1.4 keeps the read data of an AHB read and the BIST fail flags
+over a core reset, and releases a stack for segment m + 2 only once the
+last read of segment m has passed the bank stage and all 128 frames of
+segment m are written. The bench checks it with ``+revision=1.4`` in the
+core_reset, bist_fault and pause runs (*Verification*, Revision 1.4). The
+power workload (``+test=workload +case=fringe_power``) is recorded here
+too, because the 1.4 list takes it in place of the plain workload run.
+
+The runs below used the bench of commit ``0a72e05`` on three RTL copies:
+``rtl/`` (1.2), the 1.3 copy of ``make eco-rtl`` and the 1.4 copy of
+``make eco14-rtl``, which was built from ``eco/rtl_1_4.patch`` as it stood
+in the working tree, not yet committed (sha256 ``4bf2ee05287009ee...``).
+Each run has seed 1. Simulator times are wall-clock seconds of the whole
+run with 4 threads, compilation included. Verilator times are the run
+alone (Verilator 5.046, built with 4 jobs in about 75 s, with the
+project's memory models as sign-off uses them), on a shared machine.
+
+Runs on the 1.4 RTL
+-------------------
+
+Command: ``make sim-eco14-all`` (``tb/rev14.mk``), 9.0 s for the four runs.
+
+============================== ========= ========= ============================================== ======
+run                            simulator Verilator last line before the verdict                   result
+============================== ========= ========= ============================================== ======
+workload +case=fringe_power    1.4       1.04      8 segments, 16384 beats, 0 mismatches          pass
+core_reset +revision=1.4       1.8       1.18      4 segments, 9256 beats, 0 mismatches           pass
+bist_fault (12, 9) +rev. 1.4   1.0       1.89      0 segments, 0 errors                           pass
+pause +revision=1.4            2.5       3.61      10 segments, 20480 beats, 0 mismatches         pass
+============================== ========= ========= ============================================== ======
+
+::
+
+  [190071.0 ns] 34 reads met by a core reset: 11 ERROR, 23 OKAY with the value before the reset
+  [218986.0 ns] BIST_STATUS captured 2 tck edges after a core reset, 103.6 ns before the capture: 000000 (after the reset)
+  [316402.0 ns] BIST_STATUS captured 0, 1 and 2 tck edges after a core reset in 4, 3 and 4 runs
+  [137880.0 ns] cycle 19305: segment 1 left 2140 cycles after the camera stopped at its beat 1,200
+  [562800.0 ns] cycle 78801: segment 2 left with the camera at beat 1911 of segment 2
+  [584226.0 ns] case middle_frames: 3 segments at one camera beat in 8 cycles, each left once
+
+The reads of CTRL ended ERROR for k = 0 to 4 and OKAY with 0x31 from
+k = 5, those of BG[77] ERROR for k = 0 to 5 and OKAY with 0x5A3C from
+k = 6. The BIST_STATUS captures with 0 or 1 ``tck`` edge between the
+reset and Capture-DR read 0x009002 (done, flags 12 and 9), those with 2
+edges 0x000000. In middle_frames every segment left while the camera was
+still sending its last frames (beat 1,911 of 2,048).
+
+The power workload printed ``FIGURE segment_cycles 2048``,
+``FIGURE power_from_ns 44463`` and ``FIGURE power_to_ns 119853`` on all
+three RTL copies, in both simulators.
+
+Runs on the 1.3 RTL
+-------------------
+
+``make -f Makefile -f tb/rev14.mk rev14-faults`` passed in 8.7 s, because
+each of the three runs failed on the 1.3 copy for its own reason:
+
+::
+
+  [172472.0 ns] ERROR AHB read of CTRL met by a core reset 5 core cycles into its data phase: OKAY with 00000000, expected 00000031 or ERROR
+  BENCH FAIL: core_reset, 8 errors
+  [44736.0 ns] ERROR BIST_STATUS captured 0 tck edges after a core reset (3.6 ns before the capture): 000006, expected 009002 before the reset or 000000 after it, busy either way
+  BENCH FAIL: bist_fault, 8 errors
+  ERROR: build/eco/rtl/ctp_sequencer.sv:203: [ProcAssertFail] concurrent assertion failed
+
+============================== ================================================ ==============================
+check                          1.3 RTL                                          1.4 RTL
+============================== ================================================ ==============================
+CTRL read met by a core reset  OKAY with 0 for k = 5 to 8 (4 of 17)             ERROR or OKAY with 0x31
+BG[77] read met by a core      OKAY with 0 for k = 6 to 9 (4 of 17)             ERROR or OKAY with 0x5A3C
+reset
+BIST_STATUS, 0 or 1 edge       0x000006 (done and pass, no flag) in all 7       0x009002 in all 7
+BIST_STATUS, 2 edges           0x000000 in all 4                                0x000000 in all 4
+BIST_FAIL during a new run     0x1200 (the flags of the run before)             0
+early_frames                   sequencer assertion at 168,091 ns, while the     every segment once, bit-exact
+                               camera sends segment 3
+middle_frames                  sequencer assertion at 559,729 ns in segment 2;  every segment once, bit-exact,
+                               segment 2 left 2,299 cycles later than on 1.4    no assertion
+============================== ================================================ ==============================
+
+The bench defines k by the core edges of the data phase (the reset falls
+0.4 core period after edge k + 1), so its failing window of k = 5 to 9
+corresponds to 43 to 70 ns into the data phase.
+
+In Verilator the assertion stops the pause run at 168,091 ns
+(``ctp_sequencer.sv:203``, then ``$stop``), as it would in sign-off. The
+simulator reports it, finishes the run and exits with an error after
+``BENCH PASS``. In both stack release cases the depth data on the 1.3 RTL
+stayed bit-exact, so the failure there is the design's assertion alone and
+not a check of the bench. ``rev14-faults`` therefore requires the run to
+fail and the log to name the sequencer's source line.
+
+Runs on the 1.2 RTL and the sign-off lists
+------------------------------------------
+
+The twelve runs of the 1.2 list ran in Verilator with the bench before the
+change and after it. Every log was the same except the workload run's,
+which now also prints the power window (three lines). The 1.3 list ran in
+Verilator on the 1.3 copy and passed (12 of 12).
+
+``signoff run signoff/ctp_top_eco.toml -j 4 --only lock,design,bench
+--out build/signoff-tb14/eco13`` passed:
+
+::
+
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        17 of 17 items passed, 33 s
+  figures: bench_segment_cycles=2048 bench_power_from_ns=29615 bench_power_to_ns=75765
+
+The same check of the 1.4 configuration (``signoff/ctp_top_eco14.toml``,
+list with ``+test=workload +case=fringe_power`` and ``+revision=1.4`` on
+tables, core_reset, tap, pause, bist_fault and cases, as it stood in the
+working tree) passed with ``PASS  bench  17 of 17 items passed, 29 s``,
+``rtl_simulation_s`` 8.9, and the figures ``bench_power_from_ns=44463`` and
+``bench_power_to_ns=119853``.
+
+Verilator seconds of the twelve runs of the 1.4 list on the 1.4 copy:
+
+====================================================================== =======
+run                                                                    seconds
+====================================================================== =======
+workload +case=fringe_power                                            1.04
+backpressure                                                           1.17
+tables +revision=1.4                                                   1.29
+core_reset +revision=1.4                                               1.18
+fab_reset                                                              1.15
+tap +revision=1.4                                                      0.60
+idle                                                                   1.46
+pause +revision=1.4                                                    3.61
+bist                                                                   1.24
+bist_fault +sram_stuck0=12,9 +bist_expect=12,9 +revision=1.4           1.89
+align                                                                  0.43
+cases +revision=1.4                                                    2.92
+total                                                                  18.0
+====================================================================== =======
+
+The pause run grew from 84 us to 584 us of simulated time, most of it
+middle_frames at one camera beat in eight cycles (about 380 us), and
+bist_fault from 22 us to 316 us for its twelve more March tests. The total
+stays under the 40 s that sign-off allows for all runs.
+
+What was not run
+----------------
+
+- No gate-level run, mutants or coverage of the 1.4 checks, and no
+  sign-off of the 1.4 copy beyond lock, design and bench.
+- The bench's own checks do not catch the stack release fault of the 1.3
+  RTL (only the design's assertion does), and no stimulus was found here
+  that shows it in the depth data.
+- One seed per run, nominal clock periods only.
