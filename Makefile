@@ -12,6 +12,7 @@ RUN ?= workload
 include flow/checks.mk
 include tools/tools.mk
 include flow/views.mk
+-include tb/rev14.mk
 
 # Targets that the layout flow provides
 FLOW_PART_PLACE ?= place-part STAGE=gpl
@@ -182,6 +183,51 @@ rev13-faults: $(BUILD)/lists/bench.f
 	grep -m 1 '^BENCH FAIL: tap' $(REV13_FAULTS)/tap.log
 	@echo "rev13-faults: both 1.3 runs fail on the 1.2 RTL"
 
+# Revision 1.4
+# Revision 1.4 (read data and BIST fail flags kept over a core reset, and a
+# stack released only once its segment is written) is a second patch, applied
+# to a copy of the 1.3 copy in $(ECO14_RTL_DIR). It must apply without offset
+# or fuzz.
+ECO14_PATCH := eco/rtl_1_4.patch
+ECO14_RTL_DIR := $(BUILD)/eco14/rtl
+ECO14_TOP_RTL := $(patsubst rtl/%,$(ECO14_RTL_DIR)/%,$(TOP_RTL))
+
+$(BUILD)/stamps/eco14-rtl: $(TOP_RTL) $(ECO_PATCH) $(ECO14_PATCH) FORCE
+	$(content_stamp)
+
+$(ECO14_RTL_DIR)/patched: $(BUILD)/stamps/eco14-rtl $(ECO_RTL_DIR)/patched
+	@rm -rf $(ECO14_RTL_DIR)
+	@mkdir -p $(ECO14_RTL_DIR)
+	cp $(ECO_TOP_RTL) $(ECO14_RTL_DIR)/
+	patch --no-backup-if-mismatch --fuzz=0 -p0 -d $(BUILD)/eco14 < $(ECO14_PATCH) | tee $(ECO14_RTL_DIR)/patch.log
+	@if grep -q -E 'offset|fuzz|FAILED|reject' $(ECO14_RTL_DIR)/patch.log; then echo "eco14-rtl: the patch did not apply cleanly"; exit 1; fi
+	@for file in $(ECO_TOP_RTL); do cmp -s $$file $(ECO14_RTL_DIR)/$$(basename $$file) || echo "eco14-rtl: $$file patched"; done
+	touch $@
+
+.PHONY: eco14-rtl sim-eco14 synth-top-eco14
+eco14-rtl: $(ECO14_RTL_DIR)/patched
+
+$(ECO14_TOP_RTL): $(ECO14_RTL_DIR)/patched
+	@test -f $@
+
+$(BUILD)/lists/top_eco14.f: $(ECO14_RTL_DIR)/patched
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO14_TOP_RTL) > $@
+
+$(BUILD)/lists/bench_eco14.f: $(ECO14_RTL_DIR)/patched $(BENCH)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO14_TOP_RTL) $(BENCH) > $@
+
+# A run of the bench on the 1.4 RTL: RUN names the test, ECO14_BENCH_ARGS
+# adds plusargs
+ECO14_BENCH_ARGS ?= +revision=1.4
+sim-eco14: $(BUILD)/lists/bench_eco14.f
+	@mkdir -p $(BUILD)/sim-eco14
+	@echo "sim-eco14: +test=$(RUN) $(ECO14_BENCH_ARGS), seed $(SEED)"
+	$(call simulate,$(RUN) $(ECO14_BENCH_ARGS),$(BUILD)/lists/bench_eco14.f,$(BUILD)/sim-eco14/$(RUN).log) || { tail -n 20 $(BUILD)/sim-eco14/$(RUN).log; exit 1; }
+	tail -n 5 $(BUILD)/sim-eco14/$(RUN).log
+	tail -n 1 $(BUILD)/sim-eco14/$(RUN).log | grep -qx 'BENCH PASS'
+
 # Synthesis
 .PHONY: synth-part synth-top
 synth-part: $(BUILD)/synth/ctp_part/netlist.v
@@ -214,6 +260,20 @@ $(BUILD)/synth/ctp_top_eco/netlist.v: $(BUILD)/stamps/synth-top-eco $(BUILD)/lis
 	@mkdir -p $(@D)
 	@echo "synthesis: ctp_top revision 1.3, with ctp_part as a black box"
 	$(call synthesize,ctp_top,$(BUILD)/lists/top_eco.f,constraints/ctp_top.func.sdc,$(@D),ctp_part)
+	cat $(@D)/results.txt
+
+# The 1.4 netlist, synthesized from the 1.4 copy with the same script and
+# constraints. It is the reference of the 1.4 layout's equivalence check.
+$(BUILD)/stamps/synth-top-eco14: $(ECO14_TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(BUILD)/stamps/eco14-rtl FORCE
+	$(content_stamp)
+
+synth-top-eco14: $(BUILD)/synth/ctp_top_eco14/netlist.v
+
+$(BUILD)/synth/ctp_top_eco14/netlist.v: $(BUILD)/stamps/synth-top-eco14 $(BUILD)/lists/top_eco14.f
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "synthesis: ctp_top revision 1.4, with ctp_part as a black box"
+	$(call synthesize,ctp_top,$(BUILD)/lists/top_eco14.f,constraints/ctp_top.func.sdc,$(@D),ctp_part)
 	cat $(@D)/results.txt
 
 # Equivalence
@@ -260,7 +320,7 @@ early-top: $(EARLY_TOP)
 
 # Sign-off pieces that CI runs
 .PHONY: signoff-ci signoff-ci-part signoff-ci-top
-signoff-ci: signoff-ci-part signoff-ci-top signoff-ci-eco
+signoff-ci: signoff-ci-part signoff-ci-top signoff-ci-eco signoff-ci-eco14
 
 signoff-ci-part:
 	signoff run signoff/ctp_part.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_part
@@ -270,10 +330,13 @@ signoff-ci-part:
 signoff-ci-top:
 	signoff run signoff/ctp_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci/ctp_top
 
-# The 1.3 copy's lock, design and bench, which run the 1.3 bench
-.PHONY: signoff-ci-eco
+# The 1.3 and 1.4 copies' lock, design and bench, which run their benches
+.PHONY: signoff-ci-eco signoff-ci-eco14
 signoff-ci-eco: eco-rtl
 	signoff run signoff/ctp_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_top_eco
+
+signoff-ci-eco14: eco14-rtl
+	signoff run signoff/ctp_top_eco14.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci/ctp_top_eco14
 
 # Continuous integration
 .PHONY: ci
@@ -284,13 +347,14 @@ ci:
 # The partition is signed off first, with its layout inside the project, so
 # that the top's lvs and levels checks find its GDS through its report. The
 # 1.2 top is rebuilt while the partition's sign-off runs, and must match the
-# 1.2 manifest; the metal-only 1.3 patch is made on it and signed off as
-# ctp_top_eco. The base top is not signed off again here, because its GDS
-# checksum shows that it is the layout that release 1.2 signed off
-# (signoff-top-run signs it off on its own). The project's own checks then
-# run on the partition and the patched top, and the target fails if any of
-# them fails or cannot run, or if either verdict is neither SIGNOFF PASS nor
-# SIGNOFF OPEN (or is missing).
+# 1.2 manifest; the metal-only 1.3 patch is made on it and must match the
+# 1.3 manifest, and the metal-only 1.4 patch is made on that and signed off
+# as ctp_top_eco14. The 1.2 and 1.3 tops are not signed off again here,
+# because their GDS checksums show that they are the layouts that those
+# releases signed off (signoff-top-run and signoff-top-eco-run sign them
+# off on their own). The project's own checks then run on the partition and
+# the 1.4 top, and the target fails if any of them fails or cannot run, or
+# if either verdict is neither SIGNOFF PASS nor SIGNOFF OPEN (or is missing).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
@@ -298,20 +362,31 @@ SIGNOFF_LEVELS ?= ctp_part ctp_top
 ECO_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_top_eco
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/ctp_top_eco \
   XPROP_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SIGNOFF_LEVELS="ctp_part ctp_top_eco" CHECK_TOP_CONFIG=ctp_top_eco
+ECO14_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_top_eco14
+ECO14_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO14_RESULTS) CHECK_ECO_RESULTS=$(ECO14_RESULTS) \
+  CHECK_TOP_SIGNOFF=$(BUILD)/signoff/ctp_top_eco14 XPROP_TOP_NETLIST=$(ECO14_RESULTS)/6_final.v \
+  SIGNOFF_LEVELS="ctp_part ctp_top_eco14" CHECK_TOP_CONFIG=ctp_top_eco14
 
-.PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-top-eco-run signoff-checks
+.PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run signoff-top-eco-run signoff-top-eco14-run signoff-checks
 signoff:
 	$(MAKE) --no-print-directory final-part
-	$(MAKE) --no-print-directory -j 2 signoff-part-run layout-top-eco
-	$(MAKE) --no-print-directory signoff-top-eco-run
-	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory -j 2 signoff-part-run layout-top-eco14
+	$(MAKE) --no-print-directory signoff-top-eco14-run
+	$(MAKE) --no-print-directory signoff-checks $(ECO14_CHECK_VARS)
 
 # The 1.2 top, its check against the 1.2 manifest and the 1.3 patch, one
 # after the other
-.PHONY: layout-top-eco
+.PHONY: layout-top-eco layout-top-eco14
 layout-top-eco:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory final-top-eco eco-rtl synth-top-eco
+
+# The 1.3 top as above without its netlist, its check against the 1.3
+# manifest and the 1.4 patch
+layout-top-eco14:
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory final-top-eco eco-rtl
+	$(MAKE) --no-print-directory final-top-eco14 eco14-rtl synth-top-eco14
 
 signoff-part:
 	$(MAKE) --no-print-directory final-part
@@ -336,6 +411,11 @@ signoff-top-eco-run:
 	  --out $(BUILD)/signoff/ctp_top_eco 2>&1 | tee $(BUILD)/signoff-ctp_top_eco.log
 	tail -n 1 $(BUILD)/signoff-ctp_top_eco.log
 
+signoff-top-eco14-run:
+	signoff run signoff/ctp_top_eco14.toml -j $(SIGNOFF_THREADS) $(ECO14_SIGNOFF_VARS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/ctp_top_eco14 2>&1 | tee $(BUILD)/signoff-ctp_top_eco14.log
+	tail -n 1 $(BUILD)/signoff-ctp_top_eco14.log
+
 signoff-checks:
 	@mkdir -p $(BUILD)/checks
 	@failed=; for check in $(SIGNOFF_CHECKS); do \
@@ -358,22 +438,25 @@ signoff-checks:
 	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) project checks passed"
 
 # Release bars
-# After make signoff, on the same layouts: the partition's and the patched
+# After make signoff, on the same layouts: the partition's and the 1.4
 # top's whole sign-off with --release, in folders of their own, the
 # partition first so that the top reads the partition's release run.
 .PHONY: release-signoff
 release-signoff:
 	signoff run signoff/ctp_part.toml --release -j $(SIGNOFF_THREADS) $(PART_SIGNOFF_VARS) \
 	  --out $(BUILD)/signoff/ctp_part.release 2>&1 | tee $(BUILD)/release-ctp_part.log
-	signoff run signoff/ctp_top_eco.toml --release -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_VARS) \
+	signoff run signoff/ctp_top_eco14.toml --release -j $(SIGNOFF_THREADS) $(ECO14_SIGNOFF_VARS) \
 	  -D part_signoff=$(BUILD)/signoff/ctp_part.release \
-	  --out $(BUILD)/signoff/ctp_top_eco.release 2>&1 | tee $(BUILD)/release-ctp_top_eco.log
+	  --out $(BUILD)/signoff/ctp_top_eco14.release 2>&1 | tee $(BUILD)/release-ctp_top_eco14.log
 
-# Hand-off report of the partition and the patched top that make signoff
-# signed off
-.PHONY: handoff-report-eco
+# Hand-off report of the partition and the 1.3 top (handoff-report-eco) or
+# the 1.4 top that make signoff signed off
+.PHONY: handoff-report-eco handoff-report-eco14
 handoff-report-eco:
 	$(MAKE) --no-print-directory handoff-report $(ECO_CHECK_VARS)
+
+handoff-report-eco14:
+	$(MAKE) --no-print-directory handoff-report $(ECO14_CHECK_VARS)
 
 # Tool versions
 .PHONY: versions

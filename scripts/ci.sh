@@ -33,6 +33,8 @@ run_step "revision 1.3 runs failing on the 1.2 RTL" make "${make_args[@]}" rev13
 run_step "sign-off lock, design and bench of ctp_part" make "${make_args[@]}" signoff-ci-part
 run_step "sign-off lock, design, bench, mutants and coverage of ctp_top" make "${make_args[@]}" signoff-ci-top
 run_step "sign-off lock, design and bench of the revision 1.3 copy of ctp_top" make "${make_args[@]}" signoff-ci-eco
+run_step "revision 1.4 runs failing on the 1.3 RTL" make "${make_args[@]}" rev14-faults
+run_step "sign-off lock, design and bench of the revision 1.4 copy of ctp_top" make "${make_args[@]}" signoff-ci-eco14
 
 if [ ! -f flow/flow.mk ] || [ -z "$placed_netlist" ] || [ -z "$placed_stages" ]; then
   echo "ci: flow/flow.mk does not give FLOW_PART_PLACE, FLOW_PART_PLACED_NETLIST and FLOW_PART_PLACED_STAGES"
