@@ -152,7 +152,8 @@ def case_fringe_power():
 # a segment can end long before its last frame arrives.
 def case_early_frames():
     rng = np.random.RandomState(17)
-    segments, scene = fringe_segments(rng, [1.0, 1.0, 1.02, 0.98], linear_sweep(), (20,))
+    scales = [1.0, 1.0, 1.02, 0.98, 1.0, 1.01, 0.99, 1.03]
+    segments, scene = fringe_segments(rng, scales, linear_sweep(), (20,))
     table = [model.make_resamp(n * 59 // (FRAMES - 1), 0) for n in range(FRAMES)]
     return dict(seed=17, ctrl=model.CTRL_RESET, table=table, segments=segments, scene=None)
 
