@@ -186,6 +186,23 @@ eco-spares:
 	  --title 'Spares within reach of the revision 1.3 patch' \
 	  --layout 'the rebuilt 1.2 top, the layout that the revision 1.3 patch starts from,'
 
+# Spares within reach of the logic that revision 1.4 patches, listed from the
+# rebuilt 1.3 top before the patch is written
+ECO14_SPARES_DEF ?= $(CHECK_ECO_RESULTS)/6_final.def
+ECO14_SPARES_RECORD ?= runs/eco_spares_1_4.rst
+ECO14_SPARES_TARGETS = read_data=u_reg_bridge.read_hold* fail_flags=u_bist.fail* \
+  fail_select=_17052_,u_bist.done* release=_25028_,u_sequencer.release_stack*,u_sequencer.frames_written*7*
+
+.PHONY: eco14-spares
+eco14-spares:
+	@mkdir -p $(CHECKS)/eco14
+	python3 -B scripts/eco_spares.py --def $(ECO14_SPARES_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_RESULTS)/ctp_part.lef) \
+	  $(foreach target,$(ECO14_SPARES_TARGETS),--target '$(target)') \
+	  --out $(CHECKS)/eco14/spares_before.txt --record $(ECO14_SPARES_RECORD) --command eco14-spares \
+	  --title 'Spares within reach of the revision 1.4 patch' \
+	  --layout 'the rebuilt 1.3 top, the layout that the revision 1.4 patch starts from,'
+
 # IR drop of both levels at 1.25 times the workload power
 IR_PART_LAYOUT ?= $(CHECK_PART_RESULTS)/6_final.def
 IR_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/6_final.def
