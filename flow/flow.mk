@@ -459,7 +459,7 @@ eco-route-top: eco-base-check
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/stamps/finish; \
 	  cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb; \
 	  cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc; \
-	  ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) ECO_HELD_CELLS="$(ECO_HELD_CELLS)" $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
+	  ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) ECO_HELD_CELLS="$(ECO_HELD_CELLS)" ECO_NET_PREFIX=eco13_ $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
 	    RUN_LOG_NAME_STEM=6_0_eco > /dev/null || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }; \
 	  grep -q "^eco: written" $(ECO_LOGS)/6_0_eco.log || exit 1; \
 	  grep -E "^eco:|Number of violations|Total wire length" $(ECO_LOGS)/6_0_eco.log | tail -n 8; \
@@ -502,6 +502,73 @@ eco-faults:
 	  echo "eco-faults: the patch stage let the router move a wire at a held cell"; exit 1; fi
 	grep -m 1 'FLW-0970' $(ECO_FAULTS)/held_moved.log
 	@echo "eco-faults: held_moved caught"
+
+# Revision 1.4: metal-only patch of the 1.3 top
+# The patch starts from the routed and filled top of release 1.3, which must
+# carry the checksum of the 1.3 manifest, and runs the same patch stage as
+# 1.3 in a flow variant of its own. Cells that the patch places are listed
+# in the script; the stage stops on any other added cell.
+ECO14_VARIANT = eco14
+ECO14_SCRIPT = flow/ctp_top/eco_1_4.tcl
+ECO14_BASE_MANIFEST = runs/manifest_1_3.csv
+ECO14_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/ctp_top/$(ECO14_VARIANT)
+ECO14_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/ctp_top/$(ECO14_VARIANT)
+ECO14_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/ctp_top/$(ECO14_VARIANT)
+ECO14_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) FLOW_VARIANT=$(ECO14_VARIANT) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) PART_RESULTS=$(abspath $(PART_RESULTS))
+ECO14_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO14_SCRIPT) flow/common/eco_func.tcl \
+  flow/common/route_setup.tcl
+ECO14_FILL = $(call density_fill,$(ECO14_RESULTS),ctp_top,ctp_part,)
+
+.PHONY: eco14-base-check eco14-route-top eco14-finish-top final-top-eco14
+
+# Compare the rebuilt 1.3 top with the 1.3 manifest
+eco14-base-check: final-top-eco
+	@mkdir -p $(ECO14_RESULTS)
+	@for view in ctp_part/ctp_part.gds=$(PART_RESULTS)/6_final.gds ctp_top/ctp_top.gds=$(ECO_RESULTS)/6_final.gds; do \
+	  name=$${view%%=*}; file=$${view#*=}; \
+	  expected=$$(awk -F, -v name=$$name '$$1 == name {print $$3; exit}' $(ECO14_BASE_MANIFEST)); \
+	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
+	  if [ -z "$$expected" ]; then echo "FAIL eco14-base-check: $$name is not in $(ECO14_BASE_MANIFEST)"; exit 1; fi; \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "FAIL eco14-base-check: $$file is $$actual, release 1.3 has $$expected"; exit 1; fi; \
+	  echo "eco14-base-check: $$file is $$actual, equal to release 1.3's $$name"; \
+	done | tee $(ECO14_RESULTS)/base_check.txt
+
+# Patch and route
+eco14-route-top: eco14-base-check
+	@mkdir -p $(ECO14_RESULTS)/stamps $(ECO14_LOGS) $(ECO14_REPORTS)
+	@for input in $(ECO14_INPUTS); do sha256sum < $$input || exit 1; done > $(ECO14_RESULTS)/stamps/route.new
+	@if ! cmp -s $(ECO14_RESULTS)/stamps/route.new $(ECO14_RESULTS)/stamps/route || [ ! -f $(ECO14_RESULTS)/6_1_fill.odb ]; then \
+	  echo "flow: metal-only patch of the routed 1.3 top ($(ECO14_SCRIPT))"; \
+	  rm -f $(ECO14_RESULTS)/6_1_fill.odb $(ECO14_RESULTS)/stamps/finish; \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO14_RESULTS)/6_0_base.odb; \
+	  cp $(ECO_RESULTS)/6_final.sdc $(ECO14_RESULTS)/6_0_base.sdc; \
+	  ECO_SCRIPT=$(abspath $(ECO14_SCRIPT)) ECO_HELD_CELLS="$(ECO_HELD_CELLS)" ECO_NET_PREFIX=eco14_ $(ECO14_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_eco > /dev/null || { tail -n 20 $(ECO14_LOGS)/6_0_eco.log; exit 1; }; \
+	  grep -q "^eco: written" $(ECO14_LOGS)/6_0_eco.log || exit 1; \
+	  grep -E "^eco:|Number of violations|Total wire length" $(ECO14_LOGS)/6_0_eco.log | tail -n 8; \
+	  cp $(ECO14_RESULTS)/6_0_base.sdc $(ECO14_RESULTS)/6_1_fill.sdc; \
+	  cp $(ECO14_RESULTS)/6_0_base.sdc $(ECO14_RESULTS)/5_route.sdc; \
+	  mv $(ECO14_RESULTS)/stamps/route.new $(ECO14_RESULTS)/stamps/route; \
+	else rm -f $(ECO14_RESULTS)/stamps/route.new; fi
+
+# Final report, netlist, DEF and GDS of the 1.4 top
+eco14-finish-top: eco14-route-top $(PART_RESULTS)/6_final.gds
+	@if [ "$$(sha256sum < $(ECO14_RESULTS)/6_1_fill.odb)" != "$$(cat $(ECO14_RESULTS)/stamps/finish 2>/dev/null)" ] \
+	  || [ ! -f $(ECO14_RESULTS)/6_final.gds ]; then \
+	  echo "flow: final report and GDS of the 1.4 top"; \
+	  $(ECO14_ORFS) do-6_report do-6_final.sdc > $(ECO14_LOGS)/6_report_make.log 2>&1 || { tail -n 20 $(ECO14_LOGS)/6_report_make.log; exit 1; }; \
+	  $(ECO14_ORFS) do-gds > $(ECO14_LOGS)/6_gds_make.log 2>&1 || { tail -n 20 $(ECO14_LOGS)/6_gds_make.log; exit 1; }; \
+	  python3 -B flow/common/gds_records.py undate $(ECO14_RESULTS)/6_1_merged.gds; \
+	  $(ECO14_FILL) -rd output=$(ECO14_RESULTS)/6_final.fill.gds > $(ECO14_LOGS)/6_2_density_fill.log 2>&1 || exit 1; \
+	  mv $(ECO14_RESULTS)/6_final.fill.gds $(ECO14_RESULTS)/6_final.gds; \
+	  tail -n 12 $(ECO14_LOGS)/6_2_density_fill.log; \
+	  sha256sum < $(ECO14_RESULTS)/6_1_fill.odb > $(ECO14_RESULTS)/stamps/finish; \
+	fi
+
+final-top-eco14: eco14-finish-top
 
 TOP_IMAGE ?= doc/images/ctp_top_place.png
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.def

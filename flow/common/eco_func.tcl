@@ -43,7 +43,7 @@ proc eco_connect {inst_name pin_name net_name} {
   }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
-    if {![string match eco13_* $net_name]} {
+    if {![string match $::env(ECO_NET_PREFIX)* $net_name]} {
       utl::error FLW 963 "eco: no net $net_name"
     }
     set net [odb::dbNet_create $block $net_name]
