@@ -159,15 +159,15 @@ with the rails it takes every rail between two parallel Metal5 straps for
 an open channel and stops. After the grid, ``check_power_grid`` is run on
 both nets, and again on the placed design.
 
-The static IR limit is 2% at 1.25 times the workload power, which is 1.6%
-at the workload power itself. The drops of the partition and of the top
+The static IR limit is 2% at 1.25 times the power of the full-rate fringe
+workload, which is 1.6% at that power itself. The drops of the partition and of the top
 add, so the budget is split into 0.6% (7.2 mV at 1.2 V) inside the
 partition, from its TopMetal1 pins to the cell rails, and 1.0% (12 mV) at
 the top, from the supply taps to the partition pins. The partition share is
 the smaller one because its path is short. A VDD rail between two
 TopMetal1 straps of its net, 75.6 um apart, is fed from both ends. With the
-densest flop rows of the placed partition at the power estimate of the open
-items (about 0.6 uA per um of rail), its drop is i r L^2 / 8 = 0.6 uA/um x 0.31 ohm/um x (75.6 um)^2 / 8, about
+densest flop rows of the placed partition drawing about 0.6 uA per um of
+rail, its drop is i r L^2 / 8 = 0.6 uA/um x 0.31 ohm/um x (75.6 um)^2 / 8, about
 0.13 mV, and each via stack adds less than 0.1 mV. The pitch is therefore
 set by the via stacks' cost in routing tracks rather than by the drop.
 
@@ -930,32 +930,19 @@ pin failed the pin edge check.
 The global placement step also stops the flow on an untimed endpoint or an
 unclocked register (``check_setup``), on a constraint that named nothing
 when the constraints were read, and on an unconnected supply
-(``flow/common/place_gate.tcl``). At the top, the functional constraints
-bound ``scan_in`` by ``set_max_delay`` alone, so the 16 chain heads and the
-88 ``scan_in`` pins of the partitions read as untimed endpoints and the
-step stopped there. The top therefore runs this part of the gate in report
-mode (``PLACE_GATE = report``) until the constraints time those ports.
+(``flow/common/place_gate.tcl``). Both levels run it strict
+(``PLACE_GATE = strict``). At the top, the functional and BIST constraints
+time ``scan_in`` and ``scan_out`` with input and output delays of half the
+core cycle, so the chain heads and the partitions' ``scan_in`` pins are
+timed, and ``check_setup`` reports no untimed endpoint and no unclocked
+register there.
 
 Open items
 ----------
 
-- The top's own flops need at least 22 chains of at most 300 flops. With
-  16, the top's chains hold 403 and 404 flops and its chain length check
-  fails.
-- The top's untimed endpoints (above) are only reported.
 - The clock tree is rebuilt from scratch in every run and its latency and
   skew vary between runs (0.17 to 0.27 ns of skew). The top is balanced to
   the partition views of the same run.
-- Static IR drop has not been analyzed with the workload's activity. A
-  placement-stage analysis of the partition with a uniform activity of 25%
-  gave 0.3 mV on average and a worst 36.6 mV at
-  ``u_fft.g_stage[0].u_stage.u_advance_gate``, a clock gate that drives its
-  whole gated clock before the tree is built. On the first routed partition
-  sign-off read 0.17% on VDD and 0.23% on VSS at the workload's 53.2 mW,
-  within the partition's 0.6%, where the flow's own analysis at its default
-  activity read 0.65% and 0.76%. Sign-off read the top's drop from its ten
-  taps as 0.43% on VDD and 0.21% on VSS on run top-6, and ``make
-  ir-budget`` adds the levels to 0.79% and 0.45% at 1.25 times the power.
 - ``make place-top`` still takes the placed views when it runs before the
   partition is routed.
 - The floorplan check's chain rule is run on the placed design, before

@@ -81,9 +81,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_gate.tcl
-# The functional constraints bound the scan inputs by set_max_delay alone,
-# so the chain heads and the partitions' scan_in pins read as untimed.
-export PLACE_GATE = report
+export PLACE_GATE = strict
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # Scan enable and reset trees
