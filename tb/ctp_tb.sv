@@ -351,6 +351,51 @@ module ctp_tb;
     plan_beat = 0;
   endtask
 
+  // camera order of the stack release cases
+  // A depth beat of case segment k needs every frame that the table reads,
+  // so it may not leave before the camera has given the last beat of frame
+  // max(min(i + 1, 127)) of that segment. Each segment is reported once,
+  // and always printed, because the mismatches that usually follow would
+  // use up the printed errors.
+  int order_segments = 0;
+  int order_plan_base = 0;
+  int order_source_base = 0;
+  int order_frame = 0;
+  int order_beats = 0;
+  int order_reported = -1;
+
+  task automatic check_camera_order(int source_base, int plan_base, int segments, string what);
+    order_frame = 0;
+    for (int n = 0; n < FRAMES; n++) begin
+      int needed;
+      needed = resamp_memory[n][6:0] == 7'd127 ? 127 : int'(resamp_memory[n][6:0]) + 1;
+      if (needed > order_frame)
+        order_frame = needed;
+    end
+    order_beats = (order_frame + 1) * BEATS_PER_FRAME;
+    order_source_base = source_base;
+    order_plan_base = plan_base;
+    order_reported = -1;
+    order_segments = segments;
+    $display("[%0t] %s: no depth beat of a segment may leave before its camera beat %0d (end of frame %0d)", $time,
+             what, order_beats - 1, order_frame);
+  endtask
+
+  task automatic check_depth_order();
+    int index;
+    int accepted;
+    index = plan_index - order_plan_base;
+    if (order_segments == 0 || index < 0 || index >= order_segments || plan_index == order_reported)
+      return;
+    accepted = source_count - order_source_base - index * SEGMENT_BEATS;
+    if (accepted < order_beats) begin
+      order_reported = plan_index;
+      error_count++;
+      $display("[%0t] ERROR depth beat %0d of case segment %0d left with %0d camera beats of that segment accepted, before beat %0d (end of frame %0d)",
+               $time, plan_beat, index, accepted < 0 ? 0 : accepted, order_beats - 1, order_frame);
+    end
+  endtask
+
   always @(posedge core_clk) begin
     if (dep_valid === 1'b1 && dep_ready) begin
       int segment;
@@ -361,6 +406,7 @@ module ctp_tb;
         note_error($sformatf("depth beat %08h (last %0d) while no segment is expected", dep_data, dep_last));
       end else begin
         segment = plan_segment[plan_index];
+        check_depth_order();
         expected_last = plan_beat == SEGMENT_BEATS - 1;
         if (dep_last !== expected_last)
           note_error($sformatf("dep_last %0d on beat %0d of expected segment %0d", dep_last, plan_beat, plan_index));
@@ -1533,30 +1579,53 @@ module ctp_tb;
       note_error($sformatf("%s: %0d depth beats after the last segment", what, depth_beats - beats_before));
   endtask
 
-  // early_frames reads frames 0 to 60 only. The camera stops after beat
-  // 1,199 of segment 1 until all of segment 1 has left, then sends the rest
-  // of it and segments 2 and 3 at full rate.
+  // early_frames reads frames 0 to 60 only. The camera stops at beat 1,000
+  // of segment 1 until all of segment 1 has left, then sends the rest of it
+  // and segment 2, and stops again before beat 0 of segment 3 until segment 2
+  // has left and 3,000 more cycles have passed. Segments 3 to 7 follow at full
+  // rate, so that stack 1 takes three more segments after the stop.
   task automatic check_reads_ended_before_writes();
     int base;
     int done;
+    int beats_before;
     longint stop_cycle;
     start_case_from_reset("early_frames");
-    watchdog_cycles = cycle + case_segments * SEGMENT_BEATS + 30000;
+    watchdog_cycles = cycle + case_segments * SEGMENT_BEATS + 40000;
     base = source_count;
     done = segments_done;
-    source_limit = base + SEGMENT_BEATS + 1200;
     expect_all_checked(0, case_segments);
+    check_camera_order(base, done, case_segments, "early_frames");
+
+    // stop inside segment 1, after the frames that it reads
+    source_limit = base + SEGMENT_BEATS + 1000;
     wait_source(source_limit, 8000, "early_frames");
     stop_cycle = cycle;
     wait_segments(done + 2, 8000, "early_frames, segment 1 with the camera stopped");
-    $display("[%0t] cycle %0d: segment 1 left %0d cycles after the camera stopped at its beat 1,200", $time, cycle,
+    $display("[%0t] cycle %0d: segment 1 left %0d cycles after the camera stopped at its beat 1,000", $time, cycle,
              last_cycle[done + 1] - stop_cycle);
     wait_core(100);
     if (plan_index != done + 2 || plan_beat != 0)
       note_error("early_frames: depth beats of segment 2 left while the camera was stopped");
+
+    // stop before segment 3
+    source_limit = base + 3 * SEGMENT_BEATS;
+    wait_segments(done + 3, 2 * SEGMENT_BEATS + 8000, "early_frames, segment 2");
+    wait_source(source_limit, 1000, "early_frames, segment 2");
+    beats_before = depth_beats;
+    wait_core(3000);
+    $display("[%0t] cycle %0d: camera held before segment 3 for 3000 cycles after segment 2 left, %0d depth beats meanwhile",
+             $time, cycle, depth_beats - beats_before);
+    if (depth_beats != beats_before) begin
+      error_count++;
+      $display("[%0t] ERROR early_frames: %0d depth beats left while the camera was held before segment 3", $time,
+               depth_beats - beats_before);
+    end
+
+    // segments 3 to 7 at full rate
     source_limit = 32'h7fff_ffff;
-    wait_segments(done + case_segments, case_segments * SEGMENT_BEATS + 8000, "early_frames");
+    wait_segments(done + case_segments, (case_segments - 3) * SEGMENT_BEATS + 8000, "early_frames");
     expect_no_more_beats(3000, "early_frames");
+    order_segments = 0;
     $display("[%0t] case early_frames: %0d segments, each left once", $time, case_segments);
   endtask
 
@@ -1571,6 +1640,7 @@ module ctp_tb;
     done = segments_done;
     source_interval = 8;
     expect_all_checked(0, case_segments);
+    check_camera_order(base, done, case_segments, "middle_frames");
     for (int s = 0; s < case_segments; s++) begin
       wait_segments(done + s + 1, 8 * SEGMENT_BEATS + 8000, "middle_frames");
       $display("[%0t] cycle %0d: segment %0d left with the camera at beat %0d of segment %0d", $time, cycle, s,
@@ -1578,6 +1648,7 @@ module ctp_tb;
     end
     source_interval = 1;
     expect_no_more_beats(3000, "middle_frames");
+    order_segments = 0;
     $display("[%0t] case middle_frames: %0d segments at one camera beat in 8 cycles, each left once", $time,
              case_segments);
   endtask
