@@ -14,9 +14,10 @@ rev14-faults sim-eco14-all: KIT_MODELS := $(REV14_MODELS)
 # Show the 1.4 checks failing on the 1.3 RTL
 # Each run must fail on its own check: core_reset on a read that a core
 # reset turned into OKAY with 0, bist_fault on BIST_STATUS showing the
-# failed memories as passed, and pause on the sequencer's assertion that
-# no frame is written into a stack that already counts 128, whose source
-# line the log names. The bench's own checks of the pause run pass there.
+# failed memories as passed, and pause on a depth segment that left before
+# the camera had sent the frames that it reads. The pause run may also
+# stop on the sequencer's assertion that no frame is written into a stack
+# that already counts 128, but only after the bench's own error line.
 rev14-faults: $(BUILD)/lists/bench_eco.f
 	@mkdir -p $(REV14_FAULTS)
 	@echo "rev14-faults: +test=core_reset +revision=1.4 on the 1.3 RTL, seed $(SEED)"
@@ -32,7 +33,9 @@ rev14-faults: $(BUILD)/lists/bench_eco.f
 	@echo "rev14-faults: +test=pause +revision=1.4 on the 1.3 RTL, seed $(SEED)"
 	@if $(call simulate,pause +revision=1.4,$(BUILD)/lists/bench_eco.f,$(REV14_FAULTS)/pause.log); then \
 	  tail -n 1 $(REV14_FAULTS)/pause.log; echo "rev14-faults: the pause run passed on the 1.3 RTL"; exit 1; fi
-	grep -m 2 -E 'ctp_sequencer\.sv:[0-9]+' $(REV14_FAULTS)/pause.log
+	grep -m 3 -E "ERROR depth beat [0-9]+ of case segment [0-9]+ left with [0-9]+ camera beats of that segment accepted, before beat [0-9]+" $(REV14_FAULTS)/pause.log
+	grep -m 1 -E "ERROR early_frames: [0-9]+ depth beats left while the camera was held before segment 3" $(REV14_FAULTS)/pause.log
+	grep -m 2 -E '^BENCH FAIL: pause|ctp_sequencer\.sv:[0-9]+' $(REV14_FAULTS)/pause.log
 	@echo "rev14-faults: all three 1.4 runs fail on the 1.3 RTL"
 
 # Run the 1.4 runs on the 1.4 RTL: name, plusargs
