@@ -56,6 +56,13 @@ bg_hold           2        identity                                     0x000000
 raw               3        identity                                     one for each RAW (revision 1.3) set and cleared in mid-frame in
                                                                         frame        both directions with BG_EN 1 and 0, BG_EN changed
                                                                                      inside a RAW frame, a whole RAW segment
+fringe_power      8        sweep of fringe_resampled squeezed into      0x00000041   power workload at full rate, the interpolation
+                           positions 0.5 to 126.5, every entry with                  multiplier working on every command
+                           w > 0 and i <= 126
+early_frames      8        i = floor(59 n / 127), w = 0, so frames 0    0x00000041   stack release (revision 1.4) after reads that end
+                           to 60 are read                                            long before the last frame of their segment
+middle_frames     3        smooth map from position 5.0 to 99.75, so    0x00000041   stack release (revision 1.4) with a slow camera
+                           samples 5 to 100 are read
 ================= ======== ============================================ ============ ===================================================
 
 The fringe cases model a swept source. The source spectrum is a Gaussian
@@ -125,13 +132,17 @@ extremes          8,192        8,192        7,168          3,072         64     
 random_table      3            5            6,191          0             0                not applicable
 bg_hold           13           52           2,844          0             0                64 of 64
 raw               21           78           2,587          0             0                64 of 64
+fringe_power      107          409          7,163          0             0                59 of 64
+early_frames      53           205          6,817          0             0                not applicable
+middle_frames     19           73           3,760          0             0                not applicable
 ================= ============ ============ ============== ============= ================ ============
 
 A peak is missed where the second reflector of a pixel is drawn as strong as
 its main one (pixel 45 of fringe_identity, pixel 3 of fringe_resampled), and
 in fringe_resampled where a main reflector at bin 44 to 56 loses height to
 the linear interpolation (pixels 15, 24 and 45). The testbench compares
-every beat exactly, so these misses concern the scene, not the check.
+every beat exactly, so these misses concern the scene, not the check. The
+five misses of fringe_power were not examined.
 
 Regenerating
 ------------
