@@ -388,11 +388,15 @@ Revision 1.4
   table written over AHB, ``dep_ready`` high and the depth stream checked
   against the model:
 
-  - early_frames (four segments) has RESAMP[n] = (floor(59n/127), 0), so
+  - early_frames (eight segments) has RESAMP[n] = (floor(59n/127), 0), so
     it reads frames 0 to 60 only. The camera sends segment 0 and beats 0 to
-    1,199 of segment 1 at full rate and stops until segment 1 has left
-    (no beat of segment 2 may leave meanwhile), then sends the rest of
-    segment 1 and segments 2 and 3 at full rate.
+    999 of segment 1 (frames 0 to 61 and half of frame 62) at full rate and
+    stops until segment 1 has left. No beat of segment 2 may leave
+    meanwhile. The camera then sends the rest of segment 1 and all of
+    segment 2, and is held before beat 0 of segment 3 until segment 2 has
+    left and 3,000 more cycles have passed, in which no depth beat may
+    leave. Segments 3 to 7 follow at full rate, so the stack that held
+    segment 1 takes segments 3, 5 and 7 after the stop.
   - middle_frames (three segments) has a smooth table from position 5.0
     to 99.75 (i from 5 to 99, so samples 5 to 100 are read). The camera
     offers one beat every eighth cycle.
@@ -401,14 +405,28 @@ Revision 1.4
   leave in the 3,000 cycles after the last one, and no assertion of the
   design may fire (one that fires fails the run).
 
+  Both cases also check the order of the two streams. Every pair issues
+  commands for all 128 table entries, and every FFT output of a pair needs
+  all of them, so no depth beat of case segment k may be taken before the
+  camera beat that ends frame F of segment k has been accepted, where F is
+  the largest min(i + 1, 127) of the table (frame 60, beat 975, in
+  early_frames and frame 100, beat 1,615, in middle_frames). The bound is
+  the same for every pair of a segment, because every pair uses the same
+  table. The first beat of each segment that breaks it is reported, always
+  printed, as ``ERROR depth beat B of case segment K left with N camera
+  beats of that segment accepted``.
+
   ``make sim-eco14 RUN=NAME`` runs the bench on the 1.4 copy with
   ``+revision=1.4``. ``make rev14-faults`` runs core_reset, bist_fault
   (with the faults of macros 12 and 9) and pause with ``+revision=1.4`` on
   the 1.3 copy and passes only if each fails on its own check: core_reset
   on a read that ended OKAY with 0, bist_fault on BIST_STATUS captured as
-  done and pass with no flag, and pause on the sequencer's assertion that
-  no frame is written into a stack that already counts 128 frames, which
-  the log names by its source line. ``make sim-eco14-all`` runs those
+  done and pass with no flag, and pause on a depth segment of early_frames
+  taken before its frames were sent and on depth beats during the hold
+  before segment 3. The pause run must end with ``BENCH FAIL`` or with
+  the sequencer's assertion that no frame is written into a stack that
+  already counts 128 frames, which fires later in that run and stops it
+  in Verilator. ``make sim-eco14-all`` runs those
   three and the power workload on the 1.4 copy. Both targets take the
   project's memory models in place of the kit's, so that bist_fault can
   plant its faults, and both live in ``tb/rev14.mk``. The results are
@@ -792,10 +810,16 @@ What is not checked
   netlists of part-3 and top-6, where the idle run measured the same
   distances as on the RTL. The Verilator and simulator figures above are
   for the RTL only.
-- On the 1.3 RTL both stack release cases still leave every depth beat
-  bit-exact. The bench's own checks of the pause run do not fail there, and
-  only the sequencer's assertion does, so a stack released early in a
-  design without that assertion would pass these two cases.
+- The order check takes the camera beat that ends frame F as its bound.
+  It adds neither ``WRITE_SETTLE`` nor any pipeline latency, so a depth
+  beat that leaves only a little too early passes it, and a beat that
+  leaves late enough but from a stale stack is caught only by the data
+  comparison. The check runs in the two stack release cases alone, and
+  only early_frames fails on the 1.3 RTL by the bench's own checks. middle_frames still leaves every depth beat bit-exact there,
+  and its failure on that RTL is the sequencer's assertion alone. A probe
+  of the sequencer in a copy outside the repository showed why: the pair
+  that runs ahead of the camera waits inside the pair, is aborted, and is
+  issued again only once the stack's frame count reads 128.
 - The reads met by a core reset assert the reset 0.4 core period into a
   core cycle only, and only after a read (no write) of CTRL and BG[77].
   The BIST_STATUS captures step the reset by two core cycles, around a
