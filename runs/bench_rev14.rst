@@ -89,9 +89,85 @@ In Verilator the assertion stops the pause run at 168,091 ns
 (``ctp_sequencer.sv:203``, then ``$stop``), as it would in sign-off. The
 simulator reports it, finishes the run and exits with an error after
 ``BENCH PASS``. In both stack release cases the depth data on the 1.3 RTL
-stayed bit-exact, so the failure there is the design's assertion alone and
-not a check of the bench. ``rev14-faults`` therefore requires the run to
-fail and the log to name the sequencer's source line.
+stayed bit-exact, so the failure there was the design's assertion alone and
+not a check of the bench. The next section makes the bench's own checks
+fail there.
+
+Stack release by the bench's own checks
+---------------------------------------
+
+On the 1.3 RTL a stack is freed once the last read of its segment has
+passed the bank stage, even while frames of that segment are still to
+come. Those frames then count toward the next segment in the stack, whose
+reads can run ahead of the camera and take the stack's older contents.
+The first early_frames case did not show it in the depth data. Its camera
+stopped at beat 1,200 of segment 1, which left 53 frames to count toward
+segment 3, fewer than the 61 frames (0 to 60) that its table reads, and
+segment 3 arrived at full rate, so its reads never overtook the camera.
+A copy of the 1.3 RTL with the sequencer's assertion removed, outside the
+repository, passed the pause run of the bench of ``0a72e05`` with 0
+mismatches.
+
+The bench of ``af5a3d6`` changes three things, all under
+``+revision=1.4`` alone:
+
+- early_frames has eight segments (the first four as before). The camera
+  now stops at beat 1,000 of segment 1, so 66 frames arrive after the
+  reads of segment 1 have ended, and it is held before beat 0 of segment 3
+  until segment 2 has left and 3,000 more cycles have passed. No depth
+  beat may leave during that hold.
+- In both stack release cases no depth beat of a case segment may leave
+  before the camera has given the beat that ends the last frame that the
+  table reads (beat 975 in early_frames, 1,615 in middle_frames). Each
+  segment that breaks this is reported once, and the line is printed even
+  after the first 30 errors.
+- ``rev14-faults`` requires both new error lines in the pause log, and
+  ``BENCH FAIL`` or the sequencer's assertion after them.
+
+On the 1.3 copy (``make -f Makefile -f tb/rev14.mk rev14-faults``, which
+passed in 7.8 s for its three runs), the pause run now fails on the
+bench's own checks first, and the assertion follows at 670,273 ns in
+middle_frames:
+
+::
+
+  [169947.0 ns] ERROR depth beat 0 of case segment 3 left with 0 camera beats of that segment accepted, before beat 975 (end of frame 60)
+  [169947.0 ns] ERROR segment 3 beat 0 (pair 0 bin 0 partition 0): dep_data 117f108f, expected 0f1c0e32
+  [191373.0 ns] ERROR early_frames: 2048 depth beats left while the camera was held before segment 3
+  [229869.0 ns] ERROR depth beat 0 of case segment 5 left with 1 camera beats of that segment accepted, before beat 975 (end of frame 60)
+  [279070.0 ns] ERROR depth beat 0 of case segment 7 left with 1 camera beats of that segment accepted, before beat 975 (end of frame 60)
+  ERROR: build/eco/rtl/ctp_sequencer.sv:203: [ProcAssertFail] concurrent assertion failed
+  BENCH FAIL: pause, 6137 errors
+
+The beats that left for segment 3 during the hold are the depth data of
+segment 1 (``117f108f`` is beat 0 of case segment 1). After that, each
+segment of that stack left one segment late: segment 5 carried segment
+3's data and segment 7 that of segment 5, so 6,133 of the 8,192 beats of
+segments 3, 5 and 7 mismatched. The copy without the assertion gave the
+same error lines and ``BENCH FAIL: pause, 6137 errors``. In Verilator the
+1.3 copy printed the same four error lines and then stopped on the
+assertion at 670,273 ns.
+
+====================================== ============================ =================================
+pause run, ``+revision=1.4``           bench of ``0a72e05``         bench of ``af5a3d6``
+====================================== ============================ =================================
+1.3 copy                               assertion at 168,091 ns,     4 bench error lines from
+                                       bench checks pass            169,947 ns, then the assertion
+1.3 copy without the assertion         ``BENCH PASS``, 0 mismatches ``BENCH FAIL``, 6,133 mismatches
+1.4 copy                               ``BENCH PASS``               ``BENCH PASS``
+Verilator seconds on the 1.4 copy      3.61                         4.20
+simulated time                         584 us                       675 us
+====================================== ============================ =================================
+
+On the 1.4 copy early_frames printed ``segment 1 left 2340 cycles after
+the camera stopped at its beat 1,000`` and ``camera held before segment 3
+for 3000 cycles after segment 2 left, 0 depth beats meanwhile``.
+``make sim-eco14 RUN=pause`` passed in 3.5 s and ``make sim-eco14-all``
+in 9.0 s. The twelve runs of the 1.4 list took 18.8 s in Verilator (pause
+4.20 s, the others within 0.4 s of the table below). The twelve runs of the
+1.2 list on the 1.2 RTL and of the 1.3 list on the 1.3 copy gave logs
+identical to those of the bench before the change, apart from Verilator's
+own time lines, and so did the eleven other runs of the 1.4 list.
 
 Runs on the 1.2 RTL and the sign-off lists
 ------------------------------------------
@@ -147,7 +223,15 @@ What was not run
 
 - No gate-level run, mutants or coverage of the 1.4 checks, and no
   sign-off of the 1.4 copy beyond lock, design and bench.
-- The bench's own checks do not catch the stack release fault of the 1.3
-  RTL (only the design's assertion does), and no stimulus was found here
-  that shows it in the depth data.
+- middle_frames still passes the bench's own checks on the 1.3 RTL and
+  fails there only on the design's assertion. The pair that runs ahead of
+  the camera in that case waits inside the pair and is aborted, and it is
+  issued again only once the frame count reads 128, so its data stay
+  right (seen with a probe of the sequencer in a copy outside the
+  repository).
+- The order check bounds a segment by the end of the last frame that its
+  table reads. It leaves out ``WRITE_SETTLE`` and the pipeline latency, so
+  a segment that leaves only a little too early passes it.
+- The new checks were not run under sign-off's bench check, on a netlist,
+  or with other seeds.
 - One seed per run, nominal clock periods only.
