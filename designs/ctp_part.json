@@ -56,7 +56,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +case=fringe_power",
       "+test=backpressure",
       "+test=tables",
       "+test=core_reset",

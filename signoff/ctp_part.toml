@@ -10,6 +10,14 @@ synth = "$synthesis/netlist.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Power comes from the full-rate fringe workload, whose resampling table has
+# non-zero weights, over its steady-state segments (the window that the run
+# prints).
+[power]
+workload = "+test=workload +case=fringe_power"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctp_part.func.sdc"]
