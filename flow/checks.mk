@@ -203,6 +203,19 @@ eco14-spares:
 	  --title 'Spares within reach of the revision 1.4 patch' \
 	  --layout 'the rebuilt 1.3 top, the layout that the revision 1.4 patch starts from,'
 
+# Slack at the endpoints that the revision 1.4 patch reaches, from the
+# timing tables of a sign-off run of the 1.3 top and one of the 1.4 top
+ECO14_TIMING_BEFORE ?= $(CHECK_SIGNOFF)/ctp_top_eco
+ECO14_TIMING_AFTER ?= $(CHECK_SIGNOFF)/ctp_top_eco14
+ECO14_TIMING_GROUPS = read_hold='u_reg_bridge.read_hold*' fail='u_bist.fail*' release='u_sequencer.release_*' \
+  stack='u_sequencer.stack_busy*' written='u_sequencer.frames_written*' all='*'
+
+.PHONY: eco14-timing
+eco14-timing:
+	python3 -B scripts/eco_timing.py --before $(ECO14_TIMING_BEFORE) --after $(ECO14_TIMING_AFTER) \
+	  $(addprefix --endpoint ,$(ECO14_TIMING_GROUPS)) --mode func --mode bist --mode shift \
+	  --corner slow_1p08V_125C --corner fast_1p32V_m40C
+
 # IR drop of both levels at 1.25 times the workload power
 IR_PART_LAYOUT ?= $(CHECK_PART_RESULTS)/6_final.def
 IR_TOP_LAYOUT ?= $(CHECK_TOP_RESULTS)/6_final.def

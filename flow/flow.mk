@@ -368,7 +368,7 @@ final-top: gds-top
 
 # Write each level's final GDS a second time from the same merged GDS and
 # DEF, and compare the two by sha256
-.PHONY: gds-repeat gds-repeat-part gds-repeat-top gds-repeat-top-eco gds-repeat-faults
+.PHONY: gds-repeat gds-repeat-part gds-repeat-top gds-repeat-top-eco gds-repeat-top-eco14 gds-repeat-faults
 GDS_REPEAT_PART_REFERENCE ?= $(PART_RESULTS)/6_final.gds
 GDS_REPEAT_TOP_REFERENCE ?= $(TOP_RESULTS)/6_final.gds
 
@@ -382,7 +382,7 @@ define repeat_gds
 	@rm -f $(2)/6_final.repeat.gds
 endef
 
-gds-repeat: gds-repeat-part gds-repeat-top gds-repeat-top-eco
+gds-repeat: gds-repeat-part gds-repeat-top gds-repeat-top-eco gds-repeat-top-eco14
 
 gds-repeat-part:
 	$(call repeat_gds,$(PART_FILL),$(PART_RESULTS),$(PART_LOGS),$(GDS_REPEAT_PART_REFERENCE))
@@ -393,6 +393,10 @@ gds-repeat-top:
 GDS_REPEAT_TOP_ECO_REFERENCE ?= $(ECO_RESULTS)/6_final.gds
 gds-repeat-top-eco:
 	$(call repeat_gds,$(ECO_FILL),$(ECO_RESULTS),$(ECO_LOGS),$(GDS_REPEAT_TOP_ECO_REFERENCE))
+
+GDS_REPEAT_TOP_ECO14_REFERENCE ?= $(ECO14_RESULTS)/6_final.gds
+gds-repeat-top-eco14:
+	$(call repeat_gds,$(ECO14_FILL),$(ECO14_RESULTS),$(ECO14_LOGS),$(GDS_REPEAT_TOP_ECO14_REFERENCE))
 
 # Show that the comparison fails on a dated GDS
 # The copy of the partition's GDS gets the year 2026 in the modification
@@ -609,6 +613,18 @@ eco-picture:
 	  --def $(ECO_RESULTS)/6_final.def --base-def $(TOP_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(PART_LEFS) $(PART_RESULTS)/ctp_part.lef) $(addprefix --crop ,$(ECO_IMAGE_CROPS)) \
 	  --title 'ctp_top revision 1.3, flow variant $(ECO_VARIANT) against the 1.2 base (make eco-picture)' --out $(ECO_IMAGE)
+
+# Picture of the revision 1.4 patch along the spine, with the used spares by
+# group: the sequencer's release, the read data and the BIST_FAIL decode, and
+# the done buffers and fail flags to the east
+.PHONY: eco14-picture
+ECO14_IMAGE ?= doc/images/ctp_top_eco_1_4.png
+ECO14_IMAGE_CROPS = 1280,0,1440,200 2820,0,3560,200 3580,0,4400,200
+eco14-picture:
+	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the layout viewer's module)) -B scripts/eco_picture.py \
+	  --def $(ECO14_RESULTS)/6_final.def --base-def $(ECO_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PART_LEFS) $(PART_RESULTS)/ctp_part.lef) $(addprefix --crop ,$(ECO14_IMAGE_CROPS)) \
+	  --title 'ctp_top revision 1.4, flow variant $(ECO14_VARIANT) against the 1.3 top (make eco14-picture)' --out $(ECO14_IMAGE)
 
 # Maps of the cells of global routing over their capacity, after the last
 # global route of each level

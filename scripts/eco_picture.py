@@ -26,7 +26,7 @@ STYLES = {
 LEGEND = [
     ("used", "used spare cell, its group framed and numbered"),
     ("spare", "unused spare cell"),
-    ("patched", "cell of 1.2 with a patched pin"),
+    ("patched", "cell of the base layout with a patched pin"),
     ("wire", "wiring of the patched nets"),
     ("cell", "other cell"),
 ]
