@@ -19,8 +19,9 @@ Generated files: ``manifest_1_2.csv`` and ``manifest_1_3.csv`` are copies
 of the ``build/views/MANIFEST.csv`` that ``make views``
 (``flow/common/views_manifest.py``) wrote at commits ``8fa2444`` and
 ``42e46bf``; ``signoff.csv`` holds the figures that sign-off's
-``--record`` wrote, at commit ``8fa2444`` for ``ctp_part`` and
-``ctp_top`` and in run eco-12 for ``ctp_top_eco``.
+``--record`` wrote, at commit ``8fa2444`` for ``ctp_top``, in run eco-12
+for ``ctp_top_eco`` and in runs part-14a and eco-14a for ``ctp_part`` and
+``ctp_top_eco14``.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +496,23 @@ of the ``build/views/MANIFEST.csv`` that ``make views``
      - 0
      - \-
      - eco_1_3.rst
+   * - part-14a
+     - ctp_part
+     - sign-off of the rebuilt part-11 layout with power from the fringe_power workload's steady-state window, --record on the development build with the configuration of 0002d34 (59.00 mW, IR 0.116% and 0.117%): PASS, 29 checks
+     - +0.800 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 668,565
+     - eco_1_4.rst
+   * - eco-14a
+     - ctp_top
+     - revision 1.4 patch of the rebuilt eco-13 top, --record on the development build at 18948d1: PASS of ctp_top_eco14, 31 checks (264.08 mW, IR 0.507% and 0.401%)
+     - +0.091 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - eco_1_4.rst

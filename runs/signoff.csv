@@ -1,4 +1,6 @@
 name,figure,value
+ctp_part,bench_power_from_ns,44463
+ctp_part,bench_power_to_ns,119853
 ctp_part,bench_segment_cycles,2048
 ctp_part,cell_area_um2,668565
 ctp_part,core_area_um2,1.74836e+06
@@ -7,7 +9,7 @@ ctp_part,excepted_endpoints,0
 ctp_part,exceptions,6
 ctp_part,hold_slack_ns,0.092059
 ctp_part,period_ns,7.142
-ctp_part,power_mw,52.0196
+ctp_part,power_mw,59.0029
 ctp_part,setup_slack_ns,0.799636
 ctp_part,synth_cells,27691
 ctp_part,timed_endpoints,46631
@@ -40,3 +42,19 @@ ctp_top_eco,setup_slack_ns,0.091247
 ctp_top_eco,synth_cells,20127
 ctp_top_eco,timed_endpoints,58900
 ctp_top_eco,wire_length_um,3.61639e+06
+ctp_top_eco14,bench_power_from_ns,44463
+ctp_top_eco14,bench_power_to_ns,119853
+ctp_top_eco14,bench_segment_cycles,2048
+ctp_top_eco14,cell_area_um2,673899
+ctp_top_eco14,core_area_um2,8.43021e+06
+ctp_top_eco14,die_area_um2,8.59113e+06
+ctp_top_eco14,excepted_endpoints,16928
+ctp_top_eco14,exceptions,23
+ctp_top_eco14,hold_slack_ns,0.130049
+ctp_top_eco14,max_delays_ns,7.142
+ctp_top_eco14,period_ns,7.142
+ctp_top_eco14,power_mw,264.081
+ctp_top_eco14,setup_slack_ns,0.091283
+ctp_top_eco14,synth_cells,20144
+ctp_top_eco14,timed_endpoints,58796
+ctp_top_eco14,wire_length_um,3.61881e+06
