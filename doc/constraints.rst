@@ -228,13 +228,14 @@ qualifies it passes a synchronizer:
   acknowledge returns. The core reads them only in the register bridge's
   access state, which the bridge enters behind the synchronized request.
 - The register bridge loads ``read_hold`` on the edge that raises
-  ``acknowledge`` and holds it until the next access. The slave loads
-  ``ahb_hrdata`` from it only behind the synchronized acknowledge.
+  ``acknowledge`` and holds it until the next access completes. The slave
+  loads ``ahb_hrdata`` from it only behind the synchronized acknowledge.
 - The BIST controller loads ``fail`` only on the edge that sets ``done``.
   The TAP captures the flags only while the synchronized ``done`` is high.
 
-A core reset clears ``read_hold``, ``done`` and ``fail`` asynchronously, so
-the data stands still as described only between core resets.
+``read_hold`` and ``fail`` have no reset, so a core reset, which clears
+``acknowledge`` and ``done`` at once while the far side may still see them
+set for two edges, leaves the data standing still.
 
 A synchronized strobe reaches the logic that acts on it at least two edges
 of the capturing clock after it is launched. A bound of one core cycle

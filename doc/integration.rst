@@ -285,7 +285,9 @@ core           Clears both tables (background to 0, resampling to i = n, w = 0),
                BIST request that had reached the core. ``cam_ready`` and ``dep_valid``
                are low during the reset. After the release the block discards camera
                beats until one arrives with ``cam_first``. An AHB access during the
-               reset ends with ERROR and no effect.
+               reset ends with ERROR and no effect, or OKAY with the value before the
+               reset if the core had already answered it. The BIST fail flags keep
+               their value, and BIST_FAIL reads 0 until the next run completes.
 fabric         Returns the AHB slave to idle. The core keeps running. An access whose
                request had reached the core completes exactly as issued or not at all,
                never as a partial write.
@@ -394,7 +396,8 @@ integration. To run the test, load BIST_CTRL with 1. The block finishes
 the segment in progress, holds ``cam_ready`` low, runs the test and
 clears its datapath, and then expects the next segment to start with
 ``cam_first``. Poll BIST_STATUS until done is set, then read pass and the
-fail flags. A new test needs the request to fall and rise again, and a TAP
+fail flags. BIST_STATUS and the AHB register BIST_FAIL show the fail flags
+only while done is set and read 0 otherwise, also around a core reset. A new test needs the request to fall and rise again, and a TAP
 reset or a core reset aborts a running test. The steps of a test are
 given in *Top-level design*, section BIST. In the bist run of the
 testbench, requested in mid-segment, ``BIST_BUSY`` stayed high for about

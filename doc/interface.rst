@@ -101,6 +101,7 @@ address         name       access fields
                                   BIST_DONE is cleared when a request is taken
                                   and set when a run completes
 0x008           BIST_FAIL  RO     [19:0] fail flag of macro m of partition p at bit 5p+m
+                                  while BIST_DONE is set, 0 while it is clear
 0x200 + 4n      BG[n]      RW     [14:0] background entry n (12.3), n = 0 to 127
 0x400 + 4n      RESAMP[n]  RW     [6:0] index i, [15:8] weight w, n = 0 to 127
 =============== ========== ====== ====================================================
@@ -112,7 +113,9 @@ bit reads as zero and ignores writes.
 
 The registers and tables live in the core domain and are reset by
 ``core_rst_n`` only: BG to 0, RESAMP[n] to i = n and w = 0, CTRL and STATUS
-to their reset values. Macro m of a partition is 0 and 1 for stack 0 banks 0
+to their reset values. The fail flags behind BIST_FAIL keep their value
+over a core reset, and BIST_FAIL reads 0 after it because BIST_DONE is
+clear. Macro m of a partition is 0 and 1 for stack 0 banks 0
 and 1, 2 and 3 for stack 1 banks 0 and 1, and 4 for the reorder buffer.
 
 Meeting requests
@@ -143,7 +146,9 @@ AHB write to BG[k] during a RAW frame k         the entry takes the AHB value; a
                                                 entry is never updated
 CTRL write that reaches the core in the cycle   the frame uses RAW as it was before the write;
 of a frame's first beat                         the new value acts from the next frame
-AHB access during a core reset                  ERROR, no effect
+AHB access during a core reset                  ERROR, no effect; a read that the core had
+                                                answered before the reset may instead end
+                                                OKAY with the value before the reset
 AHB access in the first cycles after a core     ERROR with no effect while the fabric side
 reset ends                                      still sees the reset (up to 4 ``fab_clk``
                                                 cycles), otherwise OKAY with its effect; the

@@ -49,6 +49,9 @@ commit      change                                           reason
 ``7145176`` revision 1.3 is a patch (``eco/rtl.patch``)      specification revision 1.3
             that ``make eco-rtl`` applies to a copy of the
             RTL; ``rtl/`` stays as released in 1.2
+``e943bd8`` revision 1.4 is a second patch                   three faults found against this
+            (``eco/rtl_1_4.patch``) that ``make eco14-rtl``  specification, each with a bench run
+            applies to a copy of the 1.3 copy                that fails on 1.3 (revision 1.4)
 =========== ================================================ =====================================
 
 Revision 1.3
@@ -73,6 +76,26 @@ With RAW clear, a 1.3 block gives the same depth stream and background
 table as 1.2. The 1.3 RTL is built from the released RTL by the patch in
 the RTL freeze table above, and the testbench checks 1.3 when it is given
 ``+revision=1.3``.
+
+Revision 1.4
+------------
+
+Revision 1.4 repairs three faults of 1.3 and adds nothing. IDCODE and the
+registers stay as in 1.3.
+
+- A register read that a core reset meets after the core has answered
+  ends OKAY with the value that the register held before the reset. The
+  held read data have no reset, so a core reset never changes data that
+  the fabric side may already take.
+- The BIST fail flags have no reset either, so BIST_STATUS captured around
+  a core reset shows the state before or after it. ``BIST_FAIL`` and
+  BIST_STATUS show the flags only while ``BIST_DONE`` is set and read 0
+  otherwise (see BIST).
+- A stack is released only once its segment is both read and completely
+  written, so a segment that leaves before its last beats arrive no longer
+  frees its stack early (see Writes).
+
+The testbench checks 1.4 when it is given ``+revision=1.4``.
 
 Sizing parameter
 ----------------
@@ -277,7 +300,7 @@ in each free cycle) together with the difference between the write and read
 command paths. It is derived in *Top-level design*.
 
 A stack is free for segment m + 2 once the last read command of segment m
-has passed the bank stage.
+has passed the bank stage and all 128 frames of segment m are written.
 
 Reads
 ~~~~~
@@ -353,7 +376,9 @@ Core reset (``core_rst_n`` alone)
   After the release the block accepts and discards camera beats until one
   arrives with ``cam_first`` set, which it takes as beat 0 of a segment.
   An AHB access during a core reset ends with an ERROR response and has no
-  effect.
+  effect. A read that the core had already answered when the reset came
+  ends OKAY with the value before the reset. The BIST fail flags keep their
+  value, and ``BIST_FAIL`` reads 0 until a run completes.
 
 Fabric reset (``fab_rst_n`` alone)
   Returns the AHB slave to idle. The core keeps running. An access whose
@@ -376,7 +401,10 @@ A March C- test runs over all 20 macros at once at 140 MHz:
 up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0). The
 single-port banks are written and read through port A, the reorder buffers
 are written through port A and read through port B. Each partition compares
-its own five macros and keeps a sticky fail flag for each.
+its own five macros and keeps a sticky fail flag for each. The top latches
+the 20 flags as a run completes and keeps them over a core reset.
+``BIST_FAIL`` and the TAP's BIST_STATUS show them only while ``BIST_DONE``
+is set, and read 0 otherwise.
 
 A BIST request from the TAP is acted on at the next segment boundary. The
 camera input keeps accepting beats until the segment in progress is

@@ -245,9 +245,12 @@ Stack release
 
 When the last command of pair 7 of a segment is decided (cycle r), its bank
 address is in the partition's address register in cycle r+4. The stack is
-released in cycle r+5: it is marked free from cycle r+6 and its frame count
-returns to 0. Beat 0 of the segment two later can pass the gate from cycle
-r+7. A stack becomes busy when beat 0 of a segment passes the gate.
+released in cycle r+5, or in the first cycle after that in which its frame
+count is 128, when reads that do not need the last frames have run ahead of
+a slow or paused camera. It is marked free in the next cycle and its frame
+count returns to 0. Beat 0 of the segment two later can pass the gate one
+cycle after that. A stack becomes busy when beat 0 of a segment passes the
+gate.
 
 Merge and depth output
 ----------------------
@@ -280,7 +283,9 @@ handshake.
    registers (address, direction, ``hwdata[15:0]``) and raises the request.
 3. The core sees the request through a ``ctp_sync2``, performs the access in
    one cycle (a background read may wait one more cycle for the read port),
-   loads the read data into a held register and raises the acknowledge.
+   loads the read data into a held register and raises the acknowledge. The
+   held register has no reset, so a core reset that comes after the
+   acknowledge has risen cannot change the data that the slave takes.
 4. The slave sees the acknowledge through a ``ctp_sync2``, takes the read data,
    drops the request and ends the transfer with OKAY.
 5. The core sees the request low and drops the acknowledge.
@@ -322,7 +327,8 @@ reset alone      effect
 core             At assertion: ``cam_ready`` and ``dep_valid`` low, both tables
                  to their reset values, CTRL and STATUS reset, every pipeline,
                  FIFO, stack and the sequencer empty, BIST idle, acknowledge
-                 low. The table clock gates are held open during reset.
+                 low. The held read data and the BIST fail flags keep their
+                 value. The table clock gates are held open during reset.
                  At release: ``cam_ready`` rises in the second cycle after the
                  synchronized reset rises, and beats are discarded until
                  ``cam_first``. The fabric side sees the core out of reset two
@@ -379,9 +385,11 @@ A fall of the request during the drain cancels the request. A fall during
 enter, run or settle stops the operations and goes to settle, leave and clear
 without setting ``BIST_DONE``. A core reset aborts at once.
 
-The latched fail flags feed ``BIST_FAIL``, ``STATUS.BIST_FAIL`` (done and any
-flag set) and the TAP's BIST_STATUS register. They change only when a run
-completes.
+The latched fail flags feed ``BIST_FAIL``, ``STATUS.BIST_FAIL`` and the
+TAP's BIST_STATUS register, each only while done is set (0 otherwise). They
+have no reset and change only when a run completes, so a core reset, which
+clears done at once while the TAP may still see it set for two ``tck``
+edges, never changes flags that the TAP can capture.
 
 Clock gates
 -----------
