@@ -64,7 +64,7 @@ each of the three runs failed on the 1.3 copy for its own reason:
   BENCH FAIL: core_reset, 8 errors
   [44736.0 ns] ERROR BIST_STATUS captured 0 tck edges after a core reset (3.6 ns before the capture): 000006, expected 009002 before the reset or 000000 after it, busy either way
   BENCH FAIL: bist_fault, 8 errors
-  ERROR: build/eco/rtl/ctp_sequencer.sv:203: [ProcAssertFail] concurrent assertion failed
+  (the simulator reports the failed assertion at build/eco/rtl/ctp_sequencer.sv:203)
 
 ============================== ================================================ ==============================
 check                          1.3 RTL                                          1.4 RTL
@@ -136,7 +136,7 @@ middle_frames:
   [191373.0 ns] ERROR early_frames: 2048 depth beats left while the camera was held before segment 3
   [229869.0 ns] ERROR depth beat 0 of case segment 5 left with 1 camera beats of that segment accepted, before beat 975 (end of frame 60)
   [279070.0 ns] ERROR depth beat 0 of case segment 7 left with 1 camera beats of that segment accepted, before beat 975 (end of frame 60)
-  ERROR: build/eco/rtl/ctp_sequencer.sv:203: [ProcAssertFail] concurrent assertion failed
+  (the simulator reports the failed assertion at build/eco/rtl/ctp_sequencer.sv:203)
   BENCH FAIL: pause, 6137 errors
 
 The beats that left for segment 3 during the hold are the depth data of
