@@ -10,25 +10,26 @@ clocks and reach its registers over AHB-Lite and its test logic over scan
 ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
-Every figure below names the run that produced it. Release 1.3 is the
-top of release 1.2 with a metal-only patch that adds CTRL.RAW and IDCODE
-version 2 (*Revision 1.3: metal-only ECO of the top*). Its partition
-(run part-13) and patched top (run eco-13) come from one ``make signoff``
-run of commit ``42e46bf``, whose layouts are those of the first signed run
-of the patch (part-12 and eco-12, commit ``2b9406d``), the same GDS at
-both levels. The partition is the layout of release 1.2
-(run part-11), and the top's cells, places, pins and grid are those of
-run top-11 (*Sixth layout pass*), so figures of the layout that the patch
-does not change still name runs part-11 and top-11.
+Every figure below names the run that produced it. Release 1.4 is the
+top of release 1.3 with a second metal-only patch, which keeps the read
+data and the BIST fail flags over a core reset and releases a stack only
+once its segment is written (*Revision 1.4: metal-only ECO of the 1.3
+top*). Release 1.3 added CTRL.RAW and IDCODE version 2 to the top of
+release 1.2 the same way. The partition (run part-14) and the 1.4 top (run
+eco-14) come from one ``make signoff`` run of commit ``991dcd5``. The
+partition is the layout of release 1.2 (run part-11), and the top's
+cells, places, pins and grid are those of run top-11 (*Sixth layout
+pass*), so figures of the layout that the patches do not change still
+name runs part-11 and top-11.
 
 Views
 -----
 
 ``make views``, after ``make signoff``, writes the hand-off views into
 ``build/views`` from the signed-off databases and sign-off's extraction of
-them, the top's from the patched layout, with ``MANIFEST.csv`` giving each
+them, the top's from the 1.4 layout, with ``MANIFEST.csv`` giving each
 file's size, checksum, commit, the sign-off run that judged its source and
-whether it keeps the checksum of release 1.2. In release 1.3 every
+whether it keeps the checksum of release 1.3. In release 1.4 every
 partition view keeps it but the three parasitics files, whose header
 carries the date of the extraction (two extractions of the same partition
 differ in that line alone):
@@ -49,13 +50,15 @@ constraints                              ``ctp_part_CORNER.spef``,
                                          ``ctp_part.MODE.sdc``
 =========================== ============ ====================================
 
-``runs/manifest_1_3.csv`` is the ``MANIFEST.csv`` of release 1.3, as
-``make views`` wrote it from a clean checkout of commit ``42e46bf`` on the
-build of runs part-13 and eco-13: 23 files, each with a clean tree and the
+``runs/manifest_1_4.csv`` is the ``MANIFEST.csv`` of release 1.4, as
+``make views`` wrote it from a clean checkout of commit ``991dcd5`` on the
+build of runs part-14 and eco-14: 23 files, each with a clean tree and the
 verdict of the sign-off run that judged it (``PASS, 30 of 30`` for the
-partition's 15 files, ``PASS, 32 of 32`` for the top's 8). Twelve keep the
-checksum of release 1.2; the three partition parasitics files and all
-eight top files changed.
+partition's 15 files, ``PASS, 32 of 32`` for the top's 8). Fifteen keep
+the checksum of release 1.3, the top's three constraint files among them;
+the three partition parasitics files and the top's GDS, netlist and three
+parasitics files changed. ``runs/manifest_1_3.csv`` is that of release
+1.3 (commit ``42e46bf``).
 
 The written constraints have every value resolved and read in a plain
 timing session. The partition's GDS is merged into the top's, so the top's
@@ -182,32 +185,37 @@ carry the current east-west and the partitions' TopMetal1 straps carry it
 north-south to the partitions' cells (*Floorplan and flow*, section Power
 grid).
 
-Power at the sustained fringe workload, at the typical corner, with the
-activity of the workload run of the testbench (runs part-11 and top-11):
+Power at the full-rate fringe workload, at the typical corner, with the
+activity of the testbench's ``fringe_power`` run (every resampling weight
+non-zero, so every multiplier switches) between the first camera beat of
+segment 2 and the last depth beat of segment 5 (44,463 to 119,853 ns,
+runs part-14 and eco-14):
 
 =============================== ============ =================== ======================
 level                           workload     1.25 times workload run
 =============================== ============ =================== ======================
-``ctp_part``, each              52.02 mW     65.03 mW            part-11
-whole block                     233.76 mW    292.20 mW           top-11, each partition
-                                                                 at its part-11 power
+``ctp_part``, each              59.00 mW     73.75 mW            part-14
+whole block                     264.08 mW    330.10 mW           eco-14, each partition
+                                                                 at its part-14 power
 =============================== ============ =================== ======================
 
-At 1.2 V the whole block draws about 195 mA, or 244 mA at 1.25 times the
+At 1.2 V the whole block draws about 220 mA, or 275 mA at 1.25 times the
 power. The partitions' power comes from their own run, so the whole
-block's figure is an estimate for their share.
+block's figure is an estimate for their share. Until release 1.3 the
+figures came from a run with the identity table, whose multipliers do not
+switch, over the whole run (52.02 mW and 233.76 mW).
 
 The IR limit is 2% per rail at 1.25 times the workload power. The drops
 of the two levels add, and each level is judged at the workload power
 against its own share (0.6% for the partition and 1.0% for the top). The
-top's analysis carries each partition's 52.02 mW through the top's grid to
+top's analysis carries each partition's 59.00 mW through the top's grid to
 the partition's TopMetal1 pins.
 
 ====== ======================= ======================= ========================
-rail   partition (part-11)     top (top-11)            both at 1.25 times
+rail   partition (part-14)     top (eco-14)            both at 1.25 times
 ====== ======================= ======================= ========================
-VDD    0.108% (1.30 mV)        0.480% (5.76 mV)        0.736%
-VSS    0.114% (1.37 mV)        0.354% (4.24 mV)        0.585%
+VDD    0.116% (1.39 mV)        0.507% (6.08 mV)        0.778%
+VSS    0.117% (1.41 mV)        0.401% (4.81 mV)        0.648%
 ====== ======================= ======================= ========================
 
 Clocks
@@ -423,17 +431,24 @@ keeps in ``build/checks/``.
 What is not signed off
 ----------------------
 
-The partition and the patched top say ``SIGNOFF PASS`` in one ``make
-signoff`` run from commit ``42e46bf`` (runs part-13 and eco-13), every
+The partition and the 1.4 top say ``SIGNOFF PASS`` in one ``make
+signoff`` run from commit ``991dcd5`` (runs part-14 and eco-14), every
 project check of that run passed, and the release runs of sign-off
 (``signoff run --release``) on the same layouts are recorded in *Revision
-1.3: metal-only ECO of the top*. No target of the requirements is open.
-What sign-off and the project's checks do not cover:
+1.4: metal-only ECO of the 1.3 top*. No target of the requirements is
+open. What sign-off and the project's checks do not cover:
 
-- The 1.2 top under the patch was not signed off again in that run. Its
-  GDS has the checksum of release 1.2, whose top passed in run top-11.
+- The 1.2 and 1.3 tops under the patches were not signed off again in
+  that run. Their GDS files have the checksums of releases 1.2 and 1.3,
+  whose tops passed in runs top-11 and eco-13.
+- The BIST fail flags have no reset. They are unknown after power-up until
+  the first run completes, and every reader takes them only while done is
+  set.
 - RAW is checked by the testbench with every CTRL write made while the
   camera is stopped, and BG_EN changes only inside RAW frames.
+- A register read or a BIST_STATUS capture met by a core reset is checked
+  at one phase of the reset within the core cycle and with two faulty
+  macros, and the core reset alone (not ``trst_n``).
 
 - No gate-level run simulates both final netlists together. The top's runs
   take the partitions as RTL and the partition's runs take the top as RTL.

@@ -131,7 +131,7 @@ cycle in which its update is written            it was at the frame's first beat
 AHB write to RESAMP[n] while a segment is read  commands issued after the core cycle of the
                                                 write use the new entry; a pair in flight may
                                                 see old entries before and new ones after it
-AHB write to CTRL.BG_EN or BG_SHIFT            an update is written in the fourth core cycle
+AHB write to CTRL.BG_EN or BG_SHIFT             an update is written in the fourth core cycle
                                                 after the frame's last beat is accepted, and
                                                 uses BG_EN and BG_SHIFT as they are in that
                                                 cycle

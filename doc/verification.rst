@@ -815,8 +815,9 @@ What is not checked
   beat that leaves only a little too early passes it, and a beat that
   leaves late enough but from a stale stack is caught only by the data
   comparison. The check runs in the two stack release cases alone, and
-  only early_frames fails on the 1.3 RTL by the bench's own checks. middle_frames still leaves every depth beat bit-exact there,
-  and its failure on that RTL is the sequencer's assertion alone. A probe
+  only early_frames fails on the 1.3 RTL by the bench's own checks.
+  middle_frames still leaves every depth beat bit-exact there, and its
+  failure on that RTL is the sequencer's assertion alone. A probe
   of the sequencer in a copy outside the repository showed why: the pair
   that runs ahead of the camera waits inside the pair, is aborted, and is
   issued again only once the stack's frame count reads 128.
@@ -824,4 +825,6 @@ What is not checked
   core cycle only, and only after a read (no write) of CTRL and BG[77].
   The BIST_STATUS captures step the reset by two core cycles, around a
   core reset alone (not ``trst_n``), with the two planted faults only.
-- The revision 1.4 checks have run on the RTL only, not on a netlist.
+- The revision 1.4 checks ran with one seed each. Sign-off's ``gatesim``
+  ran them on the 1.4 synthesized and final netlists of the top (run
+  eco-14a), each with the partitions as RTL.

@@ -15,10 +15,10 @@ From part-3 on, the slack figures are sign-off's, marked so, at the mode
 and corner that binds. A dash means the stage does not give the figure. The record named in the
 last column has the paths, the diagnosis and the fix.
 
-Generated files: ``manifest_1_2.csv`` and ``manifest_1_3.csv`` are copies
-of the ``build/views/MANIFEST.csv`` that ``make views``
-(``flow/common/views_manifest.py``) wrote at commits ``8fa2444`` and
-``42e46bf``; ``signoff.csv`` holds the figures that sign-off's
+Generated files: ``manifest_1_2.csv``, ``manifest_1_3.csv`` and
+``manifest_1_4.csv`` are copies of the ``build/views/MANIFEST.csv`` that
+``make views`` (``flow/common/views_manifest.py``) wrote at commits
+``8fa2444``, ``42e46bf`` and ``991dcd5``; ``signoff.csv`` holds the figures that sign-off's
 ``--record`` wrote, at commit ``8fa2444`` for ``ctp_top``, in run eco-12
 for ``ctp_top_eco`` and in runs part-14a and eco-14a for ``ctp_part`` and
 ``ctp_top_eco14``.
@@ -515,4 +515,34 @@ for ``ctp_top_eco`` and in runs part-14a and eco-14a for ``ctp_part`` and
      - 0
      - 0
      - 673,899
+     - eco_1_4.rst
+   * - part-14
+     - ctp_part
+     - merged, filled GDS equal to part-11's; sign-off PASS, 30 checks with the fringe_power workload (make signoff at 991dcd5, all project checks passed)
+     - +0.800 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 668,565
+     - eco_1_4.rst
+   * - eco-14
+     - ctp_top
+     - revision 1.4 patch of the rebuilt eco-13 top, GDS equal to eco-14a's; sign-off PASS of ctp_top_eco14, 32 checks (make signoff at 991dcd5, all project checks passed)
+     - +0.091 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - eco_1_4.rst
+   * - part-14, eco-14 release
+     - ctp_part, ctp_top
+     - sign-off --release on the layouts of part-14 and eco-14: PASS and PASS (ctp_top_eco14, 32 checks)
+     - +0.800, +0.091 (sign-off)
+     - 0
+     - +0.092, +0.130 (sign-off)
+     - 0
+     - 0
+     - \-
      - eco_1_4.rst

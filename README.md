@@ -15,79 +15,88 @@ partitions `ctp_part`, each with five SRAM macros.
 
 ## Status
 
-Release 1.3 is the revision 1.3 change (CTRL.RAW and IDCODE version 2)
-made as a metal-only ECO of the top of release 1.2. Every figure below
-comes from one `make signoff` run from a clean checkout of commit
-`42e46bf` in an empty build folder (runs part-13 and eco-13, recorded in
-`runs/eco_1_3.rst`), unless its row names another run. That run rebuilt
-the 1.2 layouts, whose GDS matched the 1.2 manifest at both levels,
-patched the top and signed off the partition and the patched top. The
-1.2 top itself was not signed off again there, because its checksum shows
-that it is the layout that run top-11 signed off. The first signed run of
-the patch (part-12 and eco-12, commit `2b9406d`, which wrote the sign-off
-records) gave the same figures and the same GDS at both levels; the
-commits between the two add records and documents, not layout inputs.
+Release 1.4 repairs three faults of the top of release 1.3 in metal and
+vias alone, takes power and IR drop from the full-rate fringe workload,
+and runs the top's placement gate strict. Every figure below comes from
+one `make signoff` run from a clean checkout of commit `991dcd5` in an
+empty build folder (runs part-14 and eco-14, recorded in
+`runs/eco_1_4.rst`), unless its row names another run. That run rebuilt
+the 1.2 layouts and the 1.3 patch, whose GDS matched the 1.2 and 1.3
+manifests, made the 1.4 patch on the 1.3 top, and signed off the
+partition and the 1.4 top. The 1.2 and 1.3 tops were not signed off again
+there, because their checksums show that they are the layouts that runs
+top-11 and eco-13 signed off. The sign-off records come from runs
+part-14a and eco-14a on the development build, which gave the same
+figures.
 
 Both levels pass their whole sign-off in that run: `SIGNOFF PASS ctp_part`
-(30 checks) and `SIGNOFF PASS ctp_top_eco` (32 checks, with `frozen`,
+(30 checks) and `SIGNOFF PASS ctp_top_eco14` (32 checks, with `frozen`,
 `equiv`, `rtl` and `record`), and all eight of the project's own checks
-passed on the partition and the patched top, so `make signoff` ended
-without an error. The release runs and the hand-off views of the same
-layouts are recorded in the Release 1.3 section below.
+passed on the partition and the 1.4 top, so `make signoff` ended without
+an error. The release runs and the hand-off views of the same layouts are
+recorded in the Release 1.4 section below.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.800 ns, top +0.091 ns (sign-off, every mode and corner); flat across the levels +0.090 ns | part-13, eco-13 |
-| hold, also at fast | partition +0.092 ns, top +0.130 ns (sign-off, every mode and corner); flat +0.092 ns between registers | part-13, eco-13 |
-| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed, CTRL.RAW among the control registers (sign-off `crossings`, `exceptions`) | eco-13 |
-| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-13, eco-13 |
-| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-13, eco-13 |
-| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-13, eco-13 |
-| full scan, chains within 10%, none over 300 | partition: 22 chains of 289 to 290 flops; top: 112 chains of 272 to 290 (6.2% apart), the same as 1.2 with the RAW flop on its chain; the scan shift simulation passes through every chain of both final netlists | part-13, eco-13 |
-| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-13, eco-13 |
-| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); every signal pin at its fixed position (0 of 407 moved); outline, pins and ports unchanged from 1.2 (sign-off `frozen`) | eco-13 |
-| channels at most 40 um | 30.24 um | eco-13 |
-| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 60.0% of the core with every placed cell (ties included, filler and decap not) and the macros | part-13 |
-| partition ports on the edge facing the spine | all 193 on the south edge | part-13 |
-| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um), both unchanged by the patch (sign-off `frozen`) | part-13, eco-13 |
-| static IR drop 2% at 1.25 times the workload power | partition 0.108% (VDD) and 0.114% (VSS) at 52.02 mW; top 0.480% (VDD) and 0.354% (VSS) with each partition at its 52.02 mW; both levels together within 2% at 1.25 times the power (`make ir-budget`) | part-13, eco-13 |
-| antenna-clean, density fill | antenna clean at both levels; density passes on the merged, filled GDS of both levels | part-13, eco-13 |
-| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.0% of the other cells' area in the partition); unused spare gates and flops 3.24% of the other placed cells in the partition (1,053 in 81 groups) and 3.62% at the top after the patch (1,102, 16 used in groups 27, 35, 37, 39, 45, 47 and 63); every flop within 150 um of an unused spare flop (partition 109.0 um, top 116.9 um) | part-13, eco-13 |
-| global route within capacity before detailed routing | 0 at both levels in the 1.2 base; the patch routed its nets with 0 router violations | part-13, eco-13 |
-| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-13, eco-13 |
-| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run, the tap run with IDCODE 0x2C7B0001 and the cases run with the RAW case among them | part-13, eco-13 |
-| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048`, for resampling tables with i <= n + 112 in every entry (a table that reads further ahead holds the camera at some segment starts, *Nandina-CTP interface*, Depth stream) | part-13, eco-13 |
-| about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap; top: 32,496, the same cells as 1.2; the block: 167,548 placed cells and 20 SRAM macros | part-13, eco-13 (`make cell-counts`) |
+| core 140 MHz at slow, 1.08 V, 125 C with OCV | partition setup slack +0.800 ns, top +0.091 ns (sign-off, every mode and corner); flat across the levels +0.090 ns | part-14, eco-14 |
+| hold, also at fast | partition +0.092 ns, top +0.130 ns (sign-off, every mode and corner); flat +0.092 ns between registers | part-14, eco-14 |
+| fabric 70 MHz, TCK 20 MHz, asynchronous | met; every crossing bounded from its own registers and listed; the read data and the BIST fail flags, which the far side takes behind a synchronized qualifier, have no reset, so a core reset cannot change them (sign-off `crossings`, `exceptions`) | eco-14 |
+| scan shift 25 MHz | met in the shift mode at every corner, with `scan_en` timed (sign-off slack) | part-14, eco-14 |
+| uncertainty 200 ps core, 3% elsewhere, hold 50 ps | sign-off `sdc` passes | part-14, eco-14 |
+| modes functional, scan shift, memory BIST | one SDC per mode and level, all timed by sign-off | part-14, eco-14 |
+| full scan, chains within 10%, none over 300 | partition: 22 chains of 289 to 290 flops; top: 112 chains of 272 to 290 (6.2% apart), as in 1.3; the scan shift simulation passes through every chain of both final netlists | part-14, eco-14 |
+| port budgets camera 3.2, depth 2.9, AHB 7, TAP 20 ns | sign-off `sdc` and `clocks` pass | part-14, eco-14 |
+| top outline rectangle, ports on west, east and south | 5,797.92 x 1,481.76 um (8,591,126 um2, goal at most 8,592,000); every signal pin at its fixed position (0 of 407 moved); outline, pins and ports unchanged from 1.3 (sign-off `frozen`) | eco-14 |
+| channels at most 40 um | 30.24 um | eco-14 |
+| partition rectangle, aspect at most 2:1, 56% | 1,421.76 x 1,270.08 um (1,805,749 um2, goal at most 1,806,000), aspect 1.12; 60.0% of the core with every placed cell (ties included, filler and decap not) and the macros | part-14 |
+| partition ports on the edge facing the spine | all 193 on the south edge | part-14 |
+| layers and grid | signals Metal2 to Metal5; partition grid Metal5 and TopMetal1 (10 um), top TopMetal1 (6 um) and TopMetal2 (15 um), both unchanged by the patch (sign-off `frozen`) | part-14, eco-14 |
+| static IR drop 2% at 1.25 times the power of the full-rate fringe workload | power from the `fringe_power` run (non-zero resampling weights, every multiplier working) over its steady-state window: partition 0.116% (VDD) and 0.117% (VSS) at 59.00 mW; top 0.507% (VDD) and 0.401% (VSS) with each partition at its 59.00 mW, 264.08 mW in all; both levels together 0.778% and 0.648% at 1.25 times the power (`make ir-budget`) | part-14, eco-14 |
+| antenna-clean, density fill | antenna clean at both levels; density passes on the merged, filled GDS of both levels | part-14, eco-14 |
+| decap 4% of partition cell area, spares 2% within 150 um | decap in every row gap (84.0% of the other cells' area in the partition); unused spare gates and flops 3.24% of the other placed cells in the partition (1,053 in 81 groups) and 3.60% at the top after both patches (1,095, 23 used in groups 20, 27, 35, 37, 39, 45, 47, 50, 56, 62 and 63); every flop within 150 um of an unused spare flop (partition 109.0 um, top 116.9 um) | part-14, eco-14 |
+| global route within capacity before detailed routing | 0 at both levels in the 1.2 base; each patch routed its nets with 0 router violations | part-14, eco-14 |
+| DRC and LVS clean on the merged, filled GDS | DRC and LVS clean at both levels (the kit's deck without its extra rules, as at a release over 10,000 cells; the top takes the partition as a black box that passed its own run) | part-14, eco-14 |
+| BIST and TAP passing in simulation on the final netlist | every testbench run passes on the synthesized and final netlists of both levels (sign-off `gatesim`), the memory-fault BIST run with BIST_STATUS captured around a core reset, the tap run with IDCODE 0x2C7B0001 and the cases run with the RAW case among them | part-14, eco-14 |
+| four samples per cycle, one segment per 2,048 cycles | `FIGURE segment_cycles 2048`, for resampling tables with i <= n + 112 in every entry (a table that reads further ahead holds the camera at some segment starts, *Nandina-CTP interface*, Depth stream) | part-14, eco-14 |
+| about 88,000 placed cells and 20 macros | partition: 33,763 placed standard cells without filler and decap; top: 32,496, the same cells as 1.2; the block: 167,548 placed cells and 20 SRAM macros | part-14, eco-14 (`make cell-counts`) |
 
-Closed: the specification with its revision 1.3, the reference model, the
-RTL of both levels (frozen at commit `25200c9`; revision 1.3 is a patch
-applied to a copy, listed in the specification), the self-checking
-testbench (twelve runs, with a memory-fault BIST run through the TAP,
-IDCODE compared with the specification's literal value of each revision,
-and RAW set and cleared across frames) and the partition's unit testbench,
-constraints by mode with every crossing bounded from its own registers,
-synthesis with equivalence, placement, designed scan-enable and reset
-trees, clock trees, routing with a gate that stops the flow before
+Closed: the specification with its revisions 1.3 and 1.4, the reference
+model, the RTL of both levels (frozen at commit `25200c9`; revisions 1.3
+and 1.4 are patches applied to copies, listed in the specification), the
+self-checking testbench (twelve runs, with a memory-fault BIST run through
+the TAP, IDCODE compared with the specification's literal value of each
+revision, RAW set and cleared across frames, reads and BIST_STATUS met by
+a core reset, and a stack released under a paused or slow camera) and the
+partition's unit testbench, constraints by mode with every crossing
+bounded from its own registers, synthesis with equivalence, placement
+with a strict constraint gate at both levels, designed scan-enable and
+reset trees, clock trees, routing with a gate that stops the flow before
 detailed routing on any global route overflow, decap, spare groups of a
 designed mix for metal-only patches, antennas, density fill, scan chains,
-the top's pins fixed, the metal-only ECO of revision 1.3 as a scripted
-stage on the rebuilt 1.2 top (16 spare cells, 65 pin connections, no cell
-added, removed, resized or moved), both levels' whole sign-off in one run,
-flat timing across the levels, the IR budget, the reset, target and
+the top's pins fixed, the metal-only ECOs of revisions 1.3 and 1.4 as
+scripted stages on the rebuilt tops (1.4: 7 spare gates and 5 tie cells,
+77 pin connections, no cell added, removed, resized or moved), power and
+IR from the full-rate fringe workload, both levels' whole sign-off in one
+run, flat timing across the levels, the IR budget, the reset, target and
 floorplan checks, and the hand-off views with a GDS written without dates.
 
-Open: no target of the requirements is open on the run above. Review
-findings E2 and E3 are closed by runs eco-12 and eco-13 (*Design review*).
+Open: no target of the requirements is open on the run above.
 
-Weaknesses found and listed in the records: the patch costs the CTRL read
-data into `u_reg_bridge.read_hold[1]` 0.12 ns of setup slack (+0.126 ns
-left) and the table read path into `frame_bg[5]` 12 ps (+0.091 ns, the
-top's worst), through the load that the patched select nets lost and the
-wires around them; synthesis of the 1.3 RTL drops ten registers of
-partition 1's last flag that no output reads (dep_last takes partition 3's
-alone), which 1.2's synthesis kept, so the equivalence check pairs 6,440
-registers and the RTL check 6,450; the bench changes BG_EN only inside
-RAW frames and makes every RAW write with the
+Weaknesses found and listed in the records: the RAW patch of 1.3 costs
+the CTRL read data into `u_reg_bridge.read_hold[1]` 0.12 ns of setup slack
+(+0.126 ns left) and the table read path into `frame_bg[5]` 12 ps
+(+0.091 ns, the top's worst), which 1.4 leaves as they were; both patches
+were mapped by hand onto the netlist, and `equiv` and `rtl` are what show
+them right; the BIST fail flags have no reset, so they are unknown after
+power-up until the first run completes, and every reader takes them only
+while done is set (*Top-level design*, BIST); the stack release check
+fails on the 1.3 RTL by the bench's own order and data checks in its
+paused-camera case, but its slow-camera case shows the fault only through
+the sequencer's assertion, and the order check allows for neither the
+write settle time nor the pipeline latency; the core-reset sweeps step the
+reset at one phase of the core cycle (reads) and by two core cycles
+(BIST_STATUS), with the core reset alone and two faulty macros; the bench
+changes BG_EN only inside RAW frames and makes every RAW write with the
 camera stopped; Metal2 density meets its 35% by about one point at both
 levels and Metal5 reaches 57.4% of its 60% in the partition; the top's
 horizontal routing in the spine band has little to spare (119% at the
@@ -96,15 +105,88 @@ tightest place of the 1.2 global route); of the top's 1,951 hold buffers
 OpenROAD's extraction and a second functional pass; equivalence runs with
 its control rule off at both levels; flat timing judges only paths
 between registers; one spare flop of the top was upsized by the repair of
-1.2; the GDS repeat covers the fill step on this machine's KLayout, not
-the flow's merge.
+1.2; power leaves glitches out (activity from a run without cell
+delays); the GDS repeat covers the fill step on this machine's KLayout,
+not the flow's merge.
+
+## Release 1.4
+
+Release 1.4 is commit `991dcd5`. Its layouts, hand-off views and figures
+come from that commit (`make signoff`, runs part-14 and eco-14); the
+commits after it add records and documents and change no layout input. It
+changes the function of the top in metal and vias alone, on the spare
+cells of the 1.3 top (*Nandina-CTP specification*, section Revision 1.4):
+
+- A register read that a core reset meets after the core has answered
+  ends OKAY with the value before the reset, not with 0: the held read
+  data have no reset.
+- BIST_STATUS captured around a core reset shows the state before or
+  after it: the fail flags have no reset, and `BIST_FAIL` reads them only
+  while `BIST_DONE` is set (0 otherwise).
+- A stack is released only once its segment is both read and completely
+  written, so a segment read out before its last beats arrive no longer
+  frees its stack for the next one.
+
+Each fault has a testbench check under `+revision=1.4` that fails on the
+1.3 RTL and passes on 1.4 (`make rev14-faults`, *Revision 1.4 bench
+runs*). Power and IR of both levels now come from the `fringe_power` run
+over its steady-state window (`[power]` of both sign-off configurations),
+and the top's placement gate stops the flow on an untimed endpoint, of
+which it finds none.
+
+![The 1.4 patch along the spine, used spares in red](doc/images/ctp_top_eco_1_4.png)
+
+What stays from 1.3: the partition's layout and views (its GDS, LEF,
+netlist, constraints and timing models keep their checksums), and the
+top's cells, places, fill, pins, outline, ports, clock tree and supply
+grid (sign-off `frozen` against the rebuilt 1.3 top: `cells_added`,
+`cells_removed`, `cells_resized` and `cells_moved` 0, 46 nets routed
+again). `rtl/` stays as released in 1.2; the 1.4 RTL is the 1.3 copy with
+`eco/rtl_1_4.patch` applied (`make eco14-rtl`).
+
+| figure | 1.3 (part-13, eco-13) | 1.4 (part-14, eco-14) |
+|---|---|---|
+| top GDS sha256 (merged, filled) | 27a8cb5e... | 0257b79b... |
+| top setup, hold (sign-off) | +0.091, +0.130 ns | +0.091, +0.130 ns |
+| flat setup, hold | +0.090, +0.092 ns | +0.090, +0.092 ns |
+| power, partition and whole block | 52.02, 233.76 mW (identity table, whole run) | 59.00, 264.08 mW (fringe_power, steady-state window) |
+| IR drop, top VDD / VSS | 0.480% / 0.354% | 0.507% / 0.401% |
+| IR drop of both levels at 1.25 times the power, VDD / VSS | 0.736% / 0.585% | 0.778% / 0.648% |
+| registers in the equivalence check | 6,440 | 6,450 |
+| unused spares at the top | 1,102 (3.62%), 16 used | 1,095 (3.60%), 23 used |
+| mutants caught at the top, all and control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+
+Spares used by the 1.4 patch: three BUF2 (groups 50, 56, 62), two AND2
+(20, 45), one MUX2 and one OR2 (20), and the tie-high cells of groups 43,
+45, 51, 62 and 64 for the 52 reset pins (targets check of run eco-14).
+
+`make release-signoff` on the layouts of part-14 and eco-14 passed at both
+levels (`SIGNOFF PASS ctp_part`, 30 checks, and `SIGNOFF PASS ctp_top_eco14`, 32 checks, both
+reports marked release). `make views` from the clean checkout of
+`991dcd5` on the same build wrote the 23 hand-off views and their manifest
+(`runs/manifest_1_4.csv`): every file names that commit, a clean tree and
+its level's PASS verdict; 15 keep the 1.3 checksum and 8 changed (the
+top's GDS, netlist and three parasitics files, and the partition's three
+parasitics files, which differ only in the extraction date of their
+header). `make gds-repeat` wrote all four GDS (partition, 1.2 top, 1.3
+top, 1.4 top) again byte for byte, `make model-compare` passed (boundary
+paths within 17 ps functional and 18 ps shift of flat timing, 30 allowed)
+and `make handoff-report-eco14` lists no item not met at either level.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed at commit
+`18948d1` in 14 minutes, all 13 steps, with the revision 1.4 runs failing
+on the 1.3 RTL and the 1.4 copy's lock, design and bench.
 
 ## Release 1.3
 
 Release 1.3 is commit `42e46bf`. Its layouts, hand-off views and figures
-come from that commit (`make signoff`, runs part-13 and eco-13). It
-changes the function of the top in metal and vias alone, on the spare
-cells that 1.2 placed for it:
+come from that commit (`make signoff`, runs part-13 and eco-13). The 1.3
+patch stage stays in the flow, because the 1.4 patch starts from its
+result. The targets that gave the 1.3 records and that the 1.4 layout does
+not need (`make eco-spares eco-candidates eco-picture handoff-report-eco
+signoff-top-eco-run`) stay in the tree, outside `make signoff` and CI, and
+give the 1.3 figures from a checkout of `42e46bf`. Release 1.3 changes the
+function of the top in metal and vias alone, on the spare cells that 1.2
+placed for it:
 
 - CTRL[1] RAW: a frame that starts with RAW set subtracts the fixed value
   2,048 in place of its background entry and leaves the entry unchanged;
@@ -218,9 +300,10 @@ packages that it uses (make, python3, python3-numpy, git and rsync) and runs the
     make ci
 
 It runs lint, the testbench's IDCODE check on a wrong constant, the
-revision 1.3 runs failing on the 1.2 RTL, `signoff run --only
-lock,design,bench` on both levels with mutants and coverage at the top and
-on the 1.3 copy of the top, the partition's layout through global
+revision 1.3 runs failing on the 1.2 RTL, the revision 1.4 runs failing on
+the 1.3 RTL, `signoff run --only lock,design,bench` on both levels with
+mutants and coverage at the top and on the 1.3 and 1.4 copies of the top,
+the partition's layout through global
 placement, equivalence of that netlist with the RTL, `signoff run --early`
 on each level, and the floorplan and scan check together with its
 bad-input demonstration. Other targets:
@@ -231,18 +314,20 @@ bad-input demonstration. Other targets:
 | `make synth-part synth-top` | synthesis of each level |
 | `make equiv-part equiv-top` | equivalence of a netlist with the RTL |
 | `make place-part place-top STAGE=dpl` | floorplan and placement of each level |
-| `make signoff` | both levels of 1.2 from a clean checkout to GDS, checked against the 1.2 manifest, the 1.3 patch of the top, the whole sign-off of the partition and the patched top, and every project check |
-| `make release-signoff` | the whole sign-off with `--release` of the partition and the patched top on the layouts of `make signoff`, partition first |
-| `make signoff-top` | the 1.2 top's own sign-off (not part of `make signoff`) |
-| `make final-top-eco` | the 1.3 patch of the routed 1.2 top, after the GDS checksums of both levels have matched the 1.2 manifest |
-| `make eco-rtl synth-top-eco` | the 1.3 RTL copy (`eco/rtl.patch` applied to `rtl/`) and its synthesis |
-| `make eco-spares eco-candidates eco-picture` | the spares within reach of the patch, the setup slack through each candidate point, and the picture of the patched area |
+| `make signoff` | both levels of 1.2 from a clean checkout to GDS, checked against the 1.2 manifest, the 1.3 patch of the top checked against the 1.3 manifest, the 1.4 patch on it, the whole sign-off of the partition and the 1.4 top, and every project check |
+| `make release-signoff` | the whole sign-off with `--release` of the partition and the 1.4 top on the layouts of `make signoff`, partition first |
+| `make signoff-top`, `make signoff-top-eco-run` | the 1.2 top's and the 1.3 top's own sign-off (not part of `make signoff`) |
+| `make final-top-eco14` | the 1.4 patch of the routed 1.3 top, after the GDS checksums of both levels have matched the 1.3 manifest (`make final-top-eco` makes the 1.3 top from the 1.2 top the same way) |
+| `make eco14-rtl synth-top-eco14` | the 1.4 RTL copy (`eco/rtl_1_4.patch` applied to the 1.3 copy) and its synthesis; `make eco-rtl synth-top-eco` for 1.3 |
+| `make eco14-spares eco14-timing eco14-picture` | the spares within reach of the 1.4 patch, the slack at its endpoints before and after, and the picture of the patched area |
+| `make sim-eco14 RUN=pause`, `make sim-eco14-all` | one testbench run, or the 1.4 runs, on the revision 1.4 RTL copy |
+| `make rev14-faults` | the three revision 1.4 checks failing on the 1.3 RTL copy, each on its own error |
+| `make handoff-report-eco14` | the IR and test report of the partition and the 1.4 top of `make signoff` |
 | `make targets-eco-faults` | the spare reach check failing when the spare flops of three groups are taken |
 | `make eco-faults` | the patch stage stopping on a driver taken from the base netlist and on a moved wire at a held cell |
 | `make views` | the hand-off views and their manifest in `build/views`, after `make signoff` |
 | `make model-compare` | the partition's timing models (functional and shift modes) against flat timing at its boundary |
 | `make handoff-report` | the IR and test report of each level in `build/handoff` |
-| `make handoff-report-eco` | the same report for the partition and the patched top of `make signoff` |
 | `make cell-counts` | the placed cells of each level by kind |
 | `make spares-faults` | the spare step's chain check stopping on a cut scan link |
 | `make targets-part-faults targets-top-faults` | the target checks failing on missing spares, a used spare, a wide channel and a moved pin |
