@@ -173,7 +173,7 @@ top, 1.4 top) again byte for byte, `make model-compare` passed (boundary
 paths within 17 ps functional and 18 ps shift of flat timing, 30 allowed)
 and `make handoff-report-eco14` lists no item not met at either level.
 CI (`.ci/run` from a fresh clone with an empty HOME) passed at commit
-`18948d1` in 14 minutes, all 13 steps, with the revision 1.4 runs failing
+`b8e8365` in 14 minutes, all 13 steps, with the revision 1.4 runs failing
 on the 1.3 RTL and the 1.4 copy's lock, design and bench.
 
 ## Release 1.3
