@@ -46,7 +46,8 @@ With ``dep_ready`` held high and the camera running, a segment leaves every
 2,048 cycles when no entry of the resampling table reads more than 112
 frames ahead of its own sample (i <= n + 112). A table that reads further
 ahead holds the camera at some segment starts, down to one segment every
-2,161 cycles for i = 127 - n, and loses no data. A long ``dep_ready`` low stalls the block without loss, and
+2,176 cycles for i = 127 - n (the camera waits 256 cycles before every
+second segment), and loses no data. A long ``dep_ready`` low stalls the block without loss, and
 the camera is then held off through the stacks.
 
 AHB-Lite slave (``fab_clk``, south edge)

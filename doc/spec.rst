@@ -84,9 +84,9 @@ Revision 1.4 repairs three faults of 1.3 and adds nothing. IDCODE and the
 registers stay as in 1.3.
 
 - A register read that a core reset meets after the core has answered
-  ends OKAY with the value that the register held before the reset. The
-  held read data have no reset, so a core reset never changes data that
-  the fabric side may already take.
+  may end OKAY with the value that the register held before the reset
+  instead of ERROR. The held read data have no reset, so a core reset
+  never changes data that the fabric side may already take.
 - The BIST fail flags have no reset either, so BIST_STATUS captured around
   a core reset shows the state before or after it. ``BIST_FAIL`` and
   BIST_STATUS show the flags only while ``BIST_DONE`` is set and read 0
@@ -314,8 +314,8 @@ reads of segment m start about 1,810 cycles into its writes and end about
 3,860 cycles in, before segment m + 2 needs the stack at 4,096. This holds
 when no table entry reads more than 112 frames ahead of its own sample
 (i <= n + 112). A table that reads further ahead holds the camera at some
-segment starts, down to one segment every 2,161 cycles for i = 127 - n, and
-loses no data.
+segment starts, down to one segment every 2,176 cycles for i = 127 - n (the
+camera waits 256 cycles before every second segment), and loses no data.
 
 The FFT advances only on a command. A command with ``rd_flush`` set carries
 zero data and reads no bank. The FFT input is counted in frames of 128
@@ -377,8 +377,9 @@ Core reset (``core_rst_n`` alone)
   arrives with ``cam_first`` set, which it takes as beat 0 of a segment.
   An AHB access during a core reset ends with an ERROR response and has no
   effect. A read that the core had already answered when the reset came
-  ends OKAY with the value before the reset. The BIST fail flags keep their
-  value, and ``BIST_FAIL`` reads 0 until a run completes.
+  may end OKAY with the value before the reset instead of ERROR. The BIST
+  fail flags keep their value, and ``BIST_FAIL`` reads 0 until a run
+  completes.
 
 Fabric reset (``fab_rst_n`` alone)
   Returns the AHB slave to idle. The core keeps running. An access whose

@@ -118,8 +118,8 @@ changes the function of the top in metal and vias alone, on the spare
 cells of the 1.3 top (*Nandina-CTP specification*, section Revision 1.4):
 
 - A register read that a core reset meets after the core has answered
-  ends OKAY with the value before the reset, not with 0: the held read
-  data have no reset.
+  may end OKAY with the value before the reset instead of ERROR, never
+  OKAY with 0: the held read data have no reset.
 - BIST_STATUS captured around a core reset shows the state before or
   after it: the fail flags have no reset, and `BIST_FAIL` reads them only
   while `BIST_DONE` is set (0 otherwise).
