@@ -18,7 +18,11 @@ last column has the paths, the diagnosis and the fix.
 Generated files: ``manifest_1_2.csv``, ``manifest_1_3.csv`` and
 ``manifest_1_4.csv`` are copies of the ``build/views/MANIFEST.csv`` that
 ``make views`` (``flow/common/views_manifest.py``) wrote at commits
-``8fa2444``, ``42e46bf`` and ``991dcd5``; ``signoff.csv`` holds the figures that sign-off's
+``8fa2444``, ``42e46bf`` and ``991dcd5``; ``routed_bases.csv`` holds the
+sha256 of the routed DEF of each layout that a metal-only patch starts
+from, which ``make routed-bases`` wrote from a clean build of the layout inputs of commit ``95ee475``
+whose filled GDS equal the 1.2 and 1.3 manifests (it refuses to write from
+any other build); ``signoff.csv`` holds the figures that sign-off's
 ``--record`` wrote, at commit ``8fa2444`` for ``ctp_top``, in run eco-12
 for ``ctp_top_eco`` and in runs part-14a and eco-14a for ``ctp_part`` and
 ``ctp_top_eco14``.
