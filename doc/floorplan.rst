@@ -826,8 +826,8 @@ target                                  does
 ``make route-part``                     partition through detailed routing and filler cells
 ``make final-part``                     partition to the filled GDS, then its views from the routed database
 ``make final-top``                      the same for the top (``cts-top``, ``grt-top``, ``route-top`` alike)
-``make final-top-eco``                  revision 1.3: checks the rebuilt 1.2 GDS of both levels against
-                                        the 1.2 manifest, patches the routed top with spare cells and
+``make final-top-eco``                  revision 1.3: checks the rebuilt routed 1.2 DEF of both levels
+                                        against their record, patches the routed top with spare cells and
                                         writes its final results and filled GDS (flow variant ``eco13``)
 ``make eco-spares``, ``eco-candidates`` spares within reach of the logic to patch, and setup slack
                                         through each candidate point, on the 1.2 top
@@ -869,9 +869,12 @@ Metal-only patches
 
 A change of function after the base layers are ordered is made on the
 routed and filled top by ``make final-top-eco``, in a flow variant of its
-own (``eco13`` for revision 1.3). The stage first compares the rebuilt
-GDS of both levels with the manifest of the release it patches, so that
-the patch can only start from the released layout. The patch itself is a
+own (``eco13`` for revision 1.3). The stage first compares the routed DEF
+of both rebuilt levels with ``runs/routed_bases.csv``, which ``make
+routed-bases`` wrote from a build whose filled GDS carried the checksums
+of the 1.2 and 1.3 manifests, so that the patch can only start from the
+released routed layout; the fill is left out of that comparison, because
+it is drawn on the GDS alone and a later release may draw it anew. The patch itself is a
 list of ``eco_connect`` lines (``flow/ctp_top/eco_1_3.tcl``), each joining
 one pin to a net. ``flow/common/eco_func.tcl`` makes them on the database
 with incremental global routing open, takes the wires off every net that

@@ -445,14 +445,33 @@ routed-bases:
 	} > $(ROUTED_BASES)
 	@cat $(ROUTED_BASES)
 
+# Compare a rebuilt routed base with the record: release, target name,
+# level=DEF pairs, results folder
+# The filled GDS of a base follows the fill script, which a later release
+# may change, so the check holds the routed DEF, which the patch starts
+# from, to the record of routed-bases.
+define base_check
+	@mkdir -p $(4)
+	@for view in $(3); do \
+	  level=$${view%%=*}; file=$${view#*=}; \
+	  expected=$$(awk -F, -v release=$(1) -v level=$$level '$$1 == release && $$2 == level {print $$4; exit}' $(ROUTED_BASES)); \
+	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
+	  if [ -z "$$expected" ]; then echo "FAIL $(2): release $(1) $$level is not in $(ROUTED_BASES)"; exit 1; fi; \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "FAIL $(2): $$file is $$actual, release $(1) has $$expected"; exit 1; fi; \
+	  echo "$(2): $$file is $$actual, equal to the routed $$level of release $(1)"; \
+	done | tee $(4)/base_check.txt
+endef
+
 # Revision 1.3: metal-only patch of the routed top
-# The patch starts from the routed and filled top of release 1.2, which must
-# be the released layout: its GDS and the partition's must carry the
-# checksums of the 1.2 manifest. The patch rewires spare cells alone, routes
-# the touched nets again, and ends with the same results as the full flow
-# in a flow variant of its own (6_final.odb, .def, .v, .sdc and the filled
-# GDS). It is redone whenever the base database, the patch or its script
-# changes.
+# The patch starts from the routed top of release 1.2, which must be the
+# released layout: its routed DEF and the partition's must equal the
+# record of routed-bases. The patch rewires spare cells alone, routes the
+# touched nets again, and ends with the same results as the full flow in a
+# flow variant of its own (6_final.odb, .def, .v, .sdc and the filled GDS).
+# It is redone whenever the base database, the patch or its script
+# changes, and its GDS whenever the patched database, the partition's GDS
+# or the fill script changes.
 ECO_VARIANT = eco13
 ECO_SCRIPT = flow/ctp_top/eco_1_3.tcl
 ECO_BASE_MANIFEST = runs/manifest_1_2.csv
@@ -466,21 +485,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_SCRIPT) flow/common/eco_func.tcl \
   flow/common/route_setup.tcl
 ECO_FILL = $(call density_fill,$(ECO_RESULTS),ctp_top,ctp_part,)
+ECO_FINISH_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(PART_RESULTS)/6_final.gds flow/common/density_fill.py
 
 .PHONY: eco-base-check eco-route-top eco-finish-top final-top-eco
 
-# Compare the rebuilt base with the 1.2 manifest
+# Compare the rebuilt base with the routed 1.2 layouts
 eco-base-check:
-	@mkdir -p $(ECO_RESULTS)
-	@for view in ctp_part/ctp_part.gds=$(PART_RESULTS)/6_final.gds ctp_top/ctp_top.gds=$(TOP_RESULTS)/6_final.gds; do \
-	  name=$${view%%=*}; file=$${view#*=}; \
-	  expected=$$(awk -F, -v name=$$name '$$1 == name {print $$3}' $(ECO_BASE_MANIFEST)); \
-	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
-	  if [ -z "$$expected" ]; then echo "FAIL eco-base-check: $$name is not in $(ECO_BASE_MANIFEST)"; exit 1; fi; \
-	  if [ "$$actual" != "$$expected" ]; then \
-	    echo "FAIL eco-base-check: $$file is $$actual, release 1.2 has $$expected"; exit 1; fi; \
-	  echo "eco-base-check: $$file is $$actual, equal to release 1.2's $$name"; \
-	done | tee $(ECO_RESULTS)/base_check.txt
+	$(call base_check,1.2,eco-base-check,ctp_part=$(PART_RESULTS)/6_final.def ctp_top=$(TOP_RESULTS)/6_final.def,$(ECO_RESULTS))
 
 # Patch and route
 eco-route-top: eco-base-check
@@ -502,7 +513,7 @@ eco-route-top: eco-base-check
 
 # Final report, netlist, DEF and GDS of the patched top
 eco-finish-top: eco-route-top $(PART_RESULTS)/6_final.gds
-	@if [ "$$(sha256sum < $(ECO_RESULTS)/6_1_fill.odb)" != "$$(cat $(ECO_RESULTS)/stamps/finish 2>/dev/null)" ] \
+	@if [ "$$(cat $(ECO_FINISH_INPUTS) | sha256sum)" != "$$(cat $(ECO_RESULTS)/stamps/finish 2>/dev/null)" ] \
 	  || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "flow: final report and GDS of the patched top"; \
 	  $(ECO_ORFS) do-6_report do-6_final.sdc > $(ECO_LOGS)/6_report_make.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_report_make.log; exit 1; }; \
@@ -511,7 +522,7 @@ eco-finish-top: eco-route-top $(PART_RESULTS)/6_final.gds
 	  $(ECO_FILL) -rd output=$(ECO_RESULTS)/6_final.fill.gds > $(ECO_LOGS)/6_2_density_fill.log 2>&1 || exit 1; \
 	  mv $(ECO_RESULTS)/6_final.fill.gds $(ECO_RESULTS)/6_final.gds; \
 	  tail -n 12 $(ECO_LOGS)/6_2_density_fill.log; \
-	  sha256sum < $(ECO_RESULTS)/6_1_fill.odb > $(ECO_RESULTS)/stamps/finish; \
+	  cat $(ECO_FINISH_INPUTS) | sha256sum > $(ECO_RESULTS)/stamps/finish; \
 	fi
 
 final-top-eco: eco-finish-top
@@ -536,8 +547,8 @@ eco-faults:
 	@echo "eco-faults: held_moved caught"
 
 # Revision 1.4: metal-only patch of the 1.3 top
-# The patch starts from the routed and filled top of release 1.3, which must
-# carry the checksum of the 1.3 manifest, and runs the same patch stage as
+# The patch starts from the routed top of release 1.3, whose routed DEF
+# must equal the record of routed-bases, and runs the same patch stage as
 # 1.3 in a flow variant of its own. Cells that the patch places are listed
 # in the script; the stage stops on any other added cell.
 ECO14_VARIANT = eco14
@@ -552,21 +563,13 @@ ECO14_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 ECO14_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO14_SCRIPT) flow/common/eco_func.tcl \
   flow/common/route_setup.tcl
 ECO14_FILL = $(call density_fill,$(ECO14_RESULTS),ctp_top,ctp_part,)
+ECO14_FINISH_INPUTS = $(ECO14_RESULTS)/6_1_fill.odb $(PART_RESULTS)/6_final.gds flow/common/density_fill.py
 
 .PHONY: eco14-base-check eco14-route-top eco14-finish-top final-top-eco14
 
-# Compare the rebuilt 1.3 top with the 1.3 manifest
+# Compare the rebuilt 1.3 top with the routed 1.3 layouts
 eco14-base-check: final-top-eco
-	@mkdir -p $(ECO14_RESULTS)
-	@for view in ctp_part/ctp_part.gds=$(PART_RESULTS)/6_final.gds ctp_top/ctp_top.gds=$(ECO_RESULTS)/6_final.gds; do \
-	  name=$${view%%=*}; file=$${view#*=}; \
-	  expected=$$(awk -F, -v name=$$name '$$1 == name {print $$3; exit}' $(ECO14_BASE_MANIFEST)); \
-	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
-	  if [ -z "$$expected" ]; then echo "FAIL eco14-base-check: $$name is not in $(ECO14_BASE_MANIFEST)"; exit 1; fi; \
-	  if [ "$$actual" != "$$expected" ]; then \
-	    echo "FAIL eco14-base-check: $$file is $$actual, release 1.3 has $$expected"; exit 1; fi; \
-	  echo "eco14-base-check: $$file is $$actual, equal to release 1.3's $$name"; \
-	done | tee $(ECO14_RESULTS)/base_check.txt
+	$(call base_check,1.3,eco14-base-check,ctp_part=$(PART_RESULTS)/6_final.def ctp_top=$(ECO_RESULTS)/6_final.def,$(ECO14_RESULTS))
 
 # Patch and route
 eco14-route-top: eco14-base-check
@@ -588,7 +591,7 @@ eco14-route-top: eco14-base-check
 
 # Final report, netlist, DEF and GDS of the 1.4 top
 eco14-finish-top: eco14-route-top $(PART_RESULTS)/6_final.gds
-	@if [ "$$(sha256sum < $(ECO14_RESULTS)/6_1_fill.odb)" != "$$(cat $(ECO14_RESULTS)/stamps/finish 2>/dev/null)" ] \
+	@if [ "$$(cat $(ECO14_FINISH_INPUTS) | sha256sum)" != "$$(cat $(ECO14_RESULTS)/stamps/finish 2>/dev/null)" ] \
 	  || [ ! -f $(ECO14_RESULTS)/6_final.gds ]; then \
 	  echo "flow: final report and GDS of the 1.4 top"; \
 	  $(ECO14_ORFS) do-6_report do-6_final.sdc > $(ECO14_LOGS)/6_report_make.log 2>&1 || { tail -n 20 $(ECO14_LOGS)/6_report_make.log; exit 1; }; \
@@ -597,7 +600,7 @@ eco14-finish-top: eco14-route-top $(PART_RESULTS)/6_final.gds
 	  $(ECO14_FILL) -rd output=$(ECO14_RESULTS)/6_final.fill.gds > $(ECO14_LOGS)/6_2_density_fill.log 2>&1 || exit 1; \
 	  mv $(ECO14_RESULTS)/6_final.fill.gds $(ECO14_RESULTS)/6_final.gds; \
 	  tail -n 12 $(ECO14_LOGS)/6_2_density_fill.log; \
-	  sha256sum < $(ECO14_RESULTS)/6_1_fill.odb > $(ECO14_RESULTS)/stamps/finish; \
+	  cat $(ECO14_FINISH_INPUTS) | sha256sum > $(ECO14_RESULTS)/stamps/finish; \
 	fi
 
 final-top-eco14: eco14-finish-top

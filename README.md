@@ -314,10 +314,10 @@ bad-input demonstration. Other targets:
 | `make synth-part synth-top` | synthesis of each level |
 | `make equiv-part equiv-top` | equivalence of a netlist with the RTL |
 | `make place-part place-top STAGE=dpl` | floorplan and placement of each level |
-| `make signoff` | both levels of 1.2 from a clean checkout to GDS, checked against the 1.2 manifest, the 1.3 patch of the top checked against the 1.3 manifest, the 1.4 patch on it, the whole sign-off of the partition and the 1.4 top, and every project check |
+| `make signoff` | both levels of 1.2 from a clean checkout to GDS, their routed DEF checked against the 1.2 record, the 1.3 patch of the top checked against the 1.3 record, the 1.4 patch on it, the whole sign-off of the partition and the 1.4 top, and every project check |
 | `make release-signoff` | the whole sign-off with `--release` of the partition and the 1.4 top on the layouts of `make signoff`, partition first |
 | `make signoff-top`, `make signoff-top-eco-run` | the 1.2 top's and the 1.3 top's own sign-off (not part of `make signoff`) |
-| `make final-top-eco14` | the 1.4 patch of the routed 1.3 top, after the GDS checksums of both levels have matched the 1.3 manifest (`make final-top-eco` makes the 1.3 top from the 1.2 top the same way) |
+| `make final-top-eco14` | the 1.4 patch of the routed 1.3 top, after the routed DEF of both levels has matched its record in `runs/routed_bases.csv` (`make final-top-eco` makes the 1.3 top from the 1.2 top the same way) |
 | `make eco14-rtl synth-top-eco14` | the 1.4 RTL copy (`eco/rtl_1_4.patch` applied to the 1.3 copy) and its synthesis; `make eco-rtl synth-top-eco` for 1.3 |
 | `make eco14-spares eco14-timing eco14-picture` | the spares within reach of the 1.4 patch, the slack at its endpoints before and after, and the picture of the patched area |
 | `make sim-eco14 RUN=pause`, `make sim-eco14-all` | one testbench run, or the 1.4 runs, on the revision 1.4 RTL copy |
