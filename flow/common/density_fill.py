@@ -89,10 +89,11 @@ def fill(region, number, size_x, size_y, pitch_x, pitch_y, name):
 
 
 def fill_passes(region, number, sizes, space, name):
-    """Fill the region with squares of each size in turn, largest first,
-    each pass in what the earlier ones left, all at least space apart."""
-    for size in sizes:
-        fill(region, number, size, size, size + space, size + space, f"{name}_{round(size * 100)}")
+    """Fill the region with boxes of each size (x, y) in turn, largest
+    first, each pass in what the earlier ones left, all at least space apart."""
+    for size_x, size_y in sizes:
+        shape = f"{round(size_x * 100)}" if size_x == size_y else f"{round(size_x * 100)}x{round(size_y * 100)}"
+        fill(region, number, size_x, size_y, size_x + space, size_y + space, f"{name}_{shape}")
         placed = pya.Region(top_cell.begin_shapes_rec(layer(number, 22)))
         region = region - placed.sized(um(space))
 
@@ -101,24 +102,35 @@ def fill_passes(region, number, sizes, space, name):
 # Activ comes first because the kit's Activ density minimum is the harder
 # to reach, and GatPoly keeps its rule space of 1.1 um from the Activ fill.
 free = inside - cells.sized(um(1.5))
-fill_passes(free.sized(-um(0.6)), 1, (3.4, 1.4), 1.6, "FILL_ACTIV")
+fill_passes(free.sized(-um(0.6)), 1, ((3.4, 3.4), (1.4, 1.4)), 1.6, "FILL_ACTIV")
 activ_fill = pya.Region(top_cell.begin_shapes_rec(layer(1, 22)))
 fill(free.sized(-um(1.2)) - activ_fill.sized(um(1.2)), 5, 5.0, 1.4, 7.0, 3.0, "FILL_GATPOLY")
 
 # Fill each metal around its own shapes
 # Below Metal5 the blocks are left alone, because their own metal and
-# obstructions cover them. Metal1 to Metal5 take squares of 5, 2, 1 and
-# 0.6 um, 0.42 um apart and from other metal (MFil.c), because the gaps
-# between the routes hold most of the free area and the kit asks for 35%
-# of each metal.
+# obstructions cover them. The boxes keep 0.42 um from each other and from
+# other metal (MFil.b, MFil.c), and are at least 1 um wide (MFil.a1) and at
+# most 5 um long (MFil.a2). The gaps between the routes hold most of the
+# free area and run along each layer's routing direction, so after squares
+# of 5 um come bars of 5 x 2, squares of 2, bars of 5 x 1 and 2 x 1 along
+# that direction, and squares of 1 um: Metal2 needs them to reach the kit's
+# 35%. Metal5 takes squares alone, because in a trial fill of the
+# partition the bars took its Metal5 to 59.4%, against the kit's maximum
+# of 60%.
+def bars(direction):
+    """Fill sizes (x, y) of squares and of bars along the direction."""
+    along = (lambda length, width: (length, width)) if direction == "H" else (lambda length, width: (width, length))
+    return ((5.0, 5.0), along(5.0, 2.0), (2.0, 2.0), along(5.0, 1.0), along(2.0, 1.0), (1.0, 1.0))
+
+
 metals = [
-    (8, "Metal1", (5.0, 2.0, 1.0, 0.6), 0.42, False),
-    (10, "Metal2", (5.0, 2.0, 1.0, 0.6), 0.42, False),
-    (30, "Metal3", (5.0, 2.0, 1.0, 0.6), 0.42, False),
-    (50, "Metal4", (5.0, 2.0, 1.0, 0.6), 0.42, False),
-    (67, "Metal5", (5.0, 2.0, 1.0, 0.6), 0.42, True),
-    (126, "TopMetal1", (6.0,), 3.2, True),
-    (134, "TopMetal2", (6.0,), 3.2, True),
+    (8, "Metal1", bars("H"), 0.42, False),
+    (10, "Metal2", bars("V"), 0.42, False),
+    (30, "Metal3", bars("H"), 0.42, False),
+    (50, "Metal4", bars("V"), 0.42, False),
+    (67, "Metal5", ((5.0, 5.0), (2.0, 2.0), (1.0, 1.0)), 0.42, True),
+    (126, "TopMetal1", ((6.0, 6.0),), 3.2, True),
+    (134, "TopMetal2", ((6.0, 6.0),), 3.2, True),
 ]
 topmetal2_rows = globals().get("topmetal2_rows", "")
 for number, name, sizes, space, over_blocks in metals:
