@@ -895,6 +895,21 @@ output of a base cell to a new net (FLW-0962), and on the wire of
 ``net5382``, which the router moves at ``_17050_``, once that cell is
 held (FLW-0970).
 
+The 1.4 top takes one more stage on the patched database before its final
+report, ``make eco14-antenna-top`` (``flow/common/eco_antenna.tcl``). The
+router's antenna model reads lower ratios than the GDS gives where a
+driver is joined only by a higher metal, so the stage holds the
+cumulative ratio of every metal ``ECO14_ANTENNA_MARGIN`` (15%) below the
+technology LEF's for its session, and routes the nets over that again
+with bridges, in metal and vias alone. A net over the limit on Metal5
+alone, the highest signal layer, has no layer above it for a bridge; it is
+routed on Metal2 to Metal4 and bridged on the layer above its long wire.
+The stage stops on a clock net over the tightened limits, on any cell
+added, removed or moved, on any net over the LEF's own limits after it,
+and on a wire moved at a TAP register; it lists every net it routed again
+in ``6_antenna_nets.txt``. The stage is redone when the patched database,
+its script or the margin changes.
+
 Checks
 ------
 

@@ -565,7 +565,7 @@ ECO14_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO14_SCR
 ECO14_FILL = $(call density_fill,$(ECO14_RESULTS),ctp_top,ctp_part,)
 ECO14_FINISH_INPUTS = $(ECO14_RESULTS)/6_1_fill.odb $(PART_RESULTS)/6_final.gds flow/common/density_fill.py
 
-.PHONY: eco14-base-check eco14-route-top eco14-finish-top final-top-eco14
+.PHONY: eco14-base-check eco14-route-top eco14-antenna-top eco14-finish-top final-top-eco14
 
 # Compare the rebuilt 1.3 top with the routed 1.3 layouts
 eco14-base-check: final-top-eco
@@ -575,22 +575,46 @@ eco14-base-check: final-top-eco
 eco14-route-top: eco14-base-check
 	@mkdir -p $(ECO14_RESULTS)/stamps $(ECO14_LOGS) $(ECO14_REPORTS)
 	@for input in $(ECO14_INPUTS); do sha256sum < $$input || exit 1; done > $(ECO14_RESULTS)/stamps/route.new
-	@if ! cmp -s $(ECO14_RESULTS)/stamps/route.new $(ECO14_RESULTS)/stamps/route || [ ! -f $(ECO14_RESULTS)/6_1_fill.odb ]; then \
+	@if ! cmp -s $(ECO14_RESULTS)/stamps/route.new $(ECO14_RESULTS)/stamps/route || [ ! -f $(ECO14_RESULTS)/6_1_patch.odb ]; then \
 	  echo "flow: metal-only patch of the routed 1.3 top ($(ECO14_SCRIPT))"; \
-	  rm -f $(ECO14_RESULTS)/6_1_fill.odb $(ECO14_RESULTS)/stamps/finish; \
+	  rm -f $(ECO14_RESULTS)/6_1_patch.odb $(ECO14_RESULTS)/6_1_fill.odb $(ECO14_RESULTS)/stamps/finish; \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO14_RESULTS)/6_0_base.odb; \
 	  cp $(ECO_RESULTS)/6_final.sdc $(ECO14_RESULTS)/6_0_base.sdc; \
 	  ECO_SCRIPT=$(abspath $(ECO14_SCRIPT)) ECO_HELD_CELLS="$(ECO_HELD_CELLS)" ECO_NET_PREFIX=eco14_ $(ECO14_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_func.tcl) \
 	    RUN_LOG_NAME_STEM=6_0_eco > /dev/null || { tail -n 20 $(ECO14_LOGS)/6_0_eco.log; exit 1; }; \
 	  grep -q "^eco: written" $(ECO14_LOGS)/6_0_eco.log || exit 1; \
 	  grep -E "^eco:|Number of violations|Total wire length" $(ECO14_LOGS)/6_0_eco.log | tail -n 8; \
+	  mv $(ECO14_RESULTS)/6_1_fill.odb $(ECO14_RESULTS)/6_1_patch.odb; \
+	  cp $(ECO14_RESULTS)/6_0_base.sdc $(ECO14_RESULTS)/6_1_patch.sdc; \
 	  cp $(ECO14_RESULTS)/6_0_base.sdc $(ECO14_RESULTS)/6_1_fill.sdc; \
 	  cp $(ECO14_RESULTS)/6_0_base.sdc $(ECO14_RESULTS)/5_route.sdc; \
 	  mv $(ECO14_RESULTS)/stamps/route.new $(ECO14_RESULTS)/stamps/route; \
 	else rm -f $(ECO14_RESULTS)/stamps/route.new; fi
 
+# Antenna bridges on the patched top
+# The router's antenna model reads lower ratios than the GDS gives, so the
+# nets within ECO14_ANTENNA_MARGIN percent of the limits are routed again
+# with bridges (flow/common/eco_antenna.tcl), in metal and vias alone. The
+# stage is redone whenever the patched database, its script or the margin
+# changes.
+ECO14_ANTENNA_MARGIN = 15
+ECO14_ANTENNA_INPUTS = $(ECO14_RESULTS)/6_1_patch.odb flow/common/eco_antenna.tcl flow/common/route_setup.tcl
+eco14-antenna-top: eco14-route-top
+	@{ for input in $(ECO14_ANTENNA_INPUTS); do sha256sum < $$input || exit 1; done; echo $(ECO14_ANTENNA_MARGIN); } \
+	  > $(ECO14_RESULTS)/stamps/antenna.new
+	@if ! cmp -s $(ECO14_RESULTS)/stamps/antenna.new $(ECO14_RESULTS)/stamps/antenna || [ ! -f $(ECO14_RESULTS)/6_1_fill.odb ]; then \
+	  echo "flow: antenna bridges on the patched 1.4 top, $(ECO14_ANTENNA_MARGIN)% below the limits"; \
+	  rm -f $(ECO14_RESULTS)/6_1_fill.odb $(ECO14_RESULTS)/stamps/finish; \
+	  ANTENNA_BRIDGE_MARGIN=$(ECO14_ANTENNA_MARGIN) ECO_HELD_CELLS="$(ECO_HELD_CELLS)" \
+	    $(ECO14_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_antenna.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_antenna > /dev/null || { tail -n 20 $(ECO14_LOGS)/6_0_antenna.log; exit 1; }; \
+	  grep -q "^antenna: written" $(ECO14_LOGS)/6_0_antenna.log || exit 1; \
+	  grep -E "^antenna:|Number of violations" $(ECO14_LOGS)/6_0_antenna.log | tail -n 10; \
+	  mv $(ECO14_RESULTS)/stamps/antenna.new $(ECO14_RESULTS)/stamps/antenna; \
+	else rm -f $(ECO14_RESULTS)/stamps/antenna.new; fi
+
 # Final report, netlist, DEF and GDS of the 1.4 top
-eco14-finish-top: eco14-route-top $(PART_RESULTS)/6_final.gds
+eco14-finish-top: eco14-antenna-top $(PART_RESULTS)/6_final.gds
 	@if [ "$$(cat $(ECO14_FINISH_INPUTS) | sha256sum)" != "$$(cat $(ECO14_RESULTS)/stamps/finish 2>/dev/null)" ] \
 	  || [ ! -f $(ECO14_RESULTS)/6_final.gds ]; then \
 	  echo "flow: final report and GDS of the 1.4 top"; \
