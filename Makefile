@@ -357,7 +357,7 @@ ci:
 # if either verdict is neither SIGNOFF PASS nor SIGNOFF OPEN (or is missing).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing
+SIGNOFF_CHECKS = scan-part scan-top xprop-part xprop-top targets-part targets-top ir-budget flat-timing gds-checks
 SIGNOFF_LEVELS ?= ctp_part ctp_top
 ECO_SIGNOFF_VARS := -D synthesis=$(BUILD)/synth/ctp_top_eco
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/ctp_top_eco \

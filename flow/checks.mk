@@ -301,6 +301,89 @@ drc-macros-faults:
 	grep -E '^(drc-macros|FAIL)' $(CHECKS)/drc-macros/moved.log
 	@echo "drc-macros-faults: moved marker caught"
 
+# Antenna ratios on each level's GDS, a driver counting only from the
+# metal that joins it (scripts/antenna_gds.py). The top's GDS holds the
+# partitions and the SRAMs, so its run counts every gate of the block.
+CHECK_THREADS ?= 4
+CHECK_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the layout viewer's module)) -B
+ANTENNA_GDS = $(CHECK_PYTHON) scripts/antenna_gds.py --threads $(CHECK_THREADS)
+
+.PHONY: antenna-gds antenna-gds-part antenna-gds-top antenna-gds-faults drc-windows drc-windows-part drc-windows-top drc-windows-faults
+antenna-gds:
+	$(MAKE) --no-print-directory -j 2 antenna-gds-part antenna-gds-top
+
+antenna-gds-part:
+	$(ANTENNA_GDS) --gds $(CHECK_PART_RESULTS)/6_final.gds --top ctp_part --out $(CHECKS)/antenna-gds/ctp_part
+
+antenna-gds-top:
+	$(ANTENNA_GDS) --gds $(CHECK_TOP_RESULTS)/6_final.gds --top ctp_top --out $(CHECKS)/antenna-gds/ctp_top
+
+# Show that the check fails on an inverter planted at the partition's west
+# edge whose input alone carries 300 um of Metal1
+ANTENNA_GDS_FAULT = import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+  cell = layout.cell("ctp_part"); metal1 = layout.layer(8, 0); \
+  cell.insert(db.DCellInstArray(layout.cell("sg13g2_inv_1").cell_index(), db.DTrans(3.0, 20.0))); \
+  cell.shapes(metal1).insert(db.DBox(2.2, 21.52, 3.625, 21.85)); \
+  cell.shapes(metal1).insert(db.DBox(2.2, 21.52, 2.7, 321.52)); layout.write(sys.argv[2])
+antenna-gds-faults:
+	@mkdir -p $(CHECKS)/antenna-gds/faults
+	$(CHECK_PYTHON) -c '$(ANTENNA_GDS_FAULT)' $(CHECK_PART_RESULTS)/6_final.gds $(CHECKS)/antenna-gds/faults/long_input.gds
+	@if $(ANTENNA_GDS) --gds $(CHECKS)/antenna-gds/faults/long_input.gds --top ctp_part \
+	  --out $(CHECKS)/antenna-gds/faults > $(CHECKS)/antenna-gds/faults/long_input.log; then \
+	  cat $(CHECKS)/antenna-gds/faults/long_input.log; echo "antenna-gds-faults: long_input passed"; exit 1; fi
+	cat $(CHECKS)/antenna-gds/faults/long_input.log
+	@grep -q '^FAIL antenna-gds: ctp_part rule/Ant.b_Metal1: 2 gates, at (3.715, 20.960), (3.715, 22.635) um$$' \
+	  $(CHECKS)/antenna-gds/faults/long_input.log && \
+	  ! grep '^FAIL' $(CHECKS)/antenna-gds/faults/long_input.log | grep -v 'at (3.715, 20.960), (3.715, 22.635) um$$' || \
+	  { echo "antenna-gds-faults: the check failed, but not on the planted inverter's two gates alone"; exit 1; }
+	@echo "antenna-gds-faults: long_input caught"
+
+# The kit's main deck and extra rules on windows of each level's GDS
+# (scripts/drc_windows.py). Sign-off leaves the extra rules out of a
+# release run over 10,000 cells, and they take over an hour on the whole
+# top; the windows hold the places of the filler-width faults found on the
+# 1.4 GDS, a grid of nine over the partition, and the top's spine band,
+# channels and edges, each 120 um square with a rim of 10 um left unjudged.
+DRC_WINDOWS = $(CHECK_PYTHON) scripts/drc_windows.py --size 120 --margin 10 --threads $(CHECK_THREADS) \
+  $(addprefix --macro ,$(CHECK_SRAMS))
+DRC_WINDOWS_PART = a1,62.5,1210 a2,687.97,183.61 a3,1055.26,1210 a4,424.875,1099.245 a5,880.91,521.635 \
+  a6,123.295,540.08 a7,242.815,427.38 \
+  g1,237,212 g2,711,212 g3,1185,212 g4,237,635 g5,711,635 g6,1185,635 g7,237,1058 g8,711,1058 g9,1185,1058
+DRC_WINDOWS_TOP = b1,62.5,1421.76 b2,1984.49,1421.76 b3,3767.135,66.43 b4,290.955,184.005 b5,591.43,93.85 \
+  s1,580,100 s2,1740,100 s3,2900,100 s4,4060,100 s5,5220,100 \
+  c1,1447,835 c2,2899,835 c3,4351,835 e1,5737.92,1421.76 e2,5737.92,60
+drc-windows:
+	$(MAKE) --no-print-directory -j 2 drc-windows-part drc-windows-top
+
+drc-windows-part:
+	$(DRC_WINDOWS) --gds $(CHECK_PART_RESULTS)/6_final.gds --top ctp_part $(addprefix --window ,$(DRC_WINDOWS_PART)) \
+	  --out $(CHECKS)/drc-windows/ctp_part
+
+drc-windows-top:
+	$(DRC_WINDOWS) --gds $(CHECK_TOP_RESULTS)/6_final.gds --top ctp_top $(addprefix --window ,$(DRC_WINDOWS_TOP)) \
+	  --out $(CHECKS)/drc-windows/ctp_top
+
+# Both checks on both levels side by side
+.PHONY: gds-checks
+gds-checks:
+	$(MAKE) --no-print-directory -j 4 antenna-gds-part antenna-gds-top drc-windows-part drc-windows-top
+
+# Show that the window check fails on a Metal2 filler box of 0.6 um planted
+# in the middle of the partition's window g5
+drc-windows-faults:
+	@mkdir -p $(CHECKS)/drc-windows/faults
+	$(CHECK_PYTHON) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = layout.cell("ctp_part"); cell.shapes(layout.layer(10, 22)).insert(db.DBox(711.0, 635.0, 711.6, 635.6)); \
+	  layout.write(sys.argv[2])' $(CHECK_PART_RESULTS)/6_final.gds $(CHECKS)/drc-windows/faults/narrow_fill.gds
+	@if $(DRC_WINDOWS) --gds $(CHECKS)/drc-windows/faults/narrow_fill.gds --top ctp_part --window g5,711,635 \
+	  --out $(CHECKS)/drc-windows/faults > $(CHECKS)/drc-windows/faults/narrow_fill.log; then \
+	  cat $(CHECKS)/drc-windows/faults/narrow_fill.log; echo "drc-windows-faults: narrow_fill passed"; exit 1; fi
+	grep FAIL $(CHECKS)/drc-windows/faults/narrow_fill.log
+	@[ "$$(grep -c '^FAIL' $(CHECKS)/drc-windows/faults/narrow_fill.log)" = 1 ] && \
+	  grep -q '^FAIL drc-windows: g5 rule/M2Fil.a1: ' $(CHECKS)/drc-windows/faults/narrow_fill.log || \
+	  { echo "drc-windows-faults: the check failed, but not on the planted box alone"; exit 1; }
+	@echo "drc-windows-faults: narrow_fill caught"
+
 # Hand-off report of each level from its whole sign-off run and the logs
 # of the project checks that make signoff keeps in $(BUILD)/checks
 HANDOFF ?= $(BUILD)/handoff
