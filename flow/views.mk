@@ -3,11 +3,12 @@
 BUILD ?= build
 VIEWS ?= $(BUILD)/views
 VIEWS_PART_SIGNOFF ?= $(BUILD)/signoff/ctp_part
-# The top's views come from the release's layout, the revision 1.4 patch,
-# and the manifest says which views keep the checksums of release 1.3.
+# The top's views come from the release's layout, the revision 1.4 patch
+# with its antenna bridges, and the manifest says which views keep the
+# checksums of release 1.4.
 VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/ctp_top_eco14
 VIEWS_TOP_RESULTS ?= $(ECO14_RESULTS)
-VIEWS_PREVIOUS ?= 1.3=runs/manifest_1_3.csv
+VIEWS_PREVIOUS ?= 1.4=runs/manifest_1_4.csv
 VIEWS_STA ?= sta
 VIEWS_STA_TOLERANCE ?= 0.005
 VIEWS_SDC_HELPER ?= /opt/signoff/sdc.tcl
