@@ -401,11 +401,19 @@ kit's fill script is slow on a die of this size and the router's database
 needs no fill. The kit asks for 35% of Activ and of each metal from
 Metal1 to Metal5 over the die. Activ fill goes only where no cell or macro
 stands, in squares of 3.4 um and then 1.4 um, and GatPoly fill in what is
-left, 1.1 um from the Activ fill. Metal1 to Metal5 get squares of 5, 2, 1
-and 0.6 um in turn, each pass in the gaps that the larger squares left,
-0.42 um apart and from other metal (MFil.c), because most of the free
-metal lies in narrow gaps between the routes. TopMetal1 and TopMetal2 get
-6 um squares 3.2 um apart. Below Metal5 no fill is drawn over a macro.
+left, 1.1 um from the Activ fill. No metal fill box is narrower than the
+kit's minimum filler width of 1 um (MFil.a1) or longer than its 5 um
+(MFil.a2). Metal1 to Metal4 get squares of 5 um, bars of 5 x 2 um, squares
+of 2 um, bars of 5 x 1 and 2 x 1 um and squares of 1 um in turn, the bars
+along the layer's routing direction, each pass in the gaps that the
+larger boxes left, 0.42 um apart and from other metal (MFil.b, MFil.c),
+because most of the free metal lies in narrow gaps between the routes,
+which run along that direction. Metal5 gets the squares alone, since the
+bars took the partition's Metal5 to 59.4% in a trial fill, against the
+kit's maximum of 60%. TopMetal1 and TopMetal2 get 6 um squares 3.2 um
+apart. Below Metal5 no fill is drawn over a macro. ``make drc-windows``
+runs the kit's filler rules, which sign-off leaves out on a die of this
+size, on windows of both levels.
 
 Activ fill outside the rows adds about 0.5% of the die. With decap in the
 row gaps the partition's Activ reads 38.7% of its die and the top's 38.3%,

@@ -10,29 +10,32 @@ clocks and reach its registers over AHB-Lite and its test logic over scan
 ports and an IEEE 1149.1 TAP. These notes tell you what the block expects
 from the chip around it.
 
-Every figure below names the run that produced it. Release 1.4 is the
-top of release 1.3 with a second metal-only patch, which keeps the read
-data and the BIST fail flags over a core reset and releases a stack only
-once its segment is written (*Revision 1.4: metal-only ECO of the 1.3
-top*). Release 1.3 added CTRL.RAW and IDCODE version 2 to the top of
-release 1.2 the same way. The partition (run part-14) and the 1.4 top (run
-eco-14) come from one ``make signoff`` run of commit ``991dcd5``. The
-partition is the layout of release 1.2 (run part-11), and the top's
-cells, places, pins and grid are those of run top-11 (*Sixth layout
-pass*), so figures of the layout that the patches do not change still
-name runs part-11 and top-11.
+Every figure below names the run that produced it. Release 1.4.1 is the
+layout of release 1.4 with metal fill of at least 1 um at both levels and
+metal bridges on the 1.4 top's nets within 15% of the antenna limits
+(*Release 1.4.1: metal fill and antenna bridges of the 1.4 layout*).
+Release 1.4 is the top of release 1.3 with a second metal-only patch,
+which keeps the read data and the BIST fail flags over a core reset and
+releases a stack only once its segment is written (*Revision 1.4:
+metal-only ECO of the 1.3 top*). Release 1.3 added CTRL.RAW and IDCODE
+version 2 to the top of release 1.2 the same way. The partition (run
+part-141) and the 1.4.1 top (run eco-141) come from one ``make signoff``
+run of commit ``783bae3``. The partition is the routed layout of release
+1.2 (run part-11) with the new fill, and the top's cells, places, pins and
+grid are those of run top-11 (*Sixth layout pass*), so figures of the
+layout that the patches do not change still name runs part-11 and top-11.
 
 Views
 -----
 
 ``make views``, after ``make signoff``, writes the hand-off views into
 ``build/views`` from the signed-off databases and sign-off's extraction of
-them, the top's from the 1.4 layout, with ``MANIFEST.csv`` giving each
+them, the top's from the 1.4.1 layout, with ``MANIFEST.csv`` giving each
 file's size, checksum, commit, the sign-off run that judged its source and
-whether it keeps the checksum of release 1.3. In release 1.4 every
-partition view keeps it but the three parasitics files, whose header
-carries the date of the extraction (two extractions of the same partition
-differ in that line alone):
+whether it keeps the checksum of release 1.4. In release 1.4.1 the
+netlists, the partition's abstract, timing models and constraints keep
+it; both GDS files, the six parasitics files and the top's three
+constraint files changed. The views:
 
 =========================== ============ ====================================
 view                        level        file
@@ -50,15 +53,14 @@ constraints                              ``ctp_part_CORNER.spef``,
                                          ``ctp_part.MODE.sdc``
 =========================== ============ ====================================
 
-``runs/manifest_1_4.csv`` is the ``MANIFEST.csv`` of release 1.4, as
-``make views`` wrote it from a clean checkout of commit ``991dcd5`` on the
-build of runs part-14 and eco-14: 23 files, each with a clean tree and the
-verdict of the sign-off run that judged it (``PASS, 30 of 30`` for the
-partition's 15 files, ``PASS, 32 of 32`` for the top's 8). Fifteen keep
-the checksum of release 1.3, the top's three constraint files among them;
-the three partition parasitics files and the top's GDS, netlist and three
-parasitics files changed. ``runs/manifest_1_3.csv`` is that of release
-1.3 (commit ``42e46bf``).
+``runs/manifest_1_4_1.csv`` is the ``MANIFEST.csv`` of release 1.4.1, as
+``make views`` wrote it from a clean checkout of commit ``783bae3`` on the
+build of runs part-141 and eco-141: 23 files, each with a clean tree and
+the verdict of the sign-off run that judged it (``PASS, 30 of 30`` for the
+partition's 15 files, ``PASS, 32 of 32`` for the top's 8). Twelve keep the
+checksum of release 1.4 and eleven changed. ``runs/manifest_1_4.csv`` is
+that of release 1.4 (commit ``991dcd5``) and ``runs/manifest_1_3.csv``
+that of release 1.3 (commit ``42e46bf``).
 
 The written constraints have every value resolved and read in a plain
 timing session. The partition's GDS is merged into the top's, so the top's
@@ -189,14 +191,14 @@ Power at the full-rate fringe workload, at the typical corner, with the
 activity of the testbench's ``fringe_power`` run (every resampling weight
 non-zero, so every multiplier switches) between the first camera beat of
 segment 2 and the last depth beat of segment 5 (44,463 to 119,853 ns,
-runs part-14 and eco-14):
+runs part-141 and eco-141, the same figures as runs part-14 and eco-14):
 
 =============================== ============ =================== ======================
 level                           workload     1.25 times workload run
 =============================== ============ =================== ======================
-``ctp_part``, each              59.00 mW     73.75 mW            part-14
-whole block                     264.08 mW    330.10 mW           eco-14, each partition
-                                                                 at its part-14 power
+``ctp_part``, each              59.00 mW     73.75 mW            part-141
+whole block                     264.08 mW    330.10 mW           eco-141, each partition
+                                                                 at its part-141 power
 =============================== ============ =================== ======================
 
 At 1.2 V the whole block draws about 220 mA, or 275 mA at 1.25 times the
@@ -212,7 +214,7 @@ top's analysis carries each partition's 59.00 mW through the top's grid to
 the partition's TopMetal1 pins.
 
 ====== ======================= ======================= ========================
-rail   partition (part-14)     top (eco-14)            both at 1.25 times
+rail   partition (part-141)    top (eco-141)           both at 1.25 times
 ====== ======================= ======================= ========================
 VDD    0.116% (1.39 mV)        0.507% (6.08 mV)        0.778%
 VSS    0.117% (1.41 mV)        0.401% (4.81 mV)        0.648%
@@ -431,16 +433,24 @@ keeps in ``build/checks/``.
 What is not signed off
 ----------------------
 
-The partition and the 1.4 top say ``SIGNOFF PASS`` in one ``make
-signoff`` run from commit ``991dcd5`` (runs part-14 and eco-14), every
+The partition and the 1.4.1 top say ``SIGNOFF PASS`` in one ``make
+signoff`` run from commit ``783bae3`` (runs part-141 and eco-141), every
 project check of that run passed, and the release runs of sign-off
-(``signoff run --release``) on the same layouts are recorded in *Revision
-1.4: metal-only ECO of the 1.3 top*. No target of the requirements is
+(``signoff run --release``) on the same layouts are recorded in *Release
+1.4.1: metal fill and antenna bridges of the 1.4 layout*. No target of the requirements is
 open. What sign-off and the project's checks do not cover:
 
 - The 1.2 and 1.3 tops under the patches were not signed off again in
-  that run. Their GDS files have the checksums of releases 1.2 and 1.3,
-  whose tops passed in runs top-11 and eco-13.
+  that run. Their routed DEF equal the record of releases 1.2 and 1.3
+  (``runs/routed_bases.csv``), whose tops passed in runs top-11 and
+  eco-13; their fill is the new one.
+- Sign-off's DRC leaves the kit's extra rules out of a design this large,
+  and its antenna check reads the router's model. ``make gds-checks``
+  stands in: the kit's main deck and extra rules on 31 windows of 120 um
+  (12.8% of the partition, 2.5% of the top), and the kit's antenna deck,
+  with drivers counted only from the metal that joins them, on each
+  level's whole GDS. No diode guards the inputs of the hardened blocks,
+  the SRAM inputs or the top's input ports.
 - The BIST fail flags have no reset. They are unknown after power-up until
   the first run completes, and every reader takes them only while done is
   set.

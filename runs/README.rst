@@ -18,7 +18,9 @@ last column has the paths, the diagnosis and the fix.
 Generated files: ``manifest_1_2.csv``, ``manifest_1_3.csv`` and
 ``manifest_1_4.csv`` are copies of the ``build/views/MANIFEST.csv`` that
 ``make views`` (``flow/common/views_manifest.py``) wrote at commits
-``8fa2444``, ``42e46bf`` and ``991dcd5``; ``routed_bases.csv`` holds the
+``8fa2444``, ``42e46bf`` and ``991dcd5``, and ``manifest_1_4_1.csv`` the
+one it wrote at commit ``783bae3`` against the 1.4 manifest;
+``routed_bases.csv`` holds the
 sha256 of the routed DEF of each layout that a metal-only patch starts
 from, which ``make routed-bases`` wrote from a clean build of the layout inputs of commit ``95ee475``
 whose filled GDS equal the 1.2 and 1.3 manifests (it refuses to write from
@@ -550,3 +552,33 @@ for ``ctp_top_eco`` and in runs part-14a and eco-14a for ``ctp_part`` and
      - 0
      - \-
      - eco_1_4.rst
+   * - part-141
+     - ctp_part
+     - routed layout of part-14 with metal fill of at least 1 um, GDS equal to the development build's; sign-off PASS, 30 checks (make signoff at 783bae3, all project checks passed, the GDS checks among them)
+     - +0.800 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 668,565
+     - release_1_4_1.rst
+   * - eco-141
+     - ctp_top
+     - revision 1.4 patch of the rebuilt eco-13 top, then 108 nets routed again with antenna bridges, metal fill of at least 1 um; sign-off PASS of ctp_top_eco14, 32 checks (make signoff at 783bae3, all project checks passed)
+     - +0.099 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 673,899
+     - release_1_4_1.rst
+   * - part-141, eco-141 release
+     - ctp_part, ctp_top
+     - sign-off --release on the layouts of part-141 and eco-141: PASS and PASS (ctp_top_eco14, 32 checks)
+     - +0.800, +0.099 (sign-off)
+     - 0
+     - +0.092, +0.130 (sign-off)
+     - 0
+     - 0
+     - \-
+     - release_1_4_1.rst
